@@ -1,0 +1,130 @@
+Woodchuck-ATU design review
+===========================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each row below is a
+fault that the review showed with a failing case, the fix that the
+specification now carries, and the test or run that covers the fix. Rows
+R1 to R9 come from the first review of the plan, rows S1 to S4 from a second
+reading of it, and rows M1 onwards from the Murphi models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A context shootdown is taken while a walk for that context, which has
+       already read an old level-3 descriptor, is outstanding. If walks are
+       marked old only when the invalidation ends, the walk refills a set
+       that the scan has already passed, and later requests hit the stale
+       entry after the acknowledge.
+     - high
+     - Every walk in flight and every unwritten refill is marked old when the
+       command is taken, and the walk cache and large-page caches are cleared
+       at that edge. Old walks answer their waiters and refill nothing.
+     - Murphi message model (no stale translation after an acknowledge);
+       bench run ``test=shootdown`` (descriptor rewritten while its walk is
+       outstanding, for each kind)
+   * - R2
+     - One miss followed by a hit every cycle on a port with ``rsp_ready``
+       high. If hits take the response register first, the miss answer waits
+       forever, and every later shootdown waits for it.
+     - high
+     - A request holds a response slot from acceptance to its handshake. The
+       slots have separate write ports for hits and miss answers, and stored
+       responses leave before a newly arriving hit.
+     - bench run ``test=starve`` (bound on the miss answer time, shootdown
+       acknowledged during the stream)
+   * - R3
+     - A request waits at E1 after losing arbitration while the next one
+       sits in the request register and ready is high, so a third request
+       is dropped or overwrites the second.
+     - high
+     - A two-entry skid at each port, with ``req_ready`` registered from its
+       occupancy and the free response slots.
+     - bench runs ``test=conflict`` (all ports on one bank, every tag
+       answered once) and ``test=workload`` (four translations a cycle)
+   * - R4
+     - The context valid bits sit in the SRAM, which no reset clears, so a
+       request on a never-written context walks from a random base.
+     - high
+     - The 128 context valid bits are flops on the cfg reset, and the SRAM
+       word counts only when its bit is set.
+     - bench runs ``test=reset_*`` (request on an unwritten context in the
+       first cycle after each reset); four-state check
+       ``scripts/xcheck.sh``
+   * - R5
+     - One 512 MB page requested at four offsets that hash to four banks
+       starts four walks and fills four large-page entries.
+     - medium
+     - A walk whose context and VA[47:29] match a walk still waiting for its
+       level-2 read shares that read. A large-page refill replaces an entry
+       that already holds its page.
+     - bench run ``test=large`` (one level-2 read on the walk master)
+   * - R6
+     - At two banks, a 30-bit tag leaves one page bit unidentified, so
+       pages 0x0_0000 and 0x2_0000 of one context alias.
+     - medium
+     - The tag holds the context and VA[47:24] (31 bits) and BANKS is built
+       at 4 or 2 only.
+     - ``scripts/bench_banks2.sh`` (aliasing page pairs at two banks)
+   * - R7
+     - ``cfg_clk_phase`` changes at every core edge, so against an 833 ps
+       budget it has no time left.
+     - medium
+     - ``cfg_clk_phase`` is timed on ``core_clk`` with a 417 ps budget.
+     - sign-off timing in func mode (port budget and slack)
+   * - R8
+     - Midline gaps in the macro strips leave channels of 6.7 um, too narrow
+       for the compare logic and hold buffers.
+     - medium
+     - No midline gap. Ten macro columns and five channels of about 19 um a
+       strip, with the keep-out south of the north strip.
+     - ``scripts/check_floorplan.tcl`` in CI (channel widths, keep-out
+       clearance, orientation) and the placed congestion map
+   * - R9
+     - A reset of one domain alone stops ``cfg_clk`` or doubles its rate if
+       the divider is reset by that domain.
+     - medium
+     - The divider phase is set only while both resets are asserted.
+     - bench runs ``test=reset_core`` and ``test=reset_cfg``
+       (``cfg_clk_phase`` alternates throughout)
+   * - S1
+     - A request for page P, accepted after a shootdown of P has ended its
+       invalidation, misses at E5 in the cycle in which the old walk for P
+       completes. The completion bypass gives it the old translation, and
+       with ``rsp_ready`` low it can return after the acknowledge.
+     - high
+     - An old walk's completion is excluded from the bypass, and the miss
+       starts a new walk.
+     - Murphi pipeline model; bench run ``test=shootdown``
+   * - S2
+     - The synchronizer output falls asynchronously and is sampled as data,
+       so across a large reset tree some flops enter reset an edge earlier
+       than others, and a context write can land at the wrong index.
+     - high
+     - Two plain flops follow each synchronizer, so assertion is clocked too,
+       and the minimum reset lengths include them.
+     - bench run ``test=reset_crossing`` (reset in each cycle of a context
+       write)
+   * - S3
+     - A host on ``core_clk`` that is reset by the core reset forgets an
+       accepted read while the slave keeps ``csr_rvalid`` high.
+     - medium
+     - The AXI4-Lite host is reset by ``cfg_rst_n`` only, and no AXI4-Lite
+       access waits on the core, so a core reset cuts none short.
+     - bench run ``test=reset_core`` (AXI4-Lite access across a core reset)
+   * - S4
+     - The port budgets name no clock reference, so a neighbour can read
+       them against the clock pin (no time left after 380 ps of insertion)
+       or against a fixed latency (hold hidden at the fast corner).
+     - medium
+     - Port delays count from the mean clock arrival at the registers,
+       set at each corner from the built tree, and the integration notes
+       give the latency range that neighbours must match.
+     - sign-off ``sdc`` and ``clocks`` checks at both corners

@@ -1,0 +1,347 @@
+Woodchuck-ATU specification
+===========================
+
+Woodchuck-ATU is the remote address translation unit of the accelerator's
+scale-up endpoint. It maps a 48-bit global virtual address with a 7-bit
+context to an 8-bit peer ID and a 40-bit peer physical address, for 64 KB and
+512 MB pages, by walking three-level tables in fabric memory. The die holds
+eight endpoints, each with one copy of this layout. The unit is one flat
+layout on ASAP7, timed at 1.2 GHz at the slow corner (SS, 0.63 V, 100 C),
+with about 83,000 placed cells and 37 SRAM macros.
+
+What you see at the ports and registers is specified in the interface
+document (Woodchuck-ATU interface). This document describes how the unit is
+built, how it is placed and clocked, and how its main sizes and margins were
+derived.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Content
+   * - ``atu_port``
+     - 4
+     - two-entry request skid, 12-entry large-page cache in flops, bank hash,
+       16 response slots with a hit write port and a miss-answer write port
+   * - ``atu_crossbar``
+     - 1
+     - 4 x BANKS round-robin request crossbar, hit return registers, miss
+       answer return with a round robin over banks at each port
+   * - ``atu_tlb_bank``
+     - BANKS
+     - 8 ways x 128 sets, one 128x64 SRAM a way, valid and tree pseudo-LRU
+       bits in flops, 8-way compare, refill, invalidation scan
+   * - ``atu_miss_queue``
+     - BANKS
+     - 8 entries, one request each; misses to one page share one walk
+   * - ``atu_walker``
+     - 1
+     - 8 walks on the AXI4 read master, one ARID each, level-2 merging
+   * - ``atu_walk_cache``
+     - 1
+     - 4 ways x 256 sets, one 256x64 SRAM a way, level-1 and level-2
+       pointers, valid bits in flops
+   * - ``atu_context_table``
+     - 1
+     - one 128x64 SRAM with the level-1 table base of each context, 128
+       valid bits in flops on the cfg reset
+   * - ``atu_shootdown``
+     - 1
+     - command sequencing, invalidation, drain tracking, acknowledge
+   * - ``atu_cfg``
+     - 1
+     - AXI4-Lite slave on ``cfg_clk``, registers, fault log
+   * - ``atu_clocks``
+     - 1
+     - ``cfg_clk`` divider, ``cfg_clk_phase``, the two reset synchronizers
+   * - wrappers
+     - 
+     - ``atu_sram_128x64``, ``atu_sram_256x64``, ``atu_clock_gate``,
+       ``atu_reset_sync``
+
+The sizing parameter ``BANKS`` is the number of TLB banks. It is built at 4,
+and 2 is the accepted fallback. At 2 banks the unit has about a third fewer
+cells, 16 fewer SRAMs and two translations a cycle. Three banks are not
+built, because no whole address bit would be implied by the hash and the
+entry would no longer fit one 64-bit word.
+
+Entries
+-------
+
+A TLB entry is one 64-bit SRAM word. It holds the context and VA[47:24] as
+the tag (31 bits), the peer (8), the frame PA[39:16] (24) and the writable
+bit. The bank and the set supply the remaining page bits, so the bank, the
+set and the tag together identify a 64 KB page at both sizes of ``BANKS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TLB word bits
+     - Field
+   * - [63:57]
+     - context
+   * - [56:33]
+     - VA[47:24]
+   * - [32:25]
+     - peer
+   * - [24:1]
+     - PA[39:16]
+   * - [0]
+     - writable
+
+A large-page cache entry is held in flops: valid, context, VA[47:29], peer,
+PA[39:29] and writable. A refill overwrites the entry that already holds its
+page, else an invalid entry, else the entry that a round-robin pointer
+names. A walk-cache word holds the level (1 bit), the context, VA[47:29] and
+the next table base [47:16]. A level-1 pointer uses only VA[47:42].
+
+Hit pipeline
+------------
+
+A hit answers exactly 7 cycles after the request is accepted, whether it hit
+the large-page cache or a bank. Edge E0 is the edge at which the request is
+accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Work in the cycle before the edge
+   * - E1
+     - port
+     - large-page compare (12 entries), bank hash
+   * - E2
+     - crossbar
+     - round robin for each bank; the winner enters the bank's crossbar register
+   * - E3
+     - bank
+     - the request crosses the die; every way samples the set index; valid
+       and LRU bits are read
+   * - E4
+     - bank
+     - 8-way tag compare against the SRAM data, one-hot select
+   * - E5
+     - bank
+     - permission check, LRU update, miss detection
+   * - E6
+     - crossbar
+     - result returns west to the port
+   * - E7
+     - port
+     - response register, ``rsp_valid`` rises
+
+A large-page hit skips the crossbar and passes through a 6-stage delay line
+in the port, so each port receives at most one hit a cycle. The E3 to E4
+cycle carries the SRAM read (218 ps at the typical corner, plus the 10%
+derate of a typical-only view), the 31-bit compare and the one-hot select of
+a 64-bit word. That leaves about 300 ps of logic after 25 ps of uncertainty
+and the flop's setup time.
+
+The response slots hold the hits in flight, the credit loop and a reserve for
+outstanding misses. Stored responses leave before a newly arriving hit, so a
+stream of hits never starves a miss answer. ``req_ready`` is registered from
+the skid occupancy and the free slots, so a request that loses arbitration
+never drops the one behind it.
+
+The stalls are exactly these. A request that loses arbitration waits at E1
+and fills the skid, and its port lowers ready. A bank takes no grant in a
+cycle that a refill write, an invalidation scan read or a full miss queue
+(counting the requests in flight) claims. A port takes no request without a
+free response slot.
+
+The bypasses are exactly these. An LRU update still in flight (E3 to E5) is
+forwarded to a later lookup of the same set. A lookup that misses in a set
+that a refill wrote after the lookup's read is compared with that refill,
+and a match counts as a hit with the refill's data, so no page is walked or
+written twice. The same bypass covers a miss whose page's miss-queue entry
+completes in the same cycle, so no miss joins an entry that is being freed.
+A completion of an old walk writes nothing and is excluded from this bypass,
+so a miss that meets it starts a new walk. A page is held in at most one way
+of a set.
+
+Miss, walk and refill
+---------------------
+
+A miss takes a free miss-queue entry. When an entry that is not old already
+waits for the same page, the new entry is linked to it and shares its walk.
+The first entry of a page sends the walk request. While the walk enable is 0
+a new miss is answered with a translation fault at once.
+
+The walker takes up to eight walks. A walk reads the context table, then the
+walk cache (a level-2 pointer skips to level 3, a level-1 pointer to level
+2), then issues one AXI read a level. A walk whose context and VA[47:29]
+match a walk that still waits for its level-2 read, and is not old, waits for
+that read too. A 64 KB result refills the pseudo-LRU way of its set (an
+invalid way first) and answers every linked entry, one a cycle. A 512 MB
+result answers every linked entry with a refill of the large-page cache of
+its port. A fault is answered with its status and written to the fault log,
+and nothing is refilled. An AXI error response gives the bus-error status.
+
+Shootdown
+---------
+
+Commands are taken one at a time, in order. In the cycle after a command is
+taken, every walk in flight and every refill not yet written is marked old,
+the whole walk cache is cleared, and every large-page cache entry in scope is
+cleared. An old walk answers its waiters but refills nothing (TLB, large-page
+cache or walk cache) and takes no new waiter. Walks that start later read the
+updated tables and refill as usual.
+
+The banks then invalidate the TLB entries in scope. An all command clears
+every valid bit in one cycle. A context command scans the 128 sets of each
+bank, in parallel across banks, reading all ways of a set in one bank cycle.
+A page command reads one set of one bank. At the edge where the last bank
+finishes, the engine takes a snapshot of the busy response slots of every
+port. The acknowledge is raised once every slot in the snapshot has completed
+its response handshake and no old walk remains.
+
+Clocks
+------
+
+``core_clk`` enters at the middle of the south edge. ``cfg_clk`` is
+``core_clk`` through one ``atu_clock_gate`` whose enable toggles every cycle.
+The SDC defines it as a generated clock with edges 1, 2 and 5 on the gate
+output. Paths between the two clocks are timed in one cycle of ``core_clk``,
+with no exception, because every ``cfg_clk`` edge is a ``core_clk`` edge.
+``cfg_clk_phase`` is a registered output that is high in the core cycle that
+ends with a ``cfg_clk`` rising edge.
+
+In shift mode ``scan_en`` opens every clock gate, so the whole design is one
+domain at 10 ns.
+
+The divider enable is forced to a known phase only while both resets are
+asserted together. While that lasts the gate is held open, so ``cfg_clk`` runs
+at the core rate and the configuration logic sees its reset. A reset of one
+domain alone never stops ``cfg_clk`` or changes its rate, and the cfg reset
+synchronizer always has its clock.
+
+The SRAM clock pins are disconnected before clock tree synthesis and hung on
+the register tree afterwards. The targets are 60 ps of skew within each
+domain and between them, counted over flops and SRAM clock pins with the
+macro's internal clock delay from its Liberty view, and an insertion delay of
+at most 380 ps on ``core_clk`` and 450 ps on ``cfg_clk`` at the slow corner.
+The kit's views state no internal clock delay for either SRAM, so that delay
+is counted as zero.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+``atu_reset_sync`` in its own domain, followed by two plain flops. The logic
+behind it uses the result as a synchronous reset. The plain flops make the
+assertion clocked too, so every flop of a domain enters reset at the same
+edge, and a write in progress cannot be split by a reset that reaches its
+address and its enable at different edges. In ``scan_mode`` the synchronizer
+is bypassed.
+
+A core reset alone clears every translation structure, the walker and the
+shootdown engine, lowers every ready behind them, and keeps the
+configuration (the context valid bits included). The peers on ``core_clk``
+are reset with it, so reads outstanding on the walk master are abandoned. A
+cfg reset alone returns the AXI4-Lite slave and the registers to their reset
+values and keeps the translation state. The minimum lengths in the interface
+document cover the synchronizer (2 edges), the plain stages (2 edges), one
+edge of reset in every flop, and the four-phase context command handshake.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Load
+   * - ``rq<p>_*``
+     - ``core_clk``
+     - 333 ps
+     - 4 fF
+   * - ``wm_*``, ``sd_*``
+     - ``core_clk``
+     - 417 ps
+     - 10 fF
+   * - ``csr_*``
+     - ``cfg_clk``
+     - 833 ps
+     - 4 fF
+   * - ``cfg_clk_phase``
+     - ``core_clk``
+     - 417 ps
+     - 4 fF
+   * - ``scan_in``, ``scan_out``, ``scan_en`` (shift mode)
+     - ``core_clk`` at 10 ns
+     - 3 ns
+     - 4 fF
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R``. The delays count from the
+mean clock arrival at the unit's registers, so the neighbours time their
+side against the same clock reference whatever insertion delay the tree has
+at a corner. Every output is driven from a register and every ready is
+registered, so each budget leaves one whole register-to-pin or pin-to-register
+stage. On a request port that is 833 - 333 - 25 = 475 ps for the clock to
+output of the register, the output buffer and the wire to the west edge.
+``cfg_clk_phase`` changes at every core edge and is timed on ``core_clk``,
+because against the 833 ps AXI4-Lite budget it would have no time left.
+
+Floorplan
+---------
+
+The area estimate is 14,727 um2 of macros (33 x 361.2 um2 and 4 x 702.2 um2)
+and about 12,500 um2 of cells. At 62% starting utilization, counted as cell
+and macro area over core area, the core is about 43,900 um2, or about
+265 x 166 um at 1.6:1. The outline is recomputed from the measured area at
+the first synthesis and fixed at RTL freeze (see the floorplan settings). The
+keep-out for the endpoint's thermal and process monitor is 24 x 24 um on
+every layer, centered on the vertical midline, a third of the core height
+down from the north edge.
+
+The macros stand in two strips, two macros high (43.2 um), flush with the
+north and south core edges. The north strip holds banks 0 and 1 and the
+south strip banks 2 and 3. Each bank is two rows of four macros in two facing
+pairs (MY and R0, pins toward a channel that holds the way compare), and
+neighbouring pairs abut back to back. The four walk-cache macros close the
+east ends of the strips as one facing pair each, and the context table stands
+at the east end of the middle band. A strip is then ten macro columns (167
+um) with five channels of about 19 um each at the estimated width. No strip
+has a gap on the midline. The keep-out lies just south of the north strip,
+and the clock and the south-edge signals cross the south strip on M5 and
+above, which the macros leave free.
+
+The middle band holds, from west to east, the ports (port 0 at the north),
+the crossbar, the bank control beside each bank, the shootdown engine, and
+the walker at the east edge. The AXI4-Lite slave and the clock divider sit on
+the midline just north of the south strip. Paths from the crossbar to bank 1
+pass south of the keep-out.
+
+Pins: the west edge carries the request ports 0 to 3 from north to south, the
+east edge the walk master and the shootdown port, and the south edge the
+AXI4-Lite port, the clock, the resets, ``cfg_clk_phase`` and scan.
+
+Power, layers and test
+----------------------
+
+Signals use M1 to M7. Power uses the M1 and M2 rails and straps on M8 and
+M9, with the supply pins on M9. The keep-out is a blockage on every layer,
+the grid included. The static drop is at most 3% on each rail. The IR
+analysis takes 1.2 mW for each 128x64 macro and 2.0 mW for each 256x64, and
+is fed at the bump points that the sign-off configuration states, never
+along every strap.
+
+Every flop except the reset synchronizers is swapped to a scan flop after
+the floorplan and stitched by location into 16 chains after the first global
+placement, within one flop of equal length.
+
+Verification
+------------
+
+The reference model (``model/atu_model_pkg.sv``) holds the tables and the
+context table as software sees them and computes each expected response. The
+self-checking testbench uses it as its scoreboard. The Murphi models in
+``murphi/`` check the shootdown protocol and the bank pipeline (see their
+README). The design is flat, so no timing across a hierarchy is needed.

@@ -128,3 +128,24 @@ reading of it, and rows M1 onwards from the Murphi models.
        set at each corner from the built tree, and the integration notes
        give the latency range that neighbours must match.
      - sign-off ``sdc`` and ``clocks`` checks at both corners
+   * - M1
+     - A walk result for page P arrives while the crossbar register is
+       busy, so its refill waits up to two cycles for a free edge. A lookup
+       of P that read its set before the write reaches E5 in that window.
+       P is neither written nor completing, so neither stated bypass
+       applies, the lookup starts a second walk, and the second refill
+       puts P into a second way.
+     - high
+     - The result stays in its miss-queue entry until the refill is written,
+       and a miss at E5 is also compared with the held refill.
+     - Murphi pipeline model (variant ``IGNORE_PENDING_REFILL`` fails);
+       bench run ``test=conflict``
+   * - M2
+     - A miss on page A is decided at E5 at the edge where a shootdown of
+       A marks walks old, and the walk for A returns in that cycle. The
+       miss joins the walk that is being marked old and freed, so its
+       request is never answered.
+     - high
+     - At that edge every walk in flight counts as old for a miss decided
+       there, so the miss starts a new walk.
+     - Murphi pipeline model; bench run ``test=shootdown``

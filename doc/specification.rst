@@ -164,6 +164,27 @@ A completion of an old walk writes nothing and is excluded from this bypass,
 so a miss that meets it starts a new walk. A page is held in at most one way
 of a set.
 
+The protocol models settled the following ordering rules, which the bank
+must keep.
+
+- A walk result stays in its miss-queue entry until its refill has been
+  written, and the entry is freed at that write. The waiters are answered
+  from the time the result arrives.
+- A miss at E5 is compared with three refills: the one written after its
+  read, the one held and not yet written, and the one arriving from the
+  walker in that cycle. A match is a hit and updates no LRU bits.
+- At the edge where a shootdown marks walks old, every walk in flight counts
+  as old for a miss decided at that edge, and so does a result that arrived
+  in the cycle before it.
+- A held refill that has not been written by that edge is dropped. A refill
+  written at that edge is kept, because the invalidation that follows clears
+  it.
+- If an invalidation clear and a refill write reach the same way at one
+  edge, the write wins.
+- A request accepted at the edge where the invalidation ends is counted in
+  the acknowledge snapshot.
+- A refill write takes the first free edge, ahead of a pending scan read.
+
 Miss, walk and refill
 ---------------------
 

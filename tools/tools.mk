@@ -1,0 +1,59 @@
+# Tool commands and rules
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+VT_FLAVOURS ?= RVT LVT SLVT
+export PLATFORM_DIR VT_FLAVOURS
+
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+CELL_LIBS := $(foreach flavour,$(VT_FLAVOURS),\
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib)
+MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
+
+# synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version)
+SYNTHESIZE = RTL_FILES="$(RTL_FILES)" gatesyn $(SYNTH_SCRIPT)
+
+# layout
+LAYOUT_VERSION := $(shell laypnr --version)
+LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+
+# simulation
+SIMULATE = poppy sim
+
+# equivalence
+# eqcheck refuses inputs reached through a link and inputs in its own folder,
+# so the job runs in the real build folder with its inputs one level down.
+EQ_DIR = $(shell realpath -m $(BUILD)/eqcheck)
+EQ_JOB_TEMPLATE := tools/eqcheck/atu.yaml
+EQ_NETLIST ?= $(if $(wildcard $(BUILD)/3_place.odb),$(BUILD)/3_place.v,$(BUILD)/1_synth.v)
+EQ_DROPPED_PORTS := scan_out
+
+$(BUILD)/reference.v: $(BUILD)/1_synth.sha1
+	@echo "reference: writing $@"
+	@gatesyn ref --top atu $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) -G BANKS=$(BANKS) \
+	    $(addprefix --remove-port ,$(EQ_DROPPED_PORTS)) --findings $@.findings -o $@ $(RTL_FILES) \
+	    > $(LOGS)/reference.log 2>&1 || { tail -n 20 $(LOGS)/reference.log; exit 1; }
+
+$(BUILD)/%.v: $(BUILD)/%.odb
+	@echo "netlist: writing $@ from $<"
+	@printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL*} %s\n' $< $@ \
+	    | $(LAYOUT) -log $(LOGS)/$*_netlist.log /dev/stdin > /dev/null
+
+comma := ,
+EQ_LIBERTY := $(subst ' ','$(comma) ',$(strip $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(lib)')))
+
+eqcheck: $(BUILD)/reference.v $(EQ_NETLIST)
+	@echo "eqcheck: proving $(EQ_NETLIST) against the RTL"
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp $(BUILD)/reference.v $(BUILD)/reference.v.boxes $(EQ_DIR)/in/
+	cp -rl $(BUILD)/synth_stages $(EQ_DIR)/in/stages
+	tclsh tools/eqcheck/drop_ports.tcl $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v $(EQ_DROPPED_PORTS)
+	@sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" $(EQ_JOB_TEMPLATE) > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml
+	@echo "eqcheck: $(EQ_NETLIST) is equal to the RTL"

@@ -1,0 +1,400 @@
+// TLB bank
+
+module atu_tlb_bank
+  import atu_pkg::*;
+#(
+  parameter int BANKS = 4,
+  parameter int BANK_INDEX = 0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic request_valid,
+  input  atu_request_t request,
+  output logic ready,
+  output logic hit_valid,
+  output atu_result_t hit_result,
+  output logic [1:0] hit_port,
+  output logic answer_valid,
+  output atu_answer_t answer,
+  output logic [1:0] answer_port,
+  input  logic answer_ready,
+  output logic walk_valid,
+  output atu_walk_request_t walk_request,
+  input  logic walk_ready,
+  input  logic result_valid,
+  input  atu_walk_result_t result,
+  input  logic walk_enable,
+  input  logic sd_mark_old,
+  input  atu_shootdown_t sd_command,
+  input  logic sd_invalidate,
+  output logic sd_invalidate_done
+);
+
+  localparam int BANK_BITS = $clog2(BANKS);
+  localparam int SET_LOW = 16 + BANK_BITS;
+
+  // valid and pseudo-LRU bits
+  logic [SETS-1:0][WAYS-1:0] valid;
+  logic [SETS-1:0][6:0] lru;
+
+  // ways
+  logic [WAYS-1:0] sram_enable;
+  logic [WAYS-1:0] sram_write;
+  logic [6:0] sram_address;
+  atu_tlb_entry_t write_data;
+  atu_tlb_entry_t [WAYS-1:0] sram_data;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_way
+    atu_sram_128x64 u_sram (
+      .clk(clk),
+      .ce(sram_enable[way]),
+      .we(sram_write[way]),
+      .addr(sram_address),
+      .wdata(write_data),
+      .rdata(sram_data[way])
+    );
+  end
+
+  // E3 set index and valid bits
+  logic [6:0] request_set;
+  logic stage3_valid;
+  atu_request_t stage3_request;
+  logic [WAYS-1:0] stage3_ways;
+
+  assign request_set = request.va[SET_LOW +: 7];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= request_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage3_request <= request;
+    stage3_ways <= valid[request_set] & {WAYS{request_valid}};
+  end
+
+  // E4 tag compare and select
+  logic [WAYS-1:0] tag_hit;
+  atu_tlb_entry_t selected;
+  logic stage4_valid;
+  atu_request_t stage4_request;
+  logic [WAYS-1:0] stage4_hit;
+  logic [7:0] stage4_peer;
+  logic [39:16] stage4_pfn;
+  logic stage4_writable;
+
+  // Invalid ways are masked before the data is used, because unwritten words are unknown.
+  always_comb begin
+    selected = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      tag_hit[way] = stage3_ways[way] && sram_data[way].ctx == stage3_request.ctx && sram_data[way].vpn == stage3_request.va[47:24];
+      selected = selected | (sram_data[way] & {64{tag_hit[way]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage4_request <= stage3_request;
+    stage4_hit <= tag_hit;
+    stage4_peer <= selected.peer;
+    stage4_pfn <= selected.pfn;
+    stage4_writable <= selected.writable;
+  end
+
+  // E5 miss detection
+  logic tlb_hit;
+  logic miss_valid;
+  logic bypass_hit;
+  logic [7:0] bypass_peer;
+  logic [39:16] bypass_pfn;
+  logic bypass_writable;
+  logic found;
+  logic [7:0] found_peer;
+  logic [39:16] found_pfn;
+  logic denied;
+
+  assign tlb_hit = |stage4_hit;
+  assign miss_valid = stage4_valid && !tlb_hit;
+  assign found = tlb_hit || bypass_hit;
+  assign found_peer = tlb_hit ? stage4_peer : bypass_peer;
+  assign found_pfn = tlb_hit ? stage4_pfn : bypass_pfn;
+  assign denied = stage4_request.write && !(tlb_hit ? stage4_writable : bypass_writable);
+
+  // result register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_valid <= 1'b0;
+    end else begin
+      hit_valid <= stage4_valid && found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_port <= stage4_request.port;
+    hit_result.slot <= stage4_request.slot;
+    hit_result.status <= denied ? STATUS_PERMISSION_FAULT : STATUS_OK;
+    hit_result.peer <= denied ? '0 : found_peer;
+    hit_result.pa <= denied ? '0 : {found_pfn, stage4_request.va[15:0]};
+  end
+
+  // miss queue
+  logic [3:0] free_count;
+  logic refill_valid;
+  logic [2:0] refill_entry;
+  logic [6:0] refill_set;
+  atu_tlb_entry_t refill_word;
+  logic do_write;
+  logic [2:0] write_entry;
+
+  atu_miss_queue #(
+    .BANKS(BANKS),
+    .BANK_INDEX(BANK_INDEX)
+  ) u_miss_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .miss_valid(miss_valid),
+    .miss_request(stage4_request),
+    .bypass_hit(bypass_hit),
+    .bypass_peer(bypass_peer),
+    .bypass_pfn(bypass_pfn),
+    .bypass_writable(bypass_writable),
+    .free_count(free_count),
+    .refill_valid(refill_valid),
+    .refill_entry(refill_entry),
+    .refill_set(refill_set),
+    .refill_word(refill_word),
+    .refill_written(do_write),
+    .refill_written_entry(write_entry),
+    .walk_enable(walk_enable),
+    .walk_valid(walk_valid),
+    .walk_request(walk_request),
+    .walk_ready(walk_ready),
+    .result_valid(result_valid),
+    .result(result),
+    .answer_valid(answer_valid),
+    .answer(answer),
+    .answer_port(answer_port),
+    .answer_ready(answer_ready),
+    .sd_mark_old(sd_mark_old)
+  );
+
+  // shootdown scope
+  logic flash_clear;
+  logic page_scan;
+  logic scan_start;
+  logic [BANK_BITS-1:0] page_bank;
+
+  assign page_bank = sd_command.vpn[16 +: BANK_BITS] ^ sd_command.vpn[25 +: BANK_BITS];
+  assign page_scan = sd_command.kind == SHOOTDOWN_PAGE;
+  assign flash_clear = sd_invalidate && (sd_command.kind == SHOOTDOWN_ALL || sd_command.kind == 2'd3);
+  assign scan_start = sd_invalidate && (sd_command.kind == SHOOTDOWN_CONTEXT || (page_scan && page_bank == BANK_BITS'(BANK_INDEX)));
+
+  // claim a gap for a refill write or a scan read
+  logic scan_active;
+  logic [6:0] scan_pointer;
+  logic claim_write;
+  logic claim_scan;
+  logic do_scan;
+  logic scan_check;
+  logic want_write;
+  logic want_scan;
+  logic [1:0] in_flight;
+  logic room;
+
+  // Only one refill is in the claim and write stages at a time, so the victim is chosen after the previous write.
+  assign want_write = refill_valid && !claim_write && !do_write && !sd_mark_old;
+  assign want_scan = scan_active && !want_write;
+
+  // Keep room for every request that may still miss after this edge, plus the next grant.
+  assign in_flight = 2'(request_valid) + 2'(stage3_valid) + 2'(stage4_valid);
+  assign room = free_count > 4'(in_flight) + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      claim_write <= 1'b0;
+      claim_scan <= 1'b0;
+      do_write <= 1'b0;
+      do_scan <= 1'b0;
+      scan_check <= 1'b0;
+    end else begin
+      ready <= room && !want_write && !want_scan;
+      claim_write <= want_write;
+      claim_scan <= want_scan;
+      do_write <= claim_write && !sd_mark_old;
+      do_scan <= claim_scan;
+      scan_check <= do_scan;
+    end
+  end
+
+  // step the scan
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_active <= 1'b0;
+    end else if (scan_start) begin
+      scan_active <= 1'b1;
+    end else if (want_scan && (page_scan || scan_pointer == 7'd127)) begin
+      scan_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_start) begin
+      scan_pointer <= page_scan ? sd_command.vpn[SET_LOW +: 7] : 7'd0;
+    end else if (want_scan) begin
+      scan_pointer <= scan_pointer + 7'd1;
+    end
+  end
+
+  // carry the set through claim, access and check
+  logic [6:0] claim_set;
+  logic [6:0] do_set;
+  logic [6:0] check_set;
+  logic claim_last;
+  logic do_last;
+  logic check_last;
+  logic [WAYS-1:0] write_way;
+  logic [WAYS-1:0] victim;
+
+  always_ff @(posedge clk) begin
+    claim_set <= want_write ? refill_set : scan_pointer;
+    claim_last <= page_scan || scan_pointer == 7'd127;
+    do_set <= claim_set;
+    do_last <= claim_last;
+    check_set <= do_set;
+    check_last <= do_last;
+    if (want_write) begin
+      write_entry <= refill_entry;
+      write_data <= refill_word;
+    end
+    if (claim_write) begin
+      write_way <= victim;
+    end
+  end
+
+  // choose the victim, an invalid way first
+  logic [WAYS-1:0] claim_ways;
+  logic [6:0] claim_lru;
+  logic [2:0] tree_way;
+
+  assign claim_ways = valid[claim_set];
+  assign claim_lru = lru[claim_set];
+
+  always_comb begin
+    tree_way[2] = claim_lru[0];
+    tree_way[1] = claim_lru[3'd1 + 3'(tree_way[2])];
+    tree_way[0] = claim_lru[3'd3 + 3'(tree_way[2:1])];
+    victim = '0;
+    victim[tree_way] = 1'b1;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (!claim_ways[way]) begin
+        victim = '0;
+        victim[way] = 1'b1;
+      end
+    end
+  end
+
+  // drive the ways
+  assign sram_address = (do_write || do_scan) ? do_set : request_set;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      sram_enable[way] = request_valid || do_scan || (do_write && write_way[way]);
+      sram_write[way] = do_write && write_way[way];
+    end
+  end
+
+  // compare the scanned set
+  logic [WAYS-1:0] scan_clear;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      scan_clear[way] = sram_data[way].ctx == sd_command.ctx && (!page_scan || sram_data[way].vpn == sd_command.vpn[47:24]);
+    end
+  end
+
+  // report the end of the invalidation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sd_invalidate_done <= 1'b0;
+    end else begin
+      sd_invalidate_done <= (sd_invalidate && !scan_start) || (scan_check && check_last);
+    end
+  end
+
+  // LRU touch of a hit and of a refill
+  function automatic logic [6:0] lru_touch(input logic [6:0] bits, input logic [2:0] way);
+    logic [6:0] touched;
+    touched = bits;
+    touched[0] = !way[2];
+    touched[3'd1 + 3'(way[2])] = !way[1];
+    touched[3'd3 + 3'(way[2:1])] = !way[0];
+    return touched;
+  endfunction
+
+  logic [2:0] hit_way;
+  logic [2:0] written_way;
+  logic touch_hit;
+  logic [6:0] hit_set;
+  logic [SETS-1:0][6:0] lru_next;
+
+  always_comb begin
+    hit_way = '0;
+    written_way = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (stage4_hit[way]) begin
+        hit_way = 3'(way);
+      end
+      if (write_way[way]) begin
+        written_way = 3'(way);
+      end
+    end
+  end
+
+  assign touch_hit = stage4_valid && tlb_hit;
+  assign hit_set = stage4_request.va[SET_LOW +: 7];
+
+  // Each touch writes only the three bits on its path, so lookups in flight need no forwarded bits.
+  // A hit is applied after a refill of the same set, because it is the later access.
+  always_comb begin
+    for (int set = 0; set < SETS; set++) begin
+      lru_next[set] = lru[set];
+      if (do_write && do_set == 7'(set)) begin
+        lru_next[set] = lru_touch(lru_next[set], written_way);
+      end
+      if (touch_hit && hit_set == 7'(set)) begin
+        lru_next[set] = lru_touch(lru_next[set], hit_way);
+      end
+    end
+  end
+
+  // update valid and LRU bits
+  always_ff @(posedge clk) begin
+    for (int set = 0; set < SETS; set++) begin
+      if (!rst_n || flash_clear) begin
+        valid[set] <= '0;
+      end else begin
+        valid[set] <= (valid[set] & ~(scan_clear & {WAYS{scan_check && check_set == 7'(set)}})) | (write_way & {WAYS{do_write && do_set == 7'(set)}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lru <= '0;
+    end else begin
+      lru <= lru_next;
+    end
+  end
+
+endmodule

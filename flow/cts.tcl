@@ -1,0 +1,159 @@
+# Clock tree
+
+source flow/settings.tcl
+set_thread_count $thread_count
+
+read_corner_libraries
+read_db [stage_file STAGE_INPUT 3_place.odb]
+read_sdc $sdc_file
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers $signal_wire_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock
+# The tree builder would give the macros a tree of their own and clock them
+# well ahead of the flops around them, so they are left out of the tree and
+# joined to its register leaves afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm $macro_clock_pin]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    puts "cts: [$inst getName] has no clock"
+    exit 1
+  }
+  dict set macro_clocks [$inst getName] [$net getName]
+  $clock_pin disconnect
+}
+puts "cts: [dict size $macro_clocks] SRAM clock pins taken off [lsort -unique [dict values $macro_clocks]]"
+
+# Build the tree
+# One tree grows from core_clk, with the divider's gate as one of its sinks
+# and the cfg_clk registers in a branch behind it. The gate is kept as it is,
+# because the SDC finds cfg_clk by the gate's cell.
+set divider_gates [get_cells -hierarchical -filter "ref_name == $divider_gate_master" *]
+if {[llength $divider_gates] != 1} {
+  puts "cts: found [llength $divider_gates] divider gates"
+  exit 1
+}
+set_dont_touch $divider_gates
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels
+
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    puts "cts: clock gate [$inst getName] is [[$inst getMaster] getName]"
+  }
+}
+
+# Find the register leaves of a net's tree
+# Buffers are followed down. A buffer whose net reaches a flop is a leaf, and
+# the divider's gate ends the walk, so leaves behind it are left out.
+proc tree_leaves {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[tree_leaves $output]
+      }
+    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+# Join each SRAM to the nearest register leaf
+set joined {}
+foreach {name root} $macro_clocks {
+  if {![dict exists $joined $root]} {
+    dict set joined $root [tree_leaves [$block findNet $root]]
+  }
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm $macro_clock_pin]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [dict get $joined $root] {
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts "cts: no register leaf on $root for $name"
+    exit 1
+  }
+  $clock_pin connect $best
+  puts [format "cts: %s on %s, %.1f um from its driver" $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Time with the built tree
+# The port budgets count from the mean clock arrival at the registers, so the
+# SDC is read again once the tree exists.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min -corner fast
+report_tns
+
+# Repair setup and hold at both corners
+repair_design
+repair_timing -setup -max_utilization 75
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin -max_utilization 78
+detailed_placement
+check_placement -verbose
+
+# Measure the hold buffers
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![dict exists $existing [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+puts [format "cts: hold buffers %.1f um2 of %.1f um2 cell area (%.2f%%)" $hold_area $cell_area \
+  [expr {100 * $hold_area / $cell_area}]]
+
+# Report timing with the tree
+estimate_parasitics -placement
+report_clock_skew -setup
+report_worst_slack -max
+report_worst_slack -min -corner slow
+report_worst_slack -min -corner fast
+report_tns
+report_path_groups max
+report_path_groups min
+report_design_area
+
+write_db [stage_file STAGE_OUTPUT 4_cts.odb]

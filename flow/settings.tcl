@@ -1,0 +1,222 @@
+# Layout settings
+
+# Paths
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir build/atu
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+set sdc_file constraints/atu_func.sdc
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+}
+set thread_count 4
+if {[info exists ::env(THREADS)]} {
+  set thread_count $::env(THREADS)
+}
+
+# Libraries at the slow corner
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram7_128x64.lef \
+  $platform_dir/lef/fakeram_256x64.lef]
+set liberty_files {}
+foreach flavour {RVT LVT SLVT} {
+  lappend liberty_files {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_2*.lib*]]
+}
+lappend liberty_files \
+  $platform_dir/lib/NLDM/fakeram7_128x64.lib \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Libraries at the fast corner
+# The SRAM views have a typical corner only and stand in at both corners.
+set fast_liberty_files {}
+foreach flavour {RVT LVT SLVT} {
+  lappend fast_liberty_files {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_FF_nldm_2*.lib*]]
+}
+lappend fast_liberty_files \
+  $platform_dir/lib/NLDM/fakeram7_128x64.lib \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib
+
+# Name a stage's checkpoints
+# make passes STAGE_INPUT and STAGE_OUTPUT; without them a stage reads and
+# writes its usual files in the build folder.
+proc stage_file {variable default} {
+  if {[info exists ::env($variable)]} {
+    return $::env($variable)
+  }
+  return $::build_dir/$default
+}
+
+# Read technology, cells and macros
+proc read_libraries {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach liberty $::liberty_files {
+    read_liberty $liberty
+  }
+}
+
+# Read technology, cells and macros at both corners
+proc read_corner_libraries {} {
+  define_corners slow fast
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach liberty $::liberty_files {
+    read_liberty -corner slow $liberty
+  }
+  foreach liberty $::fast_liberty_files {
+    read_liberty -corner fast $liberty
+  }
+}
+
+# Report failing paths by module
+# A path is named by the modules of its start and end, with the bank or port
+# index kept, so that one long path through many bits counts as one group.
+proc path_module {pin} {
+  set name [string map {\\ {}} [get_full_name $pin]]
+  set parts [split $name .]
+  if {[llength $parts] == 1} {
+    return port
+  }
+  if {[string match g_* [lindex $parts 0]]} {
+    return [join [lrange $parts 0 1] .]
+  }
+  return [lindex $parts 0]
+}
+proc report_path_groups {delay {count 12}} {
+  set groups {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set key "[path_module [$path startpoint]] -> [path_module [$path endpoint]]"
+    dict lappend groups $key [expr {[$path slack] * 1e12}]
+  }
+  set rows [lmap {key slacks} $groups {
+    list $key [tcl::mathfunc::min {*}$slacks] [llength $slacks] [tcl::mathop::+ {*}$slacks]
+  }]
+  puts "failing $delay paths by module (worst, endpoints, total ps):"
+  foreach row [lrange [lsort -real -index 1 $rows] 0 [expr {$count - 1}]] {
+    lassign $row key worst endpoints total
+    puts [format "  %-44s %8.1f %6d %10.1f" $key $worst $endpoints $total]
+  }
+}
+
+# Floorplan outline
+# Each outline comes from that size's synthesized cell area (by LEF outlines)
+# and its macros at 62% and 1.6:1. The width is snapped to 0.432 um (site and
+# M5 pitch) and the height to 2.16 um (row and M4 pitch).
+#   BANKS = 4: 129,733 cells of 18,084 um2 and 37 macros of 14,727 um2 need
+#   52,920 um2, or 290.99 x 181.87 um, snapped to 291.168 x 181.44 um
+#   (62.11%, aspect 1.605).
+#   BANKS = 2: 90,705 cells of 12,895 um2 and 21 macros of 8,949 um2 need
+#   35,232 um2, or 237.43 x 148.39 um, snapped to 237.6 x 149.04 um
+#   (61.68%, aspect 1.594).
+set banks 4
+if {[info exists ::env(BANKS)]} {
+  set banks $::env(BANKS)
+}
+set outlines {
+  4 {291.168 181.44}
+  2 {237.6 149.04}
+}
+if {![dict exists $outlines $banks]} {
+  puts "settings: no outline for BANKS = $banks"
+  exit 1
+}
+lassign [dict get $outlines $banks] core_width core_height
+set target_utilization 0.62
+set site_name asap7sc7p5t
+
+# Keep-out for the thermal and process monitor
+set keepout_size 24.0
+set keepout_center_x [expr {$core_width / 2}]
+set keepout_center_y [expr {$core_height - $core_height / 3}]
+
+# Macro strips
+# The first half of the banks fills the north strip, the rest the south
+# strip. Where the keep-out reaches into the north strip, the banks are packed
+# from the west edge and stop 7 um short of it, so that routes from the middle
+# band can pass around it to the logic north of it. The channel width then
+# follows from that limit, snapped to the M5 pitch, and must not fall under
+# 15 um, which holds the 8-way compare of a pair and about five hold buffers
+# on each SRAM input.
+set way_master fakeram7_128x64
+set walk_cache_master fakeram_256x64
+set bank_macro_pattern {g_bank\[%d\].u_bank.*}
+set walk_cache_pattern {u_walk_cache.*}
+set context_table_pattern {u_context_table.*}
+set bank_indices [lrange {0 1 2 3} 0 [expr {$banks - 1}]]
+set north_banks [lrange $bank_indices 0 [expr {$banks / 2 - 1}]]
+set south_banks [lrange $bank_indices [expr {$banks / 2}] end]
+set keepout_clearance 7.0
+set min_channel_width 15.0
+set channel_grid 0.432
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+
+# Pins
+set pin_horizontal_layers {M4 M6}
+set pin_vertical_layers {M5}
+set west_ports {rq0_* rq1_* rq2_* rq3_*}
+set east_ports {wm_* sd_*}
+set south_ports {core_clk core_rst_n cfg_rst_n csr_* cfg_clk_phase scan_*}
+
+# Taps
+# A tap every 25 um along each row keeps every cell within the 30 um limit.
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+# Straps are given as width, pitch and offset in um.
+set power_layers {M8 M9}
+set rail_width 0.018
+set m5_strap {0.12 10.8 0.3}
+set m6_strap {0.288 21.6 2.0}
+set m7_strap {0.288 21.6 4.0}
+set m8_strap {1.6 27.0 6.0}
+set m9_strap {1.6 27.0 6.0}
+
+# Scan
+# The reset synchronizers' two asynchronous stages stay plain flops.
+set scan_chain_count 16
+set scan_keep_patterns {u_clocks.u_*_reset.first_n* u_clocks.u_*_reset.second_n*}
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 32
+
+# Placement
+set signal_layers {M2 M7}
+set clock_wire_layer M5
+set signal_wire_layers {M3 M4}
+set placement_density 0.70
+
+# Clock tree
+# BUFx12f in SLVT keeps the insertion under 380 ps at SS over 19,000 flops.
+# Clock wires are estimated and routed on M5 to M7, where their resistance is
+# about a third of the kit's default figure.
+set clock_layers {M5 M7}
+set macro_clock_pin clk
+set divider_gate_master ICGx1_ASAP7_75t_R
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx12f_ASAP7_75t_SL}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set hold_margin 10

@@ -1,0 +1,346 @@
+# Clock tree report
+# usage: CLOCK_CORNER=slow|fast [CLOCK_DEF=def] [CLOCK_SPEF=spef] [CLOCK_LIMITS=tcl] openroad -exit scripts/clock_report.tcl
+
+source flow/settings.tcl
+
+proc fail {reason} {
+  puts "FAIL: $reason"
+  exit 1
+}
+
+proc setting {variable default} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    return $::env($variable)
+  }
+  return $default
+}
+
+# Pick the corner and the inputs
+set corner [setting CLOCK_CORNER ""]
+if {$corner ni {slow fast}} {
+  fail "CLOCK_CORNER must be slow or fast, not '$corner'"
+}
+set def_file [setting CLOCK_DEF $build_dir/6_final.def]
+set spef_file [setting CLOCK_SPEF ""]
+set report_file [setting CLOCK_REPORT $build_dir/clock_report_$corner.txt]
+foreach file [list $def_file $sdc_file {*}$spef_file] {
+  if {![file exists $file]} {
+    fail "missing $file"
+  }
+}
+puts "clock_report: $corner corner, layout $def_file"
+
+# Set the limits
+# Insertion delay is held to its limits at the slow corner only, where the
+# specification measures it. Skew is held at both corners.
+set skew_limit 60.0
+set insertion_limit(core_clk) 380.0
+set insertion_limit(cfg_clk) 450.0
+set limits_file [setting CLOCK_LIMITS ""]
+if {$limits_file ne ""} {
+  puts "clock_report: limits from $limits_file"
+  source $limits_file
+}
+
+# Read the layout at the corner
+if {$corner eq "fast"} {
+  set liberty_files [lmap file $liberty_files {
+    if {[string match */fakeram* $file]} {
+      set file
+    } else {
+      string map {_SS_ _FF_} $file
+    }
+  }]
+}
+foreach file $liberty_files {
+  if {![file exists $file]} {
+    fail "missing $file"
+  }
+}
+read_libraries
+read_def $def_file
+read_sdc $sdc_file
+if {$spef_file ne ""} {
+  read_spef $spef_file
+  set parasitics "extracted ($spef_file)"
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Find the internal clock delay of each macro
+# A Liberty view can state it as max_clock_tree_path on its clock pin. The
+# largest value of that table counts, converted from the view's time unit.
+proc internal_delay {master} {
+  foreach file $::liberty_files {
+    if {[file tail $file] eq "$master.lib"} {
+      set channel [open $file]
+      set text [read $channel]
+      close $channel
+      if {![regexp {time_unit\s*:\s*"1(ns|ps)"} $text -> unit]} {
+        fail "no time unit in $file"
+      }
+      set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
+      set start [string first max_clock_tree_path $text]
+      if {$start < 0} {
+        return [list 0.0 "none stated in [file tail $file], counted as 0 ps"]
+      }
+      if {![regexp -start $start {cell_rise[^\{]*\{[^\}]*values\s*\(([^\)]*)\)} $text -> values]} {
+        fail "max_clock_tree_path in $file has no cell_rise values"
+      }
+      set numbers [regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $values]
+      set delay [expr {[tcl::mathfunc::max {*}$numbers] * $scale}]
+      return [list $delay "[format %.1f $delay] ps from max_clock_tree_path in [file tail $file]"]
+    }
+  }
+  fail "no Liberty view of $master"
+}
+
+# Collect the clock pins
+# Clock gates are nodes of the tree, not sinks. The SRAMs are taken from the
+# macros of the layout, so one that the timer does not list as a register
+# still counts.
+set flop_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set master [[[$pin instance] cell] name]
+  if {[string match fakeram* $master] || [string match ICG* $master]} continue
+  lappend flop_pins $pin
+}
+set sram_pins {}
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  incr macro_count
+  set pin [sta::find_pin "[$inst getName]/clk"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    fail "macro [$inst getName] has no clk pin"
+  }
+  lappend sram_pins $pin
+}
+if {[llength $flop_pins] == 0 || $macro_count == 0} {
+  fail "found [llength $flop_pins] flops and $macro_count macros"
+}
+puts "clock_report: [llength $flop_pins] flop clock pins, $macro_count SRAM clock pins"
+
+# Find the root net of each clock
+# A sink on the net of the clock source means the tree was never built.
+proc source_net {source} {
+  set name [get_full_name $source]
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm ne "NULL"} {
+    return [$bterm getNet]
+  }
+  set inst [[ord::get_db_block] findInst [file dirname $name]]
+  if {$inst eq "NULL"} {
+    fail "clock source $name not found in the layout"
+  }
+  return [[$inst findITerm [file tail $name]] getNet]
+}
+set clock_names {core_clk cfg_clk}
+foreach clock $clock_names {
+  set found [get_clocks -quiet $clock]
+  if {[llength $found] != 1} {
+    fail "the SDC defines no clock $clock"
+  }
+  set root_net($clock) [source_net [lindex [get_property $found sources] 0]]
+}
+
+# Take the late arrival of the rising edge at a pin
+proc arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    fail "no rising arrival of $clock at [get_full_name $pin]: [string trim $text]"
+  }
+  return $late
+}
+
+# Count the sinks on each root net
+# The layout escapes brackets in names and the timer does not, so both are
+# compared without backslashes.
+set sink_names {}
+foreach pin [concat $flop_pins $sram_pins] {
+  dict set sink_names [string map {\\ {}} [get_full_name $pin]] 1
+}
+foreach clock $clock_names {
+  set on_root($clock) 0
+  foreach iterm [$root_net($clock) getITerms] {
+    set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[dict exists $sink_names $name]} {
+      incr on_root($clock)
+    }
+  }
+}
+
+# Sort the sinks into domains
+# A pin behind the divider also sees core_clk through the gate, so cfg_clk
+# wins wherever it arrives.
+foreach clock $clock_names {
+  set count($clock,flop) 0
+  set count($clock,sram) 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set domain [get_full_name $pin] $clock
+  }
+}
+set sinks {}
+foreach kind {flop sram} pins [list $flop_pins $sram_pins] {
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[dict exists $domain $name]} {
+      set clock [dict get $domain $name]
+    } else {
+      set clocks [lmap found [get_property $pin clocks] {get_name $found}]
+      if {"cfg_clk" in $clocks} {
+        set clock cfg_clk
+      } elseif {"core_clk" in $clocks} {
+        set clock core_clk
+      } else {
+        fail "no clock reaches $name"
+      }
+    }
+    incr count($clock,$kind)
+    lappend sinks [list $pin $name $kind $clock]
+  }
+}
+
+# Stop on an unbuilt tree
+# The timer would still give a small skew on one huge net, so this fails
+# before any latency is taken.
+set unbuilt {}
+foreach clock $clock_names {
+  if {$count($clock,flop) + $count($clock,sram) == 0} {
+    fail "$clock reaches no flop or SRAM"
+  }
+  if {$on_root($clock) > 0} {
+    lappend unbuilt "$clock has no tree, $on_root($clock) sinks sit on its source net"
+  }
+}
+if {[llength $unbuilt] > 0} {
+  set channel [open $report_file w]
+  puts $channel "Clock report, $corner corner"
+  puts $channel ""
+  puts $channel "Layout: $def_file"
+  puts $channel ""
+  puts $channel "Result: FAIL"
+  foreach line $unbuilt {
+    puts $channel "  $line"
+  }
+  close $channel
+  puts "clock_report: wrote $report_file"
+  fail [join $unbuilt ", "]
+}
+
+# Measure every sink
+set sram_rows {}
+foreach sink $sinks {
+  lassign $sink pin name kind clock
+  set latency [arrival $pin $clock]
+  if {$kind eq "sram"} {
+    set master [[[$pin instance] cell] name]
+    if {![info exists internal($master)]} {
+      set internal($master) [internal_delay $master]
+    }
+    set pin_latency $latency
+    set latency [expr {$latency + [lindex $internal($master) 0]}]
+    lappend sram_rows [list [get_full_name [$pin instance]] $master $clock $pin_latency \
+      [lindex $internal($master) 0] $latency]
+  }
+  foreach group [list $clock between] {
+    if {![info exists low($group)] || $latency < $low($group)} {
+      set low($group) $latency
+      set low_pin($group) $name
+    }
+    if {![info exists high($group)] || $latency > $high($group)} {
+      set high($group) $latency
+      set high_pin($group) $name
+    }
+  }
+}
+
+# Check the figures
+set failures {}
+foreach group [concat $clock_names between] {
+  set skew($group) [expr {$high($group) - $low($group)}]
+  if {$skew($group) > $skew_limit} {
+    lappend failures [format "%s skew %.1f ps over %.1f ps" $group $skew($group) $skew_limit]
+  }
+}
+foreach clock $clock_names {
+  if {$corner eq "slow" && $high($clock) > $insertion_limit($clock)} {
+    lappend failures [format "%s insertion delay %.1f ps over %.1f ps" $clock $high($clock) \
+      $insertion_limit($clock)]
+  }
+}
+
+# Write the report
+set channel [open $report_file w]
+puts $channel "Clock report, $corner corner"
+puts $channel ""
+puts $channel "Layout: $def_file"
+puts $channel "Parasitics: $parasitics"
+puts $channel "Latency is the late arrival of the rising edge from the core_clk port, with the"
+puts $channel "derates of the functional SDC, in ps. An SRAM counts its internal clock delay."
+puts $channel ""
+puts $channel "Internal clock delay of the macros"
+foreach master [lsort [array names internal]] {
+  puts $channel [format "  %-18s %s" $master [lindex $internal($master) 1]]
+}
+puts $channel ""
+puts $channel "Insertion delay at each SRAM"
+puts $channel [format "  %-50s %-16s %-9s %8s %8s %9s" instance master clock pin internal insertion]
+foreach row [lsort -index 0 $sram_rows] {
+  lassign $row instance master clock pin_latency delay latency
+  puts $channel [format "  %-50s %-16s %-9s %8.1f %8.1f %9.1f" $instance $master $clock $pin_latency \
+    $delay $latency]
+}
+puts $channel ""
+puts $channel "Skew by domain"
+puts $channel [format "  %-9s %6s %6s %9s %9s %7s %11s %16s" domain flops SRAMs earliest latest skew \
+  "skew limit" "insertion limit"]
+foreach group [concat $clock_names between] {
+  if {$group eq "between"} {
+    set flops [expr {$count(core_clk,flop) + $count(cfg_clk,flop)}]
+    set srams [expr {$count(core_clk,sram) + $count(cfg_clk,sram)}]
+    set insertion_text -
+  } else {
+    set flops $count($group,flop)
+    set srams $count($group,sram)
+    set insertion_text [expr {$corner eq "slow" ? [format %.1f $insertion_limit($group)] : "-"}]
+  }
+  puts $channel [format "  %-9s %6d %6d %9.1f %9.1f %7.1f %11.1f %16s" $group $flops $srams \
+    $low($group) $high($group) $skew($group) $skew_limit $insertion_text]
+}
+puts $channel ""
+puts $channel "Earliest and latest pins"
+foreach group [concat $clock_names between] {
+  puts $channel [format "  %-9s %s (%.1f), %s (%.1f)" $group $low_pin($group) $low($group) \
+    $high_pin($group) $high($group)]
+}
+puts $channel ""
+if {[llength $failures] == 0} {
+  puts $channel "Result: PASS"
+} else {
+  puts $channel "Result: FAIL"
+  foreach failure $failures {
+    puts $channel "  $failure"
+  }
+}
+close $channel
+puts "clock_report: wrote $report_file"
+
+# Print the figures
+foreach clock $clock_names {
+  set short [lindex [split $clock _] 0]
+  puts [format "FIGURE clock_%s_%s_insertion_ps %.1f" $corner $short $high($clock)]
+  puts [format "FIGURE clock_%s_%s_skew_ps %.1f" $corner $short $skew($clock)]
+}
+puts [format "FIGURE clock_%s_between_skew_ps %.1f" $corner $skew(between)]
+set sram_latencies [lmap row $sram_rows {lindex $row 5}]
+puts [format "FIGURE clock_%s_sram_insertion_min_ps %.1f" $corner [tcl::mathfunc::min {*}$sram_latencies]]
+puts [format "FIGURE clock_%s_sram_insertion_max_ps %.1f" $corner [tcl::mathfunc::max {*}$sram_latencies]]
+if {[llength $failures] > 0} {
+  fail [join $failures ", "]
+}
+puts PASS

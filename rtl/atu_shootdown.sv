@@ -45,6 +45,19 @@ module atu_shootdown
     late_rst_n <= rst_n;
   end
 
+  // Register the slot frees, because they follow rq*_rsp_ready, which
+  // arrives late in the cycle at the west edge. A free is then seen one cycle
+  // later, which only delays the acknowledge.
+  logic [3:0][15:0] freed;
+
+  always_ff @(posedge clk) begin
+    if (!late_rst_n) begin
+      freed <= '0;
+    end else begin
+      freed <= slot_freed;
+    end
+  end
+
   assign taken = cmd_valid && cmd_ready;
   assign invalidation_over = &(banks_done | invalidate_done);
 
@@ -82,7 +95,7 @@ module atu_shootdown
           banks_done <= banks_done | invalidate_done;
           if (invalidation_over) begin
             for (int p = 0; p < PORTS; p++) begin
-              waiting[p] <= slot_busy[p] & ~slot_freed[p];
+              waiting[p] <= slot_busy[p] & ~freed[p];
             end
             state <= DRAIN;
           end
@@ -90,7 +103,7 @@ module atu_shootdown
 
         DRAIN: begin
           for (int p = 0; p < PORTS; p++) begin
-            waiting[p] <= waiting[p] & ~slot_freed[p];
+            waiting[p] <= waiting[p] & ~freed[p];
           end
           if (waiting == '0 && !old_walks) begin
             ack_valid <= 1'b1;

@@ -72,10 +72,11 @@ foreach inst [$block getInsts] {
   }
   incr logic_count
   set logic_area [expr {$logic_area + $area}]
-  if {[string match hold* [$inst getName]] || [string match HB* $name]} {
+  set repair_name [regexp {^hold[0-9]+$} [$inst getName]]
+  if {$repair_name || [string match HB* $name]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
-    if {![string match hold* [$inst getName]]} {
+    if {!$repair_name} {
       incr resized_count
     }
   }

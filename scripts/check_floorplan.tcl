@@ -180,8 +180,9 @@ foreach port {0 1 2} {
 
 # Check the macro strips
 # Every row of a strip runs MY, channel, R0, back to back, with its outer edge
-# on the core edge, one channel a pair and equal channels. The only other gap
-# allowed is the one around the keep-out, which must clear it on both sides.
+# on the core edge, one channel a pair and equal channels. The inner row
+# stands a few tracks off the outer one. The only other gap allowed is the
+# one around the keep-out, which must clear it on both sides.
 set keepout_west [expr {[lindex $expected 0] / $dbu}]
 set keepout_east [expr {[lindex $expected 2] / $dbu}]
 set keepout_low [expr {[lindex $expected 1] / $dbu}]
@@ -244,11 +245,12 @@ foreach strip {north south} {
     set stacked 0
     foreach high $outer {
       if {[lindex $low 0] == [lindex $high 0]} {
-        set stacked [expr {$strip eq "north" ? [lindex $low 5] == [lindex $high 4] : [lindex $low 4] == [lindex $high 5]}]
+        set gap [expr {($strip eq "north" ? [lindex $high 4] - [lindex $low 5] : [lindex $low 4] - [lindex $high 5]) / $dbu}]
+        set stacked [expr {abs($gap - $macro_row_gap) < 0.001}]
       }
     }
     if {!$stacked} {
-      fail "[lindex $low 3] does not abut the outer row"
+      fail "[lindex $low 3] is not $macro_row_gap um from the outer row"
     }
   }
   foreach row [list ${strip}_inner ${strip}_outer] {

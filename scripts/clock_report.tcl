@@ -44,13 +44,7 @@ if {$limits_file ne ""} {
 
 # Read the layout at the corner
 if {$corner eq "fast"} {
-  set liberty_files [lmap file $liberty_files {
-    if {[string match */fakeram* $file]} {
-      set file
-    } else {
-      string map {_SS_ _FF_} $file
-    }
-  }]
+  set liberty_files $fast_liberty_files
 }
 foreach file $liberty_files {
   if {![file exists $file]} {
@@ -65,8 +59,10 @@ if {$spef_file ne ""} {
   set parasitics "extracted ($spef_file)"
 } else {
   source $platform_dir/setRC.tcl
+  set_wire_rc -signal -layers $signal_wire_layers
+  set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock wires on $clock_wire_layer"
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -152,7 +148,7 @@ foreach clock $clock_names {
 proc arrival {pin clock} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    fail "no rising arrival of $clock at [get_full_name $pin]: [string trim $text]"
+    fail "no rising arrival of $clock at [get_full_name $pin]: [lindex [split [string trim $text] \n] 0]"
   }
   return $late
 }
@@ -233,10 +229,13 @@ if {[llength $unbuilt] > 0} {
 }
 
 # Measure every sink
+# The SDC drives core_clk from an outside buffer, whose delay lands on the
+# port. That delay is taken off, so every latency starts at the port.
+set port_arrival [arrival [get_ports core_clk] core_clk]
 set sram_rows {}
 foreach sink $sinks {
   lassign $sink pin name kind clock
-  set latency [arrival $pin $clock]
+  set latency [expr {[arrival $pin $clock] - $port_arrival}]
   if {$kind eq "sram"} {
     set master [[[$pin instance] cell] name]
     if {![info exists internal($master)]} {
@@ -280,8 +279,9 @@ puts $channel "Clock report, $corner corner"
 puts $channel ""
 puts $channel "Layout: $def_file"
 puts $channel "Parasitics: $parasitics"
-puts $channel "Latency is the late arrival of the rising edge from the core_clk port, with the"
-puts $channel "derates of the functional SDC, in ps. An SRAM counts its internal clock delay."
+puts $channel "Latency is the late arrival of the rising edge after the core_clk port, with the"
+puts $channel "derates of the functional SDC, in ps. The arrival at the port itself"
+puts $channel [format "(%.1f ps, the outside driver) is taken off. An SRAM counts its internal clock delay." $port_arrival]
 puts $channel ""
 puts $channel "Internal clock delay of the macros"
 foreach master [lsort [array names internal]] {

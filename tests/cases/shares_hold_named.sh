@@ -15,9 +15,9 @@ awk '
   /^COMPONENTS/ { section = "components" }
   /^NETS/ { section = "nets" }
   /^END / { section = "" }
-  FNR == NR { if (section == "components" && $1 == "-" && $3 ~ /^SDFH/) flop[$2] = 1; next }
-  section == "components" && $1 == "-" && ($2 in flop) { $2 = "hold_" $2 }
-  section == "nets" { for (i = 1; i < NF; i++) if ($i == "(" && ($(i + 1) in flop)) $(i + 1) = "hold_" $(i + 1) }
+  FNR == NR { if (section == "components" && $1 == "-" && $3 ~ /^SDFH/) flop[$2] = "hold" (9000000 + count++); next }
+  section == "components" && $1 == "-" && ($2 in flop) { $2 = flop[$2] }
+  section == "nets" { for (i = 1; i < NF; i++) if ($i == "(" && ($(i + 1) in flop)) $(i + 1) = flop[$(i + 1)] }
   { print }' "$def_file" "$def_file" > "$work/hold_named.def"
 
 # Expect the share check to fail

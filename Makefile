@@ -1,6 +1,6 @@
 # Woodchuck-ATU build
 
-BANKS ?= 4
+BANKS ?= 2
 THREADS ?= 4
 BUILD ?= build/atu
 LOGS := $(BUILD)/logs

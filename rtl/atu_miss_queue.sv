@@ -9,7 +9,9 @@ module atu_miss_queue
   input  logic clk,
   input  logic rst_n,
 
-  // lookup that missed the ways at E5
+  // lookup at E4 and the lookup that missed the ways at E5
+  input  logic [6:0] lookup_ctx,
+  input  logic [47:16] lookup_vpn,
   input  logic miss_valid,
   input  atu_request_t miss_request,
   output logic bypass_hit,
@@ -77,21 +79,69 @@ module atu_miss_queue
     end
   end
 
-  // walk result for this bank
-  logic result_here;
+  // take the walk result for this bank
+  logic received_valid;
+  logic received_refill;
+  logic [2:0] received_entry;
+  logic [1:0] received_status;
+  logic received_large;
+  logic [7:0] received_peer;
+  logic [39:16] received_pfn;
+  logic received_writable;
+
+  // The result is broadcast from across the die, so it is registered here before it reaches the entries.
+  // A result that arrives with a shootdown is dropped one cycle later, because its entry is marked old at that edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      received_valid <= 1'b0;
+    end else begin
+      received_valid <= result_valid && result.bank == 2'(BANK_INDEX);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    received_entry <= result.entry;
+    received_status <= result.status;
+    received_large <= result.large_page;
+    received_peer <= result.peer;
+    received_pfn <= result.pfn;
+    received_writable <= result.writable;
+    received_refill <= result.refill && result.status == STATUS_OK;
+  end
+
+  // match the result with its entries
   logic result_keep;
   logic [ENTRIES-1:0] completing;
   logic [ENTRIES-1:0] captured;
 
-  assign result_here = result_valid && result.bank == 2'(BANK_INDEX);
-
   // A walk result refills only when neither the walker nor the entry marked it old, nor a shootdown in this cycle.
-  assign result_keep = result_here && result.refill && result.status == STATUS_OK && !old[result.entry] && !sd_mark_old;
+  assign result_keep = received_valid && received_refill && !old[received_entry] && !sd_mark_old;
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      completing[index] = result_here && result.entry == 3'(index) && waiting[index] && primary[index];
-      captured[index] = result_here && waiting[index] && link[index] == result.entry;
+      completing[index] = received_valid && received_entry == 3'(index) && waiting[index] && primary[index];
+      captured[index] = received_valid && waiting[index] && link[index] == received_entry;
+    end
+  end
+
+  // compare the lookup with every entry a cycle ahead
+  logic [ENTRIES-1:0] early_match;
+  logic previous_match;
+  logic [ENTRIES-1:0] allocated;
+  logic [ENTRIES-1:0] allocate_one;
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      early_match[index] <= entry_request[index].ctx == lookup_ctx && entry_request[index].va[47:16] == lookup_vpn;
+    end
+    previous_match <= lookup_ctx == miss_request.ctx && lookup_vpn == miss_request.va[47:16];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated <= '0;
+    end else begin
+      allocated <= allocate_one;
     end
   end
 
@@ -101,26 +151,27 @@ module atu_miss_queue
   logic [ENTRIES-1:0] join_match;
   logic completion_match;
 
+  // An entry taken at the last edge holds the previous lookup, so it is matched through that lookup instead.
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      same_page[index] = primary[index] && entry_request[index].ctx == miss_request.ctx && entry_request[index].va[47:16] == miss_request.va[47:16];
+      same_page[index] = primary[index] && (allocated[index] ? previous_match : early_match[index]);
       refill_match[index] = same_page[index] && (refill_pending[index] || refill_recent[index]);
       join_match[index] = same_page[index] && waiting[index] && !old[index] && !completing[index];
     end
   end
 
-  assign completion_match = |(same_page & completing) && result_keep && !result.large_page;
+  assign completion_match = |(same_page & completing) && result_keep && !received_large;
   assign bypass_hit = miss_valid && (|refill_match || completion_match);
 
-  // data of the bypass hit
+  // Select the data by the refill matches alone, so the old and shootdown terms reach only the hit bit.
   always_comb begin
     bypass_peer = '0;
     bypass_pfn = '0;
     bypass_writable = 1'b0;
-    if (completion_match) begin
-      bypass_peer = result.peer;
-      bypass_pfn = result.pfn;
-      bypass_writable = result.writable;
+    if (!(|refill_match)) begin
+      bypass_peer = received_peer;
+      bypass_pfn = received_pfn;
+      bypass_writable = received_writable;
     end else begin
       for (int index = 0; index < ENTRIES; index++) begin
         if (refill_match[index]) begin
@@ -136,7 +187,6 @@ module atu_miss_queue
   logic join_found;
   logic [2:0] join_index;
   logic allocate;
-  logic [ENTRIES-1:0] allocate_one;
 
   assign join_found = |join_match;
   assign allocate = miss_valid && !bypass_hit;
@@ -182,24 +232,20 @@ module atu_miss_queue
   end
 
   // pick the next answer, round robin
-  logic [2:0] answer_pointer;
-  logic [2:0] answer_pick;
+  logic [ENTRIES-1:0] answer_after;
+  logic [ENTRIES-1:0] answer_upper;
+  logic [ENTRIES-1:0] answer_from;
+  logic [ENTRIES-1:0] answer_pick;
   logic answer_take;
   logic answer_load;
 
   assign answer_take = !answer_valid || answer_ready;
   assign answer_load = answer_take && |answering;
 
-  always_comb begin
-    logic [2:0] index;
-    answer_pick = answer_pointer;
-    for (int step = ENTRIES - 1; step >= 0; step--) begin
-      index = answer_pointer + 3'(step);
-      if (answering[index]) begin
-        answer_pick = index;
-      end
-    end
-  end
+  // Take the lowest answering entry above the last one answered, else the lowest of all.
+  assign answer_upper = answering & answer_after;
+  assign answer_from = |answer_upper ? answer_upper : answering;
+  assign answer_pick = answer_from & ~(answer_from - ENTRIES'(1));
 
   // pick the next TLB refill
   always_comb begin
@@ -262,9 +308,9 @@ module atu_miss_queue
         if (captured[index]) begin
           waiting[index] <= 1'b0;
           answering[index] <= 1'b1;
-          large_refill[index] <= result_keep && result.large_page;
-          if (result.entry == 3'(index)) begin
-            refill_pending[index] <= result_keep && !result.large_page;
+          large_refill[index] <= result_keep && received_large;
+          if (received_entry == 3'(index)) begin
+            refill_pending[index] <= result_keep && !received_large;
           end
         end
 
@@ -281,7 +327,7 @@ module atu_miss_queue
         end
 
         // release the answered entry
-        if (answer_load && answer_pick == 3'(index)) begin
+        if (answer_load && answer_pick[index]) begin
           answering[index] <= 1'b0;
         end
       end
@@ -300,12 +346,16 @@ module atu_miss_queue
         entry_pfn[index] <= '0;
         entry_writable[index] <= 1'b0;
       end
+      // store the status with the permission check applied
       if (captured[index]) begin
-        entry_status[index] <= result.status;
-        entry_large[index] <= result.large_page;
-        entry_peer[index] <= result.peer;
-        entry_pfn[index] <= result.pfn;
-        entry_writable[index] <= result.writable;
+        entry_status[index] <= received_status;
+        if (received_status == STATUS_OK && entry_request[index].write && !received_writable) begin
+          entry_status[index] <= STATUS_PERMISSION_FAULT;
+        end
+        entry_large[index] <= received_large;
+        entry_peer[index] <= received_peer;
+        entry_pfn[index] <= received_pfn;
+        entry_writable[index] <= received_writable;
       end
     end
   end
@@ -328,49 +378,71 @@ module atu_miss_queue
     end
   end
 
-  // form the answer
+  // select the picked entry
   atu_request_t chosen_request;
   logic [1:0] chosen_status;
+  logic chosen_large;
+  logic chosen_refill;
+  logic [7:0] chosen_peer;
+  logic [39:16] chosen_pfn;
+  logic chosen_writable;
+
+  always_comb begin
+    chosen_request = '0;
+    chosen_status = '0;
+    chosen_large = 1'b0;
+    chosen_refill = 1'b0;
+    chosen_peer = '0;
+    chosen_pfn = '0;
+    chosen_writable = 1'b0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (answer_pick[index]) begin
+        chosen_request = chosen_request | entry_request[index];
+        chosen_status = chosen_status | entry_status[index];
+        chosen_large = chosen_large | entry_large[index];
+        chosen_refill = chosen_refill | large_refill[index];
+        chosen_peer = chosen_peer | entry_peer[index];
+        chosen_pfn = chosen_pfn | entry_pfn[index];
+        chosen_writable = chosen_writable | entry_writable[index];
+      end
+    end
+  end
+
+  // form the answer
   logic chosen_granted;
   atu_answer_t next_answer;
 
-  assign chosen_request = entry_request[answer_pick];
-
   always_comb begin
-    chosen_status = entry_status[answer_pick];
-    if (chosen_status == STATUS_OK && chosen_request.write && !entry_writable[answer_pick]) begin
-      chosen_status = STATUS_PERMISSION_FAULT;
-    end
     chosen_granted = chosen_status == STATUS_OK;
 
     next_answer.slot = chosen_request.slot;
     next_answer.status = chosen_status;
-    next_answer.peer = chosen_granted ? entry_peer[answer_pick] : '0;
+    next_answer.peer = chosen_granted ? chosen_peer : '0;
     next_answer.pa = '0;
-    if (chosen_granted && entry_large[answer_pick]) begin
-      next_answer.pa = {entry_pfn[answer_pick][39:29], chosen_request.va[28:0]};
+    if (chosen_granted && chosen_large) begin
+      next_answer.pa = {chosen_pfn[39:29], chosen_request.va[28:0]};
     end else if (chosen_granted) begin
-      next_answer.pa = {entry_pfn[answer_pick], chosen_request.va[15:0]};
+      next_answer.pa = {chosen_pfn, chosen_request.va[15:0]};
     end
 
     // A permission fault still carries the large-page refill.
-    next_answer.large_refill = large_refill[answer_pick] && !sd_mark_old;
+    next_answer.large_refill = chosen_refill && !sd_mark_old;
     next_answer.large_ctx = chosen_request.ctx;
     next_answer.large_vpn = chosen_request.va[47:29];
-    next_answer.large_peer = entry_peer[answer_pick];
-    next_answer.large_pfn = entry_pfn[answer_pick][39:29];
-    next_answer.large_writable = entry_writable[answer_pick];
+    next_answer.large_peer = chosen_peer;
+    next_answer.large_pfn = chosen_pfn[39:29];
+    next_answer.large_writable = chosen_writable;
   end
 
   // answer register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       answer_valid <= 1'b0;
-      answer_pointer <= '0;
+      answer_after <= '1;
     end else if (answer_take) begin
       answer_valid <= |answering;
       if (|answering) begin
-        answer_pointer <= answer_pick + 3'd1;
+        answer_after <= ~(answer_pick | (answer_pick - ENTRIES'(1)));
       end
     end
   end

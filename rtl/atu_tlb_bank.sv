@@ -162,6 +162,8 @@ module atu_tlb_bank
   ) u_miss_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .lookup_ctx(stage3_request.ctx),
+    .lookup_vpn(stage3_request.va[47:16]),
     .miss_valid(miss_valid),
     .miss_request(stage4_request),
     .bypass_hit(bypass_hit),
@@ -188,21 +190,50 @@ module atu_tlb_bank
     .sd_mark_old(sd_mark_old)
   );
 
-  // shootdown scope
-  logic flash_clear;
-  logic page_scan;
-  logic scan_start;
+  // copy the shootdown command
+  logic command_taken;
+  logic command_all;
+  logic command_page;
+  logic command_scan;
+  logic [6:0] command_ctx;
+  logic [47:24] command_vpn;
+  logic [6:0] command_set;
   logic [BANK_BITS-1:0] page_bank;
 
   assign page_bank = sd_command.vpn[16 +: BANK_BITS] ^ sd_command.vpn[25 +: BANK_BITS];
-  assign page_scan = sd_command.kind == SHOOTDOWN_PAGE;
-  assign flash_clear = sd_invalidate && (sd_command.kind == SHOOTDOWN_ALL || sd_command.kind == 2'd3);
-  assign scan_start = sd_invalidate && (sd_command.kind == SHOOTDOWN_CONTEXT || (page_scan && page_bank == BANK_BITS'(BANK_INDEX)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_taken <= 1'b0;
+    end else begin
+      command_taken <= sd_invalidate;
+    end
+  end
+
+  // The command bus comes from across the die, so it is copied once here and the clear masks are built from the copy.
+  always_ff @(posedge clk) begin
+    if (sd_invalidate) begin
+      command_all <= sd_command.kind == SHOOTDOWN_ALL || sd_command.kind == 2'd3;
+      command_page <= sd_command.kind == SHOOTDOWN_PAGE;
+      command_scan <= sd_command.kind == SHOOTDOWN_CONTEXT || (sd_command.kind == SHOOTDOWN_PAGE && page_bank == BANK_BITS'(BANK_INDEX));
+      command_ctx <= sd_command.ctx;
+      command_vpn <= sd_command.vpn[47:24];
+      command_set <= sd_command.vpn[SET_LOW +: 7];
+    end
+  end
+
+  // shootdown scope
+  logic flash_clear;
+  logic scan_start;
+
+  assign flash_clear = command_taken && command_all;
+  assign scan_start = command_taken && command_scan;
 
   // claim a gap for a refill write or a scan read
   logic scan_active;
   logic [6:0] scan_pointer;
   logic claim_write;
+  logic choose_write;
   logic claim_scan;
   logic do_scan;
   logic scan_check;
@@ -211,9 +242,12 @@ module atu_tlb_bank
   logic [1:0] in_flight;
   logic room;
 
-  // Only one refill is in the claim and write stages at a time, so the victim is chosen after the previous write.
-  assign want_write = refill_valid && !claim_write && !do_write && !sd_mark_old;
-  assign want_scan = scan_active && !want_write;
+  // Only one refill is in the claim, choose and write stages at a time, so the victim is chosen after the previous write.
+  assign want_write = refill_valid && !claim_write && !choose_write && !do_write && !sd_mark_old;
+
+  // Hold a scan back while a refill is wanted or claimed, so that no scan reads in the refill's write cycle and no
+  // refill is written between a scan's read and its clear.
+  assign want_scan = scan_active && !want_write && !claim_write;
 
   // Keep room for every request that may still miss after this edge, plus the next grant.
   assign in_flight = 2'(request_valid) + 2'(stage3_valid) + 2'(stage4_valid);
@@ -223,15 +257,17 @@ module atu_tlb_bank
     if (!rst_n) begin
       ready <= 1'b0;
       claim_write <= 1'b0;
+      choose_write <= 1'b0;
       claim_scan <= 1'b0;
       do_write <= 1'b0;
       do_scan <= 1'b0;
       scan_check <= 1'b0;
     end else begin
-      ready <= room && !want_write && !want_scan;
+      ready <= room && !claim_write && !want_scan;
       claim_write <= want_write;
+      choose_write <= claim_write && !sd_mark_old;
+      do_write <= choose_write && !sd_mark_old;
       claim_scan <= want_scan;
-      do_write <= claim_write && !sd_mark_old;
       do_scan <= claim_scan;
       scan_check <= do_scan;
     end
@@ -243,33 +279,39 @@ module atu_tlb_bank
       scan_active <= 1'b0;
     end else if (scan_start) begin
       scan_active <= 1'b1;
-    end else if (want_scan && (page_scan || scan_pointer == 7'd127)) begin
+    end else if (want_scan && (command_page || scan_pointer == 7'd127)) begin
       scan_active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (scan_start) begin
-      scan_pointer <= page_scan ? sd_command.vpn[SET_LOW +: 7] : 7'd0;
+      scan_pointer <= command_page ? command_set : 7'd0;
     end else if (want_scan) begin
       scan_pointer <= scan_pointer + 7'd1;
     end
   end
 
-  // carry the set through claim, access and check
+  // carry the set through the stages
   logic [6:0] claim_set;
+  logic [6:0] choose_set;
   logic [6:0] do_set;
   logic [6:0] check_set;
   logic claim_last;
   logic do_last;
   logic check_last;
+  logic [WAYS-1:0] set_valid;
+  logic [6:0] set_lru;
   logic [WAYS-1:0] write_way;
+  logic [2:0] write_index;
   logic [WAYS-1:0] victim;
+  logic [2:0] victim_index;
 
   always_ff @(posedge clk) begin
     claim_set <= want_write ? refill_set : scan_pointer;
-    claim_last <= page_scan || scan_pointer == 7'd127;
-    do_set <= claim_set;
+    claim_last <= command_page || scan_pointer == 7'd127;
+    choose_set <= claim_set;
+    do_set <= choose_write ? choose_set : claim_set;
     do_last <= claim_last;
     check_set <= do_set;
     check_last <= do_last;
@@ -278,30 +320,30 @@ module atu_tlb_bank
       write_data <= refill_word;
     end
     if (claim_write) begin
+      set_valid <= valid[claim_set];
+      set_lru <= lru[claim_set];
+    end
+    if (choose_write) begin
       write_way <= victim;
+      write_index <= victim_index;
     end
   end
 
   // choose the victim, an invalid way first
-  logic [WAYS-1:0] claim_ways;
-  logic [6:0] claim_lru;
   logic [2:0] tree_way;
 
-  assign claim_ways = valid[claim_set];
-  assign claim_lru = lru[claim_set];
-
   always_comb begin
-    tree_way[2] = claim_lru[0];
-    tree_way[1] = claim_lru[3'd1 + 3'(tree_way[2])];
-    tree_way[0] = claim_lru[3'd3 + 3'(tree_way[2:1])];
-    victim = '0;
-    victim[tree_way] = 1'b1;
+    tree_way[2] = set_lru[0];
+    tree_way[1] = set_lru[3'd1 + 3'(tree_way[2])];
+    tree_way[0] = set_lru[3'd3 + 3'(tree_way[2:1])];
+    victim_index = tree_way;
     for (int way = WAYS - 1; way >= 0; way--) begin
-      if (!claim_ways[way]) begin
-        victim = '0;
-        victim[way] = 1'b1;
+      if (!set_valid[way]) begin
+        victim_index = 3'(way);
       end
     end
+    victim = '0;
+    victim[victim_index] = 1'b1;
   end
 
   // drive the ways
@@ -315,12 +357,30 @@ module atu_tlb_bank
   end
 
   // compare the scanned set
-  logic [WAYS-1:0] scan_clear;
+  logic [WAYS-1:0] scan_match;
+  logic clear_valid;
+  logic clear_last;
+  logic [6:0] clear_set;
+  logic [WAYS-1:0] clear_ways;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      scan_clear[way] = sram_data[way].ctx == sd_command.ctx && (!page_scan || sram_data[way].vpn == sd_command.vpn[47:24]);
+      scan_match[way] = sram_data[way].ctx == command_ctx && (!command_page || sram_data[way].vpn == command_vpn);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= scan_check;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_set <= check_set;
+    clear_last <= check_last;
+    clear_ways <= scan_match;
   end
 
   // report the end of the invalidation
@@ -328,41 +388,54 @@ module atu_tlb_bank
     if (!rst_n) begin
       sd_invalidate_done <= 1'b0;
     end else begin
-      sd_invalidate_done <= (sd_invalidate && !scan_start) || (scan_check && check_last);
+      sd_invalidate_done <= (command_taken && !command_scan) || (clear_valid && clear_last);
     end
   end
 
-  // LRU touch of a hit and of a refill
-  function automatic logic [6:0] lru_touch(input logic [6:0] bits, input logic [2:0] way);
-    logic [6:0] touched;
-    touched = bits;
-    touched[0] = !way[2];
-    touched[3'd1 + 3'(way[2])] = !way[1];
-    touched[3'd3 + 3'(way[2:1])] = !way[0];
-    return touched;
+  // LRU bits on the path of a way
+  function automatic logic [6:0] touch_mask(input logic [2:1] way);
+    logic [6:0] mask;
+    mask = '0;
+    mask[0] = 1'b1;
+    mask[3'd1 + 3'(way[2])] = 1'b1;
+    mask[3'd3 + 3'(way[2:1])] = 1'b1;
+    return mask;
   endfunction
 
+  function automatic logic [6:0] touch_value(input logic [2:0] way);
+    logic [6:0] value;
+    value = '0;
+    value[0] = !way[2];
+    value[3'd1 + 3'(way[2])] = !way[1];
+    value[3'd3 + 3'(way[2:1])] = !way[0];
+    return value;
+  endfunction
+
+  // LRU touch of a hit and of a refill
   logic [2:0] hit_way;
-  logic [2:0] written_way;
   logic touch_hit;
   logic [6:0] hit_set;
+  logic [6:0] hit_mask;
+  logic [6:0] hit_value;
+  logic [6:0] write_mask;
+  logic [6:0] write_value;
   logic [SETS-1:0][6:0] lru_next;
 
   always_comb begin
     hit_way = '0;
-    written_way = '0;
     for (int way = 0; way < WAYS; way++) begin
       if (stage4_hit[way]) begin
         hit_way = 3'(way);
-      end
-      if (write_way[way]) begin
-        written_way = 3'(way);
       end
     end
   end
 
   assign touch_hit = stage4_valid && tlb_hit;
   assign hit_set = stage4_request.va[SET_LOW +: 7];
+  assign hit_mask = touch_mask(hit_way[2:1]);
+  assign hit_value = touch_value(hit_way);
+  assign write_mask = touch_mask(write_index[2:1]);
+  assign write_value = touch_value(write_index);
 
   // Each touch writes only the three bits on its path, so lookups in flight need no forwarded bits.
   // A hit is applied after a refill of the same set, because it is the later access.
@@ -370,10 +443,10 @@ module atu_tlb_bank
     for (int set = 0; set < SETS; set++) begin
       lru_next[set] = lru[set];
       if (do_write && do_set == 7'(set)) begin
-        lru_next[set] = lru_touch(lru_next[set], written_way);
+        lru_next[set] = (lru_next[set] & ~write_mask) | write_value;
       end
       if (touch_hit && hit_set == 7'(set)) begin
-        lru_next[set] = lru_touch(lru_next[set], hit_way);
+        lru_next[set] = (lru_next[set] & ~hit_mask) | hit_value;
       end
     end
   end
@@ -384,7 +457,7 @@ module atu_tlb_bank
       if (!rst_n || flash_clear) begin
         valid[set] <= '0;
       end else begin
-        valid[set] <= (valid[set] & ~(scan_clear & {WAYS{scan_check && check_set == 7'(set)}})) | (write_way & {WAYS{do_write && do_set == 7'(set)}});
+        valid[set] <= (valid[set] & ~(clear_ways & {WAYS{clear_valid && clear_set == 7'(set)}})) | (write_way & {WAYS{do_write && do_set == 7'(set)}});
       end
     end
   end

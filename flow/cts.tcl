@@ -45,12 +45,6 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels
 
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    puts "cts: clock gate [$inst getName] is [[$inst getMaster] getName]"
-  }
-}
-
 # Find the register leaves of a net's tree
 # Buffers are followed down. A buffer whose net reaches a flop is a leaf, and
 # the divider's gate ends the walk, so leaves behind it are left out.
@@ -103,7 +97,8 @@ foreach {name root} $macro_clocks {
     exit 1
   }
   $clock_pin connect $best
-  puts [format "cts: %s on %s, %.1f um from its driver" $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set distance_um [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
+  puts [format "cts: %s on %s, %.1f um from its driver" $name [$best getName] $distance_um]
 }
 
 # Time with the built tree
@@ -116,7 +111,7 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 report_worst_slack -max
-report_worst_slack -min -corner fast
+report_checks -path_delay min -corner fast -format slack_only
 report_tns
 
 # Repair setup and hold at both corners
@@ -131,12 +126,13 @@ detailed_placement
 check_placement -verbose
 
 # Measure the hold buffers
+set dbu [$block getDbUnitsPerMicron]
 set hold_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
-  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
   if {![dict exists $existing [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
@@ -149,8 +145,8 @@ puts [format "cts: hold buffers %.1f um2 of %.1f um2 cell area (%.2f%%)" $hold_a
 estimate_parasitics -placement
 report_clock_skew -setup
 report_worst_slack -max
-report_worst_slack -min -corner slow
-report_worst_slack -min -corner fast
+report_checks -path_delay min -corner slow -format slack_only
+report_checks -path_delay min -corner fast -format slack_only
 report_tns
 report_path_groups max
 report_path_groups min

@@ -84,9 +84,9 @@ if {[llength $cache_macros] != 4 || [llength $context_macros] != 1} {
 }
 
 # Size the strip columns
-# A strip holds two facing pairs a bank and the walk cache pair. They are
-# spread over the full width unless the keep-out reaches the north strip,
-# where the bank pairs must end west of it.
+# A strip holds two facing pairs for each of its banks and one for the walk
+# cache. They are spread over the full width unless the keep-out reaches the
+# north strip, where the bank pairs must end west of it.
 set way_lib [[ord::get_db] findMaster $way_master]
 set macro_width [expr {[$way_lib getWidth] / double($dbu)}]
 set macro_height [expr {[$way_lib getHeight] / double($dbu)}]
@@ -96,7 +96,7 @@ set pair_pitch [expr {$core_width / ($bank_pairs + 1)}]
 set keepout_west [expr {$keepout_center_x - $keepout_size / 2}]
 set keepout_east [expr {$keepout_center_x + $keepout_size / 2}]
 set keepout_top [expr {$keepout_center_y + $keepout_size / 2}]
-set strip_bottom [expr {$core_height - 2 * $macro_height}]
+set strip_bottom [expr {$core_height - 2 * $macro_height - $macro_row_gap}]
 if {$keepout_top > $strip_bottom} {
   set limit [expr {($keepout_west - $keepout_clearance) / $bank_pairs}]
   set limited_channel [expr {floor(($limit - 2 * $macro_width) / $channel_grid) * $channel_grid}]
@@ -137,9 +137,9 @@ foreach strip {north south} strip_banks [list $north_banks $south_banks] {
       set column [expr {$way % 2}]
       set row [expr {$way / 4}]
       if {$strip eq "north"} {
-        set y [expr {$core_height - (2 - $row) * $macro_height}]
+        set y [expr {$core_height - (2 - $row) * $macro_height - (1 - $row) * $macro_row_gap}]
       } else {
-        set y [expr {(1 - $row) * $macro_height}]
+        set y [expr {(1 - $row) * ($macro_height + $macro_row_gap)}]
       }
       place_in_pair $name [expr {$pair * $pair_pitch}] $column $y
     }
@@ -154,8 +154,8 @@ foreach name $cache_macros slot {0 1 2 3} {
 }
 
 # Place the context table at the east end of the middle band
-set band_bottom [expr {2 * $macro_height}]
-set band_top [expr {$core_height - 2 * $macro_height}]
+set band_bottom [expr {2 * $macro_height + $macro_row_gap}]
+set band_top [expr {$core_height - 2 * $macro_height - $macro_row_gap}]
 set context_y [expr {($band_bottom + $band_top - $macro_height) / 2}]
 place_macro -macro_name [lindex $context_macros 0] \
   -location [list [expr {$core_width - $macro_width}] $context_y] -orientation R0
@@ -225,6 +225,22 @@ foreach inst [$block getInsts] {
   }
 }
 lappend pin_excludes -exclude top:*
+
+# Keep the pins off the straps
+# The M5, M6 and M7 straps run onto the die edge, and a pin beside a strap
+# end breaks the end-of-line rules, so every strap and 0.3 um on either side
+# of it is closed to pins. Each strap pitch holds a VDD and a VSS strap.
+set strap_margin 0.3
+foreach {strap sides length} [list m5 bottom $core_width m7 bottom $core_width m6 {left right} $core_height] {
+  lassign [set ${strap}_strap] width pitch offset
+  for {set start $offset} {$start < $length} {set start [expr {$start + $pitch / 2}]} {
+    set low [expr {max(0, $start - $strap_margin)}]
+    set high [expr {min($length, $start + $width + $strap_margin)}]
+    foreach side $sides {
+      lappend pin_excludes -exclude $side:$low-$high
+    }
+  }
+}
 
 # Order the request ports north to south
 set port_band [expr {($band_top - $band_bottom) / 4}]

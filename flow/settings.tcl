@@ -34,14 +34,10 @@ lappend liberty_files \
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 
 # Libraries at the fast corner
-# The SRAM views have a typical corner only and stand in at both corners.
-set fast_liberty_files {}
-foreach flavour {RVT LVT SLVT} {
-  lappend fast_liberty_files {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_FF_nldm_2*.lib*]]
-}
-lappend fast_liberty_files \
-  $platform_dir/lib/NLDM/fakeram7_128x64.lib \
-  $platform_dir/lib/NLDM/fakeram_256x64.lib
+# Each fast view is the twin of a slow one, because the kit also ships a
+# later SIMPLE_RVT_FF view that the other corners lack. The SRAM views have
+# a typical corner only and stand in at both corners.
+set fast_liberty_files [lmap liberty $liberty_files {string map {_SS_ _FF_} $liberty}]
 
 # Name a stage's checkpoints
 # make passes STAGE_INPUT and STAGE_OUTPUT; without them a stage reads and
@@ -159,6 +155,12 @@ set south_banks [lrange $bank_indices [expr {$banks / 2}] end]
 set keepout_clearance 7.0
 set min_channel_width 15.0
 set channel_grid 0.432
+
+# The rows of a strip stand six M4 tracks (0.288 um) apart, because the
+# lowest SRAM pin is 48 nm from the macro edge and the wide-metal rule on M4
+# wants 72 nm to the blockage of an abutting macro. Macros are snapped to the
+# M4 tracks, so the gap is a whole number of them.
+set macro_row_gap 0.288
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 
@@ -220,3 +222,22 @@ set cts_buffers {BUFx12f_ASAP7_75t_SL}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
 set hold_margin 10
+
+# Routing
+# A quarter of each signal layer is held back at global routing, as in the
+# kit's own flow.
+set routing_adjustment 0.25
+set route_slack_limit -40
+
+# ECO
+set eco_rounds 2
+
+# Fill
+# Rows hold cells of three threshold voltages, and each gap is filled with
+# cells of its neighbours' implant.
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -17,7 +17,7 @@ export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final eqcheck early bench model clean FORCE
+.PHONY: synth floorplan place cts route final eqcheck early bench model clean FORCE floorplan-check route-check pictures handoff signoff signoff-own
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -85,6 +85,45 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
 	@klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd gds_file=$@ \
 	    > $(LOGS)/6_final_gds.log 2>&1 || { tail -n 20 $(LOGS)/6_final_gds.log; exit 1; }
 
+# checks of the layout
+# The floorplan check must pass on the layout and fail on its kept bad
+# settings. The routed check reads the final layout at each corner.
+floorplan-check: $(BUILD)/3_place.def
+	BUILD_DIR=$(BUILD) openroad -no_splash -exit scripts/check_floorplan.tcl
+	@if BUILD_DIR=$(BUILD) CHECK_SETTINGS=tests/cases/settings_wrong_aspect.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/floorplan_bad.log 2>&1; then \
+	  echo "floorplan-check: the wrong-aspect settings were not caught"; exit 1; \
+	else echo "floorplan-check: the wrong-aspect settings fail as they must"; fi
+
+route-check: $(BUILD)/6_final.def
+	BUILD_DIR=$(BUILD) ROUTED_CORNER=slow openroad -no_splash -exit scripts/check_routed.tcl
+	BUILD_DIR=$(BUILD) ROUTED_CORNER=fast openroad -no_splash -exit scripts/check_routed.tcl
+
+pictures: $(BUILD)/6_final.def
+	BUILD_DIR=$(BUILD) openroad -no_splash -exit scripts/layout_picture.tcl
+	BUILD_DIR=$(BUILD) PICTURE_DEF=$(BUILD)/6_final.def PICTURE_FILE=$(BUILD)/final.png \
+	    openroad -no_splash -exit scripts/layout_picture.tcl
+
+# hand-off views
+HANDOFF := $(BUILD)/handoff
+
+$(HANDOFF)/atu_func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $< > $@
+
+handoff: $(BUILD)/6_final.gds $(HANDOFF)/atu_func_model.sdc flow/handoff.tcl
+	@for corner in slow fast; do \
+	  echo "handoff: $$corner corner"; \
+	  HANDOFF_CORNER=$$corner STAGE_INPUT=$(BUILD)/6_final.odb $(LAYOUT) \
+	      -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+	done
+	cp $(BUILD)/6_final.gds $(HANDOFF)/atu.gds
+	cp $(BUILD)/6_final.v $(HANDOFF)/atu.v
+	cp $(BUILD)/6_final.spef $(HANDOFF)/atu.spef
+	cp $(FUNC_SDC) $(HANDOFF)/atu_func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF)/atu_shift.sdc
+	@ls -l $(HANDOFF)
+
 # sign-off
 SIGNOFF := signoff run signoff/atu.toml -j $(THREADS)
 EARLY_INPUT ?= $(BUILD)/3_place.def
@@ -94,6 +133,19 @@ early: $(EARLY_INPUT)
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+
+# The project's own scripts for the targets that sign-off does not measure
+signoff-own: $(BUILD)/6_final.def
+	scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
+	BUILD_DIR=$(BUILD) CLOCK_CORNER=slow CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl
+	BUILD_DIR=$(BUILD) CLOCK_CORNER=fast CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl
+	BUILD_DIR=$(BUILD) openroad -exit -no_splash scripts/cell_shares.tcl
+	tb/bench_banks.sh 4
+
+# Everything from a clean checkout to GDS, then sign-off and the own scripts
+signoff: final handoff
+	$(SIGNOFF) --out build/signoff
+	$(MAKE) signoff-own
 
 # protocol models
 ifneq ($(wildcard mk/model.mk),)

@@ -170,20 +170,26 @@ modes = ["func"]
 reason = "asserted asynchronously and released through the two-stage atu_reset_sync on cfg_clk"
 
 # Power
-# The bumps are assumed in a 6 x 4 array at a 50 um pitch, centred on the
-# 291.168 x 181.44 um die (x from 20.6 um, y from 15.7 um), with VDD and VSS
-# in a checkerboard. Each bump feeds the M9 strap of its own net nearest to it
-# (VSS straps at x = 6 + 27k um, VDD at 19.5 + 27k um), and the straps cut by
-# the monitor keep-out are passed over.
+# The bumps are assumed in a regular array on M9: a bump of each net every
+# 54 um across and 50 um up (rows at 25, 75 and 125 um), the two nets
+# offset by 13.5 um. Each bump feeds one point on the M9 strap under it. The
+# M9 straps are 1.6 um wide at a 27 um pitch per net, VDD at 19.5 um and
+# VSS at 6 um from the west edge, so every second strap of a net carries a
+# bump column. The straps through the keep-out are cut, and no bump falls
+# in it.
 [power]
 workload = "test=workload"
 sources.VDD = [
-    ["M9", 19.5, 15.72], ["M9", 19.5, 115.72], ["M9", 73.5, 65.72], ["M9", 73.5, 165.72],
-    ["M9", 127.5, 15.72], ["M9", 127.5, 115.72], ["M9", 181.5, 65.72], ["M9", 181.5, 165.72],
-    ["M9", 208.5, 15.72], ["M9", 208.5, 115.72], ["M9", 262.5, 65.72], ["M9", 262.5, 165.72],
+    ["M9", 19.5, 25.0], ["M9", 19.5, 75.0], ["M9", 19.5, 125.0],
+    ["M9", 73.5, 25.0], ["M9", 73.5, 75.0], ["M9", 73.5, 125.0],
+    ["M9", 127.5, 25.0], ["M9", 127.5, 75.0], ["M9", 127.5, 125.0],
+    ["M9", 181.5, 25.0], ["M9", 181.5, 75.0], ["M9", 181.5, 125.0],
+    ["M9", 235.5, 25.0], ["M9", 235.5, 75.0], ["M9", 235.5, 125.0],
 ]
 sources.VSS = [
-    ["M9", 33.0, 65.72], ["M9", 33.0, 165.72], ["M9", 60.0, 15.72], ["M9", 60.0, 115.72],
-    ["M9", 114.0, 65.72], ["M9", 114.0, 165.72], ["M9", 168.0, 15.72], ["M9", 168.0, 115.72],
-    ["M9", 222.0, 65.72], ["M9", 222.0, 165.72], ["M9", 276.0, 15.72], ["M9", 276.0, 115.72],
+    ["M9", 6.0, 25.0], ["M9", 6.0, 75.0], ["M9", 6.0, 125.0],
+    ["M9", 60.0, 25.0], ["M9", 60.0, 75.0], ["M9", 60.0, 125.0],
+    ["M9", 114.0, 25.0], ["M9", 114.0, 75.0], ["M9", 114.0, 125.0],
+    ["M9", 168.0, 25.0], ["M9", 168.0, 75.0], ["M9", 168.0, 125.0],
+    ["M9", 222.0, 25.0], ["M9", 222.0, 75.0], ["M9", 222.0, 125.0],
 ]

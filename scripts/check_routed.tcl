@@ -1,0 +1,131 @@
+# Routed design check
+
+source flow/settings.tcl
+set def_file $build_dir/6_final.def
+if {[info exists ::env(ROUTED_DEF)]} {
+  set def_file $::env(ROUTED_DEF)
+}
+set spef_file [file rootname $def_file].spef
+set pending_file signoff/pending
+if {[info exists ::env(ROUTED_PENDING)]} {
+  set pending_file $::env(ROUTED_PENDING)
+}
+set failures {}
+
+# Read the rows of the pending list
+set pending {}
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(\S+)} $line -> key] && ![string match "#*" $key]} {
+      lappend pending $key
+    }
+  }
+  close $channel
+}
+
+proc listed {key} {
+  foreach row $::pending {
+    if {[string match $row $key]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Count the router's violations left after the last routing pass
+set drc_report ""
+foreach name {5_3_eco_drc.rpt 5_2_route_drc.rpt} {
+  if {[file exists $build_dir/reports/$name]} {
+    set drc_report $build_dir/reports/$name
+    break
+  }
+}
+if {$drc_report eq ""} {
+  lappend failures "no router violation report in $build_dir/reports"
+} else {
+  set violations 0
+  set channel [open $drc_report]
+  foreach line [split [read $channel] \n] {
+    if {[string match -nocase "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $channel
+  puts "FIGURE router_violations $violations ($drc_report)"
+  if {$violations > 0 && ![listed atu:routing:rules/*]} {
+    lappend failures "$violations router violations"
+  }
+}
+
+# Read the layout
+foreach file [list $def_file $spef_file] {
+  if {![file exists $file]} {
+    lappend failures "$file is missing"
+  }
+}
+if {[llength $failures] > 0} {
+  puts "FAIL: [join $failures {; }]"
+  exit 1
+}
+set corner slow
+if {[info exists ::env(ROUTED_CORNER)]} {
+  set corner $::env(ROUTED_CORNER)
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+if {$corner eq "slow"} {
+  set corner_libraries $liberty_files
+} else {
+  set corner_libraries $fast_liberty_files
+}
+foreach liberty $corner_libraries {
+  read_liberty $liberty
+}
+read_def $def_file
+
+# Count signal nets without wires
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "FIGURE unrouted_nets $unrouted"
+if {$unrouted > 0} {
+  lappend failures "$unrouted signal nets have no wires"
+}
+
+# Time the extracted layout in this corner
+read_spef $spef_file
+set ::clock_tree_built 1
+set sdc_file constraints/atu_func.sdc
+if {[info exists ::env(ROUTED_SDC)]} {
+  set sdc_file $::env(ROUTED_SDC)
+}
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "FIGURE setup_slack_%s_ps %.1f" $corner $setup]
+puts [format "FIGURE hold_slack_%s_ps %.1f" $corner $hold]
+if {$setup < 0 && ![listed atu:slack:setup/*]} {
+  lappend failures [format "setup slack %.1f ps at the %s corner" $setup $corner]
+}
+if {$hold < 0 && ![listed atu:slack:*hold*]} {
+  lappend failures [format "hold slack %.1f ps at the %s corner" $hold $corner]
+}
+
+if {[llength $failures] > 0} {
+  puts "FAIL: [join $failures {; }]"
+  exit 1
+}
+puts PASS

@@ -140,7 +140,7 @@ signoff-own: $(BUILD)/6_final.def
 	BUILD_DIR=$(BUILD) CLOCK_CORNER=slow CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl
 	BUILD_DIR=$(BUILD) CLOCK_CORNER=fast CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl
 	BUILD_DIR=$(BUILD) openroad -exit -no_splash scripts/cell_shares.tcl
-	tb/bench_banks.sh 4
+	scripts/bench_banks.sh 4
 
 # Everything from a clean checkout to GDS, then sign-off and the own scripts
 signoff: final handoff

@@ -20,25 +20,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.833, "target_ns": 0.833}
+    {
+      "port": "core_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "atu_tb",
-    "files": ["model/atu_model_pkg.sv", "tb/atu_tb.sv"],
+    "files": [
+      "model/atu_model_pkg.sv",
+      "tb/atu_handshake_check.sv",
+      "tb/atu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=miss",
+      "+test=large",
+      "+test=conflict",
+      "+test=starve",
+      "+test=shootdown",
+      "+test=csr",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_both",
+      "+test=reset_crossing",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/atu_model_pkg.sv",
-  "macros": ["fakeram7_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/atu_func.sdc"]},
-  "goal": {"figure": "bench_hit_translations_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/atu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_translations_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -17,6 +17,12 @@ set_wire_rc -signal -layers $signal_wire_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -]
 
+# Buffer the ports
+# Every switching port gets its own buffer, so that the port's load and
+# the logic behind it are apart. The clock and the test inputs, which the
+# SDC holds by case analysis, are left to the tree and the scan stitch.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # Place timing-driven with ideal clocks
 global_placement -timing_driven -density $placement_density
 

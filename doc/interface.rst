@@ -243,9 +243,9 @@ is not checked.
 A walk reads the context table, then the walk cache. A cached level-2
 pointer starts the walk at level 3, and a cached level-1 pointer starts it at
 level 2. Misses to one 64 KB page share one walk. A walk for a context and
-VA[47:29] that another walk is still waiting to read at level 2 waits for
-that read too, so a 512 MB page is read once however many banks missed on
-it.
+VA[47:29] that another walk, not old, has not yet resolved at level 2 follows
+that walk, so the level-1 and level-2 descriptors of a 512 MB region are read
+once however many banks missed on it.
 
 Translation caching
 -------------------
@@ -418,9 +418,9 @@ Where requests meet
      - The walk reads the entry before or after the command, and the order
        is free. A walk that reads a valid bit of 1 always gets the base that
        the write command stored.
-   * - Two walks on one 512 MB page (different banks)
-     - The later one waits for the earlier one's level-2 read, unless the
-       earlier one is old.
+   * - Two walks on one 512 MB region (different banks)
+     - The later one follows the earlier one up to its level-2 outcome,
+       unless the earlier one is old.
 
 Clocks
 ------

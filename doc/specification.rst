@@ -63,11 +63,20 @@ Units
      - ``atu_sram_128x64``, ``atu_sram_256x64``, ``atu_clock_gate``,
        ``atu_reset_sync``
 
-The sizing parameter ``BANKS`` is the number of TLB banks. It is built at 4,
-and 2 is the accepted fallback. At 2 banks the unit has about a third fewer
-cells, 16 fewer SRAMs and two translations a cycle. Three banks are not
-built, because no whole address bit would be implied by the hash and the
-entry would no longer fit one 64-bit word.
+The sizing parameter ``BANKS`` is the number of TLB banks, 2 to 4. Three
+banks are not built, because no whole address bit would be implied by the
+hash and the entry would no longer fit one 64-bit word.
+
+The unit is built at 2 banks. The first full synthesis at 4 banks gave
+129,770 cells (18,084 um2 of cells and 37 SRAMs), 1.56 times the planned
+83,000 and beyond the 110,000 synthesized cells that one sign-off level fits
+on the build machine. At 2 banks it gives about 92,000 cells (12,984 um2) and
+21 SRAMs: 16 TLB ways, 4 walk-cache ways and the context table. That is the
+nearer of the two sizes to the plan. Most of the excess is register cost:
+ASAP7 flops have an inverted output only and no enable, so each of the
+25,600 registers at 4 banks brings an inverter and a hold multiplexer. At 2
+banks the unit serves two translations a cycle on conflict-free hits, as
+the requirements state for that size, instead of four.
 
 Entries
 -------
@@ -196,8 +205,13 @@ a new miss is answered with a translation fault at once.
 The walker takes up to eight walks. A walk reads the context table, then the
 walk cache (a level-2 pointer skips to level 3, a level-1 pointer to level
 2), then issues one AXI read a level. A walk whose context and VA[47:29]
-match a walk that still waits for its level-2 read, and is not old, waits for
-that read too. A 64 KB result refills the pseudo-LRU way of its set (an
+match a walk that is not old and has not yet had its level-2 outcome follows
+that walk instead of reading on its own. The follower takes the leader's
+outcome one cycle after the leader (a fault, a 512 MB block, or the level-3
+table base, after which it makes its own level-3 read). Walks merge at any
+stage before the level-2 outcome, not only during the level-2 read, because
+misses to one 512 MB page from several banks arrive within a few cycles of
+each other. A 64 KB result refills the pseudo-LRU way of its set (an
 invalid way first) and answers every linked entry, one a cycle. A 512 MB
 result answers every linked entry with a refill of the large-page cache of
 its port. A fault is answered with its status and written to the fault log,
@@ -313,42 +327,56 @@ because against the 833 ps AXI4-Lite budget it would have no time left.
 Floorplan
 ---------
 
-The area estimate is 14,727 um2 of macros (33 x 361.2 um2 and 4 x 702.2 um2)
-and about 12,500 um2 of cells. At 62% starting utilization, counted as cell
-and macro area over core area, the core is about 43,900 um2, or about
-265 x 166 um at 1.6:1. The outline is recomputed from the measured area at
-the first synthesis and fixed at RTL freeze (see the floorplan settings). The
-keep-out for the endpoint's thermal and process monitor is 24 x 24 um on
-every layer, centered on the vertical midline, a third of the core height
-down from the north edge.
+The outline follows from the measured area of the first synthesis at two
+banks: 12,895 um2 of cells and 8,948.5 um2 of macros (17 x 361.15 um2 and
+4 x 702.24 um2). At 62% starting utilization, counted as cell and macro area
+over core area, that needs 35,232 um2, or 237.43 x 148.39 um at 1.6:1. The
+core is snapped to the site and track grid (0.432 um across, 2.16 um up) at
+237.6 x 149.04 um, and the die equals the core. The outline is fixed at RTL
+freeze in ``flow/settings.tcl``. The keep-out for the endpoint's thermal and
+process monitor is 24 x 24 um on every layer, centered on the vertical
+midline a third of the core height down from the north edge, at x 106.8 to
+130.8 um and y 87.36 to 111.36 um.
 
-The macros stand in two strips, two macros high (43.2 um), flush with the
-north and south core edges. The north strip holds banks 0 and 1 and the
-south strip banks 2 and 3. Each bank is two rows of four macros in two facing
-pairs (MY and R0, pins toward a channel that holds the way compare), and
-neighbouring pairs abut back to back. The four walk-cache macros close the
-east ends of the strips as one facing pair each, and the context table stands
-at the east end of the middle band. A strip is then ten macro columns (167
-um) with five channels of about 19 um each at the estimated width. No strip
-has a gap on the midline. The keep-out lies just south of the north strip,
-and the clock and the south-edge signals cross the south strip on M5 and
-above, which the macros leave free.
+The macros stand in two strips, two macros high, flush with the north and
+south core edges. The north strip holds bank 0 and the south strip bank 1.
+Each bank is two rows of four ways, in two facing pairs a row (MY and R0,
+pins toward a channel that holds the way compare), and neighbouring pairs
+abut back to back. The bank stands flush with the west edge, next to the
+ports. A walk-cache pair stands flush with the east edge of each strip,
+next to the walker, and the context table stands at the east end of the
+middle band. The two rows of a strip are 0.288 um apart, because the
+lowest SRAM pin lies 48 nm from the macro edge and M4 needs 72 nm to the
+obstruction of the macro beside it.
+
+At two banks the keep-out reaches 5.8 um into the north strip. The bank
+therefore ends 7 um short of the keep-out, which sets each facing pair to
+49.9 um and the channels to 16.4 um, and the north strip has an 88 um gap
+around the keep-out. The south strip uses the same columns. A channel of
+16.4 um holds the 8-way compare of a pair and about five hold buffers for
+each SRAM input. The floorplan check holds the channels to at least 15 um.
 
 The middle band holds, from west to east, the ports (port 0 at the north),
 the crossbar, the bank control beside each bank, the shootdown engine, and
-the walker at the east edge. The AXI4-Lite slave and the clock divider sit on
-the midline just north of the south strip. Paths from the crossbar to bank 1
-pass south of the keep-out.
+the walker at the east edge. The AXI4-Lite slave and the clock divider sit
+near the midline.
 
 Pins: the west edge carries the request ports 0 to 3 from north to south, the
 east edge the walk master and the shootdown port, and the south edge the
-AXI4-Lite port, the clock, the resets, ``cfg_clk_phase`` and scan.
+AXI4-Lite port, the clock (at the middle of the edge), the resets,
+``cfg_clk_phase`` and scan. Pins keep 0.3 um away from every M5, M6 and M7
+power strap.
+
+At four banks the same scripts place ten macro columns a strip with five
+channels of 24.8 um on a 291.2 x 181.4 um outline, with the keep-out just
+south of the north strip.
 
 Power, layers and test
 ----------------------
 
-Signals use M1 to M7. Power uses the M1 and M2 rails and straps on M8 and
-M9, with the supply pins on M9. The keep-out is a blockage on every layer,
+Signals use M1 to M7. Power uses the M1 and M2 rails, straps on M5 to M7
+that reach the cells and the SRAM supply pins, and a mesh on M8 and M9 (1.6
+um straps at a 27 um pitch for each net), with the supply pins on M9. The keep-out is a blockage on every layer,
 the grid included. The static drop is at most 3% on each rail. The IR
 analysis takes 1.2 mW for each 128x64 macro and 2.0 mW for each 256x64, and
 is fed at the bump points that the sign-off configuration states, never

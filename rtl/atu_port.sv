@@ -338,9 +338,19 @@ module atu_port
     end
   end
 
+  // Clear the status while no response is held, so that the status bits
+  // are known from reset on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_data[57:56] <= '0;
+    end else if (output_free) begin
+      rsp_data[57:56] <= next_valid ? next_status : '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (output_free) begin
-      rsp_data <= {next_status, slot_tag[next_slot], next_peer, next_pa};
+      rsp_data[55:0] <= {slot_tag[next_slot], next_peer, next_pa};
     end
   end
 

@@ -459,11 +459,15 @@ clock edges, two edges of its clock after the synchronizer.
      - everything
      - 
 
-During a core reset, ``rq<p>_req_ready``, ``sd_cmd_ready``, ``wm_rready``,
-``rq<p>_rsp_valid``, ``wm_arvalid`` and ``sd_ack_valid`` are low. Reads
+From the fourth ``core_clk`` edge after ``core_rst_n`` falls until it
+rises, ``rq<p>_req_ready``, ``sd_cmd_ready``, ``wm_rready``,
+``rq<p>_rsp_valid``, ``wm_arvalid`` and ``sd_ack_valid`` are low. Before
+that edge they keep whatever state the logic had, which at power-on is
+arbitrary, so take no transfer while a reset pin is low. Reads
 outstanding on the walk master are abandoned, because the fabric is reset
-together with the core. During a cfg reset, ``csr_awready``, ``csr_wready``,
-``csr_arready``, ``csr_bvalid`` and ``csr_rvalid`` are low. The readies rise
+together with the core. From the fourth ``cfg_clk`` edge after ``cfg_rst_n`` falls until it
+rises, ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and
+``csr_rvalid`` are low. The readies rise
 within 8 cycles of their clock after the reset is released. The AXI4-Lite
 host must be reset by ``cfg_rst_n`` and never by ``core_rst_n`` alone,
 because a cfg reset is what clears the slave's half of an access.

@@ -424,11 +424,13 @@ module atu_tb;
   always @(negedge core_clk) begin
     model.now = cycle;
     for (int p = 0; p < 4; p++) begin
-      if (request_transfer[p]) begin
+      // Take no transfer while the reset pin is low, because from a random
+      // start the outputs are only cleared some edges after it falls.
+      if (request_transfer[p] && core_rst_n === 1'b1) begin
         accept(p);
         presenting[p] = 1'b0;
       end
-      if (response_transfer[p]) begin
+      if (response_transfer[p] && core_rst_n === 1'b1) begin
         complete(p, response_word[p]);
       end
       if (rsp_valid[p] === 1'b1 && (!was_valid[p] || response_transfer[p])) begin
@@ -620,6 +622,16 @@ module atu_tb;
       end
       model.shootdown_done(shootdown_active[63:62], shootdown_active[61:55], shootdown_active[47:16],
                            shootdown_taken_edge, cycle);
+
+      // check that every request accepted before the command has been answered
+      for (int p = 0; p < 4; p++) begin
+        foreach (outstanding[p][i]) begin
+          if (outstanding[p][i].accepted < shootdown_taken_edge) begin
+            fail($sformatf("shootdown %016h acknowledged while port %0d tag %02h accepted at %0d is unanswered",
+                           shootdown_active, p, outstanding[p][i].request.word[62:55], outstanding[p][i].accepted));
+          end
+        end
+      end
       shootdown_busy = 1'b0;
       shootdown_acks++;
       if (trace) begin
@@ -863,6 +875,7 @@ module atu_tb;
   int cfg_low_cycles;
   int cfg_high_cycles;
   int both_low_ago;
+  int both_low_cycles;
   bit phase_previous;
   bit check_enable;
   int check_failures;
@@ -885,8 +898,10 @@ module atu_tb;
     end
     if (core_rst_n === 1'b0 && cfg_rst_n === 1'b0) begin
       both_low_ago <= 0;
+      both_low_cycles <= both_low_cycles + 1;
     end else begin
       both_low_ago <= both_low_ago + 1;
+      both_low_cycles <= 0;
     end
   end
 
@@ -932,6 +947,10 @@ module atu_tb;
       if (csr_rvalid === 1'b1 && $isunknown({csr_rdata, csr_rresp})) begin
         fail("rdata or rresp is unknown");
       end
+    end
+    // cfg_clk_phase is 0 while both resets are low
+    if (both_low_cycles >= 6 && cfg_clk_phase !== 1'b0) begin
+      fail($sformatf("cfg_clk_phase is %b after %0d cycles of power-on reset", cfg_clk_phase, both_low_cycles));
     end
     phase_previous = cfg_clk_phase === 1'b1;
   end
@@ -1488,7 +1507,95 @@ module atu_tb;
     hold_enable = 1'b0;
     wait_idle();
 
+    // a second miss on a page meets its refill at every offset
+    rvalid_percent = 100;
+    for (int offset = 0; offset <= 14; offset++) begin
+      va = table_va(1, 1, 500 + offset);
+      map_random(7'd2, va, 1'b1);
+      address = model.leaf_address(7'd2, va, 1'b0);
+      hold_address = address;
+      hold_seen = 1'b0;
+      hold_enable = 1'b1;
+      send(0, 1'b0, 7'd2, va);
+      wait_hold();
+      wait_cycles(4);
+      hold_enable = 1'b0;
+      wait_cycles(offset);
+      send(1, 1'b1, 7'd2, va | 48'h28);
+      wait_idle();
+      if (reads_of(address) != 1) begin
+        fail($sformatf("a second miss %0d cycles after the walk's data made %0d leaf reads", offset,
+                       reads_of(address)));
+      end
+    end
+    rvalid_percent = 90;
+    $display("[%0d] second misses at 15 offsets from a refill checked", cycle);
+
+    for (int b = 0; b < banks; b++) begin
+      fill_set(7'd2, b);
+    end
+
     alias_pairs(7'd2);
+  endtask
+
+  // Fill the eight ways of one set, touch them in a known order and check the replaced way.
+  task automatic fill_set(bit [6:0] ctx, int bank);
+    bit [47:0] pages[$];
+    bit [47:0] va;
+    int order[8] = '{3, 1, 7, 5, 2, 0, 6, 4};
+    int mark;
+    int set;
+    set = -1;
+    for (int level2 = 1; level2 <= 8 && pages.size() < 9; level2++) begin
+      for (int upper = 0; upper < 32 && pages.size() < 9; upper++) begin
+        va = table_va(21, level2, upper * 256 + 200);
+        if (model.bank_of(va) == bank && (set < 0 || model.set_of(va) == set)) begin
+          set = model.set_of(va);
+          pages.push_back(va);
+        end
+      end
+    end
+    foreach (pages[i]) begin
+      map_random(ctx, pages[i], 1'b1);
+    end
+
+    // fill ways 0 to 7 in order
+    for (int i = 0; i < 8; i++) begin
+      send(i % 4, 1'b0, ctx, pages[i]);
+      wait_idle();
+    end
+
+    // touch every way, leaving way 3 the pseudo-LRU victim
+    mark = read_log.size();
+    foreach (order[i]) begin
+      send(i % 4, 1'(i % 2), ctx, pages[order[i]] | 48'h0000_0000_0100);
+      wait_idle();
+    end
+    if (read_log.size() != mark) begin
+      fail($sformatf("bank %0d set %0d: eight pages in eight ways made %0d walk reads", bank, set,
+                     read_log.size() - mark));
+    end
+
+    // a ninth page replaces way 3 alone
+    send(0, 1'b0, ctx, pages[8]);
+    wait_idle();
+    mark = read_log.size();
+    for (int i = 0; i < 9; i++) begin
+      if (i != 3) begin
+        send(i % 4, 1'b0, ctx, pages[i] | 48'h0000_0000_0200);
+        wait_idle();
+      end
+    end
+    if (read_log.size() != mark) begin
+      fail($sformatf("bank %0d set %0d: the ninth page replaced a way other than the pseudo-LRU one (%0d walk reads)",
+                     bank, set, read_log.size() - mark));
+    end
+    send(1, 1'b0, ctx, pages[3] | 48'h0000_0000_0300);
+    wait_idle();
+    if (read_log.size() == mark) begin
+      fail($sformatf("bank %0d set %0d: the pseudo-LRU page still hit after its way was replaced", bank, set));
+    end
+    $display("[%0d] bank %0d set %0d: eight ways and the pseudo-LRU victim checked", cycle, bank, set);
   endtask
 
   task automatic test_alias();
@@ -1547,6 +1654,40 @@ module atu_tb;
     end
     $display("[%0d] twelve large pages hit in %0d cycles at most", cycle, latency_max);
 
+    // two contexts in the other ports' large-page caches
+    program_context(7'd5);
+    map_random_large(7'd5, pages[0], 1'b1);
+    va = table_va(3, 30, 0);
+    map_random_large(7'd5, va, 1'b1);
+    for (int p = 1; p < 4; p++) begin
+      send(p, 1'b0, ctx, pages[0] | 48'h0000_0080);
+      wait_idle();
+      send(p, 1'b0, 7'd5, va | 48'h0000_0080);
+      wait_idle();
+    end
+
+    // an unrelated page shootdown leaves both entries
+    shootdown_queue.push_back(shootdown_word(KIND_PAGE, ctx, table_va(3, 31, 0)));
+    wait_shootdowns();
+    mark = read_log.size();
+    for (int p = 1; p < 4; p++) begin
+      send(p, 1'b1, ctx, pages[0] | 48'h0100_00c0);
+      send(p, 1'b0, 7'd5, va | 48'h0100_00c0);
+    end
+    wait_idle();
+    if (read_log.size() != mark) begin
+      fail($sformatf("large pages of two contexts made %0d walk reads after an unrelated shootdown",
+                     read_log.size() - mark));
+    end
+
+    // neither entry answers for the other context
+    for (int p = 1; p < 4; p++) begin
+      send(p, 1'b0, 7'd5, pages[0] | 48'h0200_0000);
+      send(p, 1'b1, ctx, va | 48'h0200_0000);
+    end
+    wait_idle();
+    $display("[%0d] large pages of two contexts checked in ports 1 to 3", cycle);
+
     // a page shootdown at another offset removes the large page
     model.remap(ctx, pages[0], 1'b1, random_leaf(1'b1));
     shootdown_queue.push_back(shootdown_word(KIND_PAGE, ctx, bank_va(3, 5, 1, 7)));
@@ -1580,7 +1721,16 @@ module atu_tb;
       ready_percent[p] = 50;
     end
     stream_write_percent = 25;
+
+    // run out of response slots before the responses drain
+    for (int p = 0; p < 4; p++) begin
+      ready_percent[p] = 0;
+    end
     start_streams(ctx);
+    wait_cycles(80);
+    for (int p = 0; p < 4; p++) begin
+      ready_percent[p] = 50;
+    end
     wait_cycles(1500);
     stop_streams();
     wait_idle();
@@ -1636,6 +1786,7 @@ module atu_tb;
     bit [47:0] large_va;
     bit [1:0] kind;
     request_t request;
+    bit [47:0] pages_held[7];
     start(4, 9);
     for (int p = 1; p < 4; p++) begin
       for (int i = 0; i < 8; i++) begin
@@ -1665,8 +1816,13 @@ module atu_tb;
       map_random(7'd4, cached_page, 1'b1);
       map_random_large(7'd4, large_va, 1'b1);
       send(0, 1'b0, 7'd4, cached_page);
-      send(0, 1'b0, 7'd4, large_va);
+      for (int p = 0; p < 4; p++) begin
+        send(p, 1'b0, 7'd4, large_va | 48'(p) << 20);
+      end
+      wait (request_queue[0].size() == 0 && request_queue[1].size() == 0 && request_queue[2].size() == 0
+            && request_queue[3].size() == 0);
       wait_port_idle(0);
+      wait_cycles(60);
       hold_address = model.leaf_address(7'd4, page, 1'b0);
       hold_seen = 1'b0;
       hold_enable = 1'b1;
@@ -1727,6 +1883,63 @@ module atu_tb;
       wait_idle();
     end
     $display("[%0d] requests at 13 offsets from the old walk's completion checked", cycle);
+
+    // a shootdown meets a large-page answer at every stage of its return
+    rvalid_percent = 100;
+    for (int offset = 0; offset <= 12; offset++) begin
+      large_va = table_va(8, 20 + offset, 0);
+      map_random_large(7'd4, large_va, 1'b1);
+      hold_address = model.leaf_address(7'd4, large_va, 1'b1);
+      hold_seen = 1'b0;
+      hold_enable = 1'b1;
+      send(2, 1'b0, 7'd4, large_va);
+      wait_hold();
+      model.remap(7'd4, large_va, 1'b1, random_leaf(1'b1));
+      hold_enable = 1'b0;
+      wait_cycles(offset);
+      shootdown_queue.push_back(shootdown_word(KIND_PAGE, 7'd4, large_va));
+      wait_shootdowns();
+      wait_idle();
+      request = make_request(1'b0, 7'd4, large_va | 48'h0010_0000);
+      request.strict_new = 1'b1;
+      request_queue[2].push_back(request);
+      wait_idle();
+    end
+    rvalid_percent = 90;
+    $display("[%0d] large-page answers at 13 offsets from a shootdown checked", cycle);
+
+    // the acknowledge waits for a response held in the last busy slot
+    for (int i = 0; i < 7; i++) begin
+      pages_held[i] = table_va(7, 3, i);
+      map_random(7'd4, pages_held[i], 1'b1);
+      send(1, 1'b0, 7'd4, pages_held[i]);
+    end
+    wait_idle();
+    ready_percent[1] = 0;
+    for (int i = 0; i < 7; i++) begin
+      send(1, 1'b0, 7'd4, pages_held[i] | 48'h40);
+    end
+    wait (request_queue[1].size() == 0);
+    wait_cycles(30);
+    page = table_va(7, 3, 7);
+    map_random(7'd4, page, 1'b1);
+    hold_address = model.leaf_address(7'd4, page, 1'b0);
+    hold_seen = 1'b0;
+    hold_enable = 1'b1;
+    send(1, 1'b0, 7'd4, page);
+    wait_hold();
+    shootdown_queue.push_back(shootdown_word(KIND_PAGE, 7'd4, table_va(9, 9, 9)));
+    wait (shootdown_busy);
+    wait_cycles(40);
+    ready_percent[1] = 100;
+    wait_cycles(30);
+    ready_percent[1] = 0;
+    hold_enable = 1'b0;
+    wait_cycles(60);
+    ready_percent[1] = 100;
+    wait_shootdowns();
+    wait_idle();
+    $display("[%0d] acknowledge after a held response in slot 7 checked", cycle);
   endtask
 
   // registers
@@ -2247,6 +2460,7 @@ module atu_tb;
     cfg_low_cycles = 0;
     cfg_high_cycles = 0;
     both_low_ago = 0;
+    both_low_cycles = 0;
     phase_previous = 1'b0;
     memory_reset();
     for (int p = 0; p < 4; p++) begin

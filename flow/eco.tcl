@@ -40,7 +40,10 @@ report_tns
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup_failures [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1]]
   set hold_failures [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1]]
-  if {$setup_failures == 0 && $hold_failures == 0} {
+  set slew_failures [sta::max_slew_violation_count]
+  set cap_failures [sta::max_capacitance_violation_count]
+  puts "eco: $setup_failures setup, $hold_failures hold, $slew_failures slew and $cap_failures capacitance failures"
+  if {$setup_failures == 0 && $hold_failures == 0 && $slew_failures == 0 && $cap_failures == 0} {
     puts "eco: timing met before round $round"
     break
   }

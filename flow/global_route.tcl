@@ -33,8 +33,11 @@ report_tns
 # Repair on the global routes
 # Each repair is followed by legalization and an incremental route, so that
 # the new and moved cells are routed before timing is read again.
+# The slew margin covers the difference between the global-route estimate
+# and the extracted wires, which left a hold buffer 11 ps over its slew
+# limit at sign-off.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -177,14 +177,16 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Power grid
-# Straps are given as width, pitch and offset in um.
+# Straps are given as width, pitch and offset in um. The pitches are half
+# those of the first grid, which dropped 47% of VDD at the SRAMs farthest
+# from a bump because every strap layer was too sparse to share the current.
 set power_layers {M8 M9}
 set rail_width 0.018
-set m5_strap {0.12 10.8 0.3}
-set m6_strap {0.288 21.6 2.0}
-set m7_strap {0.288 21.6 4.0}
-set m8_strap {1.6 27.0 6.0}
-set m9_strap {1.6 27.0 6.0}
+set m5_strap {0.12 5.4 0.3}
+set m6_strap {0.288 10.8 2.0}
+set m7_strap {0.288 10.8 4.0}
+set m8_strap {1.6 13.5 6.0}
+set m9_strap {1.6 13.5 6.0}
 
 # Scan
 # The reset synchronizers' two asynchronous stages stay plain flops.
@@ -241,3 +243,7 @@ foreach flavour {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
 }
+
+# Electrical margins of the routed repair
+set slew_margin 20
+set cap_margin 20

@@ -170,26 +170,52 @@ modes = ["func"]
 reason = "asserted asynchronously and released through the two-stage atu_reset_sync on cfg_clk"
 
 # Power
-# The bumps are assumed in a regular array on M9: a bump of each net every
-# 54 um across and 50 um up (rows at 25, 75 and 125 um), the two nets
-# offset by 13.5 um. Each bump feeds one point on the M9 strap under it. The
-# M9 straps are 1.6 um wide at a 27 um pitch per net, VDD at 19.5 um and
-# VSS at 6 um from the west edge, so every second strap of a net carries a
-# bump column. The straps through the keep-out are cut, and no bump falls
-# in it.
+# The bumps are assumed as 16 um pads in a regular array, both nets on the
+# same columns (x = 20, 74, 128, 182 and 236 um), VDD pads at y = 15, 65 and
+# 115 um and VSS pads at y = 40, 90 and 140 um. A pad feeds every M9 strap
+# of its net that lies under it, at three points 6 um apart. The M9 straps
+# are 1.6 um wide at a 13.5 um pitch per net, VSS at 6 um and VDD at
+# 12.75 um from the west edge, and those through the keep-out are cut.
 [power]
 workload = "test=workload"
 sources.VDD = [
-    ["M9", 19.5, 25.0], ["M9", 19.5, 75.0], ["M9", 19.5, 125.0],
-    ["M9", 73.5, 25.0], ["M9", 73.5, 75.0], ["M9", 73.5, 125.0],
-    ["M9", 127.5, 25.0], ["M9", 127.5, 75.0], ["M9", 127.5, 125.0],
-    ["M9", 181.5, 25.0], ["M9", 181.5, 75.0], ["M9", 181.5, 125.0],
-    ["M9", 235.5, 25.0], ["M9", 235.5, 75.0], ["M9", 235.5, 125.0],
+    ["M9", 12.75, 9], ["M9", 12.75, 15], ["M9", 12.75, 21], ["M9", 26.25, 9],
+    ["M9", 26.25, 15], ["M9", 26.25, 21], ["M9", 12.75, 59], ["M9", 12.75, 65],
+    ["M9", 12.75, 71], ["M9", 26.25, 59], ["M9", 26.25, 65], ["M9", 26.25, 71],
+    ["M9", 12.75, 109], ["M9", 12.75, 115], ["M9", 12.75, 121], ["M9", 26.25, 109],
+    ["M9", 26.25, 115], ["M9", 26.25, 121], ["M9", 66.75, 9], ["M9", 66.75, 15],
+    ["M9", 66.75, 21], ["M9", 80.25, 9], ["M9", 80.25, 15], ["M9", 80.25, 21],
+    ["M9", 66.75, 59], ["M9", 66.75, 65], ["M9", 66.75, 71], ["M9", 80.25, 59],
+    ["M9", 80.25, 65], ["M9", 80.25, 71], ["M9", 66.75, 109], ["M9", 66.75, 115],
+    ["M9", 66.75, 121], ["M9", 80.25, 109], ["M9", 80.25, 115], ["M9", 80.25, 121],
+    ["M9", 120.75, 9], ["M9", 120.75, 15], ["M9", 120.75, 21], ["M9", 134.25, 9],
+    ["M9", 134.25, 15], ["M9", 134.25, 21], ["M9", 120.75, 59], ["M9", 120.75, 65],
+    ["M9", 120.75, 71], ["M9", 134.25, 59], ["M9", 134.25, 65], ["M9", 134.25, 71],
+    ["M9", 120.75, 115], ["M9", 120.75, 121], ["M9", 134.25, 109], ["M9", 134.25, 115],
+    ["M9", 134.25, 121], ["M9", 174.75, 9], ["M9", 174.75, 15], ["M9", 174.75, 21],
+    ["M9", 188.25, 9], ["M9", 188.25, 15], ["M9", 188.25, 21], ["M9", 174.75, 59],
+    ["M9", 174.75, 65], ["M9", 174.75, 71], ["M9", 188.25, 59], ["M9", 188.25, 65],
+    ["M9", 188.25, 71], ["M9", 174.75, 109], ["M9", 174.75, 115], ["M9", 174.75, 121],
+    ["M9", 188.25, 109], ["M9", 188.25, 115], ["M9", 188.25, 121], ["M9", 228.75, 9],
+    ["M9", 228.75, 15], ["M9", 228.75, 21], ["M9", 228.75, 59], ["M9", 228.75, 65],
+    ["M9", 228.75, 71], ["M9", 228.75, 109], ["M9", 228.75, 115], ["M9", 228.75, 121],
 ]
 sources.VSS = [
-    ["M9", 6.0, 25.0], ["M9", 6.0, 75.0], ["M9", 6.0, 125.0],
-    ["M9", 60.0, 25.0], ["M9", 60.0, 75.0], ["M9", 60.0, 125.0],
-    ["M9", 114.0, 25.0], ["M9", 114.0, 75.0], ["M9", 114.0, 125.0],
-    ["M9", 168.0, 25.0], ["M9", 168.0, 75.0], ["M9", 168.0, 125.0],
-    ["M9", 222.0, 25.0], ["M9", 222.0, 75.0], ["M9", 222.0, 125.0],
+    ["M9", 19.5, 34], ["M9", 19.5, 40], ["M9", 19.5, 46], ["M9", 19.5, 84],
+    ["M9", 19.5, 90], ["M9", 19.5, 96], ["M9", 19.5, 134], ["M9", 19.5, 140],
+    ["M9", 19.5, 146], ["M9", 73.5, 34], ["M9", 73.5, 40], ["M9", 73.5, 46],
+    ["M9", 73.5, 84], ["M9", 73.5, 90], ["M9", 73.5, 96], ["M9", 73.5, 134],
+    ["M9", 73.5, 140], ["M9", 73.5, 146], ["M9", 127.5, 34], ["M9", 127.5, 40],
+    ["M9", 127.5, 46], ["M9", 127.5, 84], ["M9", 127.5, 134], ["M9", 127.5, 140],
+    ["M9", 127.5, 146], ["M9", 181.5, 34], ["M9", 181.5, 40], ["M9", 181.5, 46],
+    ["M9", 181.5, 84], ["M9", 181.5, 90], ["M9", 181.5, 96], ["M9", 181.5, 134],
+    ["M9", 181.5, 140], ["M9", 181.5, 146], ["M9", 235.5, 34], ["M9", 235.5, 40],
+    ["M9", 235.5, 46], ["M9", 235.5, 84], ["M9", 235.5, 90], ["M9", 235.5, 96],
+    ["M9", 235.5, 134], ["M9", 235.5, 140], ["M9", 235.5, 146],
 ]
+
+# Coverage
+[[coverage.exclude]]
+module = "atu_cfg"
+text = ["end else if (fault_log_count != 16'hFFFF) begin"]
+reason = "the count saturates only after 65,535 faults, which no run of a few thousand cycles reaches"

@@ -30,7 +30,7 @@ SIMULATE = poppy sim
 # so the job runs in the real build folder with its inputs one level down.
 EQ_DIR = $(shell realpath -m $(BUILD)/eqcheck)
 EQ_JOB_TEMPLATE := tools/eqcheck/atu.yaml
-EQ_NETLIST ?= $(if $(wildcard $(BUILD)/3_place.odb),$(BUILD)/3_place.v,$(BUILD)/1_synth.v)
+EQ_NETLIST ?= $(BUILD)/6_final.v
 EQ_DROPPED_PORTS := scan_out
 
 $(BUILD)/reference.v: $(BUILD)/1_synth.sha1

@@ -332,8 +332,8 @@ banks: 12,895 um2 of cells and 8,948.5 um2 of macros (17 x 361.15 um2 and
 4 x 702.24 um2). At 62% starting utilization, counted as cell and macro area
 over core area, that needs 35,232 um2, or 237.43 x 148.39 um at 1.6:1. The
 core is snapped to the site and track grid (0.432 um across, 2.16 um up) at
-237.6 x 149.04 um, and the die equals the core. The outline is fixed at RTL
-freeze in ``flow/settings.tcl``. The keep-out for the endpoint's thermal and
+237.6 x 149.04 um, and the die equals the core. The outline was fixed at RTL freeze
+in ``flow/settings.tcl``: 237.6 x 149.04 um, 35,412 um2. The keep-out for the endpoint's thermal and
 process monitor is 24 x 24 um on every layer, centered on the vertical
 midline a third of the core height down from the north edge, at x 106.8 to
 130.8 um and y 87.36 to 111.36 um.

@@ -40,12 +40,32 @@ fix.
    * - `03 <r03_port_buffers.rst>`_
      - 2
      - GDS, whole sign-off
-     - @R03_WNS@
+     - +2.2 ps (sign-off +10.9 ps)
      - 0
-     - @R03_HOLD@
+     - +9.2 ps (sign-off +9.4 ps)
      - 0
      - 0
-     - @R03_AREA@
+     - 15,507 um2
+
+   * - 04
+     - 2
+     - GDS (halved grid, status reset), sign-off running at this commit
+     - +12.2 ps
+     - 0
+     - +6.6 ps
+     - 0
+     - 0
+     - see run 04 when recorded
+
+The trial of the halved grid (between runs 03 and 04, scratch build, only
+``power`` and ``ir`` run) gave::
+
+    FAIL  ir   drop/VDD: 6.5041 % (at most 3), 45.5 mV at g_bank[1].u_bank.g_way[4].u_sram.u_macro (8.36, 10.8)
+               drop/VSS: 12.942 % (at most 3), 90.6 mV at g_bank[1].u_bank.g_way[4].u_sram.u_macro (8.36, 10.416)
+
+Both worst points sit at the SRAM in the south-west corner, the farthest
+from a pad of the first bump array. Run 04 uses pads of both nets on the
+same five columns.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run, for
 the sign-off command's record check.

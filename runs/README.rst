@@ -47,15 +47,15 @@ fix.
      - 0
      - 15,507 um2
 
-   * - 04
+   * - `04 <r04_halved_grid.rst>`_
      - 2
-     - GDS (halved grid, status reset), sign-off running at this commit
+     - GDS; sign-off power, IR and electrical only
      - +12.2 ps
      - 0
      - +6.6 ps
      - 0
      - 0
-     - see run 04 when recorded
+     - 15,600 um2 (router's figure)
 
 The trial of the halved grid (between runs 03 and 04, scratch build, only
 ``power`` and ``ir`` run) gave::

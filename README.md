@@ -14,8 +14,9 @@ layout on ASAP7 at 1.2 GHz (SS, 0.63 V, 100 C), built at two TLB banks with
 
 The design is **not signed off**. The last whole `signoff run` (run 03 in
 [runs/](runs/README.rst)) ended `SIGNOFF FAIL` with 23 checks passed and
-mutants, gate simulation, IR drop and one slew limit failed. The fixes for
-all four are in this commit, and run 04 repeats the sign-off on them.
+mutants, gate simulation, IR drop and one slew limit failed. This commit
+carries the fixes; run 04 rebuilt the layout with them and ran the power,
+IR and electrical checks only (electrical now passes, IR still misses).
 Figures come from run 03 unless a row says otherwise.
 
 ## Targets
@@ -31,7 +32,7 @@ Figures come from run 03 unless a row says otherwise.
 | Insertion delay cfg_clk, SS | 450 ps | 214.2 ps | 03 |
 | Hold buffers | < 7% of cell area | 1.17% | 03 |
 | SLVT cells | <= 25% of cells | 4.72% | 03 |
-| Static IR drop per rail | 3% | 46.9% VDD, 30.7% VSS (run 03); 6.5% / 12.9% with the halved grid (trial) | 03, open |
+| Static IR drop per rail | 3% | 6.19% VDD, 7.88% VSS (46.9% / 30.7% in run 03) | 04, open |
 | Translations a cycle, conflict-free hits | 4.0 (locked) | 2.00 at two banks; 4.00 at four banks (`scripts/bench_banks.sh 4`) | 03, open |
 | Hit latency | 7 cycles | 7 | 03 |
 | Router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | 03 |
@@ -57,8 +58,10 @@ hand-off views (`make handoff`).
 
 Open, each listed in `signoff/pending` or `tb/pending`:
 
-- Static IR drop. The first grid was far too sparse. The halved grid of
-  this commit is the second of the attempts and still misses 3%.
+- Static IR drop, 6.19% and 7.88% against 3%. The first grid was far too
+  sparse, and the halved grid of this commit still misses.
+- No whole sign-off has run on the layout of this commit. Run 04 ran
+  power, IR and electrical on it.
 - Mutants, 25 of 30 caught over all modules against 26 needed.
 - The four-translation goal, as above.
 

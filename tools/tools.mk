@@ -47,7 +47,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb
 comma := ,
 EQ_LIBERTY := $(subst ' ','$(comma) ',$(strip $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(lib)')))
 
-eqcheck: $(BUILD)/reference.v $(EQ_NETLIST)
+equivalence: $(BUILD)/reference.v $(EQ_NETLIST)
 	@echo "eqcheck: proving $(EQ_NETLIST) against the RTL"
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in

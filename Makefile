@@ -17,7 +17,7 @@ export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final eqcheck early bench model clean FORCE floorplan-check route-check pictures handoff signoff signoff-own
+.PHONY: synth floorplan place cts route final equivalence early bench model clean FORCE floorplan-check route-check pictures handoff signoff signoff-own
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb

@@ -82,7 +82,7 @@ The design is flat, so no timing across a hierarchy is needed.
 | `make signoff` | the whole flow, then `signoff run signoff/atu.toml` and the project's own scripts |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make model` | the Murphi models (outside CI; needs Debian's `rumur`) |
-| `make eqcheck` | proves the last netlist of the flow equal to the RTL |
+| `make equivalence` | proves the last netlist of the flow equal to the RTL |
 | `.ci/run` | what CI runs on every landing |
 
 `BANKS` (2 or 4) and `THREADS` can be given to make. Build outputs go to

@@ -6,8 +6,11 @@ scale-up endpoint. It maps a 48-bit global virtual address with a 7-bit
 context to an 8-bit peer ID and a 40-bit peer physical address, for 64 KB and
 512 MB pages, by walking three-level tables in fabric memory. The die holds
 eight endpoints, each with one copy of this layout. The unit is one flat
-layout on ASAP7, timed at 1.2 GHz at the slow corner (SS, 0.63 V, 100 C),
-with about 83,000 placed cells and 37 SRAM macros.
+layout on ASAP7, timed at 1.2 GHz at the slow corner (SS, 0.63 V, 100 C).
+It is built with two TLB banks, which gives about 91,000 synthesized cells
+and 21 SRAM macros. The plan's estimate for that size is about 55,000 cells,
+a third fewer than the 83,000 planned at four banks (see Units for how the
+size was chosen).
 
 What you see at the ports and registers is specified in the interface
 document (Woodchuck-ATU interface). This document describes how the unit is

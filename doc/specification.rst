@@ -367,23 +367,123 @@ near the midline.
 Pins: the west edge carries the request ports 0 to 3 from north to south, the
 east edge the walk master and the shootdown port, and the south edge the
 AXI4-Lite port, the clock (at the middle of the edge), the resets,
-``cfg_clk_phase`` and scan. Pins keep 0.3 um away from every M5, M6 and M7
-power strap.
+``cfg_clk_phase`` and scan. South pins keep 0.3 um away from every M7 rail
+strap, whose via stack reaches the bottom rail.
 
 At four banks the same scripts place ten macro columns a strip with five
 channels of 24.8 um on a 291.2 x 181.4 um outline, with the keep-out just
 south of the north strip.
 
-Power, layers and test
-----------------------
+Power grid
+----------
 
-Signals use M1 to M7. Power uses the M1 and M2 rails, straps on M5 to M7
-that reach the cells and the SRAM supply pins, and a mesh on M8 and M9 (1.6
-um straps at a 27 um pitch for each net), with the supply pins on M9. The keep-out is a blockage on every layer,
-the grid included. The static drop is at most 3% on each rail. The IR
-analysis takes 1.2 mW for each 128x64 macro and 2.0 mW for each 256x64, and
-is fed at the bump points that the sign-off configuration states, never
-along every strap.
+Signals use M1 to M7 and power uses M8 and M9, with the supply pins on M9.
+The cells take their supply from the M1 and M2 rails, and the SRAMs from
+their horizontal M4 bars. Both reach a mesh of M8 and M9 straps, which the
+chip's bumps feed from above. The keep-out is a blockage on every layer,
+the grid included.
+
+Narrow M7 straps stand between the rails and the mesh. A via stack from a
+rail straight to M9 would pass through the M8 straps, and each M8 strap
+covers rails of both nets (they alternate every 0.27 um), so a stack from a
+rail of the other net would short to it. Those rails would then have no
+connection at all. The M7 straps are the narrowest entry of the M7 width
+table that holds two cuts a via (0.16 um), and they are the only grid
+shapes on a signal layer outside the SRAMs. Over each SRAM, M7 straps of
+0.288 um at a 2.688 um pitch per net drop onto every M4 bar and join the M8
+straps. M7 wires must lie on the M7 tracks, so its pitches are whole
+multiples of two tracks (0.128 um). Run 05 in ``runs/`` shows the grid trials.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch per net
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails on every row edge
+   * - M7
+     - 0.16 um
+     - 6.784 um
+     - rail straps, via stacks down to M2
+   * - M7 over SRAMs
+     - 0.288 um
+     - 2.688 um
+     - via stacks down to the M4 bars
+   * - M8
+     - 2.0 um
+     - 6.75 um
+     - mesh
+   * - M9
+     - 2.0 um
+     - 6.75 um
+     - mesh and supply pins
+
+Bump array
+~~~~~~~~~~
+
+The IR figure assumes the chip's bump array above the block: 16 um pads in
+columns at x = 20, 74, 128, 182 and 236 um, with VDD pads at y = 15, 65 and
+115 um and VSS pads at y = 40, 90 and 140 um. Each net's pads are thus 54 um
+apart across and 50 um apart up, and the two nets alternate every 25 um.
+That pitch is an assumption of a fine-pitch micro-bump array of about 50 um,
+with the column pitch set to eight M9 strap pitches so that every column
+lies over the straps at the same place. The block does not own the bumps,
+and its grid must meet the drop with this array as it is. A pad feeds every
+M9 strap of its net under it, at three points 6 um apart
+(``scripts/bump_sources.py`` writes them into the sign-off configuration).
+
+Drop budget
+~~~~~~~~~~~
+
+The static drop is at most 3% of each rail (21 mV of the 0.7 V that the IR
+analysis uses). At the workload's 149.7 mW (run 03) each rail carries
+214 mA, about 6.9 uA per um2 of cell area. The SRAMs count 1.2 mW for each
+128x64 macro and 2.0 mW for each 256x64. The budget is shared as below, and
+the lower parts follow from the kit's resistances (M1 1.268, M2 0.832 and
+M7 0.401 ohm a square, 17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2
+on V6 and V7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget
+     - Estimate
+   * - rails between M7 straps (3.7 uA/um, 27.9 ohm/um, fed every 6.78 um)
+     - 0.3%
+     - 0.6 mV (0.08%)
+   * - via stack M2 to M7 (two cuts a layer, 25 uA)
+     - 0.2%
+     - 0.8 mV (0.12%)
+   * - M7 strap between M8 straps (0.31 mA, 2.5 ohm/um)
+     - 0.2%
+     - 0.7 mV (0.09%)
+   * - SRAM bars to M8 (1.7 mA over 168 stacks a net)
+     - 0.3%
+     - under 0.1 mV
+   * - M8 and M9 mesh from the pads
+     - 1.5%
+     - trials, see below
+   * - margin
+     - 0.5%
+     -
+
+The mesh takes most of the drop, because each pad reaches only the M9
+straps under it and the current must spread from there through both mesh
+layers. With straps of the layers' largest width (2.0 um) at a 6.75 um
+pitch per net, each layer has 1.35 ohm a square per net, and three straps
+of each net lie under every pad. In the trials on the run 04 layout, a
+13.5 um pitch with 1.6 um straps (the earlier mesh) left the far corners of
+the north SRAM strip at 4.2%, a 10.8 um pitch with 2.0 um straps at 3.05%,
+6.75 um with 1.6 um straps at 1.70% and 6.75 um with 2.0 um straps at
+1.28% of VDD.
+
+Scan
+----
 
 Every flop except the reset synchronizers is swapped to a scan flop after
 the floorplan and stitched by location into 16 chains after the first global

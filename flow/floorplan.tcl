@@ -227,19 +227,15 @@ foreach inst [$block getInsts] {
 lappend pin_excludes -exclude top:*
 
 # Keep the pins off the straps
-# The M5, M6 and M7 straps run onto the die edge, and a pin beside a strap
-# end breaks the end-of-line rules, so every strap and 0.3 um on either side
-# of it is closed to pins. Each strap pitch holds a VDD and a VSS strap.
+# Each M7 strap reaches the south edge, with a via stack down to the bottom
+# rail under it, so every strap and 0.3 um on either side of it is closed to
+# the south pins on M5. Each strap pitch holds a VDD and a VSS strap.
 set strap_margin 0.3
-foreach {strap sides length} [list m5 bottom $core_width m7 bottom $core_width m6 {left right} $core_height] {
-  lassign [set ${strap}_strap] width pitch offset
-  for {set start $offset} {$start < $length} {set start [expr {$start + $pitch / 2}]} {
-    set low [expr {max(0, $start - $strap_margin)}]
-    set high [expr {min($length, $start + $width + $strap_margin)}]
-    foreach side $sides {
-      lappend pin_excludes -exclude $side:$low-$high
-    }
-  }
+lassign $m7_strap width pitch offset
+for {set start $offset} {$start < $core_width} {set start [expr {$start + $pitch / 2}]} {
+  set low [expr {max(0, $start - $width / 2 - $strap_margin)}]
+  set high [expr {min($core_width, $start + $width / 2 + $strap_margin)}]
+  lappend pin_excludes -exclude bottom:$low-$high
 }
 
 # Order the request ports north to south

@@ -13,35 +13,38 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
-# Rails on M1 and M2 climb through sparse M5, M6 and M7 straps to the M8 and
-# M9 mesh, which carries the supply pins. The straps end on the die edge,
-# since the die is the core and pdngen's default overshoots it by 9 nm.
+# Rails on M1 and M2 reach the M8 and M9 mesh through narrow M7 straps. A
+# via stack from a rail straight to M9 would pass through the M8 straps, and
+# each M8 strap covers rails of both nets, so the other net's rails under it
+# would stay unconnected. The straps end on the die edge, since the die is
+# the core and the default overshoots it by 9 nm.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach layer {M5 M6 M7 M8 M9} {
+# Only M7 of these layers holds its wires to the routing tracks.
+foreach layer {M7 M8 M9} {
   lassign [set [string tolower $layer]_strap] width pitch offset
+  set snap [expr {$layer eq "M7" ? "-snap_to_grid" : ""}]
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
-    -spacing [expr {$pitch / 2 - $width}] -extend_to_boundary
+    -spacing [expr {$pitch / 2 - $width}] -starts_with GROUND -extend_to_boundary {*}$snap
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
 # The deck wants 45 nm between V6 cuts and wider spacing on V8 than the
 # default arrays give.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the macro supply pins
-# The SRAM supplies are horizontal M4 bars. Each macro gets M5 straps at the
-# core's pitch that drop onto the bars and join the M6 straps above.
+# The SRAM supplies are horizontal M4 bars. Each macro gets M7 straps that
+# drop onto every bar through a via stack and join the M8 straps above.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells [list $way_master $walk_cache_master] -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid macros -layer M5 -width [lindex $m5_strap 0] -pitch [lindex $m5_strap 1] \
-  -offset [lindex $m5_strap 2] -spacing [expr {[lindex $m5_strap 1] / 2 - [lindex $m5_strap 0]}]
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+lassign $macro_m7_strap width pitch offset
+add_pdn_stripe -grid macros -layer M7 -width $width -pitch $pitch -offset $offset \
+  -spacing [expr {$pitch / 2 - $width}] -starts_with GROUND -snap_to_grid
+add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 

@@ -177,16 +177,18 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Power grid
-# Straps are given as width, pitch and offset in um. The pitches are half
-# those of the first grid, which dropped 47% of VDD at the SRAMs farthest
-# from a bump because every strap layer was too sparse to share the current.
+# Straps are given as width, pitch per net and offset of the first VSS
+# strap's centre line, in um. The mesh figures are derived in the
+# specification (Power grid). M7 holds the narrowest straps of its width
+# table that take two cuts a via, only to bring the rails up to the mesh.
+# M7 wires must lie on its tracks (0.016 um plus a multiple of 0.064 um), so
+# its pitch is a multiple of two tracks and its offset lies on a track.
 set power_layers {M8 M9}
 set rail_width 0.018
-set m5_strap {0.12 5.4 0.3}
-set m6_strap {0.288 10.8 2.0}
-set m7_strap {0.288 10.8 4.0}
-set m8_strap {1.6 13.5 6.0}
-set m9_strap {1.6 13.5 6.0}
+set m7_strap {0.16 6.784 3.024}
+set m8_strap {2.0 6.75 2.0}
+set m9_strap {2.0 6.75 2.0}
+set macro_m7_strap {0.288 2.688 0.528}
 
 # Scan
 # The reset synchronizers' two asynchronous stages stay plain flops.

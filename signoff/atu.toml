@@ -170,48 +170,67 @@ modes = ["func"]
 reason = "asserted asynchronously and released through the two-stage atu_reset_sync on cfg_clk"
 
 # Power
-# The bumps are assumed as 16 um pads in a regular array, both nets on the
-# same columns (x = 20, 74, 128, 182 and 236 um), VDD pads at y = 15, 65 and
-# 115 um and VSS pads at y = 40, 90 and 140 um. A pad feeds every M9 strap
-# of its net that lies under it, at three points 6 um apart. The M9 straps
-# are 1.6 um wide at a 13.5 um pitch per net, VSS at 6 um and VDD at
-# 12.75 um from the west edge, and those through the keep-out are cut.
+# The bump array of the chip is given in the specification (Power grid). A
+# 16 um pad feeds every M9 strap of its net that lies under it, at three
+# points 6 um apart. The sources below are written by
+# scripts/bump_sources.py from the array and the M9 straps of
+# flow/settings.tcl.
 [power]
 workload = "test=workload"
 sources.VDD = [
-    ["M9", 12.75, 9], ["M9", 12.75, 15], ["M9", 12.75, 21], ["M9", 26.25, 9],
-    ["M9", 26.25, 15], ["M9", 26.25, 21], ["M9", 12.75, 59], ["M9", 12.75, 65],
-    ["M9", 12.75, 71], ["M9", 26.25, 59], ["M9", 26.25, 65], ["M9", 26.25, 71],
-    ["M9", 12.75, 109], ["M9", 12.75, 115], ["M9", 12.75, 121], ["M9", 26.25, 109],
-    ["M9", 26.25, 115], ["M9", 26.25, 121], ["M9", 66.75, 9], ["M9", 66.75, 15],
-    ["M9", 66.75, 21], ["M9", 80.25, 9], ["M9", 80.25, 15], ["M9", 80.25, 21],
-    ["M9", 66.75, 59], ["M9", 66.75, 65], ["M9", 66.75, 71], ["M9", 80.25, 59],
-    ["M9", 80.25, 65], ["M9", 80.25, 71], ["M9", 66.75, 109], ["M9", 66.75, 115],
-    ["M9", 66.75, 121], ["M9", 80.25, 109], ["M9", 80.25, 115], ["M9", 80.25, 121],
-    ["M9", 120.75, 9], ["M9", 120.75, 15], ["M9", 120.75, 21], ["M9", 134.25, 9],
-    ["M9", 134.25, 15], ["M9", 134.25, 21], ["M9", 120.75, 59], ["M9", 120.75, 65],
-    ["M9", 120.75, 71], ["M9", 134.25, 59], ["M9", 134.25, 65], ["M9", 134.25, 71],
-    ["M9", 120.75, 115], ["M9", 120.75, 121], ["M9", 134.25, 109], ["M9", 134.25, 115],
-    ["M9", 134.25, 121], ["M9", 174.75, 9], ["M9", 174.75, 15], ["M9", 174.75, 21],
-    ["M9", 188.25, 9], ["M9", 188.25, 15], ["M9", 188.25, 21], ["M9", 174.75, 59],
-    ["M9", 174.75, 65], ["M9", 174.75, 71], ["M9", 188.25, 59], ["M9", 188.25, 65],
-    ["M9", 188.25, 71], ["M9", 174.75, 109], ["M9", 174.75, 115], ["M9", 174.75, 121],
-    ["M9", 188.25, 109], ["M9", 188.25, 115], ["M9", 188.25, 121], ["M9", 228.75, 9],
-    ["M9", 228.75, 15], ["M9", 228.75, 21], ["M9", 228.75, 59], ["M9", 228.75, 65],
-    ["M9", 228.75, 71], ["M9", 228.75, 109], ["M9", 228.75, 115], ["M9", 228.75, 121],
+    ["M9", 12.125, 9], ["M9", 12.125, 15], ["M9", 12.125, 21], ["M9", 18.875, 9],
+    ["M9", 18.875, 15], ["M9", 18.875, 21], ["M9", 25.625, 9], ["M9", 25.625, 15],
+    ["M9", 25.625, 21], ["M9", 12.125, 59], ["M9", 12.125, 65], ["M9", 12.125, 71],
+    ["M9", 18.875, 59], ["M9", 18.875, 65], ["M9", 18.875, 71], ["M9", 25.625, 59],
+    ["M9", 25.625, 65], ["M9", 25.625, 71], ["M9", 12.125, 109], ["M9", 12.125, 115],
+    ["M9", 12.125, 121], ["M9", 18.875, 109], ["M9", 18.875, 115], ["M9", 18.875, 121],
+    ["M9", 25.625, 109], ["M9", 25.625, 115], ["M9", 25.625, 121], ["M9", 66.125, 9],
+    ["M9", 66.125, 15], ["M9", 66.125, 21], ["M9", 72.875, 9], ["M9", 72.875, 15],
+    ["M9", 72.875, 21], ["M9", 79.625, 9], ["M9", 79.625, 15], ["M9", 79.625, 21],
+    ["M9", 66.125, 59], ["M9", 66.125, 65], ["M9", 66.125, 71], ["M9", 72.875, 59],
+    ["M9", 72.875, 65], ["M9", 72.875, 71], ["M9", 79.625, 59], ["M9", 79.625, 65],
+    ["M9", 79.625, 71], ["M9", 66.125, 109], ["M9", 66.125, 115], ["M9", 66.125, 121],
+    ["M9", 72.875, 109], ["M9", 72.875, 115], ["M9", 72.875, 121], ["M9", 79.625, 109],
+    ["M9", 79.625, 115], ["M9", 79.625, 121], ["M9", 120.125, 9], ["M9", 120.125, 15],
+    ["M9", 120.125, 21], ["M9", 126.875, 9], ["M9", 126.875, 15], ["M9", 126.875, 21],
+    ["M9", 133.625, 9], ["M9", 133.625, 15], ["M9", 133.625, 21], ["M9", 120.125, 59],
+    ["M9", 120.125, 65], ["M9", 120.125, 71], ["M9", 126.875, 59], ["M9", 126.875, 65],
+    ["M9", 126.875, 71], ["M9", 133.625, 59], ["M9", 133.625, 65], ["M9", 133.625, 71],
+    ["M9", 120.125, 115], ["M9", 120.125, 121], ["M9", 126.875, 115], ["M9", 126.875, 121],
+    ["M9", 133.625, 109], ["M9", 133.625, 115], ["M9", 133.625, 121], ["M9", 174.125, 9],
+    ["M9", 174.125, 15], ["M9", 174.125, 21], ["M9", 180.875, 9], ["M9", 180.875, 15],
+    ["M9", 180.875, 21], ["M9", 187.625, 9], ["M9", 187.625, 15], ["M9", 187.625, 21],
+    ["M9", 174.125, 59], ["M9", 174.125, 65], ["M9", 174.125, 71], ["M9", 180.875, 59],
+    ["M9", 180.875, 65], ["M9", 180.875, 71], ["M9", 187.625, 59], ["M9", 187.625, 65],
+    ["M9", 187.625, 71], ["M9", 174.125, 109], ["M9", 174.125, 115], ["M9", 174.125, 121],
+    ["M9", 180.875, 109], ["M9", 180.875, 115], ["M9", 180.875, 121], ["M9", 187.625, 109],
+    ["M9", 187.625, 115], ["M9", 187.625, 121], ["M9", 228.125, 9], ["M9", 228.125, 15],
+    ["M9", 228.125, 21], ["M9", 234.875, 9], ["M9", 234.875, 15], ["M9", 234.875, 21],
+    ["M9", 228.125, 59], ["M9", 228.125, 65], ["M9", 228.125, 71], ["M9", 234.875, 59],
+    ["M9", 234.875, 65], ["M9", 234.875, 71], ["M9", 228.125, 109], ["M9", 228.125, 115],
+    ["M9", 228.125, 121], ["M9", 234.875, 109], ["M9", 234.875, 115], ["M9", 234.875, 121],
 ]
 sources.VSS = [
-    ["M9", 19.5, 34], ["M9", 19.5, 40], ["M9", 19.5, 46], ["M9", 19.5, 84],
-    ["M9", 19.5, 90], ["M9", 19.5, 96], ["M9", 19.5, 134], ["M9", 19.5, 140],
-    ["M9", 19.5, 146], ["M9", 73.5, 34], ["M9", 73.5, 40], ["M9", 73.5, 46],
-    ["M9", 73.5, 84], ["M9", 73.5, 90], ["M9", 73.5, 96], ["M9", 73.5, 134],
-    ["M9", 73.5, 140], ["M9", 73.5, 146], ["M9", 127.5, 34], ["M9", 127.5, 40],
-    ["M9", 127.5, 46], ["M9", 127.5, 84], ["M9", 127.5, 134], ["M9", 127.5, 140],
-    ["M9", 127.5, 146], ["M9", 181.5, 34], ["M9", 181.5, 40], ["M9", 181.5, 46],
-    ["M9", 181.5, 84], ["M9", 181.5, 90], ["M9", 181.5, 96], ["M9", 181.5, 134],
-    ["M9", 181.5, 140], ["M9", 181.5, 146], ["M9", 235.5, 34], ["M9", 235.5, 40],
-    ["M9", 235.5, 46], ["M9", 235.5, 84], ["M9", 235.5, 90], ["M9", 235.5, 96],
-    ["M9", 235.5, 134], ["M9", 235.5, 140], ["M9", 235.5, 146],
+    ["M9", 15.5, 34], ["M9", 15.5, 40], ["M9", 15.5, 46], ["M9", 22.25, 34],
+    ["M9", 22.25, 40], ["M9", 22.25, 46], ["M9", 15.5, 84], ["M9", 15.5, 90],
+    ["M9", 15.5, 96], ["M9", 22.25, 84], ["M9", 22.25, 90], ["M9", 22.25, 96],
+    ["M9", 15.5, 134], ["M9", 15.5, 140], ["M9", 15.5, 146], ["M9", 22.25, 134],
+    ["M9", 22.25, 140], ["M9", 22.25, 146], ["M9", 69.5, 34], ["M9", 69.5, 40],
+    ["M9", 69.5, 46], ["M9", 76.25, 34], ["M9", 76.25, 40], ["M9", 76.25, 46],
+    ["M9", 69.5, 84], ["M9", 69.5, 90], ["M9", 69.5, 96], ["M9", 76.25, 84],
+    ["M9", 76.25, 90], ["M9", 76.25, 96], ["M9", 69.5, 134], ["M9", 69.5, 140],
+    ["M9", 69.5, 146], ["M9", 76.25, 134], ["M9", 76.25, 140], ["M9", 76.25, 146],
+    ["M9", 123.5, 34], ["M9", 123.5, 40], ["M9", 123.5, 46], ["M9", 130.25, 34],
+    ["M9", 130.25, 40], ["M9", 130.25, 46], ["M9", 123.5, 84], ["M9", 130.25, 84],
+    ["M9", 123.5, 134], ["M9", 123.5, 140], ["M9", 123.5, 146], ["M9", 130.25, 134],
+    ["M9", 130.25, 140], ["M9", 130.25, 146], ["M9", 177.5, 34], ["M9", 177.5, 40],
+    ["M9", 177.5, 46], ["M9", 184.25, 34], ["M9", 184.25, 40], ["M9", 184.25, 46],
+    ["M9", 177.5, 84], ["M9", 177.5, 90], ["M9", 177.5, 96], ["M9", 184.25, 84],
+    ["M9", 184.25, 90], ["M9", 184.25, 96], ["M9", 177.5, 134], ["M9", 177.5, 140],
+    ["M9", 177.5, 146], ["M9", 184.25, 134], ["M9", 184.25, 140], ["M9", 184.25, 146],
+    ["M9", 231.5, 34], ["M9", 231.5, 40], ["M9", 231.5, 46], ["M9", 231.5, 84],
+    ["M9", 231.5, 90], ["M9", 231.5, 96], ["M9", 231.5, 134], ["M9", 231.5, 140],
+    ["M9", 231.5, 146],
 ]
 
 # Coverage

@@ -1,7 +1,7 @@
 # Woodchuck-ATU build
 
 BANKS ?= 2
-THREADS ?= 4
+THREADS ?= 8
 BUILD ?= build/atu
 LOGS := $(BUILD)/logs
 export BANKS THREADS
@@ -105,24 +105,86 @@ pictures: $(BUILD)/6_final.def
 	    openroad -no_splash -exit scripts/layout_picture.tcl
 
 # hand-off views
+# Each corner's timing model and parasitics come from a session of their own,
+# and the abstract from the slow one. The constraints of each mode are written
+# on the routed layout, so that they stand without the sign-off helper.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_INPUTS := $(BUILD)/6_final.odb flow/handoff.tcl $(LAYOUT_SETTINGS)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,atu.gds atu.v atu.lef atu_slow.lib atu_fast.lib \
+    atu_slow.spef atu_fast.spef atu_func.sdc atu_shift.sdc clock_report_slow.txt clock_report_fast.txt)
+
+.PHONY: views abstract-check model-check pin-table
 
 $(HANDOFF)/atu_func_model.sdc: $(FUNC_SDC)
 	@mkdir -p $(HANDOFF)
 	grep -v '^set_driving_cell' $< > $@
 
-handoff: $(BUILD)/6_final.gds $(HANDOFF)/atu_func_model.sdc flow/handoff.tcl
-	@for corner in slow fast; do \
-	  echo "handoff: $$corner corner"; \
-	  HANDOFF_CORNER=$$corner STAGE_INPUT=$(BUILD)/6_final.odb $(LAYOUT) \
-	      -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
-	done
-	cp $(BUILD)/6_final.gds $(HANDOFF)/atu.gds
-	cp $(BUILD)/6_final.v $(HANDOFF)/atu.v
-	cp $(BUILD)/6_final.spef $(HANDOFF)/atu.spef
-	cp $(FUNC_SDC) $(HANDOFF)/atu_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF)/atu_shift.sdc
+$(HANDOFF)/atu_slow.lib $(HANDOFF)/atu_slow.spef $(HANDOFF)/atu.lef &: $(HANDOFF_INPUTS) $(HANDOFF)/atu_func_model.sdc
+	@echo "handoff: slow model, parasitics and abstract, log in $(LOGS)/handoff_slow.log"
+	@HANDOFF_VIEW=slow STAGE_INPUT=$(BUILD)/6_final.odb $(LAYOUT) -log $(LOGS)/handoff_slow.log flow/handoff.tcl \
+	    > /dev/null || { tail -n 20 $(LOGS)/handoff_slow.log; exit 1; }
+
+$(HANDOFF)/atu_fast.lib $(HANDOFF)/atu_fast.spef &: $(HANDOFF_INPUTS) $(HANDOFF)/atu_func_model.sdc
+	@echo "handoff: fast model and parasitics, log in $(LOGS)/handoff_fast.log"
+	@HANDOFF_VIEW=fast STAGE_INPUT=$(BUILD)/6_final.odb $(LAYOUT) -log $(LOGS)/handoff_fast.log flow/handoff.tcl \
+	    > /dev/null || { tail -n 20 $(LOGS)/handoff_fast.log; exit 1; }
+
+$(HANDOFF)/atu_func.sdc $(HANDOFF)/atu_shift.sdc: $(HANDOFF)/atu_%.sdc: constraints/atu_%.sdc $(HANDOFF_INPUTS)
+	@echo "handoff: $* constraints, log in $(LOGS)/handoff_$*.log"
+	@mkdir -p $(HANDOFF)
+	@HANDOFF_VIEW=$* STAGE_INPUT=$(BUILD)/6_final.odb $(LAYOUT) -log $(LOGS)/handoff_$*.log flow/handoff.tcl \
+	    > /dev/null || { tail -n 20 $(LOGS)/handoff_$*.log; exit 1; }
+
+$(HANDOFF)/atu.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/atu.v: $(BUILD)/6_final.v
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# A report that misses a target is kept beside as .failed, so that the next
+# run does not take it for a finished one.
+$(HANDOFF)/clock_report_%.txt: $(BUILD)/6_final.def $(HANDOFF)/atu_%.spef scripts/clock_report.tcl $(FUNC_SDC)
+	@echo "handoff: $* clock report, log in $(LOGS)/clock_report_$*.log"
+	@CLOCK_CORNER=$* CLOCK_SPEF=$(HANDOFF)/atu_$*.spef CLOCK_REPORT=$@ \
+	    openroad -exit -no_splash scripts/clock_report.tcl > $(LOGS)/clock_report_$*.log 2>&1 \
+	    || { grep -e FAIL $(LOGS)/clock_report_$*.log; mv -f $@ $@.failed 2>/dev/null; exit 1; }
+	@grep -e '^FIGURE' $(LOGS)/clock_report_$*.log
+
+handoff: $(HANDOFF_VIEWS)
+	openroad -exit -no_splash scripts/check_abstract.tcl
 	@ls -l $(HANDOFF)
+
+# The committed views are copies of the last hand-off. Sign-off holds them
+# to the build.
+views: $(HANDOFF)/atu.lef $(HANDOFF)/atu_slow.lib $(HANDOFF)/atu_fast.lib
+	@mkdir -p views
+	cp $^ views/
+
+pin-table: views/atu.lef scripts/pin_table.tcl
+	tclsh scripts/pin_table.tcl views/atu.lef doc/pins.rst
+
+# The abstract check must pass on the hand-off and fail on each kept fault.
+abstract-check: $(HANDOFF)/atu.lef $(BUILD)/6_final.def
+	openroad -exit -no_splash scripts/check_abstract.tcl
+	ABSTRACT_WORK=$(BUILD)/abstract_faults tests/cases/abstract_faults.sh $(HANDOFF)/atu.lef $(BUILD)/6_final.def
+
+# The model check times every port on the routed layout and on the model,
+# and must fail when the slow model stands in at the fast corner.
+model-check: $(HANDOFF)/atu_slow.lib $(HANDOFF)/atu_fast.lib $(HANDOFF)/atu_slow.spef $(HANDOFF)/atu_fast.spef
+	@for corner in slow fast; do \
+	  for side in routed model; do \
+	    echo "model-check: $$corner corner, $$side side, log in $(LOGS)/model_$${corner}_$$side.log"; \
+	    MODEL_CORNER=$$corner MODEL_SIDE=$$side sta -no_splash -exit scripts/compare_model.tcl \
+	        > $(LOGS)/model_$${corner}_$$side.log 2>&1 || { grep -e FAIL $(LOGS)/model_$${corner}_$$side.log; exit 1; }; \
+	  done; \
+	  grep -e '^FIGURE' $(LOGS)/model_$${corner}_model.log; \
+	done
+	@if MODEL_CORNER=fast MODEL_SIDE=model MODEL_LIB=$(HANDOFF)/atu_slow.lib MODEL_REPORT=$(HANDOFF)/model_wrong_corner.txt \
+	    sta -no_splash -exit scripts/compare_model.tcl > $(LOGS)/model_wrong_corner.log 2>&1; then \
+	  echo "model-check: the slow model passed at the fast corner"; exit 1; \
+	else echo "model-check: the slow model fails at the fast corner as it must"; fi
 
 # sign-off
 SIGNOFF := signoff run signoff/atu.toml -j $(THREADS)

@@ -1,70 +1,535 @@
 Woodchuck-ATU integration notes
 ===============================
 
-Each of the eight scale-up endpoints holds one copy of the ``atu`` layout.
-These notes tell you what the endpoint must provide around it.
+Each of the eight scale-up endpoints holds one copy of the ``atu`` layout, a
+flat ASAP7 block timed at 1.2 GHz at the slow corner (SS, 0.63 V, 100 C),
+with 21 SRAMs and two TLB banks.
+
+The views described here were built from the final layout of run 04 (see
+``runs/``). That layout is not signed off. Its static IR drop misses the 3%
+limit, its power grid is being redesigned, and no whole sign-off run has been
+made on it. Build the views again from the layout that you receive, as
+described under `Views`_.
+
+Outline and keep-out
+--------------------
+
+The block is a rectangle of 237.6 x 149.04 um (35,411.9 um2) with its origin
+at the south-west corner. The die equals the core, and SRAMs stand flush with
+the north, south, west and east edges.
+
+The keep-out is a square of 24 x 24 um from x 106.8 to 130.8 um and from
+y 87.36 to 111.36 um. It is centered on the vertical midline, a third of the
+height down from the north edge, where the endpoint's hot spot is. It is
+reserved for the endpoint's thermal and process monitor, which you place.
+The monitor's wiring is yours as well and is no part of the block. The block
+has no cell, wire or grid shape in the keep-out on any layer, and its
+abstract has no obstruction there. The grid's M9 straps stop 1 um short of
+it.
+
+Note that every layer from M1 to M9 is obstructed around the keep-out, so the
+monitor's wiring must reach it from above M9, through V9 and Pad.
+
+Pins
+----
+
+Every signal pin lies on the block edge. The west edge carries the request
+ports 0 to 3 from north to south, and the east edge the walk master and the
+shootdown port, all on M4 and M6. The south edge carries the AXI4-Lite port,
+``core_clk``, the resets, ``cfg_clk_phase`` and scan, all on M5. The north
+edge has no pin.
+
+The table of the pins by edge, with their layers and positions, is in
+`pins.rst <pins.rst>`_. It is generated from ``views/atu.lef`` by
+``scripts/pin_table.tcl`` (``make pin-table``). The abstract holds the exact
+shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pins
+     - Width along the edge
+     - Depth into the block
+   * - M4
+     - 444
+     - 0.024 um
+     - 0.084 um
+   * - M5
+     - 144
+     - 0.024 um
+     - 0.084 um
+   * - M6
+     - 337
+     - 0.032 um
+     - 0.069 um
+
+Power
+-----
+
+The supply pins are the M9 straps of the block's mesh: 2.0 um wide over the
+whole height, 6.75 um apart for each net, with VSS centred at x = 2.0 um
+and every 6.75 um after it, and VDD 3.375 um east of each VSS strap. The
+straps that would cross the keep-out are cut short of it. Inside the block
+the M1 and M2 rails reach the M8 and M9 mesh through narrow M7 straps, and
+the SRAMs' M4 supply bars reach it through M7 straps over each macro (the
+specification, Power grid).
+
+The static IR figure assumes the bump array below, which you must provide
+above the block: 16 um pads, both nets on the same five columns, each net's
+pads 54 um apart across and 50 um apart up, the two nets alternating every
+25 um. A pad feeds every M9 strap of its net that lies under it, at three
+points 6 um apart. The SRAMs are taken to draw 1.2 mW for each 128x64 macro
+and 2.0 mW for each 256x64 macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pad columns (x)
+     - Pad rows (y)
+   * - VDD
+     - 20, 74, 128, 182, 236 um
+     - 15, 65, 115 um
+   * - VSS
+     - 20, 74, 128, 182, 236 um
+     - 40, 90, 140 um
+
+With these bumps the layout drops 1.36% on VDD and 1.89% on VSS at the
+workload's 149 mW (run 05). The limit is 3% per rail, and because the drops
+of the block and of the levels above it add, your grid and bumps may take
+only the rest of it.
+
+Clocks
+------
+
+Drive ``core_clk`` at the middle of the south edge (M5, x 118.812 um). The
+unit divides it by two for its AXI4-Lite port (``cfg_clk``, 600 MHz) through
+a clock gate, so the two clocks are synchronous and every ``cfg_clk`` edge is
+a ``core_clk`` edge. ``cfg_clk`` has no pin. ``cfg_clk_phase`` is high in the
+core cycle that ends with a ``cfg_clk`` rising edge. If your AXI4-Lite host
+runs on ``core_clk``, let it act only at the ends of core cycles in which
+``cfg_clk_phase`` is 1.
+
+The clock report of each layout is written by ``make handoff`` to
+``build/atu/handoff/clock_report_slow.txt`` and ``clock_report_fast.txt``. It
+gives the insertion delay to each of the 21 SRAM clock pins and the skew of
+each clock over flops and SRAM clock pins. The report of run 04 is kept in
+``runs/r04_clock_report.rst``. Its main figures follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - SS
+     - FF
+   * - Skew within ``core_clk``
+     - 60 ps
+     - 29.4 ps
+     - 24.8 ps
+   * - Skew within ``cfg_clk``
+     - 60 ps
+     - 6.3 ps
+     - 6.5 ps
+   * - Skew between the two clocks
+     - 60 ps
+     - 29.4 ps
+     - 24.8 ps
+   * - Insertion delay of ``core_clk``
+     - 380 ps at SS
+     - 232.2 ps
+     - 153.6 ps
+   * - Insertion delay of ``cfg_clk``
+     - 450 ps at SS
+     - 216.8 ps
+     - 139.0 ps
+   * - Insertion delay at the SRAMs
+     - 
+     - 222.5 to 232.2 ps
+     - 143.9 to 153.6 ps
+
+Latency of your port registers
+------------------------------
+
+The port budgets count from the mean clock arrival at the unit's registers,
+not from the ``core_clk`` pin. Clock the registers at the far end of each
+port at the time that the clock reaches the ``core_clk`` pin plus this mean
+latency, at each corner. The range that your port timing must match is
+therefore 126.5 to 193.1 ps on ``core_clk`` and 126.0 to 196.3 ps on
+``cfg_clk``, from FF to SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean latency
+     - Unit's port registers
+   * - ``core_clk``
+     - SS
+     - 193.1 ps
+     - 187.9 to 206.7 ps
+   * - ``core_clk``
+     - FF
+     - 126.5 ps
+     - 121.8 to 137.5 ps
+   * - ``cfg_clk``
+     - SS
+     - 196.3 ps
+     - 195.2 to 198.0 ps
+   * - ``cfg_clk``
+     - FF
+     - 126.0 ps
+     - 124.6 to 127.9 ps
+
+The mean is taken midway between the early and the late arrival, with the
+SRAMs and clock gates left out. Check hold at the abutting DMA engines over
+the whole range, because the unit's minimum input delay is 0.
+
+Port budgets
+------------
+
+Each budget is the share of the cycle that your side of a port may use. An
+input delay is the time from your launching clock edge to the data at the
+pin, and an output delay is the time that your side needs from the pin to
+your capturing edge. Every input is driven by a ``BUFx2_ASAP7_75t_R`` in
+the budgets, and every output drives the load given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Load
+   * - ``rq<p>_*``
+     - ``core_clk``
+     - 333 ps
+     - 4 fF
+   * - ``wm_*``, ``sd_*``
+     - ``core_clk``
+     - 417 ps
+     - 10 fF
+   * - ``csr_*``
+     - ``cfg_clk``
+     - 833 ps
+     - 4 fF
+   * - ``cfg_clk_phase``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 417 ps
+     - 4 fF
+
+The minimum input and output delay is 0 on every port. The resets carry no
+budget. Each must reach the unit's reset synchronizers within one core cycle
+(833 ps), and its release is retimed inside. In scan shift mode the budgets
+are 3 ns on the scan ports, 4 ns on the request ports and 5 ns on the others,
+on a 10 ns ``core_clk``.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is released
+through a synchronizer in its own domain, and the logic behind it sees the
+release two edges of its clock after the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - both together, at power-on
+     - 24 ``core_clk`` cycles
+     - everything
+   * - ``core_rst_n`` alone
+     - 8 ``core_clk`` cycles
+     - every translation structure, the walker and the shootdown engine
+   * - ``cfg_rst_n`` alone
+     - 8 ``cfg_clk`` cycles (16 ``core_clk`` cycles)
+     - the AXI4-Lite slave, the registers, the context valid bits and the
+       fault log
+
+At power-on, run ``core_clk`` and hold both resets low together for at least
+24 core cycles. While both are low, ``cfg_clk`` runs at the core rate,
+``cfg_clk_phase`` is 0 and the divider takes a known phase. The divided
+clock starts two core cycles after the first of the two synchronizers
+releases. Either reset can be pulsed alone afterwards, and neither stops
+``cfg_clk`` or changes its rate.
+
+From the fourth edge of its clock after a reset falls until it rises, the
+readies and valids behind it are low. Before that edge they keep their
+state, which at power-on is arbitrary, so take no transfer while a reset pin
+is low. The readies rise within 8 cycles of their clock after the release.
+Reset the fabric port behind the walk master together with ``core_rst_n``,
+and your AXI4-Lite host with ``cfg_rst_n`` only. The interface document
+(Woodchuck-ATU interface, section Resets) gives what each reset keeps and how
+a context command meets a reset.
+
+Scan
+----
+
+The unit has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. The two
+pins of a chain sit together on the south edge, below the slice of the core
+that the chain covers. To shift, hold ``scan_mode`` and ``scan_en`` at 1 and
+clock ``core_clk`` at up to 100 MHz. Every clock gate is then open, so the
+whole design is one domain. In functional mode hold both at 0, and
+``scan_out`` carries no meaning. The reset synchronizers are on no chain.
+
+Every stage is a scan flop that drives the next one from its inverted
+output, so a chain with an odd number of flops inverts the data that it
+shifts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Polarity
+   * - 0
+     - 1,202
+     - not inverting
+   * - 1 to 15
+     - 1,203 each
+     - inverting
+
+The stitching step writes the chain list to ``build/atu/scan_chains.txt``,
+one line for each flop with its chain, its position (0 next to ``scan_in``)
+and its instance. The lengths and polarities above are those of run 04.
+Take them from the chain list of the layout that you receive, because each
+layout is stitched anew.
 
 Views
 -----
 
-``make handoff`` builds the views that the endpoint reads. They are
-written under ``build/atu/handoff/``.
+``make handoff`` builds every view from the final layout into
+``build/atu/handoff/``. ``make views`` copies the abstract and the two timing
+models into ``views/``, where they are committed, and sign-off then holds the
+committed copies to the ones just built. The GDS, netlist and parasitics are
+built by make and never committed. After a new layout, run ``make handoff``,
+then ``make views`` and ``make pin-table``, and commit ``views/`` and
+``doc/pins.rst`` with it.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Built by
+     - Checked against
    * - layout
      - ``atu.gds``
+     - ``make final`` (merged from the final DEF and the cells' GDS), copied
+       by ``make handoff``
+     - sign-off DRC and LVS, last run on the layout of run 03
    * - abstract
-     - ``atu.lef``
+     - ``atu.lef``, ``views/atu.lef``
+     - ``make handoff``
+     - ``scripts/check_abstract.tcl`` against the final DEF and the layout
+       settings (``make abstract-check``)
    * - timing models
-     - ``atu_slow.lib``, ``atu_fast.lib`` (one corner a session)
+     - ``atu_slow.lib``, ``atu_fast.lib``, ``views/``
+     - ``make handoff``, one corner a session
+     - every port against the routed layout (``make model-check``), see
+       `Timing model`_
    * - netlist
      - ``atu.v``
+     - ``make final``, copied by ``make handoff``
+     - ``make equivalence`` against the RTL, run on the layout of run 04
    * - parasitics
-     - ``atu.spef``
+     - ``atu_slow.spef``, ``atu_fast.spef``
+     - ``make handoff``
+     - read by the clock report and the model check
    * - constraints
      - ``atu_func.sdc``, ``atu_shift.sdc``
+     - ``make handoff``
+     - not checked apart from ``constraints/``, which sign-off reads
+   * - clock reports
+     - ``clock_report_slow.txt``, ``clock_report_fast.txt``
+     - ``make handoff``
+     - the skew and insertion targets, see `Clocks`_
 
-The timing models are written from an SDC without the input driving cells,
-so that the endpoint's own drivers are timed against them.
+The abstract has the outline, every signal pin where the layout places it,
+the supply pins on M9, and obstructions over the whole die on every routing
+and cut layer from M1 to M9, apart from the keep-out and a spacing around
+each pin on its own layer. Implant and well layers are left out. The check
+compares each pin with the layout and the edge that the settings give its
+port, and the supply pins with the M9 straps. It checks the obstruction
+layers, and that no obstruction enters the keep-out or a pin while the rest
+of each layer is covered. It was seen to fail on three faulty copies, with
+the keep-out covered on M5, a pin moved to M7 and M3 left open
+(``tests/cases/abstract_faults.sh``).
 
-Clock
------
+The parasitics are extracted with the platform's rules, which hold a single
+RC corner, so the two files carry the same values.
 
-Drive ``core_clk`` at the middle of the south edge. The unit divides it by
-two for its AXI4-Lite port and reports the phase on ``cfg_clk_phase``. If your
-AXI4-Lite host runs on ``core_clk``, let it act only at the ends of core
-cycles in which ``cfg_clk_phase`` is 1.
+The constraints are the committed ``constraints/atu_func.sdc`` and
+``atu_shift.sdc`` as the timer reads them on the routed layout. Each port
+budget names the register that stands for the mean clock arrival
+(``-reference_pin``), so the files need no helper script. The reasons for
+the exceptions stand in the committed files.
 
-The port budgets count from the mean clock arrival at the unit's registers.
-Give your side of each port a clock latency within the range that the clock
-report of the signed-off layout states for each corner, and check hold at the
-abutting DMA engines over that whole range, because the unit's minimum input
-delay is 0.
+Timing model
+------------
 
-Resets
-------
+Each model is one cell, ``atu``, with one clock pin, ``core_clk``. It has
+setup and hold at every input, clock to output at every output and the
+insertion delay of the clock (``min_clock_tree_path`` and
+``max_clock_tree_path``). Its area is the outline, 35,411.904 um2. The early
+clock-to-output times stand in the timing groups that carry
+``sdf_cond : "1'b1"``, and the late ones in the groups beside them.
 
-Assert both resets together at power-on for at least 24 core cycles. Each
-reset can be pulsed alone afterwards (8 core cycles for ``core_rst_n``, 8
-``cfg_clk`` cycles for ``cfg_rst_n``). Reset the fabric port behind the walk
-master together with ``core_rst_n``, and reset your AXI4-Lite host with
-``cfg_rst_n`` only.
+Read the model as follows.
 
-Power
------
+- The arcs count from the ``core_clk`` pin, and the models were written
+  without input driving cells. Your clock driver and your input drivers are
+  timed by your own constraints.
+- The ``csr_*`` arcs are also related to ``core_clk``, with the clock gate of
+  the divider inside them. Their registers capture only at ``cfg_clk`` edges,
+  so time the paths between your host and ``csr_*`` as two-cycle paths of
+  ``core_clk`` (a multicycle of 2 for setup and 1 for hold).
+- The setup and hold figures already hold the block's 5% derates. The
+  clock-to-output arcs do not, so apply your 5% derate to the cell delays of
+  the instance and none to its checks.
 
-The unit's supply pins are on M9. The static IR figure assumes the bump
-points listed in the sign-off configuration, and the unit's own drop adds to
-the drop of the levels above it, so the 3% limit is shared between them.
+The models were compared with the routed layout at each corner by
+``make model-check`` (``scripts/compare_model.tcl``). The routed side is the
+final netlist timed flat in OpenROAD's ``sta``, with the same SPEF and with
+the clocks, derates and loads of the functional SDC. Both sides take every
+port delay as 0 on ``core_clk`` and no clock uncertainty, so each figure is
+the pin's own. The sign-off command's own extraction was not used. The table
+gives, for each interface, the port with the largest setup and the latest
+clock to output at SS, and the port with the largest hold and the earliest
+clock to output at FF.
 
-Scan
-----
+.. list-table::
+   :header-rows: 1
 
-The 16 chains enter on ``scan_in`` and leave on ``scan_out`` on the south
-edge. Hold ``scan_mode`` and ``scan_en`` at 0 in functional mode. A chain can
-invert the data that it shifts, so take each chain's polarity from the
-stitched chain list (``build/atu/scan_chains.txt``).
+   * - Interface
+     - Port
+     - Figure
+     - Corner
+     - Model
+     - Routed
+   * - request ports
+     - ``rq3_rsp_ready``
+     - setup
+     - SS
+     - 221.7 ps
+     - 221.0 ps
+   * - request ports
+     - ``rq1_rsp_data[31]``
+     - clock to output, late
+     - SS
+     - 502.8 ps
+     - 502.2 ps
+   * - request ports
+     - ``rq1_req_data[18]``
+     - hold
+     - FF
+     - 106.4 ps
+     - 106.4 ps
+   * - request ports
+     - ``rq3_rsp_data[27]``
+     - clock to output, early
+     - FF
+     - 182.7 ps
+     - 182.8 ps
+   * - walk master
+     - ``wm_rid[0]``
+     - setup
+     - SS
+     - 155.5 ps
+     - 154.8 ps
+   * - walk master
+     - ``wm_araddr[12]``
+     - clock to output, late
+     - SS
+     - 460.2 ps
+     - 459.8 ps
+   * - walk master
+     - ``wm_rdata[64]``
+     - hold
+     - FF
+     - 92.7 ps
+     - 92.6 ps
+   * - walk master
+     - ``wm_araddr[0]``
+     - clock to output, early
+     - FF
+     - 187.4 ps
+     - 187.4 ps
+   * - shootdown
+     - ``sd_cmd_valid``
+     - setup
+     - SS
+     - 135.1 ps
+     - 134.7 ps
+   * - shootdown
+     - ``sd_cmd_ready``
+     - clock to output, late
+     - SS
+     - 427.9 ps
+     - 427.6 ps
+   * - shootdown
+     - ``sd_cmd_data[24]``
+     - hold
+     - FF
+     - 97.5 ps
+     - 97.5 ps
+   * - shootdown
+     - ``sd_ack_valid``
+     - clock to output, early
+     - FF
+     - 203.8 ps
+     - 203.8 ps
+   * - AXI4-Lite
+     - ``csr_wvalid``
+     - setup
+     - SS
+     - 93.5 ps
+     - 93.1 ps
+   * - AXI4-Lite
+     - ``csr_rvalid``
+     - clock to output, late
+     - SS
+     - 414.4 ps
+     - 414.4 ps
+   * - AXI4-Lite
+     - ``csr_wdata[6]``
+     - hold
+     - FF
+     - 100.2 ps
+     - 100.1 ps
+   * - AXI4-Lite
+     - ``csr_rdata[13]``
+     - clock to output, early
+     - FF
+     - 174.6 ps
+     - 174.6 ps
+
+Over all 547 inputs and 373 outputs, the model is never more than 0.3 ps
+optimistic. Clock to output agrees within 0.6 ps. Setup and hold can be
+pessimistic by up to 14.2 and 17.8 ps at SS and 6.7 and 10.8 ps at FF. These
+are ports whose input buffer drives a long net, on which the router's timer,
+which wrote the model, reckons a larger wire delay than ``sta``. The check
+fails on a figure more than 2 ps optimistic or more than 25 ps pessimistic,
+and it was seen to fail with the slow model standing in at the fast corner.
+
+Estimates
+---------
+
+The SRAM views have a typical corner only. They stand in at both corners
+with a 10% derate in place of the cells' 5%, so every figure that rests on
+them is an estimate. These are the timing of the paths into and out of the
+SRAMs inside the block, and the SRAM clock figures of the clock report. The
+port paths start and end at flops, so the arcs of the timing models do not
+rest on the SRAM views.
+
+The SRAM views state no internal clock delay, so the clock report counts
+0 ps of it at each SRAM clock pin. The insertion delays at the SRAMs and the
+skews that include them are estimates for that reason too.
+
+The static IR figure rests on the assumed bump array and on assumed SRAM
+power (1.2 mW for each 128x64 and 2.0 mW for each 256x64 macro), and is an
+estimate.

@@ -144,13 +144,13 @@ foreach clock $clock_names {
   set root_net($clock) [source_net [lindex [get_property $found sources] 0]]
 }
 
-# Take the late arrival of the rising edge at a pin
+# Take the early and late arrival of the rising edge at a pin
 proc arrival {pin clock} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     fail "no rising arrival of $clock at [get_full_name $pin]: [lindex [split [string trim $text] \n] 0]"
   }
-  return $late
+  return [list $early $late]
 }
 
 # Count the sinks on each root net
@@ -231,11 +231,13 @@ if {[llength $unbuilt] > 0} {
 # Measure every sink
 # The SDC drives core_clk from an outside buffer, whose delay lands on the
 # port. That delay is taken off, so every latency starts at the port.
-set port_arrival [arrival [get_ports core_clk] core_clk]
+lassign [arrival [get_ports core_clk] core_clk] port_early port_arrival
 set sram_rows {}
 foreach sink $sinks {
   lassign $sink pin name kind clock
-  set latency [expr {[arrival $pin $clock] - $port_arrival}]
+  lassign [arrival $pin $clock] early late
+  set latency [expr {$late - $port_arrival}]
+  dict set middle $name [expr {($early + $late) / 2 - ($port_early + $port_arrival) / 2}]
   if {$kind eq "sram"} {
     set master [[[$pin instance] cell] name]
     if {![info exists internal($master)]} {
@@ -255,6 +257,52 @@ foreach sink $sinks {
       set high($group) $latency
       set high_pin($group) $name
     }
+  }
+}
+
+# Find the registers on port paths
+# Resets, scan controls and the clock carry no port budget.
+set unbudgeted {core_clk core_rst_n cfg_rst_n scan_en scan_mode}
+set budget_inputs [lmap port [all_inputs] {
+  if {[get_full_name $port] in $unbudgeted} continue
+  set port
+}]
+set port_registers {}
+foreach pin [get_fanout -from $budget_inputs -endpoints_only -flat] {
+  if {[get_property $pin is_port]} continue
+  dict set port_registers [get_full_name [$pin instance]] 1
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {[get_property $pin is_port]} continue
+  dict set port_registers [get_full_name [$pin instance]] 1
+}
+
+# Measure the port timing reference
+# The port budgets count from the mean clock arrival at the registers, taken
+# midway between early and late as the SDC takes it. Macros and clock gates
+# are no part of that mean. The arrival at the core_clk port is taken off.
+if {[info commands mean_clock_arrival] eq ""} {
+  fail "the SDC did not define mean_clock_arrival"
+}
+set port_middle [expr {($port_early + $port_arrival) / 2}]
+foreach clock $clock_names {
+  set reference($clock) [expr {[mean_clock_arrival $clock] - $port_middle}]
+  set port_count($clock) 0
+  foreach sink $sinks {
+    lassign $sink pin name kind sink_clock
+    if {$sink_clock ne $clock || $kind ne "flop"} continue
+    if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
+    set value [dict get $middle $name]
+    incr port_count($clock)
+    if {$port_count($clock) == 1 || $value < $port_low($clock)} {
+      set port_low($clock) $value
+    }
+    if {$port_count($clock) == 1 || $value > $port_high($clock)} {
+      set port_high($clock) $value
+    }
+  }
+  if {$port_count($clock) == 0} {
+    fail "no register of $clock lies on a port path"
   }
 }
 
@@ -313,6 +361,16 @@ foreach group [concat $clock_names between] {
     $low($group) $high($group) $skew($group) $skew_limit $insertion_text]
 }
 puts $channel ""
+puts $channel "Port timing reference"
+puts $channel "The port budgets count from the mean clock arrival at the registers (midway between"
+puts $channel "early and late, macros and clock gates left out), here after the core_clk port."
+puts $channel "The neighbours time their side of each port with this latency at this corner."
+puts $channel [format "  %-9s %15s %15s %9s %9s" domain "mean latency" "port registers" earliest latest]
+foreach clock $clock_names {
+  puts $channel [format "  %-9s %15.1f %15d %9.1f %9.1f" $clock $reference($clock) $port_count($clock) \
+    $port_low($clock) $port_high($clock)]
+}
+puts $channel ""
 puts $channel "Earliest and latest pins"
 foreach group [concat $clock_names between] {
   puts $channel [format "  %-9s %s (%.1f), %s (%.1f)" $group $low_pin($group) $low($group) \
@@ -337,6 +395,10 @@ foreach clock $clock_names {
   puts [format "FIGURE clock_%s_%s_skew_ps %.1f" $corner $short $skew($clock)]
 }
 puts [format "FIGURE clock_%s_between_skew_ps %.1f" $corner $skew(between)]
+foreach clock $clock_names {
+  set short [lindex [split $clock _] 0]
+  puts [format "FIGURE clock_%s_%s_mean_latency_ps %.1f" $corner $short $reference($clock)]
+}
 set sram_latencies [lmap row $sram_rows {lindex $row 5}]
 puts [format "FIGURE clock_%s_sram_insertion_min_ps %.1f" $corner [tcl::mathfunc::min {*}$sram_latencies]]
 puts [format "FIGURE clock_%s_sram_insertion_max_ps %.1f" $corner [tcl::mathfunc::max {*}$sram_latencies]]

@@ -11,6 +11,7 @@ fix.
    :header-rows: 1
 
    * - Run
+     - Commit
      - Banks
      - Stage reached
      - WNS
@@ -20,6 +21,7 @@ fix.
      - DRC
      - Area
    * - `01 <r01_trial_four_banks.rst>`_
+     - 2fef43c
      - 4
      - detailed placement (ideal clocks)
      - -276.9 ps
@@ -29,6 +31,7 @@ fix.
      - not run
      - 18,084 um2 (synthesis)
    * - `02 <r02_two_banks_first_route.rst>`_
+     - ea843d0
      - 2
      - GDS, whole sign-off
      - +5.65 ps (sign-off +12.7 ps)
@@ -38,6 +41,7 @@ fix.
      - 0
      - 15,505 um2
    * - `03 <r03_port_buffers.rst>`_
+     - 83ae382
      - 2
      - GDS, whole sign-off
      - +2.2 ps (sign-off +10.9 ps)
@@ -46,8 +50,8 @@ fix.
      - 0
      - 0
      - 15,507 um2
-
    * - `04 <r04_halved_grid.rst>`_
+     - 53989cf
      - 2
      - GDS; sign-off power, IR and electrical only
      - +12.2 ps
@@ -56,6 +60,18 @@ fix.
      - 0
      - 0
      - 15,600 um2 (router's figure)
+   * - `05 <r05_grid_to_plan.rst>`_
+     - 4de65b8
+     - 2
+     - GDS; sign-off grid, routing, power, IR and DRC only
+     - +1.7 ps
+     - 0
+     - +9.3 ps
+     - 365
+     - 0
+     - 15,641 um2 (router's figure)
+
+The commit is the one whose RTL and flow scripts built the run's layout.
 
 The trial of the halved grid (between runs 03 and 04, scratch build, only
 ``power`` and ``ir`` run) gave::

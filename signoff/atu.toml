@@ -6,6 +6,15 @@ synth = "build/atu/1_synth.v"
 def = "build/atu/6_final.def"
 gds = "build/atu/6_final.gds"
 
+# Hand-off views, copied to views/ by make views from what make handoff built
+[[rebuilt]]
+committed = "views/atu.lef"
+built = "build/atu/handoff/atu.lef"
+
+[[rebuilt]]
+committed = "views/atu_*.lib"
+built = "build/atu/handoff/atu_*.lib"
+
 # Modes
 [[mode]]
 name = "func"

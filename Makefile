@@ -199,14 +199,16 @@ bench:
 # The project's own scripts for the targets that sign-off does not measure
 signoff-own: $(BUILD)/6_final.def
 	scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
+	scripts/xcheck.sh
 	BUILD_DIR=$(BUILD) CLOCK_CORNER=slow CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl
 	BUILD_DIR=$(BUILD) CLOCK_CORNER=fast CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl
 	BUILD_DIR=$(BUILD) openroad -exit -no_splash scripts/cell_shares.tcl
-	scripts/bench_banks.sh 4
+	$(MAKE) floorplan-check route-check
 
 # Everything from a clean checkout to GDS, then sign-off and the own scripts
+# The run's main figures are written to runs/signoff.csv.
 signoff: final handoff
-	$(SIGNOFF) --out build/signoff
+	$(SIGNOFF) --record --out build/signoff
 	$(MAKE) signoff-own
 
 # protocol models

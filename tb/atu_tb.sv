@@ -1377,6 +1377,8 @@ module atu_tb;
     outcome_t expected;
     int mark;
     int count;
+    int found;
+    bit [47:0] together[4];
     longint answered;
     start(2, 3);
 
@@ -1531,9 +1533,44 @@ module atu_tb;
     rvalid_percent = 90;
     $display("[%0d] second misses at 15 offsets from a refill checked", cycle);
 
+    // Walks that start in consecutive cycles read the walk cache back to
+    // back, and each must still take its own cached level-2 pointer.
+    for (int region = 0; region < 4; region++) begin
+      va = table_va(30, 200 + region, 1);
+      map_random(7'd2, va, 1'b1);
+      send(region, 1'b0, 7'd2, va);
+      wait_idle();
+    end
+    for (int round = 0; round < 2; round++) begin
+      mark = read_log.size();
+      for (int region = 0; region < 4; region++) begin
+        together[region] = bank_va(30, 200 + region, (region + round) % banks, 3 + round);
+        map_random(7'd2, together[region], 1'b1);
+        send(region, 1'b0, 7'd2, together[region]);
+      end
+      wait_idle();
+      count = read_log.size() - mark;
+      if (count != 4) begin
+        fail($sformatf("four walks under cached level-2 pointers made %0d walk reads", count));
+      end
+      for (int i = mark; i < read_log.size(); i++) begin
+        found = 0;
+        for (int region = 0; region < 4; region++) begin
+          if (read_log[i].address == model.leaf_address(7'd2, together[region], 1'b0)) begin
+            found = 1;
+          end
+        end
+        if (!found) begin
+          fail($sformatf("walk read at %012h is not a level-3 read of the four walks", read_log[i].address));
+        end
+      end
+    end
+    $display("[%0d] walks in consecutive cycles under cached level-2 pointers checked", cycle);
+
     for (int b = 0; b < banks; b++) begin
       fill_set(7'd2, b);
     end
+    touch_every_set(7'd2, 22);
 
     alias_pairs(7'd2);
   endtask
@@ -1598,6 +1635,106 @@ module atu_tb;
     $display("[%0d] bank %0d set %0d: eight ways and the pseudo-LRU victim checked", cycle, bank, set);
   endtask
 
+  // Run one pseudo-LRU sequence in every set of every bank at once. Way 0 is
+  // touched before way 2, so the hit on way 2 must turn the tree of ways 0 to
+  // 3 back to ways 0 and 1, and way 1 is the victim.
+  task automatic touch_every_set(bit [6:0] ctx, int level1);
+    bit [47:0] pages[];
+    int filled[];
+    int order[8] = '{1, 3, 0, 2, 4, 5, 6, 7};
+    int sets;
+    int key;
+    int mark;
+    int missing;
+    bit [47:0] va;
+    bit seen[bit [47:0]];
+
+    // nine pages for each bank and set, all under one level-2 table
+    sets = banks * 128;
+    pages = new[9 * sets];
+    filled = new[sets];
+    for (int index = 0; index < 8192; index++) begin
+      va = table_va(level1, 1, index);
+      key = model.bank_of(va) * 128 + model.set_of(va);
+      if (filled[key] < 9) begin
+        map_random(ctx, va, 1'b1);
+        pages[9 * key + filled[key]] = va;
+        filled[key]++;
+      end
+    end
+    latency_low = 1;
+    latency_high = 2;
+    arready_percent = 100;
+    rvalid_percent = 100;
+
+    // Empty every set, then fill ways 0 to 7 in order.
+    shootdown_queue.push_back(shootdown_word(KIND_ALL, ctx, 48'd0));
+    wait_shootdowns();
+    for (int step = 0; step < 8; step++) begin
+      for (int i = 0; i < sets; i++) begin
+        send(i % 4, 1'b0, ctx, pages[9 * i + step]);
+      end
+      wait_idle(6000);
+    end
+    $display("[%0d] %0d sets filled", cycle, sets);
+
+    // touch every way
+    mark = read_log.size();
+    foreach (order[step]) begin
+      for (int i = 0; i < sets; i++) begin
+        send(i % 4, 1'(step % 2), ctx, pages[9 * i + order[step]] | 48'h0000_0000_0100);
+      end
+      wait_idle(6000);
+    end
+    if (read_log.size() != mark) begin
+      fail($sformatf("hits on eight full ways of %0d sets made %0d walk reads", sets, read_log.size() - mark));
+    end
+
+    // a ninth page replaces way 1 alone
+    for (int i = 0; i < sets; i++) begin
+      send(i % 4, 1'b0, ctx, pages[9 * i + 8]);
+    end
+    wait_idle(6000);
+    mark = read_log.size();
+    for (int step = 0; step < 9; step++) begin
+      if (step != 1) begin
+        for (int i = 0; i < sets; i++) begin
+          send(i % 4, 1'b0, ctx, pages[9 * i + step] | 48'h0000_0000_0200);
+        end
+        wait_idle(6000);
+      end
+    end
+    if (read_log.size() != mark) begin
+      fail($sformatf("ninth pages replaced ways other than the pseudo-LRU one (%0d walk reads)", read_log.size() - mark));
+    end
+
+    // way 1 must miss in every set
+    mark = read_log.size();
+    for (int i = 0; i < sets; i++) begin
+      send(i % 4, 1'b0, ctx, pages[9 * i + 1] | 48'h0000_0000_0300);
+    end
+    wait_idle(6000);
+    for (int i = mark; i < read_log.size(); i++) begin
+      seen[read_log[i].address] = 1'b1;
+    end
+    missing = 0;
+    for (int i = 0; i < sets; i++) begin
+      va = pages[9 * i + 1];
+      if (!seen.exists(model.leaf_address(ctx, va, 1'b0))) begin
+        missing++;
+        if (missing == 1) begin
+          fail($sformatf("bank %0d set %0d: the pseudo-LRU page still hit after its way was replaced",
+                         model.bank_of(va), model.set_of(va)));
+        end
+      end
+    end
+    latency_low = 2;
+    latency_high = 12;
+    arready_percent = 80;
+    rvalid_percent = 90;
+    $display("[%0d] pseudo-LRU victim checked in %0d sets", cycle, sets);
+  endtask
+
   task automatic test_alias();
     start(2);
     alias_pairs(7'd2);
@@ -1610,6 +1747,7 @@ module atu_tb;
     bit [47:0] pages[$];
     bit [47:0] address;
     bit [47:0] va;
+    request_t request;
     int mark;
     ctx = 7'd6;
     start(6);
@@ -1697,6 +1835,48 @@ module atu_tb;
       send(0, 1'b1, ctx, bank_va(3, 5, b, 11));
     end
     wait_idle();
+
+    // Start from empty caches, then fill all twelve entries of every port.
+    shootdown_queue.push_back(shootdown_word(KIND_ALL, ctx, 48'd0));
+    wait_shootdowns();
+    pages.delete();
+    for (int i = 0; i < 12; i++) begin
+      va = table_va(4, 40 + i, 0);
+      pages.push_back(va);
+      map_random_large(ctx, va, 1'b1);
+    end
+    for (int i = 0; i < 12; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        send(p, 1'b0, ctx, pages[i] | 48'(p) << 20);
+      end
+      wait_idle();
+    end
+    mark = read_log.size();
+    for (int p = 0; p < 4; p++) begin
+      foreach (pages[i]) begin
+        send(p, 1'b1, ctx, pages[i] | 48'h0000_4000 | 48'(p) << 20);
+      end
+    end
+    wait_idle();
+    if (read_log.size() != mark) begin
+      fail($sformatf("twelve large pages in each port made %0d more walk reads", read_log.size() - mark));
+    end
+
+    // remove every entry by a page shootdown inside its page
+    foreach (pages[i]) begin
+      model.remap(ctx, pages[i], 1'b1, random_leaf(1'b1));
+      shootdown_queue.push_back(shootdown_word(KIND_PAGE, ctx, pages[i] | 48'(random32() & 32'h1fff_0000)));
+    end
+    wait_shootdowns();
+    for (int p = 0; p < 4; p++) begin
+      foreach (pages[i]) begin
+        request = make_request(1'b0, ctx, pages[i] | 48'h0000_8000 | 48'(p) << 20);
+        request.strict_new = 1'b1;
+        request_queue[p].push_back(request);
+      end
+    end
+    wait_idle();
+    $display("[%0d] page shootdowns of twelve large pages checked in every port", cycle);
   endtask
 
   // bank conflicts
@@ -1907,6 +2087,35 @@ module atu_tb;
     end
     rvalid_percent = 90;
     $display("[%0d] large-page answers at 13 offsets from a shootdown checked", cycle);
+
+    // Six misses on one large page share a walk, whose answers leave the bank
+    // one a cycle. Sweep the shootdown across that train of answers.
+    rvalid_percent = 100;
+    for (int offset = 0; offset <= 16; offset++) begin
+      large_va = table_va(11, 1 + offset, 0);
+      map_random_large(7'd4, large_va, 1'b1);
+      hold_address = model.leaf_address(7'd4, large_va, 1'b1);
+      hold_seen = 1'b0;
+      hold_enable = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        send(2, 1'(i % 2), 7'd4, large_va | 48'(i * 8 + 8'h40));
+      end
+      wait_hold();
+      wait (request_queue[2].size() == 0 && !presenting[2]);
+      wait_cycles(20);
+      model.remap(7'd4, large_va, 1'b1, random_leaf(1'b1));
+      hold_enable = 1'b0;
+      wait_cycles(offset);
+      shootdown_queue.push_back(shootdown_word(KIND_PAGE, 7'd4, large_va | 48'h0123_0000));
+      wait_shootdowns();
+      wait_idle();
+      request = make_request(1'b0, 7'd4, large_va | 48'h0040_0000);
+      request.strict_new = 1'b1;
+      request_queue[2].push_back(request);
+      wait_idle();
+    end
+    rvalid_percent = 90;
+    $display("[%0d] shootdowns at 17 offsets across a train of large-page answers checked", cycle);
 
     // the acknowledge waits for a response held in the last busy slot
     for (int i = 0; i < 7; i++) begin

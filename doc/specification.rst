@@ -214,8 +214,10 @@ outcome one cycle after the leader (a fault, a 512 MB block, or the level-3
 table base, after which it makes its own level-3 read). Walks merge at any
 stage before the level-2 outcome, not only during the level-2 read, because
 misses to one 512 MB page from several banks arrive within a few cycles of
-each other. A 64 KB result refills the pseudo-LRU way of its set (an
-invalid way first) and answers every linked entry, one a cycle. A 512 MB
+each other. A 64 KB result refills the lowest-numbered invalid way of its
+set, or else the way that the set's 7-bit tree pseudo-LRU points to (every
+hit and refill turns each node on the way's path away from it), and answers
+every linked entry, one a cycle. A 512 MB
 result answers every linked entry with a refill of the large-page cache of
 its port. A fault is answered with its status and written to the fault log,
 and nothing is refilled. An AXI error response gives the bus-error status.

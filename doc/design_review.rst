@@ -6,7 +6,8 @@ requirements and working concrete cases through it. Each row below is a
 fault that the review showed with a failing case, the fix that the
 specification now carries, and the test or run that covers the fix. Rows
 R1 to R9 come from the first review of the plan, rows S1 to S4 from a second
-reading of it, and rows M1 onwards from the Murphi models.
+reading of it, rows M1 onwards from the Murphi models, and rows P1 to P8 from
+a review of the power grid of run 05, which replaced the plan's grid.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +150,67 @@ reading of it, and rows M1 onwards from the Murphi models.
      - At that edge every walk in flight counts as old for a miss decided
        there, so the miss starts a new walk.
      - Murphi pipeline model; bench run ``test=shootdown``
+   * - P1
+     - Rail ends next to the west edge, the macros and the keep-out are fed
+       from one side over up to 6.6 um. The worst VDD point (x 0.49 um)
+       loses 4.6 mV on its rail alone, against 0.08% in the first budget.
+     - medium
+     - The budget gives the rails 0.7% with one-sided ends counted. No strap
+       was added at the edges, because the whole drop stays under the
+       block's share.
+     - sign-off ``ir`` (1.36% VDD, 1.89% VSS in run 05)
+   * - P2
+     - The first budget took two cuts on every via of the rail stack. V5 has
+       one, so the stack is 39 ohm, and the largest stack current is 77 uA.
+     - medium
+     - Budget row corrected to 39 ohm and 3.0 mV.
+     - sign-off ``ir``
+   * - P3
+     - The first budget spread the whole 214 mA over the cells. The SRAMs
+       draw 98.9 mW of the 149.4 mW (their Liberty power plus the IR
+       analysis's 1.2 and 2.0 mW), so the rails carry 72 mA.
+     - medium
+     - The budget now derives the rail current from the cells' share.
+     - sign-off ``power`` and ``ir``
+   * - P4
+     - The specification said three straps of each net lie under every pad.
+       A 16 um pad covers only two VSS straps, so VSS has 77 feed points to
+       VDD's 124, and the trials that chose the mesh read VDD only.
+     - medium
+     - Text corrected, VSS named as the limiting rail, and its figure
+       checked by the sign-off run.
+     - sign-off ``ir``
+   * - P5
+     - VSS M7 straps and the stacks on the two edge rails reach 27 nm
+       outside the die (the rails themselves 9 nm, since the die is the
+       core). The abstract shows none of it, and the sign-off's trace of
+       wires outside the die covers signal nets only.
+     - medium
+     - None in release 1.0. Pulling the rows in by a row would move every
+       cell and needs a new layout and sign-off. The integration notes tell
+       the chip team to keep 0.1 um clear of the block's edge.
+     - open, listed in the release notes
+   * - P6
+     - The plan puts power on M8 and M9 only, but the grid also has the M7
+       straps and stack pads on M3 to M6, and the floorplan check compares
+       only the setting of the power layers.
+     - medium
+     - The specification states how the rule is read (rails and the M7
+       straps with their stacks are the only grid shapes on signal layers)
+       and why. The floorplan check was not extended.
+     - global route (overflow 365, all on edges with free tracks) and the
+       router (no violation) in run 05
+   * - P7
+     - ``core_clk`` is placed at the midline with its exclusion bypassed. At
+       four banks the midline falls on a VSS strap band.
+     - low
+     - None at two banks, where the pin is clear of the band. Four banks are
+       not built.
+     - sign-off ``routing`` in run 05
+   * - P8
+     - Two pads of the assumed bump array lie over the keep-out, and the
+       drop budget gave the chip level nothing.
+     - low
+     - The block takes 2.5% and leaves 0.5% to the chip. A rerun of the IR
+       analysis without those pads' nine feed points gave 1.36% and 1.91%.
+     - sign-off ``ir``

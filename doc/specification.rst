@@ -390,8 +390,11 @@ rail straight to M9 would pass through the M8 straps, and each M8 strap
 covers rails of both nets (they alternate every 0.27 um), so a stack from a
 rail of the other net would short to it. Those rails would then have no
 connection at all. The M7 straps are the narrowest entry of the M7 width
-table that holds two cuts a via (0.16 um), and they are the only grid
-shapes on a signal layer outside the SRAMs. Over each SRAM, M7 straps of
+table that holds two cuts a via (0.16 um). They, the via stacks under them
+with their landing pads on M3 to M6, and the rails themselves are the only
+grid shapes on signal layers outside the SRAMs. That is how the plan's rule
+of power on M8 and M9 is read here, since the cells' own supplies are on
+M1. Over each SRAM, M7 straps of
 0.288 um at a 2.688 um pitch per net drop onto every M4 bar and join the M8
 straps. M7 wires must lie on the M7 tracks, so its pitches are whole
 multiples of two tracks (0.128 um). Run 05 in ``runs/`` shows the grid trials.
@@ -442,47 +445,57 @@ Drop budget
 ~~~~~~~~~~~
 
 The static drop is at most 3% of each rail (21 mV of the 0.7 V that the IR
-analysis uses). At the workload's 149.7 mW (run 03) each rail carries
-214 mA, about 6.9 uA per um2 of cell area. The SRAMs count 1.2 mW for each
-128x64 macro and 2.0 mW for each 256x64. The budget is shared as below, and
-the lower parts follow from the kit's resistances (M1 1.268, M2 0.832 and
-M7 0.401 ohm a square, 17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2
-on V6 and V7).
+analysis uses). Because the drops of the block and of the chip above it
+add, the block takes 2.5% and leaves 0.5% for the chip's grid and bumps.
+The workload draws 149.4 mW (run 05). Of that, 98.9 mW is the SRAMs' (their
+Liberty power plus the 1.2 mW for each 128x64 macro and 2.0 mW for each
+256x64 that the IR analysis adds), and 50.5 mW, or 72 mA a rail, is the
+cells'. Over the 26,460 um2 of rows that is 2.7 uA per um2, or 1.5 uA per
+um of rail, since each rail feeds half of the two rows beside it. The parts
+of the path follow from the kit's resistances (M1 1.268, M2 0.832 and M7
+0.401 ohm a square, 17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on
+V6 and V7).
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the path
      - Budget
-     - Estimate
-   * - rails between M7 straps (3.7 uA/um, 27.9 ohm/um, fed every 6.78 um)
-     - 0.3%
-     - 0.6 mV (0.08%)
-   * - via stack M2 to M7 (two cuts a layer, 25 uA)
-     - 0.2%
-     - 0.8 mV (0.12%)
-   * - M7 strap between M8 straps (0.31 mA, 2.5 ohm/um)
-     - 0.2%
-     - 0.7 mV (0.09%)
-   * - SRAM bars to M8 (1.7 mA over 168 stacks a net)
-     - 0.3%
-     - under 0.1 mV
-   * - M8 and M9 mesh from the pads
-     - 1.5%
-     - trials, see below
-   * - margin
+     - Estimate, and worst seen in run 05
+   * - rails, 27.9 ohm/um, fed every 6.78 um, ends fed from one side over up
+       to 6.6 um (at the west edge, the macros and the keep-out)
+     - 0.7%
+     - 0.2 mV between straps and 0.9 mV at an end on average, 4.6 mV at the
+       west edge where the local current is higher
+   * - via stack M2 to M7, 39 ohm (two cuts on V2 to V4 and V6, one on V5)
      - 0.5%
-     -
+     - 1 mV at 25 uA, 3.0 mV at the largest stack current (77 uA)
+   * - M7 strap between M8 straps (0.12 mA, 2.5 ohm/um)
+     - 0.1%
+     - 0.3 mV
+   * - M8 and M9 mesh from the pads
+     - 1.2%
+     - trials, see below
+   * - SRAM bars to M8 (6.5 mA a 128x64 macro over about 150 stacks a net)
+     - 0.2%, beside the rail parts
+     - 1.3 mV
 
 The mesh takes most of the drop, because each pad reaches only the M9
 straps under it and the current must spread from there through both mesh
 layers. With straps of the layers' largest width (2.0 um) at a 6.75 um
-pitch per net, each layer has 1.35 ohm a square per net, and three straps
-of each net lie under every pad. In the trials on the run 04 layout, a
-13.5 um pitch with 1.6 um straps (the earlier mesh) left the far corners of
-the north SRAM strip at 4.2%, a 10.8 um pitch with 2.0 um straps at 3.05%,
-6.75 um with 1.6 um straps at 1.70% and 6.75 um with 2.0 um straps at
-1.28% of VDD.
+pitch per net, each layer has 1.35 ohm a square per net. A 16 um pad then
+covers two or three VDD straps but only two VSS straps, since six
+alternating straps span 16.9 um, so VSS has 77 feed points to VDD's 124 and
+is the limiting rail. In the trials on the run 04 layout (0.288 um M7
+straps, VDD only), a 13.5 um pitch with 1.6 um straps (the earlier mesh)
+left the far corners of the north SRAM strip at 4.2%, a 10.8 um pitch with
+2.0 um straps at 3.05%, 6.75 um with 1.6 um straps at 1.70% and 6.75 um
+with 2.0 um straps at 1.28% of VDD. Run 05 then gave 1.36% on VDD and
+1.89% on VSS, within the block's 2.5%.
+
+Two pads of the assumed array, VSS at (128, 90) and VDD at (128, 115), lie
+over the keep-out, and nine feed points come from them. Without them VSS
+drops 1.91%, so the figure does not rest on them.
 
 Scan
 ----

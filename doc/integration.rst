@@ -5,11 +5,31 @@ Each of the eight scale-up endpoints holds one copy of the ``atu`` layout, a
 flat ASAP7 block timed at 1.2 GHz at the slow corner (SS, 0.63 V, 100 C),
 with 21 SRAMs and two TLB banks.
 
-The views described here were built from the final layout of run 04 (see
-``runs/``). That layout is not signed off. Its static IR drop misses the 3%
-limit, its power grid is being redesigned, and no whole sign-off run has been
-made on it. Build the views again from the layout that you receive, as
-described under `Views`_.
+The views described here were built from the final layout of run 06
+(commit 8534506). That layout is the layout of run 05, with the same final
+DEF, and carries the power grid of the specification (Power grid). The whole
+sign-off of run 06 has not finished, so the layout is not signed off yet.
+The sign-off of run 05 ran on the same layout and passed every check that it
+ran: setup and hold in both modes at every corner, clocks, electrical rules,
+constraints, the power grid, routing, power, static IR drop, DRC and LVS.
+Its timer gave the slacks below. The setup figure of the functional mode is
+on a path from a walk-cache SRAM and is an estimate (see `Estimates`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slack at SS
+     - Hold slack at FF
+   * - functional
+     - +6.8 ps
+     - +8.6 ps
+   * - scan shift
+     - +4,605 ps
+     - +7.2 ps
+
+Build the views again from the layout that you receive, as described under
+`Views`_.
 
 Outline and keep-out
 --------------------
@@ -17,6 +37,11 @@ Outline and keep-out
 The block is a rectangle of 237.6 x 149.04 um (35,411.9 um2) with its origin
 at the south-west corner. The die equals the core, and SRAMs stand flush with
 the north, south, west and east edges.
+
+Keep 0.1 um clear of the north and south edges on every layer. Because the
+die equals the core, the M1 and M2 rails on those edges reach 9 nm beyond
+the outline, and the VSS M7 straps and the via stacks on the edge rails
+27 nm, which the abstract does not show.
 
 The keep-out is a square of 24 x 24 um from x 106.8 to 130.8 um and from
 y 87.36 to 111.36 um. It is centered on the vertical midline, a third of the
@@ -52,7 +77,7 @@ shapes.
      - Width along the edge
      - Depth into the block
    * - M4
-     - 444
+     - 459
      - 0.024 um
      - 0.084 um
    * - M5
@@ -60,7 +85,7 @@ shapes.
      - 0.024 um
      - 0.084 um
    * - M6
-     - 337
+     - 322
      - 0.032 um
      - 0.069 um
 
@@ -96,9 +121,9 @@ and 2.0 mW for each 256x64 macro.
      - 40, 90, 140 um
 
 With these bumps the layout drops 1.36% on VDD and 1.89% on VSS at the
-workload's 149 mW (run 05). The limit is 3% per rail, and because the drops
-of the block and of the levels above it add, your grid and bumps may take
-only the rest of it.
+workload's 149 mW (run 05, on the same layout as run 06). The limit is 3%
+per rail, and because the drops of the block and of the levels above it add,
+your grid and bumps may take only the rest of it.
 
 Clocks
 ------
@@ -114,8 +139,8 @@ runs on ``core_clk``, let it act only at the ends of core cycles in which
 The clock report of each layout is written by ``make handoff`` to
 ``build/atu/handoff/clock_report_slow.txt`` and ``clock_report_fast.txt``. It
 gives the insertion delay to each of the 21 SRAM clock pins and the skew of
-each clock over flops and SRAM clock pins. The report of run 04 is kept in
-``runs/r04_clock_report.rst``. Its main figures follow.
+each clock over flops and SRAM clock pins. The report of run 06 is kept in
+``runs/r06_clock_report.rst``. Its main figures follow.
 
 .. list-table::
    :header-rows: 1
@@ -126,28 +151,28 @@ each clock over flops and SRAM clock pins. The report of run 04 is kept in
      - FF
    * - Skew within ``core_clk``
      - 60 ps
-     - 29.4 ps
-     - 24.8 ps
+     - 39.6 ps
+     - 31.7 ps
    * - Skew within ``cfg_clk``
      - 60 ps
-     - 6.3 ps
-     - 6.5 ps
+     - 6.2 ps
+     - 8.5 ps
    * - Skew between the two clocks
      - 60 ps
-     - 29.4 ps
-     - 24.8 ps
+     - 39.6 ps
+     - 31.7 ps
    * - Insertion delay of ``core_clk``
      - 380 ps at SS
-     - 232.2 ps
-     - 153.6 ps
+     - 245.3 ps
+     - 162.3 ps
    * - Insertion delay of ``cfg_clk``
      - 450 ps at SS
-     - 216.8 ps
-     - 139.0 ps
+     - 225.4 ps
+     - 148.1 ps
    * - Insertion delay at the SRAMs
      - 
-     - 222.5 to 232.2 ps
-     - 143.9 to 153.6 ps
+     - 222.4 to 245.3 ps
+     - 143.5 to 162.3 ps
 
 Latency of your port registers
 ------------------------------
@@ -156,8 +181,8 @@ The port budgets count from the mean clock arrival at the unit's registers,
 not from the ``core_clk`` pin. Clock the registers at the far end of each
 port at the time that the clock reaches the ``core_clk`` pin plus this mean
 latency, at each corner. The range that your port timing must match is
-therefore 126.5 to 193.1 ps on ``core_clk`` and 126.0 to 196.3 ps on
-``cfg_clk``, from FF to SS.
+therefore 130.0 to 196.5 ps on ``core_clk`` and 133.4 to 203.9 ps on
+``cfg_clk``, from FF to SS. These are the figures of run 06.
 
 .. list-table::
    :header-rows: 1
@@ -168,20 +193,20 @@ therefore 126.5 to 193.1 ps on ``core_clk`` and 126.0 to 196.3 ps on
      - Unit's port registers
    * - ``core_clk``
      - SS
-     - 193.1 ps
-     - 187.9 to 206.7 ps
+     - 196.5 ps
+     - 190.3 to 211.3 ps
    * - ``core_clk``
      - FF
-     - 126.5 ps
-     - 121.8 to 137.5 ps
+     - 130.0 ps
+     - 123.4 to 140.5 ps
    * - ``cfg_clk``
      - SS
-     - 196.3 ps
-     - 195.2 to 198.0 ps
+     - 203.9 ps
+     - 201.3 to 204.4 ps
    * - ``cfg_clk``
      - FF
-     - 126.0 ps
-     - 124.6 to 127.9 ps
+     - 133.4 ps
+     - 129.4 to 132.8 ps
 
 The mean is taken midway between the early and the late arrival, with the
 SRAMs and clock gates left out. Check hold at the abutting DMA engines over
@@ -295,7 +320,7 @@ shifts.
 
 The stitching step writes the chain list to ``build/atu/scan_chains.txt``,
 one line for each flop with its chain, its position (0 next to ``scan_in``)
-and its instance. The lengths and polarities above are those of run 04.
+and its instance. The lengths and polarities above are those of run 06.
 Take them from the chain list of the layout that you receive, because each
 layout is stitched anew.
 
@@ -321,7 +346,7 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
      - ``atu.gds``
      - ``make final`` (merged from the final DEF and the cells' GDS), copied
        by ``make handoff``
-     - sign-off DRC and LVS, last run on the layout of run 03
+     - sign-off DRC and LVS, last run by run 05 on the layout of run 06
    * - abstract
      - ``atu.lef``, ``views/atu.lef``
      - ``make handoff``
@@ -335,7 +360,8 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
    * - netlist
      - ``atu.v``
      - ``make final``, copied by ``make handoff``
-     - ``make equivalence`` against the RTL, run on the layout of run 04
+     - ``make equivalence`` against the RTL, last run on the netlist of run 04
+       and not yet on that of run 06
    * - parasitics
      - ``atu_slow.spef``, ``atu_fast.spef``
      - ``make handoff``
@@ -392,15 +418,15 @@ Read the model as follows.
   clock-to-output arcs do not, so apply your 5% derate to the cell delays of
   the instance and none to its checks.
 
-The models were compared with the routed layout at each corner by
-``make model-check`` (``scripts/compare_model.tcl``). The routed side is the
-final netlist timed flat in OpenROAD's ``sta``, with the same SPEF and with
-the clocks, derates and loads of the functional SDC. Both sides take every
-port delay as 0 on ``core_clk`` and no clock uncertainty, so each figure is
-the pin's own. The sign-off command's own extraction was not used. The table
-gives, for each interface, the port with the largest setup and the latest
-clock to output at SS, and the port with the largest hold and the earliest
-clock to output at FF.
+The models of run 06 were compared with its routed layout at each corner by
+``scripts/compare_model.tcl``, as ``make model-check`` runs it. The routed
+side is the final netlist timed flat in OpenROAD's ``sta``, with the same
+SPEF and with the clocks, derates and loads of the functional SDC. Both
+sides take every port delay as 0 on ``core_clk`` and no clock uncertainty,
+so each figure is the pin's own. The sign-off command's own extraction was
+not used. The table gives, for each interface, the port with the largest
+setup and the latest clock to output at SS, and the port with the largest
+hold and the earliest clock to output at FF.
 
 .. list-table::
    :header-rows: 1
@@ -412,109 +438,111 @@ clock to output at FF.
      - Model
      - Routed
    * - request ports
-     - ``rq3_rsp_ready``
+     - ``rq2_req_data[32]``
      - setup
      - SS
-     - 221.7 ps
-     - 221.0 ps
+     - 247.4 ps
+     - 247.6 ps
    * - request ports
-     - ``rq1_rsp_data[31]``
+     - ``rq3_rsp_valid``
      - clock to output, late
      - SS
-     - 502.8 ps
-     - 502.2 ps
+     - 523.1 ps
+     - 522.8 ps
    * - request ports
-     - ``rq1_req_data[18]``
+     - ``rq1_req_data[22]``
      - hold
      - FF
-     - 106.4 ps
-     - 106.4 ps
+     - 105.2 ps
+     - 105.0 ps
    * - request ports
-     - ``rq3_rsp_data[27]``
+     - ``rq0_rsp_data[23]``
      - clock to output, early
      - FF
-     - 182.7 ps
-     - 182.8 ps
+     - 183.2 ps
+     - 183.2 ps
    * - walk master
      - ``wm_rid[0]``
      - setup
      - SS
-     - 155.5 ps
-     - 154.8 ps
+     - 150.0 ps
+     - 149.4 ps
    * - walk master
-     - ``wm_araddr[12]``
+     - ``wm_araddr[24]``
      - clock to output, late
      - SS
-     - 460.2 ps
-     - 459.8 ps
+     - 482.0 ps
+     - 481.9 ps
    * - walk master
-     - ``wm_rdata[64]``
+     - ``wm_arready``
      - hold
      - FF
-     - 92.7 ps
-     - 92.6 ps
+     - 93.9 ps
+     - 93.8 ps
    * - walk master
-     - ``wm_araddr[0]``
+     - ``wm_araddr[1]``
      - clock to output, early
      - FF
-     - 187.4 ps
-     - 187.4 ps
+     - 193.2 ps
+     - 193.2 ps
    * - shootdown
      - ``sd_cmd_valid``
      - setup
      - SS
-     - 135.1 ps
-     - 134.7 ps
+     - 151.9 ps
+     - 151.6 ps
    * - shootdown
      - ``sd_cmd_ready``
      - clock to output, late
      - SS
-     - 427.9 ps
-     - 427.6 ps
+     - 466.9 ps
+     - 466.7 ps
    * - shootdown
-     - ``sd_cmd_data[24]``
+     - ``sd_cmd_data[23]``
      - hold
      - FF
-     - 97.5 ps
-     - 97.5 ps
+     - 100.3 ps
+     - 100.2 ps
    * - shootdown
      - ``sd_ack_valid``
      - clock to output, early
      - FF
-     - 203.8 ps
-     - 203.8 ps
+     - 212.5 ps
+     - 212.5 ps
    * - AXI4-Lite
      - ``csr_wvalid``
      - setup
      - SS
-     - 93.5 ps
-     - 93.1 ps
+     - 99.9 ps
+     - 99.5 ps
    * - AXI4-Lite
-     - ``csr_rvalid``
+     - ``csr_rdata[27]``
      - clock to output, late
      - SS
-     - 414.4 ps
-     - 414.4 ps
+     - 429.7 ps
+     - 429.6 ps
    * - AXI4-Lite
-     - ``csr_wdata[6]``
+     - ``csr_wdata[4]``
      - hold
      - FF
-     - 100.2 ps
-     - 100.1 ps
+     - 101.3 ps
+     - 101.2 ps
    * - AXI4-Lite
-     - ``csr_rdata[13]``
+     - ``csr_arready``
      - clock to output, early
      - FF
-     - 174.6 ps
-     - 174.6 ps
+     - 179.8 ps
+     - 179.8 ps
 
-Over all 547 inputs and 373 outputs, the model is never more than 0.3 ps
+Over all 547 inputs and 373 outputs, the model is never more than 0.4 ps
 optimistic. Clock to output agrees within 0.6 ps. Setup and hold can be
-pessimistic by up to 14.2 and 17.8 ps at SS and 6.7 and 10.8 ps at FF. These
-are ports whose input buffer drives a long net, on which the router's timer,
-which wrote the model, reckons a larger wire delay than ``sta``. The check
-fails on a figure more than 2 ps optimistic or more than 25 ps pessimistic,
-and it was seen to fail with the slow model standing in at the fast corner.
+pessimistic by up to 15.1 and 18.5 ps at SS and 8.1 and 9.3 ps at FF. In
+run 04 the largest of these were traced to ports whose input buffer drives a
+long net, on which the router's timer, which wrote the model, reckons a
+larger wire delay than ``sta``. The ports of run 06 were not traced. The
+check fails on a figure more than 2 ps optimistic or more than 25 ps
+pessimistic, and on run 06 it failed as it must with the slow model standing
+in at the fast corner.
 
 Estimates
 ---------

@@ -70,6 +70,16 @@ fix.
      - 365
      - 0
      - 15,641 um2 (router's figure)
+   * - `06 <r06_signoff.rst>`_
+     - 8534506
+     - 2
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +1.7 ps (sign-off +6.8 ps)
+     - 0
+     - +9.3 ps (sign-off +7.2 ps)
+     - 365
+     - 0
+     - 15,504 um2
 
 The commit is the one whose RTL and flow scripts built the run's layout.
 

@@ -6,14 +6,11 @@ flat ASAP7 block timed at 1.2 GHz at the slow corner (SS, 0.63 V, 100 C),
 with 21 SRAMs and two TLB banks.
 
 The views described here were built from the final layout of run 06
-(commit 8534506). That layout is the layout of run 05, with the same final
-DEF, and carries the power grid of the specification (Power grid). The whole
-sign-off of run 06 has not finished, so the layout is not signed off yet.
-The sign-off of run 05 ran on the same layout and passed every check that it
-ran: setup and hold in both modes at every corner, clocks, electrical rules,
-constraints, the power grid, routing, power, static IR drop, DRC and LVS.
-Its timer gave the slacks below. The setup figure of the functional mode is
-on a path from a walk-cache SRAM and is an estimate (see `Estimates`_).
+(commit 8534506), which passed a whole sign-off (``SIGNOFF PASS``) and the
+project's own scripts. That layout carries the power grid of the
+specification (Power grid). The sign-off timer gave the slacks below. The
+setup figure of the functional mode is on a path from a walk-cache SRAM and
+is an estimate (see `Estimates`_).
 
 .. list-table::
    :header-rows: 1
@@ -121,9 +118,9 @@ and 2.0 mW for each 256x64 macro.
      - 40, 90, 140 um
 
 With these bumps the layout drops 1.36% on VDD and 1.89% on VSS at the
-workload's 149 mW (run 05, on the same layout as run 06). The limit is 3%
-per rail, and because the drops of the block and of the levels above it add,
-your grid and bumps may take only the rest of it.
+workload's 149 mW (run 06). The limit is 3% per rail, and because the drops
+of the block and of the levels above it add, the block takes 2.5% of it and
+your grid and bumps get the remaining 0.5%.
 
 Clocks
 ------
@@ -346,7 +343,7 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
      - ``atu.gds``
      - ``make final`` (merged from the final DEF and the cells' GDS), copied
        by ``make handoff``
-     - sign-off DRC and LVS, last run by run 05 on the layout of run 06
+     - sign-off DRC and LVS in run 06
    * - abstract
      - ``atu.lef``, ``views/atu.lef``
      - ``make handoff``
@@ -360,7 +357,8 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
    * - netlist
      - ``atu.v``
      - ``make final``, copied by ``make handoff``
-     - ``make equivalence`` against the RTL, last run on the netlist of run 04
+     - the sign-off's equivalence check in run 06, and ``make equivalence``
+       against the RTL
        and not yet on that of run 06
    * - parasitics
      - ``atu_slow.spef``, ``atu_fast.spef``

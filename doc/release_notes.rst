@@ -5,8 +5,10 @@ Release 1.0 hands the two-bank Woodchuck-ATU layout to chip integration.
 Its figures come from run 06, a whole ``signoff run`` on commit 8534506,
 built from a clean checkout by ``make signoff``. The verdict of that run
 was ``SIGNOFF PASS`` (29 checks passed, the rest not applicable), and the
-project's own scripts passed on the same layout. The run with the release
-bars is recorded in ``runs/r06_signoff.rst``.
+project's own scripts passed on the same layout. With the release bars
+(``signoff run --release``), the same checkout at commit 29b857d, whose
+layout inputs are unchanged, also gave ``SIGNOFF PASS`` (30 checks passed,
+the rest not applicable). Both runs are recorded in ``runs/r06_signoff.rst``.
 
 Views handed over
 -----------------

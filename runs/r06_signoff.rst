@@ -56,3 +56,25 @@ each passed.
 
 The setup figure of the functional mode rests on the SRAM views, which are
 typical-only and derated by 10%, and is an estimate.
+
+Release run
+-----------
+
+On commit 29b857d, whose layout inputs equal those of 8534506, the same
+checkout was brought up to date, ``make final handoff`` found nothing to
+rebuild, and ``signoff run signoff/atu.toml --release`` applied the release
+bars::
+
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  slack        42 of 42 items passed, 447 s
+    PASS  ir           2 of 2 items passed, 1335 s
+    PASS  drc          3 of 3 items passed, 1337 s
+    PASS  mutants      2 of 2 items passed, 1529 s
+    PASS  clocks       13 of 13 items passed, 1893 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS atu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check compared the run's figures with those that run 06 wrote
+to ``runs/signoff.csv``, and every one matched.
+

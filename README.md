@@ -12,7 +12,7 @@ layout on ASAP7 at 1.2 GHz (SS, 0.63 V, 100 C), built at two TLB banks with
 
 ![Layout of run 06: bank 0 and a walk-cache pair in the north strip beside the keep-out, bank 1 and the other pair in the south strip, the context table at the east end of the middle band, cell density shaded](doc/images/atu_final.png)
 
-This is release 1.0. It is signed off: a whole `signoff run` on the layout built from a clean checkout gave `SIGNOFF PASS`, and the project's own scripts passed on the same layout. `signoff/pending` is empty.
+This is release 1.0. It is signed off: a whole `signoff run` on the layout built from a clean checkout gave `SIGNOFF PASS`, and the project's own scripts passed on the same layout. `signoff run --release` then passed on commit 29b857d with nothing open, and `signoff/pending` is empty.
 
 ## Targets
 

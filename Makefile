@@ -94,6 +94,12 @@ floorplan-check: $(BUILD)/3_place.def
 	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/floorplan_bad.log 2>&1; then \
 	  echo "floorplan-check: the wrong-aspect settings were not caught"; exit 1; \
 	else echo "floorplan-check: the wrong-aspect settings fail as they must"; fi
+	@if BUILD_DIR=$(BUILD) CHECK_INJECT=tests/cases/grid_m5_strap.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/floorplan_strap.log 2>&1; then \
+	  echo "floorplan-check: the added M5 strap was not caught"; exit 1; \
+	elif ! grep -q 'FAIL 1 grid shapes on signal layers' $(LOGS)/floorplan_strap.log; then \
+	  echo "floorplan-check: the added M5 strap failed for another reason"; exit 1; \
+	else echo "floorplan-check: the added M5 strap fails as it must"; fi
 
 route-check: $(BUILD)/6_final.def
 	BUILD_DIR=$(BUILD) ROUTED_CORNER=slow openroad -no_splash -exit scripts/check_routed.tcl

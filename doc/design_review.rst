@@ -197,9 +197,11 @@ a review of the power grid of run 05, which replaced the plan's grid.
      - medium
      - The specification states how the rule is read (rails and the M7
        straps with their stacks are the only grid shapes on signal layers)
-       and why. The floorplan check was not extended.
-     - global route (overflow 365, all on edges with free tracks) and the
-       router (no violation) in run 05
+       and why. The floorplan check now fails on any grid shape on M3 to M6
+       longer than 1 um and on any M7 shape wider than a rail strap that
+       is not over the SRAMs.
+     - ``make floorplan-check`` in CI, which must also fail when a kept
+       script adds an M5 strap (``tests/cases/grid_m5_strap.tcl``)
    * - P7
      - ``core_clk`` is placed at the midline with its exclusion bypassed. At
        four banks the midline falls on a VSS strap band.

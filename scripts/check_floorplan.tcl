@@ -340,6 +340,64 @@ if {[lindex $signal_layers 1] ne "M7" || [lsearch {M1 M2 M3 M4 M5 M6 M7} [lindex
   pass "signals on [join $signal_layers -], power straps on [join $power_layers { }]"
 }
 
+# Check the grid shapes by layer
+# Outside the mesh, the grid may hold the rails, the M7 rail straps, the M7
+# straps over the SRAMs and the short landing pads of the via stacks.
+if {[info exists ::env(CHECK_INJECT)]} {
+  source $::env(CHECK_INJECT)
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+# A strap over a column of SRAMs may run across the gaps between them and
+# past their ends to the nearest M8 strap (2 um wide), so the SRAMs under it,
+# each widened by 2.5 um, must cover its whole length.
+proc over_macros {box} {
+  set margin [expr {round(2.5 * $::dbu)}]
+  set spans {}
+  foreach macro $::macro_boxes {
+    if {[$box xMin] < [$macro xMin] - $margin || [$box xMax] > [$macro xMax] + $margin} continue
+    lappend spans [list [expr {[$macro yMin] - $margin}] [expr {[$macro yMax] + $margin}]]
+  }
+  set reach [$box yMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[lindex $span 0] > $reach} break
+    set reach [expr {max($reach, [lindex $span 1])}]
+  }
+  return [expr {$reach >= [$box yMax]}]
+}
+set pad_limit [expr {round(1.0 * $dbu)}]
+set rail_strap_width [expr {round([lindex $m7_strap 0] * $dbu)}]
+set strays {}
+set counts {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      dict incr counts $layer
+      set short [expr {min([$box getDX], [$box getDY])}]
+      set long [expr {max([$box getDX], [$box getDY])}]
+      if {$layer in {M1 M2 M8 M9}} continue
+      if {$long <= $pad_limit} continue
+      if {$layer eq "M7" && ($short <= $rail_strap_width || [over_macros $box])} continue
+      lappend strays "$net_name $layer [format {%.3f x %.3f um at (%.3f, %.3f)} \
+        [expr {[$box getDX] / $dbu}] [expr {[$box getDY] / $dbu}] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]"
+    }
+  }
+}
+if {[llength $strays] > 0} {
+  foreach stray $strays {
+    puts "check_floorplan: stray $stray"
+  }
+  fail "[llength $strays] grid shapes on signal layers beyond the rails, the M7 straps and stack pads"
+} else {
+  pass "grid shapes by layer $counts, none on M3 to M6 longer than 1 um"
+}
+
 if {$failures > 0} {
   puts "check_floorplan: $failures failures"
   exit 1

@@ -66,6 +66,10 @@ Known limits
   it.
 - The abstract blocks M1 to M9 over the whole block apart from the
   keep-out, so the monitor's wiring must reach the keep-out from above M9.
+- Global routing ends with 365 tracks of overflow (312 on M6), all on gcell
+  edges that still have free tracks, in the channels between the
+  walk-cache SRAMs. The router clears it with no violation. A trial with
+  half the via stacks over the SRAMs did not lower it (run 07).
 
 Open items
 ----------

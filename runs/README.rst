@@ -80,6 +80,16 @@ fix.
      - 365
      - 0
      - 15,504 um2
+   * - `07 <r07_macro_stack_trial.rst>`_
+     - 8057b5a, trial
+     - 2
+     - GDS (trial, not kept); router's figures only
+     - +3.9 ps
+     - 0
+     - +9.7 ps
+     - 417
+     - 0
+     - not read
 
 The commit is the one whose RTL and flow scripts built the run's layout.
 

@@ -57,7 +57,9 @@ committed in `views/` and held to the build.
 
 Open: grid shapes on the north and south edge rails reach 27 nm past the
 outline (review row P5), so the integration notes ask for 0.1 um of
-clearance there.
+clearance there. Global routing ends with 365 tracks of overflow against
+its reduced capacity, all on edges with free tracks in the walk-cache
+channels, which the router clears with no violation (runs 06 and 07).
 
 The unit is built at two TLB banks. Four banks synthesize to 129,770 cells,
 1.56 times the planned 83,000 and more than one sign-off level fits on the

@@ -106,7 +106,8 @@ same five columns.
 ``signoff.csv`` holds the main figures of the last whole sign-off run, for
 the sign-off command's record check.
 
-CI (``.ci/run``) on commit b9ee082, from a fresh checkout with an empty
-build folder and an empty HOME, passed all 8 steps in 20 min 25 s at eight
-threads: function 281 s, flow 242 s, early 305 s, floorplan 10 s, routed
-356 s, four-state check and its self-test 1 s, equivalence 27 s.
+CI (``.ci/run``) on commit 8057b5a, from a fresh checkout with an empty
+build folder and an empty HOME, passed all 8 steps in 18 min 30 s at eight
+threads: function 275 s, flow 239 s, early 252 s, floorplan 13 s, routed
+306 s, the four-state check and its self-test 1 s, equivalence 22 s. An
+earlier run on commit b9ee082 took 20 min 25 s.

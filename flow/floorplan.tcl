@@ -24,8 +24,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "floorplan: BANKS = %d, cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um, utilization %.2f%%" $banks \
-  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+puts [format "floorplan: BANKS = %d, cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
+  $banks $cell_area $macro_area $die_width $die_height $core_width $core_height [expr {100 * $utilization}]]
 if {abs($utilization - $target_utilization) > 0.01} {
   puts "floorplan: utilization off the 62% target, so derive the outline in flow/settings.tcl again"
   exit 1
@@ -37,8 +37,8 @@ close $area_file
 
 # Make the rows and tracks
 initialize_floorplan -site $site_name \
-  -die_area [list 0 0 $core_width $core_height] \
-  -core_area [list 0 0 $core_width $core_height]
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Find the macros
@@ -96,14 +96,14 @@ set pair_pitch [expr {$core_width / ($bank_pairs + 1)}]
 set keepout_west [expr {$keepout_center_x - $keepout_size / 2}]
 set keepout_east [expr {$keepout_center_x + $keepout_size / 2}]
 set keepout_top [expr {$keepout_center_y + $keepout_size / 2}]
-set strip_bottom [expr {$core_height - 2 * $macro_height - $macro_row_gap}]
+set strip_bottom [expr {$core_y + $core_height - 2 * $macro_height - $bank_row_gap}]
 if {$keepout_top > $strip_bottom} {
-  set limit [expr {($keepout_west - $keepout_clearance) / $bank_pairs}]
+  set limit [expr {($keepout_west - $core_x - $keepout_clearance) / $bank_pairs}]
   set limited_channel [expr {floor(($limit - 2 * $macro_width) / $channel_grid) * $channel_grid}]
   set pair_pitch [expr {min($pair_pitch, 2 * $macro_width + $limited_channel)}]
 }
 set channel_width [expr {$pair_pitch - 2 * $macro_width}]
-set cache_x [expr {$core_width - $pair_pitch}]
+set cache_x [expr {$core_x + $core_width - $pair_pitch}]
 puts [format "floorplan: strip pitch %.3f um, channel %.3f um, walk cache pair at %.3f um" \
   $pair_pitch $channel_width $cache_x]
 if {$channel_width < $min_channel_width} {
@@ -117,18 +117,40 @@ if {$keepout_top > $strip_bottom && $cache_x < $keepout_east + $keepout_clearanc
 
 # Place one macro of a facing pair
 # Column 0 of a pair is mirrored so that its pins face the channel, and column
-# 1 keeps R0 with its pins on the west edge toward the same channel.
-proc place_in_pair {name pair_x column y} {
+# 1 keeps its pins on the west edge toward the same channel. A flipped macro
+# is also mirrored north to south, so that its read data pins, which fill the
+# lower part of the pin edge, face north.
+proc place_in_pair {name pair_x column y {flipped 0}} {
   set x [expr {$pair_x + $column * ($::macro_width + $::channel_width)}]
-  set orientation [expr {$column == 0 ? "MY" : "R0"}]
+  set orientation [lindex {{MY R0} {R180 MX}} $flipped $column]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   set inst [[ord::get_db_block] findInst $name]
   $inst setPlacementStatus FIRM
 }
 
+# Find the macro rows
+# The SRAM pins lie on the M4 tracks when an unflipped macro stands on the
+# 48 nm grid and a flipped one half a track off it, so the rows at the core
+# edges are pulled in to the next such line inside the core.
+set macro_grid 0.048
+set flipped_offset 0.024
+proc snap_up {value {offset 0}} {
+  expr {ceil(($value - $offset) / $::macro_grid - 1e-6) * $::macro_grid + $offset}
+}
+proc snap_down {value {offset 0}} {
+  expr {floor(($value - $offset) / $::macro_grid + 1e-6) * $::macro_grid + $offset}
+}
+set south_outer_y [snap_up $core_y $flipped_offset]
+set south_inner_y [expr {$south_outer_y + $macro_height + $bank_row_gap}]
+set north_outer_y [snap_down [expr {$core_y + $core_height - $macro_height}]]
+set north_inner_y [expr {$north_outer_y - $macro_height - $bank_row_gap}]
+
 # Place the TLB banks
 # Ways 0 to 3 fill the row next to the middle band, ways 4 to 7 the row at the
-# core edge. The south strip takes the same columns as the north strip.
+# core edge. The south strip takes the same columns as the north strip. The
+# southern row of each strip is flipped, so that the read data of all four
+# SRAMs of a pair leave near the middle of the strip, where the way compare
+# joins them.
 foreach strip {north south} strip_banks [list $north_banks $south_banks] {
   set first_pair 0
   foreach bank $strip_banks {
@@ -136,29 +158,31 @@ foreach strip {north south} strip_banks [list $north_banks $south_banks] {
       set pair [expr {$first_pair + ($way % 4) / 2}]
       set column [expr {$way % 2}]
       set row [expr {$way / 4}]
-      if {$strip eq "north"} {
-        set y [expr {$core_height - (2 - $row) * $macro_height - (1 - $row) * $macro_row_gap}]
-      } else {
-        set y [expr {(1 - $row) * ($macro_height + $macro_row_gap)}]
-      }
-      place_in_pair $name [expr {$pair * $pair_pitch}] $column $y
+      set y [set ${strip}_[lindex {inner outer} $row]_y]
+      set flipped [expr {($strip eq "north" && $row == 0) || ($strip eq "south" && $row == 1)}]
+      place_in_pair $name [expr {$core_x + $pair * $pair_pitch}] $column $y $flipped
     }
     incr first_pair 2
   }
 }
 
 # Place the walk cache at the east ends
+# The south pair is flipped, so that its read data pins face the walker in
+# the middle band, as those of the north pair do.
 foreach name $cache_macros slot {0 1 2 3} {
-  set y [expr {$slot < 2 ? $core_height - $cache_height : 0}]
-  place_in_pair $name $cache_x [expr {$slot % 2}] $y
+  if {$slot < 2} {
+    place_in_pair $name $cache_x [expr {$slot % 2}] [snap_down [expr {$core_y + $core_height - $cache_height}]]
+  } else {
+    place_in_pair $name $cache_x [expr {$slot % 2}] $south_outer_y 1
+  }
 }
 
 # Place the context table at the east end of the middle band
-set band_bottom [expr {2 * $macro_height + $macro_row_gap}]
-set band_top [expr {$core_height - 2 * $macro_height - $macro_row_gap}]
-set context_y [expr {($band_bottom + $band_top - $macro_height) / 2}]
+set band_bottom [expr {$south_inner_y + $macro_height}]
+set band_top $north_inner_y
+set context_y [snap_down [expr {($band_bottom + $band_top - $macro_height) / 2}]]
 place_macro -macro_name [lindex $context_macros 0] \
-  -location [list [expr {$core_width - $macro_width}] $context_y] -orientation R0
+  -location [list [expr {$core_x + $core_width - $macro_width - $context_table_inset}] $context_y] -orientation R0
 [$block findInst [lindex $context_macros 0]] setPlacementStatus FIRM
 
 # Block the monitor keep-out on every layer
@@ -174,13 +198,26 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 puts "floorplan: keep-out [lmap value $keepout {expr {$value / double($dbu)}}]"
 
+# Leave the monitor's corridor to the north edge
+# The block's wires and grid keep off the corridor's layers there, and cross
+# it on the others.
+lassign $corridor_x corridor_west corridor_east
+set corridor [list [expr {round($corridor_west * $dbu)}] [lindex $keepout 3] \
+  [expr {round($corridor_east * $dbu)}] [expr {round($die_height * $dbu)}]]
+foreach layer $corridor_layers {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$corridor
+}
+puts "floorplan: corridor on $corridor_layers [lmap value $corridor {expr {$value / double($dbu)}}]"
+
 # Cut the rows under the keep-out
 # The keep-out holds no macro, so the row cut of tapcell leaves it alone and
-# its rows are split here.
+# its rows are split here. The rows also stop short of it by a halo, since
+# the routes that turn around its corners crowd there.
+set keepout_cells [lmap value $keepout sign {-1 -1 1 1} {expr {$value + $sign * round($keepout_halo * $dbu)}}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [lindex $keepout 1] || [$box yMin] >= [lindex $keepout 3]} continue
-  if {[$box xMax] <= [lindex $keepout 0] || [$box xMin] >= [lindex $keepout 2]} continue
+  if {[$box yMax] <= [lindex $keepout_cells 1] || [$box yMin] >= [lindex $keepout_cells 3]} continue
+  if {[$box xMax] <= [lindex $keepout_cells 0] || [$box xMin] >= [lindex $keepout_cells 2]} continue
   set name [$row getName]
   set site [$row getSite]
   set origin [$row getOrigin]
@@ -190,11 +227,11 @@ foreach row [$block getRows] {
   set x_high [$box xMax]
   set y [lindex $origin 1]
   odb::dbRow_destroy $row
-  if {$x_low < [lindex $keepout 0]} {
-    set count [expr {([lindex $keepout 0] - $x_low) / $site_width}]
+  if {$x_low < [lindex $keepout_cells 0]} {
+    set count [expr {([lindex $keepout_cells 0] - $x_low) / $site_width}]
     odb::dbRow_create $block ${name}_west $site $x_low $y $orient HORIZONTAL $count $site_width
   }
-  set east_start [expr {$x_low + (([lindex $keepout 2] - $x_low + $site_width - 1) / $site_width) * $site_width}]
+  set east_start [expr {$x_low + (([lindex $keepout_cells 2] - $x_low + $site_width - 1) / $site_width) * $site_width}]
   if {$east_start < $x_high} {
     set count [expr {($x_high - $east_start) / $site_width}]
     odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $count $site_width
@@ -214,13 +251,13 @@ foreach inst [$block getInsts] {
   set x_high [expr {[$box xMax] / double($dbu)}]
   set y_low [expr {[$box yMin] / double($dbu)}]
   set y_high [expr {[$box yMax] / double($dbu)}]
-  if {$y_low == 0} {
+  if {$y_low < $core_y + 0.1} {
     lappend pin_excludes -exclude bottom:$x_low-$x_high
   }
-  if {$x_low == 0} {
+  if {$x_low < $core_x + 0.1} {
     lappend pin_excludes -exclude left:$y_low-$y_high
   }
-  if {abs($x_high - $core_width) < 0.001} {
+  if {$x_high > $core_x + $core_width - 0.1} {
     lappend pin_excludes -exclude right:$y_low-$y_high
   }
 }
@@ -232,9 +269,9 @@ lappend pin_excludes -exclude top:*
 # the south pins on M5. Each strap pitch holds a VDD and a VSS strap.
 set strap_margin 0.3
 lassign $m7_strap width pitch offset
-for {set start $offset} {$start < $core_width} {set start [expr {$start + $pitch / 2}]} {
+for {set start [expr {$core_x + $offset}]} {$start < $core_x + $core_width} {set start [expr {$start + $pitch / 2}]} {
   set low [expr {max(0, $start - $width / 2 - $strap_margin)}]
-  set high [expr {min($core_width, $start + $width / 2 + $strap_margin)}]
+  set high [expr {min($die_width, $start + $width / 2 + $strap_margin)}]
   lappend pin_excludes -exclude bottom:$low-$high
 }
 
@@ -257,12 +294,12 @@ set_io_pin_constraint -pin_names [get_ports {core_rst_n cfg_rst_n csr_* cfg_clk_
 # Left free, they would crowd one corner, since nothing drives or loads them
 # yet.
 set south_macros [lsort -real -index 0 [lmap inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [[$inst getBBox] yMin] != 0} continue
+  if {![[$inst getMaster] isBlock] || [[$inst getBBox] yMin] > ($core_y + 0.1) * $dbu} continue
   list [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]
 }]]
 set mouths {}
 set open_from 0.0
-foreach macro [concat $south_macros [list [list $core_width $core_width]]] {
+foreach macro [concat $south_macros [list [list $die_width $die_width]]] {
   lassign $macro low high
   if {$low - $open_from > 6} {
     lappend mouths [list $open_from $low]
@@ -270,7 +307,7 @@ foreach macro [concat $south_macros [list [list $core_width $core_width]]] {
   set open_from [expr {max($open_from, $high)}]
 }
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set target [expr {($chain + 0.5) * $core_width / $scan_chain_count}]
+  set target [expr {$core_x + ($chain + 0.5) * $core_width / $scan_chain_count}]
   set x {}
   foreach mouth $mouths {
     lassign $mouth low high
@@ -284,7 +321,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 
 # Fix the clock pin at the middle of the south edge
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$core_width / 2}] 0.1] -force_to_die_boundary
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] 0.1] -force_to_die_boundary
 place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers {*}$pin_excludes
 
 write_db [stage_file STAGE_OUTPUT 2_1_floorplan.odb]

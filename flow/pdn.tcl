@@ -16,8 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 reach the M8 and M9 mesh through narrow M7 straps. A
 # via stack from a rail straight to M9 would pass through the M8 straps, and
 # each M8 strap covers rails of both nets, so the other net's rails under it
-# would stay unconnected. The straps end on the die edge, since the die is
-# the core and the default overshoots it by 9 nm.
+# would stay unconnected. The straps end with the rails, inside the core
+# margin.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -26,7 +26,7 @@ foreach layer {M7 M8 M9} {
   lassign [set [string tolower $layer]_strap] width pitch offset
   set snap [expr {$layer eq "M7" ? "-snap_to_grid" : ""}]
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
-    -spacing [expr {$pitch / 2 - $width}] -starts_with GROUND -extend_to_boundary {*}$snap
+    -spacing [expr {$pitch / 2 - $width}] -starts_with GROUND {*}$snap
 }
 add_pdn_connect -grid core -layers {M1 M2}
 # The deck wants 45 nm between V6 cuts and wider spacing on V8 than the

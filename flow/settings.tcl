@@ -127,14 +127,38 @@ if {![dict exists $outlines $banks]} {
   puts "settings: no outline for BANKS = $banks"
   exit 1
 }
-lassign [dict get $outlines $banks] core_width core_height
+lassign [dict get $outlines $banks] die_width die_height
 set target_utilization 0.62
 set site_name asap7sc7p5t
 
+# Core margin
+# The edge rails reach 9 nm past the outer rows, and the widest spacing of
+# a layer whose shapes meet the edge is 40 nm (M8 and M9). The 49 nm that
+# this needs is rounded up to the grids that count from the die's origin:
+# 0.432 um in x (sites, M3 and M5 tracks) and one row in y (rows and M2
+# tracks).
+set core_margin_x 0.432
+set core_margin_y 0.27
+set core_x [expr {$core_margin_x}]
+set core_y [expr {$core_margin_y}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+
 # Keep-out for the thermal and process monitor
 set keepout_size 24.0
-set keepout_center_x [expr {$core_width / 2}]
-set keepout_center_y [expr {$core_height - $core_height / 3}]
+set keepout_center_x [expr {$die_width / 2}]
+set keepout_center_y [expr {$die_height - $die_height / 3}]
+
+# Rows stop 2.16 um short of the keep-out, where the routes that turn
+# around its corners crowd.
+set keepout_halo 2.16
+
+# Corridor for the monitor's wiring
+# The corridor runs from the keep-out to the north edge on the two upper
+# north-south signal layers. It is 32 M7 tracks wide, twice the 16 that the
+# monitor needs, and lies between two M7 rail straps.
+set corridor_layers {M5 M7}
+set corridor_x {117.808 119.856}
 
 # Macro strips
 # The first half of the banks fills the north strip, the rest the south
@@ -156,11 +180,17 @@ set keepout_clearance 7.0
 set min_channel_width 15.0
 set channel_grid 0.432
 
-# The rows of a strip stand six M4 tracks (0.288 um) apart, because the
-# lowest SRAM pin is 48 nm from the macro edge and the wide-metal rule on M4
-# wants 72 nm to the blockage of an abutting macro. Macros are snapped to the
-# M4 tracks, so the gap is a whole number of them.
-set macro_row_gap 0.288
+# The two rows of a bank strip face each other with their read data pins,
+# and the gap between them is a routing channel for the way compare, which
+# joins the read data of both pairs of a bank across the SRAMs. It is the
+# two macro halos, so that it holds no row, plus the 24 nm by which a
+# flipped row stands off the M4 track grid of the other.
+set bank_row_gap 2.184
+
+# The context table stands 8.64 um in from the east edge, so that the walk
+# master and shootdown pins spread over the whole middle band and their
+# wires pass east of it.
+set context_table_inset 8.64
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 
@@ -182,10 +212,12 @@ set tap_distance 25
 # specification (Power grid). M7 holds the narrowest straps of its width
 # table that take two cuts a via, only to bring the rails up to the mesh.
 # M7 wires must lie on its tracks (0.016 um plus a multiple of 0.064 um), so
-# its pitch is a multiple of two tracks and its offset lies on a track.
+# its pitch is a multiple of two tracks and its first strap, 1.376 um from
+# the core edge, lies on a track. Two of its straps then stand 1.696 um on
+# either side of the corridor's centre. Offsets count from the core edge.
 set power_layers {M8 M9}
 set rail_width 0.018
-set m7_strap {0.16 6.784 3.024}
+set m7_strap {0.16 6.784 1.376}
 set m8_strap {2.0 6.75 2.0}
 set m9_strap {2.0 6.75 2.0}
 set macro_m7_strap {0.288 2.688 0.528}

@@ -15,7 +15,7 @@ point_spacing = 6.0
 def read_settings(path):
     text = open(path).read()
     values = {}
-    for name in ("m9_strap", "keepout_size"):
+    for name in ("m9_strap", "keepout_size", "core_margin_x", "core_margin_y"):
         match = re.search(r"^set %s \{?([0-9. ]+)\}?$" % name, text, re.M)
         if not match:
             sys.exit("bump_sources: %s not found in %s" % (name, path))
@@ -27,13 +27,13 @@ def read_settings(path):
     return values
 
 
-def strap_centres(width, pitch, offset, core_width, first):
-    # The grid starts with VSS at the offset, which is a strap's centre line,
-    # and each pitch holds a VSS and a VDD strap.
-    start = offset if first else offset + pitch / 2
+def strap_centres(width, pitch, offset, core_x, core_width, first):
+    # The grid starts with VSS at the offset from the core edge, which is a
+    # strap's centre line, and each pitch holds a VSS and a VDD strap.
+    start = core_x + offset if first else core_x + offset + pitch / 2
     centres = []
     x = start
-    while x + width / 2 <= core_width + 1e-6:
+    while x + width / 2 <= core_x + core_width + 1e-6:
         centres.append(round(x, 4))
         x += pitch
     return centres
@@ -42,15 +42,18 @@ def strap_centres(width, pitch, offset, core_width, first):
 def main():
     settings = read_settings(sys.argv[1] if len(sys.argv) > 1 else "flow/settings.tcl")
     width, pitch, offset = settings["m9_strap"]
-    core_width, core_height = settings["outline"]
+    die_width, die_height = settings["outline"]
+    core_x = settings["core_margin_x"][0]
+    core_y = settings["core_margin_y"][0]
+    core_width = die_width - 2 * core_x
     keepout = settings["keepout_size"][0]
-    keepout_x = (core_width / 2 - keepout / 2, core_width / 2 + keepout / 2)
-    keepout_y = (core_height * 2 / 3 - keepout / 2, core_height * 2 / 3 + keepout / 2)
+    keepout_x = (die_width / 2 - keepout / 2, die_width / 2 + keepout / 2)
+    keepout_y = (die_height * 2 / 3 - keepout / 2, die_height * 2 / 3 + keepout / 2)
 
     # Feed every strap under a pad at three points
     for net, first in (("VDD", False), ("VSS", True)):
         points = []
-        centres = strap_centres(width, pitch, offset, core_width, first)
+        centres = strap_centres(width, pitch, offset, core_x, core_width, first)
         for column in pad_columns:
             for row in pad_rows[net]:
                 for x in centres:
@@ -61,7 +64,7 @@ def main():
                         in_keepout_y = keepout_y[0] - 1.0 <= y <= keepout_y[1] + 1.0
                         if in_keepout_x and in_keepout_y:
                             continue
-                        if 1.0 <= y <= core_height - 1.0:
+                        if core_y + 1.0 <= y <= die_height - core_y - 1.0:
                             points.append((x, y))
         print("sources.%s = [" % net)
         for index in range(0, len(points), 4):

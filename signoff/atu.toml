@@ -187,59 +187,59 @@ reason = "asserted asynchronously and released through the two-stage atu_reset_s
 [power]
 workload = "test=workload"
 sources.VDD = [
-    ["M9", 12.125, 9], ["M9", 12.125, 15], ["M9", 12.125, 21], ["M9", 18.875, 9],
-    ["M9", 18.875, 15], ["M9", 18.875, 21], ["M9", 25.625, 9], ["M9", 25.625, 15],
-    ["M9", 25.625, 21], ["M9", 12.125, 59], ["M9", 12.125, 65], ["M9", 12.125, 71],
-    ["M9", 18.875, 59], ["M9", 18.875, 65], ["M9", 18.875, 71], ["M9", 25.625, 59],
-    ["M9", 25.625, 65], ["M9", 25.625, 71], ["M9", 12.125, 109], ["M9", 12.125, 115],
-    ["M9", 12.125, 121], ["M9", 18.875, 109], ["M9", 18.875, 115], ["M9", 18.875, 121],
-    ["M9", 25.625, 109], ["M9", 25.625, 115], ["M9", 25.625, 121], ["M9", 66.125, 9],
-    ["M9", 66.125, 15], ["M9", 66.125, 21], ["M9", 72.875, 9], ["M9", 72.875, 15],
-    ["M9", 72.875, 21], ["M9", 79.625, 9], ["M9", 79.625, 15], ["M9", 79.625, 21],
-    ["M9", 66.125, 59], ["M9", 66.125, 65], ["M9", 66.125, 71], ["M9", 72.875, 59],
-    ["M9", 72.875, 65], ["M9", 72.875, 71], ["M9", 79.625, 59], ["M9", 79.625, 65],
-    ["M9", 79.625, 71], ["M9", 66.125, 109], ["M9", 66.125, 115], ["M9", 66.125, 121],
-    ["M9", 72.875, 109], ["M9", 72.875, 115], ["M9", 72.875, 121], ["M9", 79.625, 109],
-    ["M9", 79.625, 115], ["M9", 79.625, 121], ["M9", 120.125, 9], ["M9", 120.125, 15],
-    ["M9", 120.125, 21], ["M9", 126.875, 9], ["M9", 126.875, 15], ["M9", 126.875, 21],
-    ["M9", 133.625, 9], ["M9", 133.625, 15], ["M9", 133.625, 21], ["M9", 120.125, 59],
-    ["M9", 120.125, 65], ["M9", 120.125, 71], ["M9", 126.875, 59], ["M9", 126.875, 65],
-    ["M9", 126.875, 71], ["M9", 133.625, 59], ["M9", 133.625, 65], ["M9", 133.625, 71],
-    ["M9", 120.125, 115], ["M9", 120.125, 121], ["M9", 126.875, 115], ["M9", 126.875, 121],
-    ["M9", 133.625, 109], ["M9", 133.625, 115], ["M9", 133.625, 121], ["M9", 174.125, 9],
-    ["M9", 174.125, 15], ["M9", 174.125, 21], ["M9", 180.875, 9], ["M9", 180.875, 15],
-    ["M9", 180.875, 21], ["M9", 187.625, 9], ["M9", 187.625, 15], ["M9", 187.625, 21],
-    ["M9", 174.125, 59], ["M9", 174.125, 65], ["M9", 174.125, 71], ["M9", 180.875, 59],
-    ["M9", 180.875, 65], ["M9", 180.875, 71], ["M9", 187.625, 59], ["M9", 187.625, 65],
-    ["M9", 187.625, 71], ["M9", 174.125, 109], ["M9", 174.125, 115], ["M9", 174.125, 121],
-    ["M9", 180.875, 109], ["M9", 180.875, 115], ["M9", 180.875, 121], ["M9", 187.625, 109],
-    ["M9", 187.625, 115], ["M9", 187.625, 121], ["M9", 228.125, 9], ["M9", 228.125, 15],
-    ["M9", 228.125, 21], ["M9", 234.875, 9], ["M9", 234.875, 15], ["M9", 234.875, 21],
-    ["M9", 228.125, 59], ["M9", 228.125, 65], ["M9", 228.125, 71], ["M9", 234.875, 59],
-    ["M9", 234.875, 65], ["M9", 234.875, 71], ["M9", 228.125, 109], ["M9", 228.125, 115],
-    ["M9", 228.125, 121], ["M9", 234.875, 109], ["M9", 234.875, 115], ["M9", 234.875, 121],
+    ["M9", 12.557, 9], ["M9", 12.557, 15], ["M9", 12.557, 21], ["M9", 19.307, 9],
+    ["M9", 19.307, 15], ["M9", 19.307, 21], ["M9", 26.057, 9], ["M9", 26.057, 15],
+    ["M9", 26.057, 21], ["M9", 12.557, 59], ["M9", 12.557, 65], ["M9", 12.557, 71],
+    ["M9", 19.307, 59], ["M9", 19.307, 65], ["M9", 19.307, 71], ["M9", 26.057, 59],
+    ["M9", 26.057, 65], ["M9", 26.057, 71], ["M9", 12.557, 109], ["M9", 12.557, 115],
+    ["M9", 12.557, 121], ["M9", 19.307, 109], ["M9", 19.307, 115], ["M9", 19.307, 121],
+    ["M9", 26.057, 109], ["M9", 26.057, 115], ["M9", 26.057, 121], ["M9", 66.557, 9],
+    ["M9", 66.557, 15], ["M9", 66.557, 21], ["M9", 73.307, 9], ["M9", 73.307, 15],
+    ["M9", 73.307, 21], ["M9", 80.057, 9], ["M9", 80.057, 15], ["M9", 80.057, 21],
+    ["M9", 66.557, 59], ["M9", 66.557, 65], ["M9", 66.557, 71], ["M9", 73.307, 59],
+    ["M9", 73.307, 65], ["M9", 73.307, 71], ["M9", 80.057, 59], ["M9", 80.057, 65],
+    ["M9", 80.057, 71], ["M9", 66.557, 109], ["M9", 66.557, 115], ["M9", 66.557, 121],
+    ["M9", 73.307, 109], ["M9", 73.307, 115], ["M9", 73.307, 121], ["M9", 80.057, 109],
+    ["M9", 80.057, 115], ["M9", 80.057, 121], ["M9", 120.557, 9], ["M9", 120.557, 15],
+    ["M9", 120.557, 21], ["M9", 127.307, 9], ["M9", 127.307, 15], ["M9", 127.307, 21],
+    ["M9", 134.057, 9], ["M9", 134.057, 15], ["M9", 134.057, 21], ["M9", 120.557, 59],
+    ["M9", 120.557, 65], ["M9", 120.557, 71], ["M9", 127.307, 59], ["M9", 127.307, 65],
+    ["M9", 127.307, 71], ["M9", 134.057, 59], ["M9", 134.057, 65], ["M9", 134.057, 71],
+    ["M9", 120.557, 115], ["M9", 120.557, 121], ["M9", 127.307, 115], ["M9", 127.307, 121],
+    ["M9", 134.057, 109], ["M9", 134.057, 115], ["M9", 134.057, 121], ["M9", 174.557, 9],
+    ["M9", 174.557, 15], ["M9", 174.557, 21], ["M9", 181.307, 9], ["M9", 181.307, 15],
+    ["M9", 181.307, 21], ["M9", 188.057, 9], ["M9", 188.057, 15], ["M9", 188.057, 21],
+    ["M9", 174.557, 59], ["M9", 174.557, 65], ["M9", 174.557, 71], ["M9", 181.307, 59],
+    ["M9", 181.307, 65], ["M9", 181.307, 71], ["M9", 188.057, 59], ["M9", 188.057, 65],
+    ["M9", 188.057, 71], ["M9", 174.557, 109], ["M9", 174.557, 115], ["M9", 174.557, 121],
+    ["M9", 181.307, 109], ["M9", 181.307, 115], ["M9", 181.307, 121], ["M9", 188.057, 109],
+    ["M9", 188.057, 115], ["M9", 188.057, 121], ["M9", 228.557, 9], ["M9", 228.557, 15],
+    ["M9", 228.557, 21], ["M9", 235.307, 9], ["M9", 235.307, 15], ["M9", 235.307, 21],
+    ["M9", 228.557, 59], ["M9", 228.557, 65], ["M9", 228.557, 71], ["M9", 235.307, 59],
+    ["M9", 235.307, 65], ["M9", 235.307, 71], ["M9", 228.557, 109], ["M9", 228.557, 115],
+    ["M9", 228.557, 121], ["M9", 235.307, 109], ["M9", 235.307, 115], ["M9", 235.307, 121],
 ]
 sources.VSS = [
-    ["M9", 15.5, 34], ["M9", 15.5, 40], ["M9", 15.5, 46], ["M9", 22.25, 34],
-    ["M9", 22.25, 40], ["M9", 22.25, 46], ["M9", 15.5, 84], ["M9", 15.5, 90],
-    ["M9", 15.5, 96], ["M9", 22.25, 84], ["M9", 22.25, 90], ["M9", 22.25, 96],
-    ["M9", 15.5, 134], ["M9", 15.5, 140], ["M9", 15.5, 146], ["M9", 22.25, 134],
-    ["M9", 22.25, 140], ["M9", 22.25, 146], ["M9", 69.5, 34], ["M9", 69.5, 40],
-    ["M9", 69.5, 46], ["M9", 76.25, 34], ["M9", 76.25, 40], ["M9", 76.25, 46],
-    ["M9", 69.5, 84], ["M9", 69.5, 90], ["M9", 69.5, 96], ["M9", 76.25, 84],
-    ["M9", 76.25, 90], ["M9", 76.25, 96], ["M9", 69.5, 134], ["M9", 69.5, 140],
-    ["M9", 69.5, 146], ["M9", 76.25, 134], ["M9", 76.25, 140], ["M9", 76.25, 146],
-    ["M9", 123.5, 34], ["M9", 123.5, 40], ["M9", 123.5, 46], ["M9", 130.25, 34],
-    ["M9", 130.25, 40], ["M9", 130.25, 46], ["M9", 123.5, 84], ["M9", 130.25, 84],
-    ["M9", 123.5, 134], ["M9", 123.5, 140], ["M9", 123.5, 146], ["M9", 130.25, 134],
-    ["M9", 130.25, 140], ["M9", 130.25, 146], ["M9", 177.5, 34], ["M9", 177.5, 40],
-    ["M9", 177.5, 46], ["M9", 184.25, 34], ["M9", 184.25, 40], ["M9", 184.25, 46],
-    ["M9", 177.5, 84], ["M9", 177.5, 90], ["M9", 177.5, 96], ["M9", 184.25, 84],
-    ["M9", 184.25, 90], ["M9", 184.25, 96], ["M9", 177.5, 134], ["M9", 177.5, 140],
-    ["M9", 177.5, 146], ["M9", 184.25, 134], ["M9", 184.25, 140], ["M9", 184.25, 146],
-    ["M9", 231.5, 34], ["M9", 231.5, 40], ["M9", 231.5, 46], ["M9", 231.5, 84],
-    ["M9", 231.5, 90], ["M9", 231.5, 96], ["M9", 231.5, 134], ["M9", 231.5, 140],
-    ["M9", 231.5, 146],
+    ["M9", 15.932, 34], ["M9", 15.932, 40], ["M9", 15.932, 46], ["M9", 22.682, 34],
+    ["M9", 22.682, 40], ["M9", 22.682, 46], ["M9", 15.932, 84], ["M9", 15.932, 90],
+    ["M9", 15.932, 96], ["M9", 22.682, 84], ["M9", 22.682, 90], ["M9", 22.682, 96],
+    ["M9", 15.932, 134], ["M9", 15.932, 140], ["M9", 15.932, 146], ["M9", 22.682, 134],
+    ["M9", 22.682, 140], ["M9", 22.682, 146], ["M9", 69.932, 34], ["M9", 69.932, 40],
+    ["M9", 69.932, 46], ["M9", 76.682, 34], ["M9", 76.682, 40], ["M9", 76.682, 46],
+    ["M9", 69.932, 84], ["M9", 69.932, 90], ["M9", 69.932, 96], ["M9", 76.682, 84],
+    ["M9", 76.682, 90], ["M9", 76.682, 96], ["M9", 69.932, 134], ["M9", 69.932, 140],
+    ["M9", 69.932, 146], ["M9", 76.682, 134], ["M9", 76.682, 140], ["M9", 76.682, 146],
+    ["M9", 123.932, 34], ["M9", 123.932, 40], ["M9", 123.932, 46], ["M9", 130.682, 34],
+    ["M9", 130.682, 40], ["M9", 130.682, 46], ["M9", 123.932, 84], ["M9", 130.682, 84],
+    ["M9", 123.932, 134], ["M9", 123.932, 140], ["M9", 123.932, 146], ["M9", 130.682, 134],
+    ["M9", 130.682, 140], ["M9", 130.682, 146], ["M9", 177.932, 34], ["M9", 177.932, 40],
+    ["M9", 177.932, 46], ["M9", 184.682, 34], ["M9", 184.682, 40], ["M9", 184.682, 46],
+    ["M9", 177.932, 84], ["M9", 177.932, 90], ["M9", 177.932, 96], ["M9", 184.682, 84],
+    ["M9", 184.682, 90], ["M9", 184.682, 96], ["M9", 177.932, 134], ["M9", 177.932, 140],
+    ["M9", 177.932, 146], ["M9", 184.682, 134], ["M9", 184.682, 140], ["M9", 184.682, 146],
+    ["M9", 231.932, 34], ["M9", 231.932, 40], ["M9", 231.932, 46], ["M9", 231.932, 84],
+    ["M9", 231.932, 90], ["M9", 231.932, 96], ["M9", 231.932, 134], ["M9", 231.932, 140],
+    ["M9", 231.932, 146],
 ]
 
 # Coverage

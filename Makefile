@@ -93,6 +93,8 @@ floorplan-check: $(BUILD)/3_place.def
 	@if BUILD_DIR=$(BUILD) CHECK_SETTINGS=tests/cases/settings_wrong_aspect.tcl \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/floorplan_bad.log 2>&1; then \
 	  echo "floorplan-check: the wrong-aspect settings were not caught"; exit 1; \
+	elif ! grep -q 'FAIL aspect' $(LOGS)/floorplan_bad.log; then \
+	  echo "floorplan-check: the wrong-aspect settings failed for another reason"; exit 1; \
 	else echo "floorplan-check: the wrong-aspect settings fail as they must"; fi
 	@if BUILD_DIR=$(BUILD) CHECK_INJECT=tests/cases/grid_m5_strap.tcl \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/floorplan_strap.log 2>&1; then \
@@ -101,9 +103,30 @@ floorplan-check: $(BUILD)/3_place.def
 	  echo "floorplan-check: the added M5 strap failed for another reason"; exit 1; \
 	else echo "floorplan-check: the added M5 strap fails as it must"; fi
 
-route-check: $(BUILD)/6_final.def
+# The outline check must pass on the merged GDS and fail on each kept shape.
+OUTLINE_CHECK := klayout -zz -r scripts/check_outline.py -rd gds_file=$(BUILD)/6_final.gds -rd def_file=$(BUILD)/6_final.def
+
+route-check: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	BUILD_DIR=$(BUILD) ROUTED_CORNER=slow openroad -no_splash -exit scripts/check_routed.tcl
 	BUILD_DIR=$(BUILD) ROUTED_CORNER=fast openroad -no_splash -exit scripts/check_routed.tcl
+	$(OUTLINE_CHECK)
+	@if $(OUTLINE_CHECK) -rd inject=tests/cases/outline_m7_overhang.txt > $(LOGS)/outline_m7_overhang.log 2>&1; then \
+	  echo "route-check: the M7 strap past the north edge was not caught"; exit 1; \
+	elif ! grep -q 'FAIL 70/0 (M7): 1 shapes past the die outline, worst 27.0 nm' $(LOGS)/outline_m7_overhang.log; then \
+	  echo "route-check: the M7 strap past the north edge failed for another reason"; exit 1; \
+	else echo "route-check: the M7 strap past the north edge fails as it must"; fi
+	@if $(OUTLINE_CHECK) -rd inject=tests/cases/corridor_m5_wire.txt > $(LOGS)/corridor_m5_wire.log 2>&1; then \
+	  echo "route-check: the M5 wire in the corridor was not caught"; exit 1; \
+	elif ! grep -q 'FAIL 50/0 (M5): 1 shapes in the corridor of M5' $(LOGS)/corridor_m5_wire.log; then \
+	  echo "route-check: the M5 wire in the corridor failed for another reason"; exit 1; \
+	else echo "route-check: the M5 wire in the corridor fails as it must"; fi
+
+# The release 1.0 layout reached past the die, and the outline check must
+# catch it. The script rebuilds that release from the history unless a GDS
+# and DEF are given (OUTLINE_CASE_GDS, OUTLINE_CASE_DEF).
+.PHONY: outline-case
+outline-case:
+	tests/cases/outline_release_1_0.sh $(OUTLINE_CASE_GDS) $(OUTLINE_CASE_DEF)
 
 pictures: $(BUILD)/6_final.def
 	BUILD_DIR=$(BUILD) openroad -no_splash -exit scripts/layout_picture.tcl

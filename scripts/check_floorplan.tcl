@@ -38,20 +38,57 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / $dbu}]
 
-# Check the outline and aspect
-set core [$block getCoreArea]
-set width [expr {[$core dx] / $dbu}]
-set height [expr {[$core dy] / $dbu}]
-set aspect [expr {$width / $height}]
-if {abs($width - $core_width) > 0.001 || abs($height - $core_height) > 0.001} {
-  fail [format "core %.3f x %.3f um, settings give %.3f x %.3f um" $width $height $core_width $core_height]
-} else {
-  pass [format "core %.3f x %.3f um as set" $width $height]
+# Apply a kept fault
+if {[info exists ::env(CHECK_INJECT)]} {
+  source $::env(CHECK_INJECT)
 }
-if {abs($aspect - 1.6) > 0.02 || abs($core_width / $core_height - 1.6) > 0.02} {
-  fail [format "aspect %.4f (settings %.4f), needs 1.6 +- 0.02" $aspect [expr {$core_width / $core_height}]]
+
+# Check the die, the core and the aspect
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_measured [lmap value [list [$die xMin] [$die yMin] [$die dx] [$die dy]] {expr {$value / $dbu}}]
+set core_measured [lmap value [list [$core xMin] [$core yMin] [$core dx] [$core dy]] {expr {$value / $dbu}}]
+proc same_figures {measured expected} {
+  foreach value $measured setting $expected {
+    if {abs($value - $setting) > 0.001} {
+      return 0
+    }
+  }
+  return 1
+}
+if {![same_figures $die_measured [list 0 0 $die_width $die_height]]} {
+  fail [format "die %.3f x %.3f um at (%.3f, %.3f), settings give %.3f x %.3f um at the origin" \
+    {*}[lrange $die_measured 2 3] {*}[lrange $die_measured 0 1] $die_width $die_height]
+} else {
+  pass [format "die %.3f x %.3f um as set" $die_width $die_height]
+}
+if {![same_figures $core_measured [list $core_x $core_y $core_width $core_height]]} {
+  fail [format "core %.3f x %.3f um at (%.3f, %.3f), settings give %.3f x %.3f um at (%.3f, %.3f)" \
+    {*}[lrange $core_measured 2 3] {*}[lrange $core_measured 0 1] $core_width $core_height $core_x $core_y]
+} elseif {[$core xMin] < [$die xMin] || [$core yMin] < [$die yMin] || [$core xMax] > [$die xMax] || [$core yMax] > [$die yMax]} {
+  fail "core reaches past the die"
+} else {
+  pass [format "core %.3f x %.3f um at (%.3f, %.3f) as set" $core_width $core_height $core_x $core_y]
+}
+set aspect [expr {[$die dx] / double([$die dy])}]
+if {abs($aspect - 1.6) > 0.02 || abs($die_width / $die_height - 1.6) > 0.02} {
+  fail [format "aspect %.4f (settings %.4f), needs 1.6 +- 0.02" $aspect [expr {$die_width / $die_height}]]
 } else {
   pass [format "aspect %.4f" $aspect]
+}
+
+# Check the rows inside the core
+set outside_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend outside_rows [$row getName]
+  }
+}
+if {[llength $outside_rows] > 0} {
+  fail "[llength $outside_rows] rows reach past the core, such as [lindex $outside_rows 0]"
+} else {
+  pass "[llength [$block getRows]] rows inside the core"
 }
 
 # Check the starting utilization
@@ -65,7 +102,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   }
 }
-set utilization [expr {100 * ([dict get $synthesized synth_cell_area_um2] + $macro_area) / ($width * $height)}]
+set utilization [expr {100 * ([dict get $synthesized synth_cell_area_um2] + $macro_area) / ([$core dx] * [$core dy] / $dbu / $dbu)}]
 if {abs($utilization - 62) > 1} {
   fail [format "starting utilization %.2f%%, needs 62 +- 1" $utilization]
 } else {
@@ -73,10 +110,18 @@ if {abs($utilization - 62) > 1} {
 }
 
 # Check the keep-out on every layer
+# The keep-out is centred on the die's vertical midline, a third of the way
+# down from its north edge.
 set half [expr {$keepout_size / 2}]
+set die_centre_x [expr {([$die xMin] + [$die dx] / 2.0) / $dbu}]
+set die_centre_y [expr {([$die yMax] - [$die dy] / 3.0) / $dbu}]
+if {abs($keepout_center_x - $die_centre_x) > 0.001 || abs($keepout_center_y - $die_centre_y) > 0.001} {
+  fail [format "keep-out centre (%.3f, %.3f) in settings, the die gives (%.3f, %.3f)" \
+    $keepout_center_x $keepout_center_y $die_centre_x $die_centre_y]
+}
 set expected [lmap value [list \
-  [expr {$keepout_center_x - $half}] [expr {$keepout_center_y - $half}] \
-  [expr {$keepout_center_x + $half}] [expr {$keepout_center_y + $half}]] {
+  [expr {$die_centre_x - $half}] [expr {$die_centre_y - $half}] \
+  [expr {$die_centre_x + $half}] [expr {$die_centre_y + $half}]] {
   expr {round($value * $dbu)}
 }]
 proc same_box {box expected} {
@@ -134,6 +179,102 @@ if {[llength $intruders] > 0} {
   pass "keep-out empty"
 }
 
+# Check the corridor to the north edge
+# The corridor rises from the keep-out's top edge to the die's north edge.
+# Obstructions on each corridor layer must cover it, and no grid shape or pin
+# on those layers may reach into it.
+lassign $corridor_x corridor_west corridor_east
+set corridor [list [expr {round($corridor_west * $dbu)}] [lindex $expected 3] \
+  [expr {round($corridor_east * $dbu)}] [$die yMax]]
+proc covers {boxes area} {
+  lassign $area x_low y_low x_high y_high
+  set edges [list $x_low $x_high]
+  foreach box $boxes {
+    foreach x [list [lindex $box 0] [lindex $box 2]] {
+      if {$x > $x_low && $x < $x_high} {
+        lappend edges $x
+      }
+    }
+  }
+  set edges [lsort -integer -unique $edges]
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set spans [lsort -integer -index 0 [lmap box $boxes {
+      if {[lindex $box 0] > $left || [lindex $box 2] < $right} continue
+      list [lindex $box 1] [lindex $box 3]
+    }]]
+    set reach $y_low
+    foreach span $spans {
+      if {[lindex $span 0] > $reach} break
+      set reach [expr {max($reach, [lindex $span 1])}]
+    }
+    if {$reach < $y_high} {
+      return 0
+    }
+  }
+  return 1
+}
+if {[llength $corridor_layers] == 0 || [lindex $corridor 0] >= [lindex $corridor 2] || [lindex $corridor 1] >= [lindex $corridor 3]} {
+  fail "corridor on '$corridor_layers' at x '$corridor_x' is empty"
+}
+foreach layer_name $corridor_layers {
+  if {[[ord::get_db_tech] findLayer $layer_name] eq "NULL"} {
+    fail "corridor layer $layer_name is not in the technology"
+    continue
+  }
+  set boxes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer_name} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {![covers $boxes $corridor]} {
+    fail "obstructions on $layer_name leave part of the corridor open"
+  }
+}
+set corridor_intruders {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      foreach layer_name $layers {
+        if {$layer_name in $corridor_layers && [overlaps $box $corridor]} {
+          lappend corridor_intruders "[$net getName] grid on $layer_name at [format {(%.3f, %.3f)} \
+            [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]"
+        }
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer_name [[$box getTechLayer] getName]
+      if {$layer_name in $corridor_layers && [overlaps $box $corridor]} {
+        lappend corridor_intruders "pin [$bterm getName] on $layer_name"
+      }
+    }
+  }
+}
+if {[llength $corridor_intruders] > 0} {
+  foreach intruder [lrange $corridor_intruders 0 9] {
+    puts "check_floorplan: in the corridor $intruder"
+  }
+  fail "[llength $corridor_intruders] grid shapes or pins in the corridor"
+} else {
+  pass [format "corridor %.3f to %.3f um up from %.3f um blocked and clear on %s" \
+    $corridor_west $corridor_east [expr {[lindex $corridor 1] / $dbu}] [join $corridor_layers { }]]
+}
+
 # Check every pin on its side
 proc port_side {name} {
   foreach side {west east south} {
@@ -153,9 +294,9 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set side [port_side $name]
   switch $side {
-    west { set ok [expr {[$box xMin] == 0}] }
-    east { set ok [expr {[$box xMax] == [$core xMax]}] }
-    south { set ok [expr {[$box yMin] == 0}] }
+    west { set ok [expr {[$box xMin] == [$die xMin]}] }
+    east { set ok [expr {[$box xMax] == [$die xMax]}] }
+    south { set ok [expr {[$box yMin] == [$die yMin]}] }
     default { set ok 0 }
   }
   if {!$ok} {
@@ -179,16 +320,28 @@ foreach port {0 1 2} {
 }
 
 # Check the macro strips
-# Every row of a strip runs MY, channel, R0, back to back, with its outer edge
-# on the core edge, one channel a pair and equal channels. The inner row
-# stands a few tracks off the outer one. The only other gap allowed is the
-# one around the keep-out, which must clear it on both sides.
+# Each strip holds two rows of facing pairs, one channel a pair, with equal
+# channels. The outer row leaves less than a cell row to the core edge and
+# the inner row stands bank_row_gap off it. The southern row of a strip is
+# flipped north to south (R180 west, MX east of a pair), the northern row
+# keeps MY and R0, and each walk cache pair follows the row at its own core
+# edge. The only other gap allowed in a row is the one around the keep-out,
+# which must clear it on both sides.
 set keepout_west [expr {[lindex $expected 0] / $dbu}]
 set keepout_east [expr {[lindex $expected 2] / $dbu}]
 set keepout_low [expr {[lindex $expected 1] / $dbu}]
 set keepout_high [expr {[lindex $expected 3] / $dbu}]
-set rows {}
-set columns {north {} south {}}
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set orientations {
+  north_outer {MY R0} north_inner {R180 MX} north_cache {MY R0}
+  south_outer {R180 MX} south_inner {MY R0} south_cache {R180 MX}
+}
+set cache_extra [expr {[info exists cache_channel_extra] ? $cache_channel_extra : 0.0}]
+set context_inset [expr {[info exists context_table_inset] ? $context_table_inset : 0.0}]
+set strip_macros {north {} south {}}
+set context_boxes {}
+set outside_core {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -197,6 +350,9 @@ foreach inst [$block getInsts] {
   set orient [$inst getOrient]
   set x_low [expr {[$box xMin] / $dbu}]
   set x_high [expr {[$box xMax] / $dbu}]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend outside_core $name
+  }
   if {[$box yMax] / $dbu > $keepout_low && [$box yMin] / $dbu < $keepout_high} {
     set distance [expr {max($keepout_west - $x_high, $x_low - $keepout_east)}]
     if {$distance < $keepout_clearance - 0.001} {
@@ -204,14 +360,11 @@ foreach inst [$block getInsts] {
     }
   }
   if {[string match $context_table_pattern $name]} {
-    if {$orient ne "R0" || [$box xMax] != [$core xMax]} {
-      fail "context table $orient at $x_low, expected R0 on the east edge"
-    }
+    lappend context_boxes [list $name $orient [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     continue
   }
-  set north [expr {[$box yMin] > [$core dy] / 2}]
+  set north [expr {[$box yMin] > $core_middle}]
   set strip [expr {$north ? "north" : "south"}]
-  dict lappend columns $strip [list [$box xMin] $orient]
   set bank -1
   foreach candidate [concat $north_banks $south_banks] {
     if {[string match [format $bank_macro_pattern $candidate] $name]} {
@@ -221,74 +374,134 @@ foreach inst [$block getInsts] {
   if {$bank >= 0 && ($bank in $north_banks) != $north} {
     fail "$name of bank $bank is in the wrong strip"
   }
-  if {$master eq $walk_cache_master} {
-    set level ${strip}_cache
-    set edge_ok [expr {$north ? [$box yMax] == [$core yMax] : [$box yMin] == 0}]
-    if {$orient eq "R0" && [$box xMax] != [$core xMax]} {
-      fail "$name does not end the $strip strip at the east edge"
-    }
-  } else {
-    set outer [expr {$north ? [$box yMax] == [$core yMax] : [$box yMin] == 0}]
-    set level ${strip}_[expr {$outer ? "outer" : "inner"}]
-    set edge_ok 1
-  }
-  if {!$edge_ok} {
-    fail "$name is not flush with the core edge"
-  }
-  dict lappend rows $level [list [$box xMin] [$box xMax] $orient $name [$box yMin] [$box yMax]]
+  set kind [expr {$master eq $walk_cache_master ? "cache" : "bank"}]
+  dict lappend strip_macros $strip [list $kind $name $orient [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
 }
+if {[llength $outside_core] > 0} {
+  fail "[llength $outside_core] macros reach past the core, such as [lindex $outside_core 0]"
+} else {
+  pass "every macro inside the core"
+}
+
+# Find the two bank rows of each strip
+set row_bounds {}
+foreach strip {north south} {
+  set bottoms [lsort -integer -unique [lmap macro [dict get $strip_macros $strip] {
+    expr {[lindex $macro 0] eq "bank" ? [lindex $macro 5] : [continue]}
+  }]]
+  if {[llength $bottoms] != 2} {
+    fail "$strip strip has bank rows at [llength $bottoms] heights, expected 2"
+    continue
+  }
+  set outer_bottom [expr {$strip eq "north" ? [lindex $bottoms 1] : [lindex $bottoms 0]}]
+  set inner_bottom [expr {$strip eq "north" ? [lindex $bottoms 0] : [lindex $bottoms 1]}]
+  foreach macro [dict get $strip_macros $strip] {
+    if {[lindex $macro 0] ne "bank"} continue
+    dict set row_bounds ${strip}_[expr {[lindex $macro 5] == $outer_bottom ? "outer" : "inner"}] \
+      [lrange $macro 5 6]
+  }
+  lassign [dict get $row_bounds ${strip}_outer] outer_low outer_high
+  lassign [dict get $row_bounds ${strip}_inner] inner_low inner_high
+  set edge_gap [expr {($strip eq "north" ? [$core yMax] - $outer_high : $outer_low - [$core yMin]) / $dbu}]
+  set row_gap [expr {($strip eq "north" ? $outer_low - $inner_high : $inner_low - $outer_high) / $dbu}]
+  if {$edge_gap < 0 || $edge_gap >= $row_height} {
+    fail [format "%s outer row stands %.3f um from the core edge, needs under one cell row" $strip $edge_gap]
+  }
+  if {abs($row_gap - $bank_row_gap) > 0.001} {
+    fail [format "%s rows stand %.3f um apart, bank_row_gap is %.3f um" $strip $row_gap $bank_row_gap]
+  } else {
+    pass [format "%s rows %.3f um apart, outer row %.3f um from the core edge" $strip $row_gap $edge_gap]
+  }
+}
+
+# Check the orientations and channels of each row
 set pair_count [expr {2 * [llength $north_banks] + 1}]
 foreach strip {north south} {
-  set inner [dict get $rows ${strip}_inner]
-  set outer [dict get $rows ${strip}_outer]
-  foreach low $inner {
-    set stacked 0
-    foreach high $outer {
-      if {[lindex $low 0] == [lindex $high 0]} {
-        set gap [expr {($strip eq "north" ? [lindex $high 4] - [lindex $low 5] : [lindex $low 4] - [lindex $high 5]) / $dbu}]
-        set stacked [expr {abs($gap - $macro_row_gap) < 0.001}]
+  if {![dict exists $row_bounds ${strip}_outer]} continue
+  set rows {}
+  foreach macro [dict get $strip_macros $strip] {
+    lassign $macro kind name orient x_low x_high y_low y_high
+    if {$kind eq "cache"} {
+      set level ${strip}_cache
+      set edge_gap [expr {($strip eq "north" ? [$core yMax] - $y_high : $y_low - [$core yMin]) / $dbu}]
+      if {$edge_gap < 0 || $edge_gap >= $row_height} {
+        fail [format "%s stands %.3f um from the core edge, needs under one cell row" $name $edge_gap]
       }
+    } else {
+      set level ${strip}_[expr {$y_low == [lindex [dict get $row_bounds ${strip}_outer] 0] ? "outer" : "inner"}]
     }
-    if {!$stacked} {
-      fail "[lindex $low 3] is not $macro_row_gap um from the outer row"
+    set column [lsearch -exact [dict get $orientations $level] $orient]
+    if {$column < 0} {
+      fail "$name is $orient in the $level row, expected [join [dict get $orientations $level] { or }]"
+      continue
     }
+    if {$kind eq "cache" && $column == 1 && $x_high != [$core xMax]} {
+      fail "$name does not end the $strip strip at the east edge of the core"
+    }
+    dict lappend rows $level [list $x_low $x_high $column $name $kind]
   }
-  foreach row [list ${strip}_inner ${strip}_outer] {
-    set macros [lsort -integer -index 0 [concat [dict get $rows $row] [dict get $rows ${strip}_cache]]]
+  foreach level [list ${strip}_inner ${strip}_outer] {
+    if {![dict exists $rows $level]} continue
+    set macros [lsort -integer -index 0 [concat [dict get $rows $level] \
+      [expr {[dict exists $rows ${strip}_cache] ? [dict get $rows ${strip}_cache] : {}}]]]
     set channels {}
+    set cache_channels {}
     foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
       set left_edge [expr {[lindex $left 1] / $dbu}]
       set right_edge [expr {[lindex $right 0] / $dbu}]
       set gap [expr {$right_edge - $left_edge}]
-      set facing [expr {[lindex $left 2] eq "MY" && [lindex $right 2] eq "R0"}]
-      set backs [expr {[lindex $left 2] eq "R0" && [lindex $right 2] eq "MY"}]
+      set facing [expr {[lindex $left 2] == 0 && [lindex $right 2] == 1}]
+      set backs [expr {[lindex $left 2] == 1 && [lindex $right 2] == 0}]
       if {$gap == 0 && $backs} {
         continue
+      } elseif {$gap > 1 && $facing && [lindex $left 4] eq "cache" && [lindex $right 4] eq "cache"} {
+        lappend cache_channels $gap
       } elseif {$gap > 1 && $facing} {
         lappend channels $gap
       } elseif {$gap > 1 && $backs && $left_edge <= $keepout_west - $keepout_clearance + 0.001 \
           && $right_edge >= $keepout_east + $keepout_clearance - 0.001} {
-        pass [format "%s: gap of %.3f um around the keep-out" $row $gap]
+        pass [format "%s: gap of %.3f um around the keep-out" $level $gap]
       } else {
-        fail [format "%s and %s in %s are %.3f um apart as %s and %s" [lindex $left 3] [lindex $right 3] \
-          $row $gap [lindex $left 2] [lindex $right 2]]
+        fail [format "%s and %s in %s are %.3f um apart, not a channel or back to back" \
+          [lindex $left 3] [lindex $right 3] $level $gap]
       }
     }
-    if {[llength $channels] != $pair_count} {
-      fail "$row has [llength $channels] channels, expected $pair_count"
+    if {[llength $channels] + [llength $cache_channels] != $pair_count || [llength $cache_channels] != 1} {
+      fail "$level has [llength $channels] bank and [llength $cache_channels] walk cache channels, expected [expr {$pair_count - 1}] and 1"
     } elseif {[tcl::mathfunc::max {*}$channels] - [tcl::mathfunc::min {*}$channels] > $site} {
-      fail "$row channels differ by more than a site: $channels"
+      fail "$level channels differ by more than a site: $channels"
     } elseif {[tcl::mathfunc::min {*}$channels] < $min_channel_width} {
-      fail [format "%s channels of %.3f um, needs %.1f" $row [lindex $channels 0] $min_channel_width]
+      fail [format "%s channels of %.3f um, needs %.1f" $level [lindex $channels 0] $min_channel_width]
+    } elseif {abs([lindex $cache_channels 0] - [lindex $channels 0] - $cache_extra) > $site} {
+      fail [format "%s walk cache channel %.3f um, expected %.3f" $level [lindex $cache_channels 0] \
+        [expr {[lindex $channels 0] + $cache_extra}]]
     } else {
-      pass [format "%s: %d channels of %.3f um" $row $pair_count [lindex $channels 0]]
+      pass [format "%s: %d channels of %.3f um, walk cache channel %.3f um, %s" $level [llength $channels] \
+        [lindex $channels 0] [lindex $cache_channels 0] [join [dict get $orientations $level] /]]
     }
   }
 }
-if {[lsort -index 0 -integer [dict get $columns north]] ne [lsort -index 0 -integer [dict get $columns south]]} {
+set north_columns [lsort -integer [lmap macro [dict get $strip_macros north] {lindex $macro 3}]]
+set south_columns [lsort -integer [lmap macro [dict get $strip_macros south] {lindex $macro 3}]]
+if {$north_columns ne $south_columns} {
   fail "the south strip does not repeat the north strip's columns"
 } else {
   pass "the south strip repeats the north strip's columns"
+}
+
+# Check the context table in the middle band
+if {[llength $context_boxes] != 1} {
+  fail "[llength $context_boxes] context table macros, expected 1"
+} elseif {[dict exists $row_bounds north_inner] && [dict exists $row_bounds south_inner]} {
+  lassign [lindex $context_boxes 0] name orient x_low y_low x_high y_high
+  set east_gap [expr {([$core xMax] - $x_high) / $dbu}]
+  if {$orient ne "R0" || abs($east_gap - $context_inset) > 0.001} {
+    fail [format "context table %s %.3f um from the east core edge, expected R0 and %.3f um" $orient $east_gap $context_inset]
+  } elseif {$y_low < [lindex [dict get $row_bounds south_inner] 1] || $y_high > [lindex [dict get $row_bounds north_inner] 0]} {
+    fail "context table is not in the middle band"
+  } else {
+    pass [format "context table R0 in the middle band, %.3f um from the east core edge" $east_gap]
+  }
 }
 
 # Check the scan chains
@@ -343,9 +556,6 @@ if {[lindex $signal_layers 1] ne "M7" || [lsearch {M1 M2 M3 M4 M5 M6 M7} [lindex
 # Check the grid shapes by layer
 # Outside the mesh, the grid may hold the rails, the M7 rail straps, the M7
 # straps over the SRAMs and the short landing pads of the via stacks.
-if {[info exists ::env(CHECK_INJECT)]} {
-  source $::env(CHECK_INJECT)
-}
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

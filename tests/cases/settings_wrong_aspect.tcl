@@ -1,4 +1,4 @@
 # Settings with a wrong aspect
 
 source flow/settings.tcl
-set core_width 282.528
+set die_width 282.528

@@ -14,7 +14,7 @@ set database [stage_file STAGE_INPUT 6_final.odb]
 # Write the constraints of a mode
 # The SDC is read on the routed layout, so the port budgets are written with
 # the register that stands for the mean clock arrival at both corners, and
-# the file needs no helper script.
+# the file stands without the sign-off's own scripts.
 if {$view in {func shift}} {
   read_corner_libraries
   read_db $database
@@ -90,8 +90,8 @@ if {$view ne "slow"} {
 
 # Abstract
 # The abstract is written once, with the slow session. Every routing and cut
-# layer in use is blocked over the die, apart from the keep-out and a spacing
-# around each pin on its own layer.
+# layer in use is blocked over the die, apart from the keep-out, the monitor's
+# corridor on its own layers and a spacing around each pin on its own layer.
 
 # Find the layers in use
 # Signal routes stay within the router's layers and reach the cell pins one
@@ -253,6 +253,44 @@ set box [[lindex $blockages 0] getBBox]
 set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 puts "handoff: keep-out at [microns $keepout] um"
 
+# Find the monitor's corridor
+# Every obstruction of the layout other than the keep-out's belongs to the
+# corridor, one on each of its layers from the keep-out to the north edge.
+# The abstract leaves it open on those layers only, because the block's wires
+# cross it on the others.
+set corridors {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$rect ne $keepout} {
+    dict lappend corridors [[$box getTechLayer] getName] $rect
+  }
+}
+if {[lsort [dict keys $corridors]] ne [lsort $corridor_layers]} {
+  puts "handoff: expected the corridor on $corridor_layers, found obstructions on [lsort [dict keys $corridors]]"
+  exit 1
+}
+dict for {layer_name rects} $corridors {
+  if {[llength $rects] != 1} {
+    puts "handoff: expected one corridor obstruction on $layer_name, found [llength $rects]"
+    exit 1
+  }
+  set rect [lindex $rects 0]
+  if {[lindex $rect 1] != [lindex $keepout 3] || [lindex $rect 3] != [$die yMax]} {
+    puts "handoff: the corridor on $layer_name at [microns $rect] um does not run from the keep-out to the north edge"
+    exit 1
+  }
+  dict set corridors $layer_name $rect
+  puts "handoff: corridor on $layer_name at [microns $rect] um"
+}
+
+# Check the die origin
+# Shapes are written in the layout's coordinates under ORIGIN 0 0.
+if {[$die xMin] != 0 || [$die yMin] != 0} {
+  puts "handoff: the die starts at [microns [list [$die xMin] [$die yMin]]] um, not at the origin"
+  exit 1
+}
+
 # Write the abstract
 set lef_file $handoff_dir/atu.lef
 set channel [open $lef_file w]
@@ -298,6 +336,9 @@ puts $channel "  OBS"
 foreach layer $obstruction_layers {
   set rects [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
   set rects [cut_hole $rects $keepout]
+  if {[dict exists $corridors [$layer getName]]} {
+    set rects [cut_hole $rects [dict get $corridors [$layer getName]]]
+  }
   set spacing [$layer getSpacing]
   if {[dict exists $pin_shapes [$layer getName]]} {
     foreach rect [dict get $pin_shapes [$layer getName]] {

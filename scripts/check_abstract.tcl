@@ -87,6 +87,35 @@ if {$keepout ni $blockages} {
   fail "the layout has no blockage at the keep-out [microns $keepout] um"
 }
 
+# Check the keep-out against the die
+# The monitor sits on the die's vertical midline, a third of the die's height
+# below its north edge. Half a database unit is allowed for rounding.
+set center_x [expr {([lindex $keepout 0] + [lindex $keepout 2]) / 2.0}]
+set center_y [expr {([lindex $keepout 1] + [lindex $keepout 3]) / 2.0}]
+set die_center_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set die_center_y [expr {[$die yMax] - [$die dy] / 3.0}]
+if {abs($center_x - $die_center_x) > 0.5 || abs($center_y - $die_center_y) > 0.5} {
+  fail "keep-out centre [microns [list $center_x $center_y]] um, the die puts it at [microns [list $die_center_x $die_center_y]] um"
+} else {
+  pass "keep-out [microns $keepout] um, centred at [microns [list $center_x $center_y]] um on the die's midline"
+}
+
+# Check the corridor in the layout
+# The corridor follows from the settings and must equal the layout's
+# obstruction on each of its layers.
+lassign $corridor_x corridor_west corridor_east
+set corridor [list [expr {round($corridor_west * $dbu)}] [lindex $keepout 3] \
+  [expr {round($corridor_east * $dbu)}] [expr {round($die_height * $dbu)}]]
+set layout_obstructions [lmap obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  list [[$box getTechLayer] getName] [box_rect $box]
+}]
+foreach layer_name $corridor_layers {
+  if {[list $layer_name $corridor] ni $layout_obstructions} {
+    fail "the layout has no $layer_name obstruction at the corridor [microns $corridor] um"
+  }
+}
+
 # Collect the layout's pins and supply straps
 set layout_pins {}
 foreach bterm [$block getBTerms] {
@@ -238,8 +267,8 @@ if {$found ne $expected} {
 
 # Check the cover of each layer
 # The obstructions of a layer must not overlap one another, the keep-out or a
-# pin on that layer, and must cover the die but for the keep-out and a
-# spacing around each pin.
+# pin on that layer, and must cover the die but for the keep-out, the
+# corridor on its layers and a spacing around each pin.
 set pin_shapes {}
 dict for {name shapes} $abstract_pins {
   foreach shape $shapes {
@@ -256,6 +285,7 @@ set lowest_layer ""
 lassign [box_rect $die] die_x0 die_y0 die_x1 die_y1
 set keepout_area [expr {double([lindex $keepout 2] - [lindex $keepout 0]) * ([lindex $keepout 3] - [lindex $keepout 1])}]
 set open_area [expr {double($die_x1 - $die_x0) * ($die_y1 - $die_y0) - $keepout_area}]
+set corridor_area [expr {double([lindex $corridor 2] - [lindex $corridor 0]) * ([lindex $corridor 3] - [lindex $corridor 1])}]
 dict for {layer_name rects} $obstructions {
   set faults {}
   set layer [$tech findLayer $layer_name]
@@ -294,21 +324,110 @@ dict for {layer_name rects} $obstructions {
       }
     }
   }
-  set cover [expr {$area / ($open_area - $pin_area)}]
+  set layer_open_area [expr {$layer_name in $corridor_layers ? $open_area - $corridor_area : $open_area}]
+  set cover [expr {$area / ($layer_open_area - $pin_area)}]
   if {$cover < $lowest_cover} {
     set lowest_cover $cover
     set lowest_layer $layer_name
   }
   if {$cover < 0.999} {
-    lappend faults [format "covers %.2f%% of the die outside the keep-out and the pins" [expr {100 * $cover}]]
+    lappend faults [format "covers %.2f%% of the die outside the keep-out, the corridor and the pins" [expr {100 * $cover}]]
   }
   if {[llength $faults] > 0} {
     fail "$layer_name: [llength $faults] faults, first [lindex $faults 0]"
   }
 }
 if {$failures == 0} {
-  pass "every layer covers the die but the keep-out [microns $keepout] um and its pins"
+  pass "every layer covers the die but the keep-out [microns $keepout] um, the corridor on $corridor_layers and its pins"
   pass [format "lowest cover %.3f%% of the open area, on %s" [expr {100 * $lowest_cover}] $lowest_layer]
+}
+
+# Check the corridor in the abstract
+# No obstruction or pin may cover the corridor on its layers, and every other
+# layer must stay blocked there but for a spacing around its pins.
+set corridor_faults 0
+foreach layer_name $corridor_layers {
+  set shapes {}
+  if {[dict exists $obstructions $layer_name]} {
+    lappend shapes {*}[dict get $obstructions $layer_name]
+  }
+  if {[dict exists $pin_shapes $layer_name]} {
+    lappend shapes {*}[dict get $pin_shapes $layer_name]
+  }
+  set covering [lmap rect $shapes {
+    if {![overlap $rect $corridor]} continue
+    set rect
+  }]
+  if {[llength $covering] > 0} {
+    fail "the corridor [microns $corridor] um is covered on $layer_name by [llength $covering] shapes, first [microns [lindex $covering 0]]"
+    incr corridor_faults
+  }
+}
+
+proc overlap_area {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set width [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}
+}
+
+dict for {layer_name rects} $obstructions {
+  if {$layer_name in $corridor_layers} continue
+  set spacing [[$tech findLayer $layer_name] getSpacing]
+  set area 0.0
+  foreach rect $rects {
+    set area [expr {$area + [overlap_area $rect $corridor]}]
+  }
+  set pin_area 0.0
+  if {[dict exists $pin_shapes $layer_name]} {
+    foreach pin [dict get $pin_shapes $layer_name] {
+      lassign $pin x0 y0 x1 y1
+      set hole [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+      set pin_area [expr {$pin_area + [overlap_area $hole $corridor]}]
+    }
+  }
+  if {$area < 0.999 * ($corridor_area - $pin_area)} {
+    fail [format "%s blocks %.2f%% of the corridor, where the block's wires cross it" $layer_name \
+      [expr {100 * $area / $corridor_area}]]
+    incr corridor_faults
+  }
+}
+
+# Count the tracks of each corridor layer
+# A track counts when its wire keeps the layer's spacing to a wide shape from
+# both corridor edges, because the obstructions beside the corridor are wide
+# and the kit spaces wires from obstructions by its full spacing table.
+set minimum_tracks 16
+set track_counts {}
+lassign $corridor corridor_x0 corridor_y0 corridor_x1 corridor_y1
+foreach layer_name $corridor_layers {
+  set layer [$tech findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL" || [$layer getDirection] ne "VERTICAL"} {
+    fail "$layer_name has no north-south track grid in $def_file"
+    incr corridor_faults
+    continue
+  }
+  set tracks [$grid getGridX]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set wide_spacing [$layer getSpacing [$die dx] [expr {$corridor_y1 - $corridor_y0}]]
+  set clearance [expr {[$layer getWidth] / 2 + $wide_spacing}]
+  set count 0
+  foreach track $tracks {
+    if {$track - $clearance >= $corridor_x0 && $track + $clearance <= $corridor_x1} {
+      incr count
+    }
+  }
+  lappend track_counts "$count of [microns [list $pitch]] um on $layer_name"
+  if {$count < $minimum_tracks} {
+    fail "the corridor holds $count $layer_name tracks of [microns [list $pitch]] um, fewer than $minimum_tracks"
+    incr corridor_faults
+  }
+}
+if {$corridor_faults == 0} {
+  pass "corridor [microns $corridor] um open on $corridor_layers and blocked on the other layers"
+  pass "corridor tracks clear of its edges: [join $track_counts {, }]"
 }
 
 if {$failures > 0} {

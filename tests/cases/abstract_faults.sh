@@ -19,14 +19,20 @@ awk '!done && /^  PIN / { pin = 1 }
   pin && !done && $0 == "      LAYER M4 ;" { $0 = "      LAYER M7 ;"; done = 1 }
   { print }' "$lef" > "$work/pin_on_m7.lef"
 
+# Cover the corridor on M7
+awk '/^  OBS/ { obs = 1 }
+  { print }
+  obs && $0 == "    LAYER M7 ;" { print "      RECT 118.400 120.000 119.200 130.000 ;" }' \
+  "$lef" > "$work/corridor_covered.lef"
+
 # Leave M3 unblocked
 awk '/^  OBS/ { obs = 1 }
   obs && /^    LAYER / { skip = ($0 == "    LAYER M3 ;") }
   !skip { print }' "$lef" > "$work/m3_open.lef"
 
-# Expect the check to fail on each
+# Expect the check to fail on each, for its own reason
 status=0
-for case in keepout_covered pin_on_m7 m3_open; do
+while read -r case reason; do
   if cmp -s "$lef" "$work/$case.lef"; then
     echo "abstract_faults: $case left the abstract unchanged"
     status=1
@@ -37,9 +43,19 @@ for case in keepout_covered pin_on_m7 m3_open; do
       > "$work/$case.log" 2>&1; then
     echo "abstract_faults: the check passed $case"
     status=1
-  else
-    grep 'check_abstract: FAIL' "$work/$case.log" | head -n 3
-    echo "abstract_faults: $case fails as it should"
+    continue
   fi
-done
+  grep 'check_abstract: FAIL' "$work/$case.log" | head -n 3
+  if grep -q "check_abstract: FAIL .*$reason" "$work/$case.log"; then
+    echo "abstract_faults: $case fails as it should"
+  else
+    echo "abstract_faults: $case failed, but not with '$reason'"
+    status=1
+  fi
+done <<'CASES'
+keepout_covered covers the keep-out
+pin_on_m7 pin [^ ]* has
+corridor_covered the corridor .* is covered on M7
+m3_open obstructions on
+CASES
 exit $status

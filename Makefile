@@ -109,6 +109,12 @@ OUTLINE_CHECK := klayout -zz -r scripts/check_outline.py -rd gds_file=$(BUILD)/6
 route-check: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	BUILD_DIR=$(BUILD) ROUTED_CORNER=slow openroad -no_splash -exit scripts/check_routed.tcl
 	BUILD_DIR=$(BUILD) ROUTED_CORNER=fast openroad -no_splash -exit scripts/check_routed.tcl
+	@if BUILD_DIR=$(BUILD) ROUTED_GRT_LOG=tests/cases/route_overflow.log ROUTED_PENDING=/dev/null \
+	    openroad -no_splash -exit scripts/check_routed.tcl > $(LOGS)/routed_overflow.log 2>&1; then \
+	  echo "route-check: the unlisted overflow was not caught"; exit 1; \
+	elif ! grep -q 'global routing ends with 23 tracks of overflow' $(LOGS)/routed_overflow.log; then \
+	  echo "route-check: the unlisted overflow failed for another reason"; exit 1; \
+	else echo "route-check: the unlisted overflow fails as it must"; fi
 	$(OUTLINE_CHECK)
 	@if $(OUTLINE_CHECK) -rd inject=tests/cases/outline_m7_overhang.txt > $(LOGS)/outline_m7_overhang.log 2>&1; then \
 	  echo "route-check: the M7 strap past the north edge was not caught"; exit 1; \

@@ -58,6 +58,45 @@ if {$drc_report eq ""} {
   }
 }
 
+# Read the overflow of global routing
+# The stage routes once in full and again after each repair. Each route that
+# ends over the capacity left for detailed routing prints how far, and a
+# route that ends within it prints nothing.
+set route_log $build_dir/logs/5_1_grt.log
+if {[info exists ::env(ROUTED_GRT_LOG)]} {
+  set route_log $::env(ROUTED_GRT_LOG)
+}
+if {![file exists $route_log]} {
+  lappend failures "no global route log $route_log"
+} else {
+  set channel [open $route_log]
+  set routes 0
+  set overflows {}
+  foreach line [split [read $channel] \n] {
+    if {[string match "*GRT-0096*" $line]} {
+      incr routes
+    }
+    if {[string match "*GRT-9010*" $line]} {
+      if {![regexp {exceed the adjusted capacity by (\d+) tracks} $line -> tracks]} {
+        lappend failures "unread overflow line in $route_log: $line"
+        continue
+      }
+      lappend overflows $tracks
+    }
+  }
+  close $channel
+  if {$routes == 0} {
+    lappend failures "no finished global route in $route_log"
+  } else {
+    set first [expr {[llength $overflows] > 0 ? [lindex $overflows 0] : 0}]
+    set last [expr {[llength $overflows] > 0 ? [lindex $overflows end] : 0}]
+    puts "FIGURE global_route_overflow $first (first route), $last (last of [llength $overflows] routes over capacity)"
+    if {$first > 0 && ![listed global-route-overflow]} {
+      lappend failures "global routing ends with $first tracks of overflow"
+    }
+  }
+}
+
 # Read the layout
 foreach file [list $def_file $spef_file] {
   if {![file exists $file]} {

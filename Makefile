@@ -102,6 +102,12 @@ floorplan-check: $(BUILD)/3_place.def
 	elif ! grep -q 'FAIL 1 grid shapes on signal layers' $(LOGS)/floorplan_strap.log; then \
 	  echo "floorplan-check: the added M5 strap failed for another reason"; exit 1; \
 	else echo "floorplan-check: the added M5 strap fails as it must"; fi
+	@if BUILD_DIR=$(BUILD) CHECK_INJECT=tests/cases/grid_m9_edge.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/floorplan_edge.log 2>&1; then \
+	  echo "floorplan-check: the M9 strap against the outline was not caught"; exit 1; \
+	elif ! grep -q 'FAIL 1 mesh shapes closer than 1.0 um' $(LOGS)/floorplan_edge.log; then \
+	  echo "floorplan-check: the M9 strap against the outline failed for another reason"; exit 1; \
+	else echo "floorplan-check: the M9 strap against the outline fails as it must"; fi
 
 # The outline check must pass on the merged GDS and fail on each kept shape.
 OUTLINE_CHECK := klayout -zz -r scripts/check_outline.py -rd gds_file=$(BUILD)/6_final.gds -rd def_file=$(BUILD)/6_final.def

@@ -46,7 +46,37 @@ add_pdn_stripe -grid macros -layer M7 -width $width -pitch $pitch -offset $offse
 add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch 0.078
 add_pdn_connect -grid macros -layers {M7 M8}
 
+# Keep the mesh off the outline and the keep-out
+# Straps of 1 um and wider need 1 um to a parallel wide shape on M8 and M9,
+# so the mesh keeps that much from the outline, where an abutting block or
+# the chip's grid may run, and from the keep-out, which the monitor fills.
+# The generator keeps that spacing from a blockage on the same layer, so
+# narrow bands along the outline and around the keep-out serve. They block
+# the grid alone and are removed after it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set band [expr {round($mesh_band * $dbu)}]
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+set mesh_bands {}
+foreach layer_name $power_layers {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  foreach box [list \
+      [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $band}]] \
+      [list [$die xMin] [expr {[$die yMax] - $band}] [$die xMax] [$die yMax]] \
+      [list [$die xMin] [$die yMin] [expr {[$die xMin] + $band}] [$die yMax]] \
+      [list [expr {[$die xMax] - $band}] [$die yMin] [$die xMax] [$die yMax]] \
+      [list [expr {[$keepout xMin] - $band}] [expr {[$keepout yMin] - $band}] \
+        [expr {[$keepout xMax] + $band}] [expr {[$keepout yMax] + $band}]]] {
+    lappend mesh_bands [odb::dbObstruction_create $block $layer {*}$box]
+  }
+}
+
 pdngen
+
+foreach obstruction $mesh_bands {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Count the grid shapes by layer
 set block [ord::get_db_block]

@@ -216,6 +216,11 @@ set tap_distance 25
 # the core edge, lies on a track. Two of its straps then stand 1.696 um on
 # either side of the corridor's centre. Offsets count from the core edge.
 set power_layers {M8 M9}
+# The mesh keeps mesh_clearance from the outline and the keep-out: the wide
+# spacing of M8 and M9 for shapes of 1 um and more. The grid generator keeps
+# that spacing from narrow blockages of mesh_band along both.
+set mesh_clearance 1.0
+set mesh_band 0.1
 set rail_width 0.018
 set m7_strap {0.16 6.784 1.376}
 set m8_strap {2.0 6.75 2.0}

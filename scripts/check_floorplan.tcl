@@ -608,6 +608,61 @@ if {[llength $strays] > 0} {
   pass "grid shapes by layer $counts, none on M3 to M6 longer than 1 um"
 }
 
+# Check the mesh's clearance to the outline and the keep-out
+# M8 and M9 shapes of 1 um width and more need 1 um to a parallel wide shape,
+# so the mesh keeps that much from the outline, where a neighbour or the
+# chip's grid may run, and from the keep-out, which the monitor fills.
+set clearance [expr {round($mesh_clearance * $dbu)}]
+lassign $expected keepout_x_low keepout_y_low keepout_x_high keepout_y_high
+set crowding {}
+set closest {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      set on_mesh 0
+      foreach layer_name $layers {
+        if {$layer_name in $power_layers} {
+          set on_mesh 1
+        }
+      }
+      if {!$on_mesh} continue
+      set to_outline [expr {min([$box xMin] - [$die xMin], [$box yMin] - [$die yMin], \
+        [$die xMax] - [$box xMax], [$die yMax] - [$box yMax])}]
+      set to_keepout [expr {max($keepout_x_low - [$box xMax], [$box xMin] - $keepout_x_high, \
+        $keepout_y_low - [$box yMax], [$box yMin] - $keepout_y_high)}]
+      foreach {what distance} [list outline $to_outline keep-out $to_keepout] {
+        if {![dict exists $closest $what] || $distance < [dict get $closest $what]} {
+          dict set closest $what $distance
+        }
+        if {$distance < $clearance} {
+          lappend crowding [format "%s %s %.3f um from the %s at (%.3f, %.3f)" $net_name [join $layers /] \
+            [expr {$distance / $dbu}] $what [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
+        }
+      }
+    }
+  }
+}
+if {[dict size $closest] != 2} {
+  fail "no mesh shapes on $power_layers"
+} elseif {[llength $crowding] > 0} {
+  foreach shape [lrange $crowding 0 9] {
+    puts "check_floorplan: mesh $shape"
+  }
+  fail [format "%d mesh shapes closer than %.1f um to the outline or the keep-out" [llength $crowding] $mesh_clearance]
+} else {
+  pass [format "mesh %.3f um from the outline and %.3f um from the keep-out at the closest, needs %.1f" \
+    [expr {[dict get $closest outline] / $dbu}] [expr {[dict get $closest keep-out] / $dbu}] $mesh_clearance]
+}
+
 if {$failures > 0} {
   puts "check_floorplan: $failures failures"
   exit 1

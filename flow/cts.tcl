@@ -71,7 +71,11 @@ proc tree_leaves {net} {
 }
 
 # Join each SRAM to the nearest register leaf
+# An SRAM clock pin loads a leaf as much as about fifty flops, so each leaf
+# takes one SRAM at most. Two on one leaf left its far flops at 84 ps of
+# clock slew against 60.
 set joined {}
+set taken {}
 foreach {name root} $macro_clocks {
   if {![dict exists $joined $root]} {
     dict set joined $root [tree_leaves [$block findNet $root]]
@@ -82,6 +86,7 @@ foreach {name root} $macro_clocks {
   set best ""
   set best_distance 0
   foreach leaf [dict get $joined $root] {
+    if {[dict exists $taken [$leaf getName]]} continue
     foreach iterm [$leaf getITerms] {
       if {![$iterm isOutputSignal]} continue
       lassign [$iterm getAvgXY] found x y
@@ -97,6 +102,7 @@ foreach {name root} $macro_clocks {
     exit 1
   }
   $clock_pin connect $best
+  dict set taken [$best getName] $name
   set distance_um [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
   puts [format "cts: %s on %s, %.1f um from its driver" $name [$best getName] $distance_um]
 }

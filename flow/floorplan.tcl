@@ -167,13 +167,15 @@ foreach strip {north south} strip_banks [list $north_banks $south_banks] {
 }
 
 # Place the walk cache at the east ends
-# The south pair is flipped, so that its read data pins face the walker in
-# the middle band, as those of the north pair do.
+# Neither pair is flipped. A flipped south pair has its read data toward the
+# walker but its clock pins at the core edge, where no register leaf runs:
+# joined to the nearest leaf, 37 um away, each loaded it past the clock slew
+# limit. Unflipped, its clock pins lie by the middle band's leaves.
 foreach name $cache_macros slot {0 1 2 3} {
   if {$slot < 2} {
     place_in_pair $name $cache_x [expr {$slot % 2}] [snap_down [expr {$core_y + $core_height - $cache_height}]]
   } else {
-    place_in_pair $name $cache_x [expr {$slot % 2}] $south_outer_y 1
+    place_in_pair $name $cache_x [expr {$slot % 2}] [snap_up $core_y]
   }
 }
 

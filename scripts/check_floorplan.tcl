@@ -324,9 +324,9 @@ foreach port {0 1 2} {
 # channels. The outer row leaves less than a cell row to the core edge and
 # the inner row stands bank_row_gap off it. The southern row of a strip is
 # flipped north to south (R180 west, MX east of a pair), the northern row
-# keeps MY and R0, and each walk cache pair follows the row at its own core
-# edge. The only other gap allowed in a row is the one around the keep-out,
-# which must clear it on both sides.
+# keeps MY and R0, and both walk cache pairs keep MY and R0. The only other
+# gap allowed in a row is the one around the keep-out, which must clear it on
+# both sides.
 set keepout_west [expr {[lindex $expected 0] / $dbu}]
 set keepout_east [expr {[lindex $expected 2] / $dbu}]
 set keepout_low [expr {[lindex $expected 1] / $dbu}]
@@ -335,7 +335,7 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set orientations {
   north_outer {MY R0} north_inner {R180 MX} north_cache {MY R0}
-  south_outer {R180 MX} south_inner {MY R0} south_cache {R180 MX}
+  south_outer {R180 MX} south_inner {MY R0} south_cache {MY R0}
 }
 set cache_extra [expr {[info exists cache_channel_extra] ? $cache_channel_extra : 0.0}]
 set context_inset [expr {[info exists context_table_inset] ? $context_table_inset : 0.0}]

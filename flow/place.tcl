@@ -26,6 +26,87 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # Place timing-driven with ideal clocks
 global_placement -timing_driven -density $placement_density
 
+# Split the SRAM inputs that span two channels
+# A bank's write data and address reach the eight SRAMs of both its pairs,
+# whose pins face two channels. As one net each, the bits cross the SRAMs
+# between the channels on M6 at the height of their pins, which in the outer
+# rows lies against the core edge, and the crossing overflowed there. Each
+# channel gets a buffer of its own at its mouth on the middle band, so that
+# the bits cross in the middle band and run down the channels to the pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set channels {}
+set macros [lsort -integer -index 1 [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  list $inst [[$inst getBBox] xMin]
+}]]
+foreach left $macros {
+  set left_box [[lindex $left 0] getBBox]
+  foreach right $macros {
+    set right_box [[lindex $right 0] getBBox]
+    set gap [expr {[$right_box xMin] - [$left_box xMax]}]
+    if {$gap <= 0 || $gap > 20 * $dbu} continue
+    if {[$right_box yMin] >= [$left_box yMax] || [$right_box yMax] <= [$left_box yMin]} continue
+    set low [expr {min([$left_box yMin], [$right_box yMin])}]
+    set high [expr {max([$left_box yMax], [$right_box yMax])}]
+    lappend channels [list [$left_box xMax] [$right_box xMin] $low $high]
+  }
+}
+proc channel_of {x y} {
+  set tolerance [expr {round(0.5 * $::dbu)}]
+  foreach channel $::channels {
+    lassign $channel west east low high
+    if {$x >= $west - $tolerance && $x <= $east + $tolerance && $y >= $low && $y <= $high} {
+      return [list [expr {($west + $east) / 2}] [expr {($west + $east) / 2}]]
+    }
+  }
+  return ""
+}
+set core [$block getCoreArea]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+    set name [string map {\\ {}} [[$iterm getInst] getName]]
+    if {![string match [string map {%d *} $bank_macro_pattern] $name]} continue
+    set pin_name [[$iterm getMTerm] getName]
+    set wanted 0
+    foreach pattern $sram_split_pins {
+      if {[string match $pattern $pin_name]} {
+        set wanted 1
+      }
+    }
+    if {!$wanted} continue
+    lassign [$iterm getAvgXY] found x y
+    set channel [channel_of $x $y]
+    if {$channel eq ""} continue
+    dict lappend groups [lindex $channel 0] $iterm
+  }
+  if {[dict size $groups] > 1} {
+    lappend split_nets $net $groups
+  }
+}
+set split_buffers 0
+foreach {net groups} $split_nets {
+  dict for {channel_x iterms} $groups {
+    # The mouth is the channel's end on the middle band, at the inner row's pins.
+    set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+    set strip_north [expr {[lindex $ys 0] > $core_middle}]
+    set mouth_y [expr {$strip_north ? [tcl::mathfunc::min {*}$ys] : [tcl::mathfunc::max {*}$ys]}]
+    set pins [lmap iterm $iterms {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    insert_buffer -buffer_cell $sram_split_buffer -load_pins [get_pins $pins] \
+      -location [list [expr {$channel_x / double($dbu)}] [expr {$mouth_y / double($dbu)}]] \
+      -buffer_name sram_split -net_name sram_split
+    incr split_buffers
+  }
+}
+puts "place: [expr {[llength $split_nets] / 2}] SRAM input nets split into $split_buffers channel buffers"
+
 # Report the placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -250,6 +250,10 @@ set signal_layers {M2 M7}
 set clock_wire_layer M5
 set signal_wire_layers {M3 M4}
 set placement_density 0.70
+# A bank's SRAM write data and address, which reach both its channels, get
+# a buffer in each.
+set sram_split_buffer BUFx4_ASAP7_75t_R
+set sram_split_pins {wd_in* addr_in*}
 
 # Clock tree
 # BUFx12f in SLVT keeps the insertion under 380 ps at SS over 19,000 flops.

@@ -6,8 +6,10 @@ requirements and working concrete cases through it. Each row below is a
 fault that the review showed with a failing case, the fix that the
 specification now carries, and the test or run that covers the fix. Rows
 R1 to R9 come from the first review of the plan, rows S1 to S4 from a second
-reading of it, rows M1 onwards from the Murphi models, and rows P1 to P8 from
-a review of the power grid of run 05, which replaced the plan's grid.
+reading of it, rows M1 onwards from the Murphi models, rows P1 to P8 from
+a review of the power grid of run 05, which replaced the plan's grid, and
+rows L1 to L4 from a reading of the release 1.1 floorplan, grid and
+specification against the kit's rules and the integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -186,18 +188,21 @@ a review of the power grid of run 05, which replaced the plan's grid.
        core). The abstract shows none of it, and the sign-off's trace of
        wires outside the die covers signal nets only.
      - medium
-     - None in release 1.0. Pulling the rows in by a row would move every
-       cell and needs a new layout and sign-off. The integration notes tell
-       the chip team to keep 0.1 um clear of the block's edge.
-     - open, listed in the release notes
+     - Release 1.1 sets the core 0.432 um inside the west and east edges
+       and 0.27 um inside the north and south edges (the specification,
+       Core margin), so every shape lies inside the outline. The request
+       for 0.1 um of clearance has left the integration notes.
+     - ``scripts/check_outline.py`` on the merged GDS (``make route-check``),
+       which must also fail on the release 1.0 GDS
+       (``tests/cases/outline_release_1_0.sh``) and on two kept shapes
    * - P6
      - The plan puts power on M8 and M9 only, but the grid also has the M7
        straps and stack pads on M3 to M6, and the floorplan check compares
        only the setting of the power layers.
      - medium
-     - The specification states how the rule is read (rails and the M7
-       straps with their stacks are the only grid shapes on signal layers)
-       and why. The floorplan check now fails on any grid shape on M3 to M6
+     - The specification states the departure from the plan plainly (rails
+       and the M7 straps with their stacks are the only grid shapes on
+       signal layers) and why no grid that stops at M8 reaches the cells. The floorplan check now fails on any grid shape on M3 to M6
        longer than 1 um and on any M7 shape wider than a rail strap that
        is not over the SRAMs.
      - ``make floorplan-check`` in CI, which must also fail when a kept
@@ -216,3 +221,37 @@ a review of the power grid of run 05, which replaced the plan's grid.
      - The block takes 2.5% and leaves 0.5% to the chip. A rerun of the IR
        analysis without those pads' nine feed points gave 1.36% and 1.91%.
      - sign-off ``ir``
+   * - L1
+     - The 2 um M8 and M9 straps ran up to the outline and to the keep-out's
+       edge. The kit asks 1 um between wide shapes on those layers, so a
+       neighbour's strap, the chip's grid or the monitor's metal at the
+       edge would break the rule.
+     - high
+     - The grid generator keeps the mesh 1.1 um from the outline and the
+       keep-out, behind narrow blockages that are removed after it.
+     - ``make floorplan-check``, which must also fail on an M9 strap 0.5 um
+       inside the north edge (``tests/cases/grid_m9_edge.tcl``)
+   * - L2
+     - The monitor overlaps the block's outline, and the technology LEF
+       defines no overlap layer, so the abstract cannot mark the keep-out as
+       a hole. A chip placer that checks outlines flags the monitor.
+     - medium
+     - None in the layout. The integration notes tell the chip team to place
+       the monitor fixed and allow that overlap. The abstract leaves the
+       keep-out open on every layer.
+     - ``make abstract-check`` (keep-out open on every layer)
+   * - L3
+     - The specification gave the starting utilization of the first
+       synthesis's cell area, while the floorplan check reads the current
+       netlist's (62.6%).
+     - low
+     - The specification gives both areas and the 62.6%.
+     - ``make floorplan-check``
+   * - L4
+     - The specification gave the four-bank floorplan as if the current
+       scripts built it, and the read-data span of the 128x64 macro for
+       both SRAM sizes.
+     - low
+     - The four-bank figures are given as run 01's, not built again, and the
+       256x64 macro's span (18.2 um) is stated.
+     - text only

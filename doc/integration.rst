@@ -5,12 +5,12 @@ Each of the eight scale-up endpoints holds one copy of the ``atu`` layout, a
 flat ASAP7 block timed at 1.2 GHz at the slow corner (SS, 0.63 V, 100 C),
 with 21 SRAMs and two TLB banks.
 
-The views described here were built from the final layout of run 06
-(commit 8534506), which passed a whole sign-off (``SIGNOFF PASS``) and the
+The views described here were built from the final layout of run 10
+(commit 07f210a), which passed a whole sign-off (``SIGNOFF PASS``) and the
 project's own scripts. That layout carries the power grid of the
 specification (Power grid). The sign-off timer gave the slacks below. The
-setup figure of the functional mode is on a path from a walk-cache SRAM and
-is an estimate (see `Estimates`_).
+setup figure of the functional mode is on a path from the ``wm_arready``
+input to a walker register, and the hold figures end at flops.
 
 .. list-table::
    :header-rows: 1
@@ -19,38 +19,84 @@ is an estimate (see `Estimates`_).
      - Setup slack at SS
      - Hold slack at FF
    * - functional
-     - +6.8 ps
-     - +8.6 ps
+     - +14.4 ps
+     - +10.4 ps
    * - scan shift
-     - +4,605 ps
-     - +7.2 ps
+     - +4,598 ps
+     - +10.2 ps
 
 Build the views again from the layout that you receive, as described under
 `Views`_.
 
-Outline and keep-out
---------------------
+Outline, keep-out and corridor
+------------------------------
 
 The block is a rectangle of 237.6 x 149.04 um (35,411.9 um2) with its origin
-at the south-west corner. The die equals the core, and SRAMs stand flush with
-the north, south, west and east edges.
-
-Keep 0.1 um clear of the north and south edges on every layer. Because the
-die equals the core, the M1 and M2 rails on those edges reach 9 nm beyond
-the outline, and the VSS M7 straps and the via stacks on the edge rails
-27 nm, which the abstract does not show.
+at the south-west corner. The core stands 0.432 um inside the west and east
+edges and 0.27 um inside the north and south edges, and every shape of the
+block, on every layer, lies within the outline. Only the pins reach the
+edge. You can abut another block or run your grid right up to the outline.
 
 The keep-out is a square of 24 x 24 um from x 106.8 to 130.8 um and from
 y 87.36 to 111.36 um. It is centered on the vertical midline, a third of the
 height down from the north edge, where the endpoint's hot spot is. It is
 reserved for the endpoint's thermal and process monitor, which you place.
-The monitor's wiring is yours as well and is no part of the block. The block
-has no cell, wire or grid shape in the keep-out on any layer, and its
-abstract has no obstruction there. The grid's M9 straps stop 1 um short of
-it.
+The block has no cell, wire or grid shape in the keep-out on any layer, and
+its abstract has no obstruction there. The M8 and M9 straps stop 1.1 um
+short of it and of the outline, which is more than the 1 um that the kit asks
+between wide shapes on those layers.
 
-Note that every layer from M1 to M9 is obstructed around the keep-out, so the
-monitor's wiring must reach it from above M9, through V9 and Pad.
+The monitor's instance overlaps the block's outline. The kit's technology
+LEF defines no overlap layer, so the abstract cannot mark the keep-out as a
+hole in the outline. Place the monitor as a fixed instance over the
+keep-out and tell your placer and checker to allow that one overlap. The
+abstract's obstructions leave the keep-out open on every layer, so the
+router and DRC see it as free.
+
+The monitor's wiring is yours as well, and reaches the keep-out through a
+corridor to the north edge on M5 and M7. The block has no wire, grid shape
+or pin on those two layers in the corridor, and the abstract leaves it open
+on them. Under it the block keeps its cells and its wires on M1 to M4 and
+M6, and the M8 and M9 mesh covers it, so route the monitor's wires on M5
+and M7 only.
+
+::
+
+                       corridor, x 117.808 to 119.856 um
+                       open on M5 and M7
+                                  |
+       north edge, y 149.04  -----+--+-----------------
+                                  |  |
+                                  |  |   2.048 um wide, 37.68 um long
+                                  |  |
+       y 111.36        +----------+  +----------+
+                       |                        |
+                       |        keep-out        |
+                       |       24 x 24 um       |
+                       |  open on every layer   |
+                       |                        |
+       y 87.36         +------------------------+
+                    x 106.8                  x 130.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x
+     - y
+     - Layers open in the abstract
+   * - keep-out
+     - 106.8 to 130.8 um
+     - 87.36 to 111.36 um
+     - every layer
+   * - corridor
+     - 117.808 to 119.856 um
+     - 111.36 to 149.04 um
+     - M5, M7
+
+The corridor is 32 M7 tracks wide. With the 72 nm that a wire needs from
+the abstract's obstructions beside it, 30 M7 tracks and 40 M5 tracks are
+usable, against the 16 a layer that the monitor needs.
 
 Pins
 ----
@@ -90,9 +136,11 @@ Power
 -----
 
 The supply pins are the M9 straps of the block's mesh: 2.0 um wide over the
-whole height, 6.75 um apart for each net, with VSS centred at x = 2.0 um
-and every 6.75 um after it, and VDD 3.375 um east of each VSS strap. The
-straps that would cross the keep-out are cut short of it. Inside the block
+height of the mesh, 6.75 um apart for each net, with VSS centred at
+x = 2.432 um and every 6.75 um after it, and VDD 3.375 um east of each VSS
+strap, 39 straps a net. Each strap ends 1.1 um inside the north and south
+edges, and the straps that would cross the keep-out stop 1.1 um short of
+it. Inside the block
 the M1 and M2 rails reach the M8 and M9 mesh through narrow M7 straps, and
 the SRAMs' M4 supply bars reach it through M7 straps over each macro (the
 specification, Power grid).
@@ -117,8 +165,8 @@ and 2.0 mW for each 256x64 macro.
      - 20, 74, 128, 182, 236 um
      - 40, 90, 140 um
 
-With these bumps the layout drops 1.36% on VDD and 1.89% on VSS at the
-workload's 149 mW (run 06). The limit is 3% per rail, and because the drops
+With these bumps the layout drops 2.04% on VDD and 2.06% on VSS at the
+workload's 149.7 mW (run 10). The limit is 3% per rail, and because the drops
 of the block and of the levels above it add, the block takes 2.5% of it and
 your grid and bumps get the remaining 0.5%.
 
@@ -136,8 +184,8 @@ runs on ``core_clk``, let it act only at the ends of core cycles in which
 The clock report of each layout is written by ``make handoff`` to
 ``build/atu/handoff/clock_report_slow.txt`` and ``clock_report_fast.txt``. It
 gives the insertion delay to each of the 21 SRAM clock pins and the skew of
-each clock over flops and SRAM clock pins. The report of run 06 is kept in
-``runs/r06_clock_report.rst``. Its main figures follow.
+each clock over flops and SRAM clock pins. The report of run 10 is kept in
+``runs/r10_clock_report.rst``. Its main figures follow.
 
 .. list-table::
    :header-rows: 1
@@ -148,28 +196,28 @@ each clock over flops and SRAM clock pins. The report of run 06 is kept in
      - FF
    * - Skew within ``core_clk``
      - 60 ps
-     - 39.6 ps
-     - 31.7 ps
+     - 28.8 ps
+     - 23.3 ps
    * - Skew within ``cfg_clk``
      - 60 ps
-     - 6.2 ps
-     - 8.5 ps
+     - 6.8 ps
+     - 7.8 ps
    * - Skew between the two clocks
      - 60 ps
-     - 39.6 ps
-     - 31.7 ps
+     - 28.8 ps
+     - 23.3 ps
    * - Insertion delay of ``core_clk``
      - 380 ps at SS
-     - 245.3 ps
-     - 162.3 ps
+     - 235.4 ps
+     - 155.2 ps
    * - Insertion delay of ``cfg_clk``
      - 450 ps at SS
-     - 225.4 ps
-     - 148.1 ps
+     - 223.9 ps
+     - 145.7 ps
    * - Insertion delay at the SRAMs
      - 
-     - 222.4 to 245.3 ps
-     - 143.5 to 162.3 ps
+     - 225.1 to 235.4 ps
+     - 146.2 to 155.2 ps
 
 Latency of your port registers
 ------------------------------
@@ -178,8 +226,8 @@ The port budgets count from the mean clock arrival at the unit's registers,
 not from the ``core_clk`` pin. Clock the registers at the far end of each
 port at the time that the clock reaches the ``core_clk`` pin plus this mean
 latency, at each corner. The range that your port timing must match is
-therefore 130.0 to 196.5 ps on ``core_clk`` and 133.4 to 203.9 ps on
-``cfg_clk``, from FF to SS. These are the figures of run 06.
+therefore 131.4 to 198.8 ps on ``core_clk`` and 132.7 to 203.6 ps on
+``cfg_clk``, from FF to SS. These are the figures of run 10.
 
 .. list-table::
    :header-rows: 1
@@ -190,20 +238,20 @@ therefore 130.0 to 196.5 ps on ``core_clk`` and 133.4 to 203.9 ps on
      - Unit's port registers
    * - ``core_clk``
      - SS
-     - 196.5 ps
-     - 190.3 to 211.3 ps
+     - 198.8 ps
+     - 194.6 to 211.2 ps
    * - ``core_clk``
      - FF
-     - 130.0 ps
-     - 123.4 to 140.5 ps
+     - 131.4 ps
+     - 126.4 to 138.7 ps
    * - ``cfg_clk``
      - SS
-     - 203.9 ps
-     - 201.3 to 204.4 ps
+     - 203.6 ps
+     - 203.1 to 204.8 ps
    * - ``cfg_clk``
      - FF
-     - 133.4 ps
-     - 129.4 to 132.8 ps
+     - 132.7 ps
+     - 132.5 to 133.9 ps
 
 The mean is taken midway between the early and the late arrival, with the
 SRAMs and clock gates left out. Check hold at the abutting DMA engines over
@@ -317,7 +365,7 @@ shifts.
 
 The stitching step writes the chain list to ``build/atu/scan_chains.txt``,
 one line for each flop with its chain, its position (0 next to ``scan_in``)
-and its instance. The lengths and polarities above are those of run 06.
+and its instance. The lengths and polarities above are those of run 10.
 Take them from the chain list of the layout that you receive, because each
 layout is stitched anew.
 
@@ -343,7 +391,8 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
      - ``atu.gds``
      - ``make final`` (merged from the final DEF and the cells' GDS), copied
        by ``make handoff``
-     - sign-off DRC and LVS in run 06
+     - sign-off DRC and LVS in run 10, within the scope given under
+       `What sign-off checked in the layout`_
    * - abstract
      - ``atu.lef``, ``views/atu.lef``
      - ``make handoff``
@@ -357,9 +406,8 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
    * - netlist
      - ``atu.v``
      - ``make final``, copied by ``make handoff``
-     - the sign-off's equivalence check in run 06, and ``make equivalence``
+     - the sign-off's equivalence check in run 10, and ``make equivalence``
        against the RTL
-       and not yet on that of run 06
    * - parasitics
      - ``atu_slow.spef``, ``atu_fast.spef``
      - ``make handoff``
@@ -375,13 +423,15 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
 
 The abstract has the outline, every signal pin where the layout places it,
 the supply pins on M9, and obstructions over the whole die on every routing
-and cut layer from M1 to M9, apart from the keep-out and a spacing around
-each pin on its own layer. Implant and well layers are left out. The check
+and cut layer from M1 to M9, apart from the keep-out, the corridor on M5
+and M7, and a spacing around each pin on its own layer. Implant and well layers are left out. The check
 compares each pin with the layout and the edge that the settings give its
 port, and the supply pins with the M9 straps. It checks the obstruction
 layers, and that no obstruction enters the keep-out or a pin while the rest
-of each layer is covered. It was seen to fail on three faulty copies, with
-the keep-out covered on M5, a pin moved to M7 and M3 left open
+of each layer is covered, that the corridor is open on M5 and M7 with at
+least 16 usable tracks on each, and blocked on the other layers. It was
+seen to fail on four faulty copies, with the keep-out covered on M5, a pin
+moved to M7, the corridor covered on M7 and M3 left open
 (``tests/cases/abstract_faults.sh``).
 
 The parasitics are extracted with the platform's rules, which hold a single
@@ -390,8 +440,32 @@ RC corner, so the two files carry the same values.
 The constraints are the committed ``constraints/atu_func.sdc`` and
 ``atu_shift.sdc`` as the timer reads them on the routed layout. Each port
 budget names the register that stands for the mean clock arrival
-(``-reference_pin``), so the files need no helper script. The reasons for
+(``-reference_pin``), so the files need no procedure of their own. The reasons for
 the exceptions stand in the committed files.
+
+What sign-off checked in the layout
+-----------------------------------
+
+The sign-off command gave DRC and LVS as passed in run 10. Read those
+verdicts with their scope.
+
+- The kit has no sign-off DRC deck. The sign-off command runs the flow's
+  KLayout deck on a sample of the die: of its 360 windows of 10 x 10 um it
+  checks 72, which it draws anew with each ``--seed``. In run 10 the deck
+  found 61,757 markers in 14 rules that stock blocks of the kit
+  also break. Those rules are not judged, and no rule outside them had a
+  marker.
+- Further draws on the same layout (``--seed`` 11 and 12) checked 168
+  windows in all, 47% of the die, and found no marker outside the stock rules (61,364 and 62,155 markers in the same 14 rules).
+- The kit has no LVS deck. LVS holds each cell's layout to its library's
+  and traces the GDS's metal and vias to every cell pin and port, supplies
+  included, for opens, shorts and ports. No device is extracted, so the
+  devices inside the cells are taken as the library draws them.
+- The SRAMs have no layout. Both kinds (``fakeram7_128x64`` and
+  ``fakeram_256x64``) are black boxes, taken as their LEF pins, so wiring
+  that meets their pins is checked and nothing inside them is.
+
+Run DRC with the chip's own deck on the merged layout before tape-out.
 
 Timing model
 ------------
@@ -416,7 +490,7 @@ Read the model as follows.
   clock-to-output arcs do not, so apply your 5% derate to the cell delays of
   the instance and none to its checks.
 
-The models of run 06 were compared with its routed layout at each corner by
+The models of run 10 were compared with its routed layout at each corner by
 ``scripts/compare_model.tcl``, as ``make model-check`` runs it. The routed
 side is the final netlist timed flat in OpenROAD's ``sta``, with the same
 SPEF and with the clocks, derates and loads of the functional SDC. Both
@@ -436,110 +510,110 @@ hold and the earliest clock to output at FF.
      - Model
      - Routed
    * - request ports
-     - ``rq2_req_data[32]``
+     - ``rq2_rsp_ready``
      - setup
      - SS
-     - 247.4 ps
-     - 247.6 ps
+     - 236.8 ps
+     - 236.7 ps
    * - request ports
-     - ``rq3_rsp_valid``
+     - ``rq1_rsp_data[22]``
      - clock to output, late
      - SS
-     - 523.1 ps
-     - 522.8 ps
+     - 509.1 ps
+     - 509.0 ps
    * - request ports
-     - ``rq1_req_data[22]``
+     - ``rq3_req_data[17]``
      - hold
      - FF
-     - 105.2 ps
-     - 105.0 ps
+     - 103.4 ps
+     - 103.2 ps
    * - request ports
-     - ``rq0_rsp_data[23]``
+     - ``rq2_rsp_data[54]``
      - clock to output, early
      - FF
-     - 183.2 ps
-     - 183.2 ps
-   * - walk master
-     - ``wm_rid[0]``
-     - setup
-     - SS
-     - 150.0 ps
-     - 149.4 ps
-   * - walk master
-     - ``wm_araddr[24]``
-     - clock to output, late
-     - SS
-     - 482.0 ps
-     - 481.9 ps
+     - 185.5 ps
+     - 185.5 ps
    * - walk master
      - ``wm_arready``
+     - setup
+     - SS
+     - 166.4 ps
+     - 161.0 ps
+   * - walk master
+     - ``wm_araddr[9]``
+     - clock to output, late
+     - SS
+     - 472.0 ps
+     - 472.1 ps
+   * - walk master
+     - ``wm_rdata[33]``
      - hold
      - FF
-     - 93.9 ps
-     - 93.8 ps
+     - 91.9 ps
+     - 91.8 ps
    * - walk master
-     - ``wm_araddr[1]``
+     - ``wm_araddr[22]``
      - clock to output, early
      - FF
-     - 193.2 ps
-     - 193.2 ps
+     - 191.0 ps
+     - 191.1 ps
    * - shootdown
      - ``sd_cmd_valid``
      - setup
      - SS
-     - 151.9 ps
-     - 151.6 ps
+     - 150.1 ps
+     - 149.6 ps
    * - shootdown
      - ``sd_cmd_ready``
      - clock to output, late
      - SS
-     - 466.9 ps
-     - 466.7 ps
+     - 464.9 ps
+     - 464.6 ps
    * - shootdown
-     - ``sd_cmd_data[23]``
+     - ``sd_cmd_data[16]``
      - hold
      - FF
-     - 100.3 ps
-     - 100.2 ps
+     - 106.8 ps
+     - 106.8 ps
    * - shootdown
      - ``sd_ack_valid``
      - clock to output, early
      - FF
-     - 212.5 ps
-     - 212.5 ps
+     - 204.1 ps
+     - 204.2 ps
    * - AXI4-Lite
-     - ``csr_wvalid``
+     - ``csr_awvalid``
      - setup
      - SS
-     - 99.9 ps
-     - 99.5 ps
+     - 99.7 ps
+     - 99.3 ps
    * - AXI4-Lite
-     - ``csr_rdata[27]``
+     - ``csr_rdata[25]``
      - clock to output, late
      - SS
-     - 429.7 ps
-     - 429.6 ps
+     - 399.6 ps
+     - 399.4 ps
    * - AXI4-Lite
-     - ``csr_wdata[4]``
+     - ``csr_wdata[8]``
      - hold
      - FF
-     - 101.3 ps
-     - 101.2 ps
+     - 98.5 ps
+     - 98.3 ps
    * - AXI4-Lite
-     - ``csr_arready``
+     - ``csr_awready``
      - clock to output, early
      - FF
-     - 179.8 ps
-     - 179.8 ps
+     - 180.4 ps
+     - 180.4 ps
 
-Over all 547 inputs and 373 outputs, the model is never more than 0.4 ps
-optimistic. Clock to output agrees within 0.6 ps. Setup and hold can be
-pessimistic by up to 15.1 and 18.5 ps at SS and 8.1 and 9.3 ps at FF. In
+Over all 547 inputs and 373 outputs, the model is never more than 0.5 ps
+optimistic. Clock to output agrees within 0.8 ps. Setup and hold can be
+pessimistic by up to 13.3 and 17.9 ps at SS and 6.8 and 9.1 ps at FF. In
 run 04 the largest of these were traced to ports whose input buffer drives a
 long net, on which the router's timer, which wrote the model, reckons a
-larger wire delay than ``sta``. The ports of run 06 were not traced. The
+larger wire delay than ``sta``. The ports of run 10 were not traced. The
 check fails on a figure more than 2 ps optimistic or more than 25 ps
-pessimistic, and on run 06 it failed as it must with the slow model standing
+pessimistic, and on run 10 it failed as it must with the slow model standing
 in at the fast corner.
 
 Estimates

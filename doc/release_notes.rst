@@ -1,5 +1,170 @@
-Woodchuck-ATU release 1.0
-=========================
+Woodchuck-ATU release notes
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 hands over the same two-bank unit with the RTL unchanged. Its
+figures come from run 10, ``make signoff`` on a clean checkout of commit
+07f210a with an empty build folder: a whole ``signoff run`` gave
+``SIGNOFF PASS`` (29 checks passed, the rest not applicable) and the
+project's own scripts passed on the same layout. The run is
+recorded in ``runs/r10_signoff.rst``. Release 1.0 can still be built from
+commit 8534506.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - The core stands 0.432 um inside the west and east edges and 0.27 um
+       inside the north and south edges. Rows, SRAMs, grid and fill moved
+       with it, and the pins stay on the die edge.
+     - In 1.0 the edge rails reached 9 nm and the VSS M7 straps with their
+       stacks 27 nm past the outline, which an abutting block or the chip's
+       grid cannot be held to. A routed check now fails on any shape past
+       the outline, and fails on the 1.0 layout.
+   * - A corridor from the keep-out to the north edge, x 117.808 to
+       119.856 um, is free of the block's wires, grid and pins on M5 and M7
+       and open in the abstract (30 M7 and 40 M5 usable tracks).
+     - In 1.0 every layer up to M9 was obstructed around the keep-out, so
+       the monitor could be wired only from above M9.
+   * - The M8 and M9 mesh keeps 1.1 um from the outline and the keep-out.
+     - Its 2 um straps need 1 um to a wide shape on the same layer, which a
+       neighbour or the monitor may place at the edge.
+   * - The southern row of each bank strip is flipped north to south, the
+       rows of a strip stand 2.184 um apart, the context table stands 8.64 um
+       in from the east edge, and rows stop 2.16 um short of the keep-out.
+     - Global routing of 1.0 ended with 365 tracks of overflow, most of it
+       on M6 where the way compare's wires crossed the south strip's SRAMs
+       (run 08).
+   * - The write data and address of each bank get a buffer in each of the
+       bank's two channels.
+     - The write-data bits crossed two SRAMs on M6 next to the core edge and
+       overflowed there (run 10).
+   * - Each register leaf of the clock tree takes one SRAM clock pin at most,
+       and the south walk-cache pair is no longer flipped.
+     - Two SRAMs on one leaf, far from it at the core edge, broke the clock
+       slew limit at the typical corner.
+
+Figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.0 (run 06)
+     - 1.1 (run 10)
+   * - Setup slack at SS, sign-off
+     - >= 0
+     - +6.8 ps
+     - +14.4 ps
+   * - Hold slack at FF, sign-off
+     - >= 0
+     - +7.2 ps
+     - +10.2 ps
+   * - Skew within ``core_clk`` at SS
+     - 60 ps
+     - 39.6 ps
+     - 28.8 ps
+   * - Insertion delay of ``core_clk`` at SS
+     - 380 ps
+     - 245.3 ps
+     - 235.4 ps
+   * - Hold buffers
+     - < 7% of cell area
+     - 0.95%
+     - 0.83%
+   * - SLVT cells
+     - <= 25% of cells
+     - 2.51%
+     - 1.58%
+   * - Static IR drop, VDD / VSS
+     - 3% (block 2.5%)
+     - 1.36% / 1.89%
+     - 2.04% / 2.06%
+   * - Shapes past the outline
+     - none
+     - 18,222
+     - none
+   * - Global-route overflow, first route / end of stage
+     - 0
+     - 365 / 294
+     - 37 / 33
+   * - Monitor corridor, usable tracks M5 / M7
+     - 16 each
+     - none
+     - 40 / 30
+   * - Standard-cell area
+     - 
+     - 15,504 um2
+     - 15,567 um2
+   * - DRC markers in the stock rules (72 windows)
+     - not judged
+     - 62,424 in 15 rules
+     - 61,757 in 14 rules
+
+Views handed over
+~~~~~~~~~~~~~~~~~
+
+The views are those of release 1.0, rebuilt from the layout of run 10 by
+``make handoff``. The LEF and both timing models are committed in
+``views/`` and held to the build by sign-off. The clock report excerpt is
+in ``runs/r10_clock_report.rst``. The integration notes (Woodchuck-ATU
+integration notes) give the corridor's coordinates and how each view was
+checked.
+
+What sign-off did not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- DRC ran the flow's KLayout deck, since the kit has none for sign-off, on
+  72 of the die's 360 windows of 10 um that the command draws. 61,757
+  markers in 14 rules that stock blocks also break are not
+  judged. Further draws (``--seed`` 11 and 12) checked 168 windows in
+  all and found no marker outside the stock rules (61,364 and 62,155 markers in the same 14 rules).
+- LVS traced the GDS's metal and vias to every cell pin, with no device
+  extracted, since the kit has no LVS deck.
+- Both SRAM kinds are black boxes, taken as their LEF pins.
+
+Known limits
+~~~~~~~~~~~~
+
+- Global routing still ends with overflow: 33 tracks at the end of the
+  stage (37 at the first route), one track over on each edge,
+  spread over the die, on edges that have free tracks. The router clears it
+  with no violation. Four attempts are listed in ``signoff/pending``.
+- The unit is built at two TLB banks, so it serves two translations a
+  cycle on conflict-free hits.
+- The SRAM views are typical-only and derated by 10% at both corners, and
+  state no internal clock delay, so every timing and clock figure through
+  an SRAM is an estimate.
+- The static IR figure rests on an assumed bump array and assumed SRAM
+  power, and is an estimate.
+- The grid has narrow M7 straps with via stacks on M3 to M6 between the
+  rails and the mesh, which departs from the plan's power on M8 and M9
+  alone (the specification, Power grid).
+- The technology LEF defines no overlap layer, so the abstract cannot mark
+  the keep-out as a hole in the outline, and the chip's placer must be told
+  to allow the monitor's overlap.
+- The Liberty models are pessimistic on setup and hold against the routed
+  design by up to 17.9 ps, and carry the 5% derates on their checks
+  but not on their clock-to-output arcs.
+- One mutant of the 30 survives, as in 1.0: a reset value of a walk-cache
+  lookup flag that lives for one cycle in which nothing reads it.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds one row of the project's own, the global-route
+overflow above. Every sign-off check passed.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the two-bank Woodchuck-ATU layout to chip integration.
 Its figures come from run 06, a whole ``signoff run`` on commit 8534506,
@@ -11,7 +176,7 @@ layout inputs are unchanged, also gave ``SIGNOFF PASS`` (30 checks passed,
 the rest not applicable). Both runs are recorded in ``runs/r06_signoff.rst``.
 
 Views handed over
------------------
+~~~~~~~~~~~~~~~~~
 
 ``make handoff`` builds every view from the routed database of that run.
 The integration notes (Woodchuck-ATU integration notes) say how each one
@@ -46,7 +211,7 @@ was checked.
      - excerpt in ``runs/r06_clock_report.rst``
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The unit is built at two TLB banks, so it serves two translations a
   cycle on conflict-free hits. Four banks synthesized to 129,770 cells,
@@ -72,7 +237,7 @@ Known limits
   half the via stacks over the SRAMs did not lower it (run 07).
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` is empty. The one open finding is review row P5 (the
 specification's review table): grid shapes on the north and south edge

@@ -336,30 +336,76 @@ The outline follows from the measured area of the first synthesis at two
 banks: 12,895 um2 of cells and 8,948.5 um2 of macros (17 x 361.15 um2 and
 4 x 702.24 um2). At 62% starting utilization, counted as cell and macro area
 over core area, that needs 35,232 um2, or 237.43 x 148.39 um at 1.6:1. The
-core is snapped to the site and track grid (0.432 um across, 2.16 um up) at
-237.6 x 149.04 um, and the die equals the core. The outline was fixed at RTL freeze
-in ``flow/settings.tcl``: 237.6 x 149.04 um, 35,412 um2. The keep-out for the endpoint's thermal and
-process monitor is 24 x 24 um on every layer, centered on the vertical
-midline a third of the core height down from the north edge, at x 106.8 to
-130.8 um and y 87.36 to 111.36 um.
+outline is snapped to the site and track grid (0.432 um across, 2.16 um up)
+at 237.6 x 149.04 um, 35,412 um2, and was fixed at RTL freeze in
+``flow/settings.tcl``. The keep-out for the endpoint's thermal and process
+monitor is 24 x 24 um on every layer, centered on the vertical midline a
+third of the die height down from the north edge, at x 106.8 to 130.8 um and
+y 87.36 to 111.36 um.
 
-The macros stand in two strips, two macros high, flush with the north and
-south core edges. The north strip holds bank 0 and the south strip bank 1.
-Each bank is two rows of four ways, in two facing pairs a row (MY and R0,
-pins toward a channel that holds the way compare), and neighbouring pairs
-abut back to back. The bank stands flush with the west edge, next to the
-ports. A walk-cache pair stands flush with the east edge of each strip,
-next to the walker, and the context table stands at the east end of the
-middle band. The two rows of a strip are 0.288 um apart, because the
-lowest SRAM pin lies 48 nm from the macro edge and M4 needs 72 nm to the
-obstruction of the macro beside it.
+Core margin
+~~~~~~~~~~~
 
-At two banks the keep-out reaches 5.8 um into the north strip. The bank
-therefore ends 7 um short of the keep-out, which sets each facing pair to
-49.9 um and the channels to 16.4 um, and the north strip has an 88 um gap
-around the keep-out. The south strip uses the same columns. A channel of
-16.4 um holds the 8-way compare of a pair and about five hold buffers for
-each SRAM input. The floorplan check holds the channels to at least 15 um.
+The core stands inside the die, so that no shape of the block reaches past
+the outline. Two rules of the kit set the margin. The M1 and M2 rails are
+18 nm wide and centered on the row edges, so the outermost rails reach 9 nm
+past the core. The layers whose shapes come nearest the edge (rails, via
+stacks at the edge rails, and the M8 and M9 straps) need at most 40 nm of
+spacing (M8 and M9), so that a shape of an abutting block or of the chip's
+grid may stand right at the outline. The margin must therefore be at least
+49 nm. It is rounded up to the grids that count from the die's origin:
+0.432 um across (sites, and the M1, M3 and M5 tracks) and one row of
+0.27 um up (rows, and the M2 track pattern). The core is thus 236.736 x
+148.5 um at (0.432, 0.27) um. With the cell area of the current netlist
+(13,054 um2, against 12,895 um2 at the first synthesis) the starting
+utilization is 62.6%, within the plan's 62 +- 1%. Pins
+stay on the die edge. Rows, macros, taps, fill and every grid shape lie in
+the core, apart from the edge rails' 9 nm and the landing pads of the via
+stacks on them (27 nm), which stay more than 0.24 um inside the outline.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros stand in two strips, two macros high, at the north and south
+core edges. The north strip holds bank 0 and the south strip bank 1. Each
+bank is two rows of four ways, in two facing pairs a row (pins toward a
+channel that holds the way compare), and neighbouring pairs abut back to
+back. The bank stands at the west edge, next to the ports. A walk-cache
+pair stands at the east edge of each strip, next to the walker, and the
+context table stands at the east end of the middle band, 8.64 um in from
+the east edge.
+
+An SRAM's pins lie on one edge: read data in the lower part (9.1 um of a
+128x64 macro, 18.2 um of a 256x64 macro), write data above it, then the
+address, control and clock. The southern row of each strip is flipped north
+to south (R180 and MX in place of MY and R0), so that the read data of all
+four SRAMs of a pair leave near the middle of the strip. Both walk-cache
+pairs keep MY and R0. Flipped, the south pair would read toward the walker,
+but its clock pins would lie at the core edge, far from any register leaf
+of the clock tree, and the long leaf wires broke the clock slew limit.
+The way compare joins the read data of a bank's two pairs across the two
+SRAM columns between their channels, where only M6 runs east to west over
+the macros. The two rows of a strip therefore stand 2.184 um apart, a
+routing channel with no row in it at the height where the compare's wires
+cross: the two macro halos of 1.08 um, plus 24 nm, since a flipped macro
+stands half an M4 track off the grid of an unflipped one to keep its pins
+on the tracks.
+
+The keep-out reaches into the north strip. The bank therefore ends 7 um
+short of the keep-out, which sets each facing pair to 49.4 um and the
+channels to 15.98 um, and the north strip has an 88 um gap around the
+keep-out. The south strip uses the same columns. A channel of 16 um holds
+the 8-way compare of a pair and about five hold buffers for each SRAM
+input. The floorplan check holds the channels to at least 15 um. Rows stop
+2.16 um short of the keep-out, which leaves its corners to the routes that
+turn around it.
+
+A bank's write data and address reach the eight SRAMs of both its pairs,
+so each bit would cross the two SRAM columns between the channels. Over the
+outer row those pins lie against the core edge, and 64 write-data bits
+crossing there on M6 overflowed the global route. After global placement
+each such net gets a buffer in each channel, at the inner row's pins, so
+that the bits cross in the middle band and run down the channels (run 10).
 
 The middle band holds, from west to east, the ports (port 0 at the north),
 the crossbar, the bank control beside each bank, the shootdown engine, and
@@ -369,12 +415,35 @@ near the midline.
 Pins: the west edge carries the request ports 0 to 3 from north to south, the
 east edge the walk master and the shootdown port, and the south edge the
 AXI4-Lite port, the clock (at the middle of the edge), the resets,
-``cfg_clk_phase`` and scan. South pins keep 0.3 um away from every M7 rail
-strap, whose via stack reaches the bottom rail.
+``cfg_clk_phase`` and scan. The north edge carries no pins. South pins keep
+0.3 um away from every M7 rail strap, whose via stack reaches the bottom
+rail.
 
-At four banks the same scripts place ten macro columns a strip with five
-channels of 24.8 um on a 291.2 x 181.4 um outline, with the keep-out just
-south of the north strip.
+Run 08 in ``runs/`` gives the trials behind the flipped rows, the row gap,
+the inset of the context table and the halo of the keep-out.
+
+Monitor corridor
+~~~~~~~~~~~~~~~~
+
+The monitor's wiring is the chip's, and reaches the keep-out through a
+corridor from its north side to the north edge of the die: x 117.808 to
+119.856 um, y 111.36 to 149.04 um, on M5 and M7. These are the two upper
+signal layers that run north to south, and both have less resistance than
+M3. The block has no wire, grid shape or pin on M5 or M7 in the
+corridor, and the abstract leaves it open on those layers. Under it the
+block keeps its cells and its wires on M1 to M4 and M6, and the M8 and M9
+mesh covers it.
+
+The monitor needs 16 tracks on each layer. The corridor is 32 M7 tracks
+(2.048 um) wide, with its edges halfway between M7 tracks. With the 72 nm
+that a wire needs from a wide obstruction, 30 M7 and 40 M5 tracks are
+usable, which leaves room for wider or shielded wires. It lies between two
+M7 rail straps 3.392 um apart, so that no strap is cut for it.
+
+Run 01 placed four banks with the scripts of that time: ten macro columns a
+strip with five channels of 24.8 um on a 291.2 x 181.4 um outline, with the
+keep-out just south of the north strip. The four-bank floorplan has not
+been built again with the core margin, the corridor or the flipped rows.
 
 Power grid
 ----------
@@ -390,14 +459,22 @@ rail straight to M9 would pass through the M8 straps, and each M8 strap
 covers rails of both nets (they alternate every 0.27 um), so a stack from a
 rail of the other net would short to it. Those rails would then have no
 connection at all. The M7 straps are the narrowest entry of the M7 width
-table that holds two cuts a via (0.16 um). They, the via stacks under them
-with their landing pads on M3 to M6, and the rails themselves are the only
-grid shapes on signal layers outside the SRAMs. That is how the plan's rule
-of power on M8 and M9 is read here, since the cells' own supplies are on
-M1. Over each SRAM, M7 straps of
+table that holds two cuts a via (0.16 um). They end with the rails, inside
+the core, and two of them bracket the monitor corridor. They, the via
+stacks under them with their landing pads on M3 to M6, and the rails
+themselves are the only grid shapes on signal layers outside the SRAMs.
+This departs from the plan's rule of power on M8 and M9 alone: the cells'
+own supplies are on M1, and no grid that stops at M8 can reach them without
+these straps. Over each SRAM, M7 straps of
 0.288 um at a 2.688 um pitch per net drop onto every M4 bar and join the M8
 straps. M7 wires must lie on the M7 tracks, so its pitches are whole
 multiples of two tracks (0.128 um). Run 05 in ``runs/`` shows the grid trials.
+
+The M8 and M9 straps are 2 um wide, and the kit asks 1 um between wide
+shapes on those layers. The mesh therefore keeps 1.1 um from the outline,
+where a neighbour or the chip's own grid may run, and from the keep-out,
+which the monitor fills. The straps that cross the keep-out stop short of
+it.
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +568,15 @@ straps, VDD only), a 13.5 um pitch with 1.6 um straps (the earlier mesh)
 left the far corners of the north SRAM strip at 4.2%, a 10.8 um pitch with
 2.0 um straps at 3.05%, 6.75 um with 1.6 um straps at 1.70% and 6.75 um
 with 2.0 um straps at 1.28% of VDD. Run 05 then gave 1.36% on VDD and
-1.89% on VSS, within the block's 2.5%.
+1.89% on VSS, within the block's 2.5%. Release 1.1 moves the straps with
+the core and the corridor, and its worst points lie in the south strip
+where rails end at a macro halo, at (100.98, 20.52) um on VDD and
+(81.11, 7.83) um on VSS: run 10 gives 2.04% on VDD and 2.06% on VSS.
+
+The rail straps cannot be thinned to give their via stacks' M6 pads back
+to the router. At four times their pitch (27.1 um a net) a trial dropped
+6.0% on VDD, with the rail ends beside the keep-out fed from one side (run
+09).
 
 Two pads of the assumed array, VSS at (128, 90) and VDD at (128, 115), lie
 over the keep-out, and nine feed points come from them. Without them VSS

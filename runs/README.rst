@@ -90,6 +90,37 @@ fix.
      - 417
      - 0
      - not read
+   * - `08 <r08_floorplan_overflow.rst>`_
+     - d70c4a9
+     - 2
+     - global-route trials; the kept floorplan to GDS and a whole sign-off
+       (``clocks`` failed)
+     - sign-off +68.2 ps
+     - 0
+     - sign-off +7.1 ps
+     - 32 at the first route, 17 at the end
+     - 0
+     - not read
+   * - `09 <r09_grid_stack_trials.rst>`_
+     - d70c4a9, trials
+     - 2
+     - global-route trials; two to GDS, sign-off IR only
+     - not read
+     - not read
+     - not read
+     - 13 to 66 at the first route
+     - 0, or 100 with M5 rail straps
+     - not read
+   * - `10 <r10_signoff.rst>`_
+     - 07f210a
+     - 2
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +4.0 ps (sign-off +14.4 ps)
+     - 0
+     - +10.7 ps (sign-off +10.2 ps)
+     - 37 at the first route, 33 at the end
+     - 0
+     - 15,567 um2
 
 The commit is the one whose RTL and flow scripts built the run's layout.
 

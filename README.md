@@ -10,36 +10,41 @@ AXI4-Lite port on a divided clock holds the configuration. It is one flat
 layout on ASAP7 at 1.2 GHz (SS, 0.63 V, 100 C), built at two TLB banks with
 21 SRAMs.
 
-![Layout of run 06: bank 0 and a walk-cache pair in the north strip beside the keep-out, bank 1 and the other pair in the south strip, the context table at the east end of the middle band, cell density shaded](doc/images/atu_final.png)
+![Layout of run 10: bank 0 and a walk-cache pair in the north strip beside the keep-out and the monitor's corridor, bank 1 and the other pair in the south strip, the context table near the east end of the middle band, cell density shaded](doc/images/atu_final.png)
 
-This is release 1.0. It is signed off: a whole `signoff run` on the layout built from a clean checkout gave `SIGNOFF PASS`, and the project's own scripts passed on the same layout. `signoff run --release` then passed on commit 29b857d with nothing open, and `signoff/pending` is empty.
+This is release 1.1, whose figures come from commit 07f210a. It is signed off: a whole `signoff run` on the layout built from a clean checkout of that commit gave `SIGNOFF PASS`, and the project's own scripts passed on the same layout. Release 1.0 (commit 8534506) can still be built from its commit.
 
 ## Targets
 
-Every figure comes from run 06 ([runs/](runs/README.rst)), a whole
-`signoff run` on commit 8534506, built by `make signoff` from a clean
+Every figure comes from run 10 ([runs/](runs/README.rst)), a whole
+`signoff run` on commit 07f210a, built by `make signoff` from a clean
 checkout, and from the project's own scripts on the same layout.
 
 | Target | Limit | Measured |
 | --- | --- | --- |
-| Clock, setup at SS (0.63 V, 100 C) | 833 ps, slack >= 0 | +6.8 ps (sign-off, both modes) |
-| Hold at SS and FF | slack >= 0 | +7.2 ps (sign-off, both modes) |
-| Skew within core_clk, SS / FF | 60 ps | 39.6 / 31.7 ps |
-| Skew within cfg_clk, SS / FF | 60 ps | 6.2 / 8.5 ps |
-| Skew between core_clk and cfg_clk, SS / FF | 60 ps | 39.6 / 31.7 ps |
-| Insertion delay core_clk, SS | 380 ps | 245.3 ps |
-| Insertion delay cfg_clk, SS | 450 ps | 225.4 ps |
-| Hold buffers | < 7% of cell area | 0.95% |
-| SLVT cells | <= 25% of cells | 2.51% |
-| Static IR drop per rail | 3% | 1.36% VDD, 1.89% VSS (block's share 2.5%) |
+| Clock, setup at SS (0.63 V, 100 C) | 833 ps, slack >= 0 | +14.4 ps (sign-off, both modes) |
+| Hold at SS and FF | slack >= 0 | +10.2 ps (sign-off, both modes) |
+| Skew within core_clk, SS / FF | 60 ps | 28.8 / 23.3 ps |
+| Skew within cfg_clk, SS / FF | 60 ps | 6.8 / 7.8 ps |
+| Skew between core_clk and cfg_clk, SS / FF | 60 ps | 28.8 / 23.3 ps |
+| Insertion delay core_clk, SS | 380 ps | 235.4 ps |
+| Insertion delay cfg_clk, SS | 450 ps | 223.9 ps |
+| Hold buffers | < 7% of cell area | 0.83% |
+| SLVT cells | <= 25% of cells | 1.58% |
+| Static IR drop per rail | 3% | 2.04% VDD, 2.06% VSS (block's share 2.5%) |
 | Translations a cycle, conflict-free hits | 2.0 at two banks | 2.00 |
 | Hit latency | 7 cycles | 7 |
-| Router violations, DRC, LVS | 0, pass, pass | 0, pass, pass |
+| Router violations | 0 | 0 |
+| DRC | pass | pass on the 72 of 360 windows of 10 um that sign-off draws; 61,757 markers in 14 rules that stock blocks also break are not judged; 168 distinct windows with two more draws (`--seed` 11 and 12), no marker outside the stock rules (61,364 and 62,155 markers in the same 14 rules) |
+| LVS | pass | pass; metal and vias traced to every cell pin, no device extracted (the kit has no LVS deck); both SRAMs black boxes taken as their LEF pins |
+| Shapes past the outline | none | none (the release 1.0 layout had 18,222) |
+| Monitor corridor, tracks on M5 / M7 | 16 each | 40 / 30 usable |
+| Global-route overflow | 0 | 33 tracks at the end of the stage (listed in `signoff/pending`) |
 | Synthesized cells | 110,000 at most | 90,773 |
 | Die area | 35,412 um2 at most | 35,411.9 um2 (237.6 x 149.04 um) |
-| Starting utilization, aspect | 62%, 1.6:1 | 61.7%, 1.594 |
+| Starting utilization, aspect | 62%, 1.6:1 | 62.6%, 1.594 |
 | Scan chains | 16, within one flop | 16, 1,202 to 1,203 flops, all shift |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 | pass (12 runs), pass, 29 of 30 (17 of 20 in control logic) |
+| Testbench, coverage, mutants | pass, 90%, 26 of 30 | pass (12 runs), lines 99.7% and branches 99.4%, 29 of 30 (17 of 20 in control logic) |
 
 Skew, insertion delay, hold-buffer and SLVT shares and scan come from the
 project's own scripts (`make signoff-own`). The SRAM views are typical-only
@@ -50,16 +55,18 @@ estimates.
 
 Closed: every sign-off check (29 passed, the rest not applicable), setup
 and hold in both modes at both corners, clock skew and insertion delay,
-hold-buffer and SLVT shares, static IR drop, scan chains, routing, DRC, LVS,
-equivalence of the routed netlist, the testbench, coverage and mutants, and
-the hand-off views, of which the LEF and the two timing models are
-committed in `views/` and held to the build.
+hold-buffer and SLVT shares, static IR drop, scan chains, routing, DRC and
+LVS within the scope above, equivalence of the routed netlist, the
+testbench, coverage and mutants, and the hand-off views, of which the LEF
+and the two timing models are committed in `views/` and held to the build.
+Every shape lies inside the outline, and the monitor's corridor is open in
+the layout and the abstract.
 
-Open: grid shapes on the north and south edge rails reach 27 nm past the
-outline (review row P5), so the integration notes ask for 0.1 um of
-clearance there. Global routing ends with 365 tracks of overflow against
-its reduced capacity, all on edges with free tracks in the walk-cache
-channels, which the router clears with no violation (runs 06 and 07).
+Open: global routing ends with 33 tracks of overflow against its reduced
+capacity, one track on each of 33 edges spread over the die, all with
+free tracks, which the router clears with no violation. Four attempts
+(runs 07 to 10) lowered but did not remove it, and `signoff/pending` lists
+it. DRC checked a sample of the die, as the table says.
 
 The unit is built at two TLB banks. Four banks synthesize to 129,770 cells,
 1.56 times the planned 83,000 and more than one sign-off level fits on the
@@ -103,6 +110,6 @@ says which tool runs each step.
 - [doc/design_review.rst](doc/design_review.rst): the review table
 - [doc/integration.rst](doc/integration.rst): the user guide for chip
   integration, with every hand-off view
-- [doc/release_notes.rst](doc/release_notes.rst): release 1.0
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.1 and 1.0
 - [runs/README.rst](runs/README.rst): the table of runs and their records
 - [murphi/README.rst](murphi/README.rst): the protocol models

@@ -120,7 +120,7 @@ shapes.
      - Width along the edge
      - Depth into the block
    * - M4
-     - 459
+     - 458
      - 0.024 um
      - 0.084 um
    * - M5
@@ -128,7 +128,7 @@ shapes.
      - 0.024 um
      - 0.084 um
    * - M6
-     - 322
+     - 323
      - 0.032 um
      - 0.069 um
 

@@ -8,8 +8,11 @@ Release 1.1 hands over the same two-bank unit with the RTL unchanged. Its
 figures come from run 10, ``make signoff`` on a clean checkout of commit
 07f210a with an empty build folder: a whole ``signoff run`` gave
 ``SIGNOFF PASS`` (29 checks passed, the rest not applicable) and the
-project's own scripts passed on the same layout. The run is
-recorded in ``runs/r10_signoff.rst``. Release 1.0 can still be built from
+project's own scripts passed on the same layout. With the release bars
+(``signoff run --release``), the same checkout at commit bc1cd1f, whose
+layout inputs are unchanged, also gave ``SIGNOFF PASS`` (30 checks passed,
+the rest not applicable). Both runs are recorded in
+``runs/r10_signoff.rst``. Release 1.0 can still be built from
 commit 8534506.
 
 Changes since 1.0

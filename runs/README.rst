@@ -137,8 +137,9 @@ same five columns.
 ``signoff.csv`` holds the main figures of the last whole sign-off run, for
 the sign-off command's record check.
 
-CI (``.ci/run``) on commit 8057b5a, from a fresh checkout with an empty
-build folder and an empty HOME, passed all 8 steps in 18 min 30 s at eight
-threads: function 275 s, flow 239 s, early 252 s, floorplan 13 s, routed
-306 s, the four-state check and its self-test 1 s, equivalence 22 s. An
-earlier run on commit b9ee082 took 20 min 25 s.
+CI (``.ci/run``) on commit bc1cd1f, from a fresh checkout with an empty
+build folder and an empty HOME, passed all 8 steps in 19 min 1 s at eight
+threads, while the release run of the sign-off command shared the machine:
+function 292 s, flow 226 s, early 244 s, floorplan 31 s, routed 323 s, the
+four-state check and its self-test 1 s, equivalence 21 s. Earlier runs took
+18 min 30 s (commit 8057b5a) and 20 min 25 s (commit b9ee082).

@@ -12,7 +12,7 @@ layout on ASAP7 at 1.2 GHz (SS, 0.63 V, 100 C), built at two TLB banks with
 
 ![Layout of run 10: bank 0 and a walk-cache pair in the north strip beside the keep-out and the monitor's corridor, bank 1 and the other pair in the south strip, the context table near the east end of the middle band, cell density shaded](doc/images/atu_final.png)
 
-This is release 1.1, whose figures come from commit 07f210a. It is signed off: a whole `signoff run` on the layout built from a clean checkout of that commit gave `SIGNOFF PASS`, and the project's own scripts passed on the same layout. Release 1.0 (commit 8534506) can still be built from its commit.
+This is release 1.1, whose figures come from commit 07f210a. It is signed off: a whole `signoff run` on the layout built from a clean checkout of that commit gave `SIGNOFF PASS`, and the project's own scripts passed on the same layout. `signoff run --release` then passed on commit bc1cd1f (30 passed), whose layout inputs are those of 07f210a, and the only row in `signoff/pending` is the project's own, for the global-route overflow. Release 1.0 (commit 8534506) can still be built from its commit.
 
 ## Targets
 
@@ -65,8 +65,8 @@ the layout and the abstract.
 Open: global routing ends with 33 tracks of overflow against its reduced
 capacity, one track on each of 33 edges spread over the die, all with
 free tracks, which the router clears with no violation. Four attempts
-(runs 07 to 10) lowered but did not remove it, and `signoff/pending` lists
-it. DRC checked a sample of the die, as the table says.
+(runs 07 to 10) did not remove it, the last one lowered it from 43 to 33,
+and `signoff/pending` lists it. DRC checked a sample of the die, as the table says.
 
 The unit is built at two TLB banks. Four banks synthesize to 129,770 cells,
 1.56 times the planned 83,000 and more than one sign-off level fits on the

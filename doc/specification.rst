@@ -349,11 +349,12 @@ Core margin
 The core stands inside the die, so that no shape of the block reaches past
 the outline. Two rules of the kit set the margin. The M1 and M2 rails are
 18 nm wide and centered on the row edges, so the outermost rails reach 9 nm
-past the core. The layers whose shapes come nearest the edge (rails, via
-stacks at the edge rails, and the M8 and M9 straps) need at most 40 nm of
-spacing (M8 and M9), so that a shape of an abutting block or of the chip's
-grid may stand right at the outline. The margin must therefore be at least
-49 nm. It is rounded up to the grids that count from the die's origin:
+past the core. The shapes that come nearest the edge are the rails and the
+via stacks at the edge rails, and no layer asks more than 40 nm between
+narrow shapes (M8 and M9), so that a shape of an abutting block or of the
+chip's grid may stand right at the outline. The margin must therefore be at
+least 49 nm. The 2 um straps of the M8 and M9 mesh need 1 um to a wide
+shape, and keep 1.1 um from the outline on their own (Power grid). It is rounded up to the grids that count from the die's origin:
 0.432 um across (sites, and the M1, M3 and M5 tracks) and one row of
 0.27 um up (rows, and the M2 track pattern). The core is thus 236.736 x
 148.5 um at (0.432, 0.27) um. With the cell area of the current netlist

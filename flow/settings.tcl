@@ -249,7 +249,11 @@ set scan_enable_fanout 32
 set signal_layers {M2 M7}
 set clock_wire_layer M5
 set signal_wire_layers {M3 M4}
-set placement_density 0.70
+# The target density spreads the cells beyond the 63% that they need, so
+# that no spot of logic crowds the horizontal layers. At 0.70, global routing
+# ended one track over on 33 edges, 23 of them over logic spread across the
+# die; at 0.65 none is left over logic (run 11).
+set placement_density 0.65
 # A bank's SRAM write data and address, which reach both its channels, get
 # a buffer in each.
 set sram_split_buffer BUFx4_ASAP7_75t_R

@@ -5,8 +5,8 @@ Each of the eight scale-up endpoints holds one copy of the ``atu`` layout, a
 flat ASAP7 block timed at 1.2 GHz at the slow corner (SS, 0.63 V, 100 C),
 with 21 SRAMs and two TLB banks.
 
-The views described here were built from the final layout of run 10
-(commit 07f210a), which passed a whole sign-off (``SIGNOFF PASS``) and the
+The views described here were built from the final layout of run 11
+(commit 29b776f), which passed a whole sign-off (``SIGNOFF PASS``) and the
 project's own scripts. That layout carries the power grid of the
 specification (Power grid). The sign-off timer gave the slacks below. The
 setup figure of the functional mode is on a path from the ``wm_arready``
@@ -19,11 +19,11 @@ input to a walker register, and the hold figures end at flops.
      - Setup slack at SS
      - Hold slack at FF
    * - functional
-     - +14.4 ps
-     - +10.4 ps
+     - +7.3 ps
+     - +10.0 ps
    * - scan shift
-     - +4,598 ps
-     - +10.2 ps
+     - +4,591 ps
+     - +8.1 ps
 
 Build the views again from the layout that you receive, as described under
 `Views`_.
@@ -165,8 +165,8 @@ and 2.0 mW for each 256x64 macro.
      - 20, 74, 128, 182, 236 um
      - 40, 90, 140 um
 
-With these bumps the layout drops 2.04% on VDD and 2.06% on VSS at the
-workload's 149.7 mW (run 10). The limit is 3% per rail, and because the drops
+With these bumps the layout drops 1.64% on VDD and 2.12% on VSS at the
+workload's 150.0 mW (run 11). The limit is 3% per rail, and because the drops
 of the block and of the levels above it add, the block takes 2.5% of it and
 your grid and bumps get the remaining 0.5%.
 
@@ -184,8 +184,8 @@ runs on ``core_clk``, let it act only at the ends of core cycles in which
 The clock report of each layout is written by ``make handoff`` to
 ``build/atu/handoff/clock_report_slow.txt`` and ``clock_report_fast.txt``. It
 gives the insertion delay to each of the 21 SRAM clock pins and the skew of
-each clock over flops and SRAM clock pins. The report of run 10 is kept in
-``runs/r10_clock_report.rst``. Its main figures follow.
+each clock over flops and SRAM clock pins. The report of run 11 is kept in
+``runs/r11_clock_report.rst``. Its main figures follow.
 
 .. list-table::
    :header-rows: 1
@@ -196,28 +196,28 @@ each clock over flops and SRAM clock pins. The report of run 10 is kept in
      - FF
    * - Skew within ``core_clk``
      - 60 ps
-     - 28.8 ps
-     - 23.3 ps
+     - 30.7 ps
+     - 23.1 ps
    * - Skew within ``cfg_clk``
      - 60 ps
-     - 6.8 ps
-     - 7.8 ps
+     - 6.1 ps
+     - 7.2 ps
    * - Skew between the two clocks
      - 60 ps
-     - 28.8 ps
-     - 23.3 ps
+     - 30.7 ps
+     - 23.1 ps
    * - Insertion delay of ``core_clk``
      - 380 ps at SS
-     - 235.4 ps
-     - 155.2 ps
+     - 236.6 ps
+     - 156.1 ps
    * - Insertion delay of ``cfg_clk``
      - 450 ps at SS
-     - 223.9 ps
-     - 145.7 ps
+     - 224.1 ps
+     - 145.0 ps
    * - Insertion delay at the SRAMs
      - 
-     - 225.1 to 235.4 ps
-     - 146.2 to 155.2 ps
+     - 223.8 to 236.6 ps
+     - 145.2 to 156.1 ps
 
 Latency of your port registers
 ------------------------------
@@ -226,8 +226,8 @@ The port budgets count from the mean clock arrival at the unit's registers,
 not from the ``core_clk`` pin. Clock the registers at the far end of each
 port at the time that the clock reaches the ``core_clk`` pin plus this mean
 latency, at each corner. The range that your port timing must match is
-therefore 131.4 to 198.8 ps on ``core_clk`` and 132.7 to 203.6 ps on
-``cfg_clk``, from FF to SS. These are the figures of run 10.
+therefore 130.2 to 198.1 ps on ``core_clk`` and 132.4 to 204.2 ps on
+``cfg_clk``, from FF to SS. These are the figures of run 11.
 
 .. list-table::
    :header-rows: 1
@@ -238,20 +238,20 @@ therefore 131.4 to 198.8 ps on ``core_clk`` and 132.7 to 203.6 ps on
      - Unit's port registers
    * - ``core_clk``
      - SS
-     - 198.8 ps
-     - 194.6 to 211.2 ps
+     - 198.1 ps
+     - 193.2 to 216.4 ps
    * - ``core_clk``
      - FF
-     - 131.4 ps
-     - 126.4 to 138.7 ps
+     - 130.2 ps
+     - 124.5 to 143.4 ps
    * - ``cfg_clk``
      - SS
-     - 203.6 ps
-     - 203.1 to 204.8 ps
+     - 204.2 ps
+     - 203.5 to 205.5 ps
    * - ``cfg_clk``
      - FF
-     - 132.7 ps
-     - 132.5 to 133.9 ps
+     - 132.4 ps
+     - 131.4 to 134.1 ps
 
 The mean is taken midway between the early and the late arrival, with the
 SRAMs and clock gates left out. Check hold at the abutting DMA engines over
@@ -365,7 +365,7 @@ shifts.
 
 The stitching step writes the chain list to ``build/atu/scan_chains.txt``,
 one line for each flop with its chain, its position (0 next to ``scan_in``)
-and its instance. The lengths and polarities above are those of run 10.
+and its instance. The lengths and polarities above are those of run 11.
 Take them from the chain list of the layout that you receive, because each
 layout is stitched anew.
 
@@ -391,7 +391,7 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
      - ``atu.gds``
      - ``make final`` (merged from the final DEF and the cells' GDS), copied
        by ``make handoff``
-     - sign-off DRC and LVS in run 10, within the scope given under
+     - sign-off DRC and LVS in run 11, within the scope given under
        `What sign-off checked in the layout`_
    * - abstract
      - ``atu.lef``, ``views/atu.lef``
@@ -406,7 +406,7 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
    * - netlist
      - ``atu.v``
      - ``make final``, copied by ``make handoff``
-     - the sign-off's equivalence check in run 10, and ``make equivalence``
+     - the sign-off's equivalence check in run 11, and ``make equivalence``
        against the RTL
    * - parasitics
      - ``atu_slow.spef``, ``atu_fast.spef``
@@ -446,17 +446,19 @@ the exceptions stand in the committed files.
 What sign-off checked in the layout
 -----------------------------------
 
-The sign-off command gave DRC and LVS as passed in run 10. Read those
+The sign-off command gave DRC and LVS as passed in run 11. Read those
 verdicts with their scope.
 
 - The kit has no sign-off DRC deck. The sign-off command runs the flow's
   KLayout deck on a sample of the die: of its 360 windows of 10 x 10 um it
-  checks 72, which it draws anew with each ``--seed``. In run 10 the deck
-  found 61,757 markers in 14 rules that stock blocks of the kit
+  checks 72, which it draws anew with each ``--seed``. In run 11 the deck
+  found 59,443 markers in 17 rules that stock blocks of the kit
   also break. Those rules are not judged, and no rule outside them had a
   marker.
-- Further draws on the same layout (``--seed`` 11 and 12) checked 168
-  windows in all, 47% of the die, and found no marker outside the stock rules (61,364 and 62,155 markers in the same 14 rules).
+- Further draws on the same layout (``--seed`` 11 and 12) checked 172
+  windows in all, 48% of the die, and found no marker outside the stock
+  rules (59,056 and 60,939 markers). The other 188 windows were not
+  checked.
 - The kit has no LVS deck. LVS holds each cell's layout to its library's
   and traces the GDS's metal and vias to every cell pin and port, supplies
   included, for opens, shorts and ports. No device is extracted, so the
@@ -490,7 +492,7 @@ Read the model as follows.
   clock-to-output arcs do not, so apply your 5% derate to the cell delays of
   the instance and none to its checks.
 
-The models of run 10 were compared with its routed layout at each corner by
+The models of run 11 were compared with its routed layout at each corner by
 ``scripts/compare_model.tcl``, as ``make model-check`` runs it. The routed
 side is the final netlist timed flat in OpenROAD's ``sta``, with the same
 SPEF and with the clocks, derates and loads of the functional SDC. Both
@@ -510,110 +512,110 @@ hold and the earliest clock to output at FF.
      - Model
      - Routed
    * - request ports
-     - ``rq2_rsp_ready``
+     - ``rq0_rsp_ready``
      - setup
      - SS
-     - 236.8 ps
-     - 236.7 ps
+     - 241.3 ps
+     - 240.7 ps
    * - request ports
-     - ``rq1_rsp_data[22]``
+     - ``rq1_rsp_data[35]``
      - clock to output, late
      - SS
-     - 509.1 ps
-     - 509.0 ps
+     - 503.0 ps
+     - 503.0 ps
    * - request ports
-     - ``rq3_req_data[17]``
+     - ``rq1_req_data[20]``
      - hold
      - FF
-     - 103.4 ps
-     - 103.2 ps
+     - 103.0 ps
+     - 102.8 ps
    * - request ports
-     - ``rq2_rsp_data[54]``
+     - ``rq1_req_ready``
      - clock to output, early
      - FF
-     - 185.5 ps
-     - 185.5 ps
+     - 182.6 ps
+     - 182.6 ps
    * - walk master
      - ``wm_arready``
      - setup
      - SS
-     - 166.4 ps
-     - 161.0 ps
+     - 174.5 ps
+     - 174.2 ps
    * - walk master
-     - ``wm_araddr[9]``
+     - ``wm_arid[1]``
      - clock to output, late
      - SS
-     - 472.0 ps
-     - 472.1 ps
+     - 488.0 ps
+     - 487.9 ps
    * - walk master
-     - ``wm_rdata[33]``
+     - ``wm_rdata[35]``
      - hold
      - FF
-     - 91.9 ps
-     - 91.8 ps
+     - 87.5 ps
+     - 87.4 ps
    * - walk master
-     - ``wm_araddr[22]``
+     - ``wm_araddr[0]``
      - clock to output, early
      - FF
-     - 191.0 ps
-     - 191.1 ps
+     - 185.0 ps
+     - 185.1 ps
    * - shootdown
      - ``sd_cmd_valid``
      - setup
      - SS
-     - 150.1 ps
-     - 149.6 ps
+     - 113.6 ps
+     - 113.2 ps
    * - shootdown
      - ``sd_cmd_ready``
      - clock to output, late
      - SS
-     - 464.9 ps
-     - 464.6 ps
+     - 450.2 ps
+     - 449.9 ps
    * - shootdown
-     - ``sd_cmd_data[16]``
+     - ``sd_cmd_data[18]``
      - hold
      - FF
-     - 106.8 ps
-     - 106.8 ps
+     - 98.0 ps
+     - 98.0 ps
    * - shootdown
      - ``sd_ack_valid``
      - clock to output, early
      - FF
-     - 204.1 ps
-     - 204.2 ps
+     - 205.9 ps
+     - 205.8 ps
    * - AXI4-Lite
-     - ``csr_awvalid``
+     - ``csr_wvalid``
      - setup
      - SS
-     - 99.7 ps
-     - 99.3 ps
+     - 94.7 ps
+     - 94.3 ps
    * - AXI4-Lite
-     - ``csr_rdata[25]``
+     - ``csr_rdata[1]``
      - clock to output, late
      - SS
-     - 399.6 ps
-     - 399.4 ps
+     - 415.9 ps
+     - 415.7 ps
    * - AXI4-Lite
-     - ``csr_wdata[8]``
+     - ``csr_rready``
      - hold
      - FF
-     - 98.5 ps
-     - 98.3 ps
+     - 98.8 ps
+     - 98.8 ps
    * - AXI4-Lite
-     - ``csr_awready``
+     - ``csr_rdata[9]``
      - clock to output, early
      - FF
-     - 180.4 ps
-     - 180.4 ps
+     - 180.1 ps
+     - 180.1 ps
 
-Over all 547 inputs and 373 outputs, the model is never more than 0.5 ps
-optimistic. Clock to output agrees within 0.8 ps. Setup and hold can be
-pessimistic by up to 13.3 and 17.9 ps at SS and 6.8 and 9.1 ps at FF. In
+Over all 547 inputs and 373 outputs, the model is never more than 0.6 ps
+optimistic. Clock to output agrees within 0.7 ps. Setup and hold can be
+pessimistic by up to 15.1 and 18.9 ps at SS and 6.7 and 11.0 ps at FF. In
 run 04 the largest of these were traced to ports whose input buffer drives a
 long net, on which the router's timer, which wrote the model, reckons a
-larger wire delay than ``sta``. The ports of run 10 were not traced. The
+larger wire delay than ``sta``. The ports of run 11 were not traced. The
 check fails on a figure more than 2 ps optimistic or more than 25 ps
-pessimistic, and on run 10 it failed as it must with the slow model standing
+pessimistic, and on run 11 it failed as it must with the slow model standing
 in at the fast corner.
 
 Estimates

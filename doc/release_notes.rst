@@ -1,6 +1,154 @@
 Woodchuck-ATU release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 hands over the same two-bank unit with the RTL, the floorplan,
+the power grid and the clock tree settings of release 1.1. Only the
+placement's target density changed, from 0.70 to 0.65. Its figures come
+from run 11, ``make signoff`` on a clean checkout of commit 29b776f with an
+empty build folder: a whole ``signoff run`` gave ``SIGNOFF PASS`` (29 checks
+passed, the rest not applicable) and the project's own scripts passed on
+the same layout. The release run is recorded in ``runs/r11_signoff.rst``.
+Release 1.1 can still be built from commit 07f210a, and release 1.0 from
+commit 8534506.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - Global placement aims at a density of 0.65 in place of 0.70.
+     - Global routing of 1.1 ended one track over on 33 edges, 24 of them
+       over logic where 0.70 packed the cells tighter than the 63% that
+       they need. At 0.65 every edge over logic clears and 10 remain, all
+       over the bank SRAMs (run 11).
+   * - The timing models in ``views/`` are rebuilt from the new layout. The
+       abstract, the pins, the keep-out and the corridor are unchanged.
+     - The cells moved, so every port's timing moved with them.
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.1 (run 10)
+     - 1.2 (run 11)
+   * - Setup slack at SS, sign-off
+     - >= 0
+     - +14.4 ps
+     - +7.3 ps
+   * - Hold slack at FF, sign-off
+     - >= 0
+     - +10.2 ps
+     - +8.1 ps
+   * - Skew within ``core_clk`` at SS
+     - 60 ps
+     - 28.8 ps
+     - 30.7 ps
+   * - Insertion delay of ``core_clk`` at SS
+     - 380 ps
+     - 235.4 ps
+     - 236.6 ps
+   * - Hold buffers
+     - < 7% of cell area
+     - 0.83%
+     - 0.92%
+   * - SLVT cells
+     - <= 25% of cells
+     - 1.58%
+     - 4.53%
+   * - Static IR drop, VDD / VSS
+     - 3% (block 2.5%)
+     - 2.04% / 2.06%
+     - 1.64% / 2.12%
+   * - Global-route overflow, first route / end of stage
+     - 0
+     - 37 / 33
+     - 10 / 10
+   * - Routed wire length
+     - 
+     - 766,476 um
+     - 742,353 um
+   * - Standard-cell area
+     - 
+     - 15,567 um2
+     - 15,538 um2
+   * - Power on the workload
+     - 
+     - 149.7 mW
+     - 150.0 mW
+   * - DRC markers in the stock rules (72 windows)
+     - not judged
+     - 61,757 in 14 rules
+     - 59,443 in 17 rules
+
+Views handed over
+~~~~~~~~~~~~~~~~~
+
+The views are those of release 1.1, rebuilt from the layout of run 11 by
+``make handoff``. The LEF and both timing models are committed in
+``views/`` and held to the build by sign-off; the LEF is unchanged. The
+clock report excerpt is in ``runs/r11_clock_report.rst``. The integration
+notes (Woodchuck-ATU integration notes) give the corridor's coordinates
+and how each view was checked.
+
+What sign-off did not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- DRC ran the flow's KLayout deck, since the kit has none for sign-off, on
+  72 of the die's 360 windows of 10 um that the command draws. 59,443
+  markers in 17 rules that stock blocks also break are not judged. Further
+  draws (``--seed`` 11 and 12) checked 172 windows in all and found no
+  marker outside the stock rules (59,056 and 60,939 markers). The other
+  188 windows were not checked.
+- LVS traced the GDS's metal and vias to every cell pin, with no device
+  extracted, since the kit has no LVS deck.
+- Both SRAM kinds are black boxes, taken as their LEF pins.
+
+Known limits
+~~~~~~~~~~~~
+
+- Global routing still ends with overflow: 10 tracks at the first route
+  and at the end of the stage, one track over on each of 10 M6 edges over
+  the bank SRAMs. The SRAMs block M1 to M4, so only M6 runs east to west
+  over them, and the read data of the ways facing a bank's west channel
+  cross there to the way compare in the east channel. Every such edge has
+  free tracks, and the router clears it with no violation. Five attempts
+  are listed in ``signoff/pending``.
+- The unit is built at two TLB banks, so it serves two translations a
+  cycle on conflict-free hits.
+- The SRAM views are typical-only and derated by 10% at both corners, and
+  state no internal clock delay, so every timing and clock figure through
+  an SRAM is an estimate.
+- The static IR figure rests on an assumed bump array and assumed SRAM
+  power, and is an estimate.
+- The grid has narrow M7 straps with via stacks on M3 to M6 between the
+  rails and the mesh, which departs from the plan's power on M8 and M9
+  alone (the specification, Power grid).
+- The technology LEF defines no overlap layer, so the abstract cannot mark
+  the keep-out as a hole in the outline, and the chip's placer must be told
+  to allow the monitor's overlap.
+- The Liberty models are pessimistic on setup and hold against the routed
+  design by up to 18.9 ps, and carry the 5% derates on their checks
+  but not on their clock-to-output arcs.
+- One mutant of the 30 survives, as in 1.0 and 1.1: a reset value of a
+  walk-cache lookup flag that lives for one cycle in which nothing reads
+  it.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds one row of the project's own, the global-route
+overflow above. Every sign-off check passed.
+
 Release 1.1
 -----------
 

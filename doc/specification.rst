@@ -408,6 +408,14 @@ crossing there on M6 overflowed the global route. After global placement
 each such net gets a buffer in each channel, at the inner row's pins, so
 that the bits cross in the middle band and run down the channels (run 10).
 
+Global placement aims at a density of 0.65, while the cells need 63.3% of
+the free area. At 0.70 the placer packed the logic tighter than that in
+spots, and global routing ended one track over on 24 edges over logic. At
+0.65 none is left there (run 11). The 10 edges that remain lie on M6 over
+the bank SRAMs, which block M1 to M4, where the read data of the ways
+facing a bank's west channel cross to the way compare in the east
+channel.
+
 The middle band holds, from west to east, the ports (port 0 at the north),
 the crossbar, the bank control beside each bank, the shootdown engine, and
 the walker at the east edge. The AXI4-Lite slave and the clock divider sit
@@ -570,9 +578,11 @@ left the far corners of the north SRAM strip at 4.2%, a 10.8 um pitch with
 2.0 um straps at 3.05%, 6.75 um with 1.6 um straps at 1.70% and 6.75 um
 with 2.0 um straps at 1.28% of VDD. Run 05 then gave 1.36% on VDD and
 1.89% on VSS, within the block's 2.5%. Release 1.1 moves the straps with
-the core and the corridor, and its worst points lie in the south strip
-where rails end at a macro halo, at (100.98, 20.52) um on VDD and
-(81.11, 7.83) um on VSS: run 10 gives 2.04% on VDD and 2.06% on VSS.
+the core and the corridor (run 10: 2.04% on VDD, 2.06% on VSS). In release
+1.2 the worst points lie where rails end at a macro halo, at (230.20,
+74.52) um on VDD, east of the context table, and (80.84, 26.73) um on VSS,
+in the south strip's east channel beside an SRAM: run 11 gives 1.64% on
+VDD and 2.12% on VSS.
 
 The rail straps cannot be thinned to give their via stacks' M6 pads back
 to the router. At four times their pitch (27.1 um a net) a trial dropped

@@ -121,6 +121,17 @@ fix.
      - 37 at the first route, 33 at the end
      - 0
      - 15,567 um2
+   * - `11 <r11_signoff.rst>`_
+     - 29b776f
+     - 2
+     - placement trials at global route; the kept density to GDS and a
+       whole sign-off, SIGNOFF PASS
+     - +5.5 ps (sign-off +7.3 ps)
+     - 0
+     - +10.0 ps (sign-off +8.1 ps)
+     - 10 at the first route, 10 at the end
+     - 0
+     - 15,538 um2
 
 The commit is the one whose RTL and flow scripts built the run's layout.
 

@@ -1,16 +1,16 @@
 name,figure,value
 atu,bench_hit_latency_cycles,7
 atu,bench_hit_translations_per_cycle,2
-atu,cell_area_um2,15567.4
+atu,cell_area_um2,15538
 atu,core_area_um2,35155.3
 atu,die_area_um2,35411.9
 atu,excepted_endpoints,38
 atu,exceptions,8
-atu,hold_slack_ns,0.010151
+atu,hold_slack_ns,0.008112
 atu,max_delays_ns,10.833
 atu,period_ns,0.833
-atu,power_mw,149.651
-atu,setup_slack_ns,0.014415
+atu,power_mw,149.986
+atu,setup_slack_ns,0.007265
 atu,synth_cells,90773
 atu,timed_endpoints,80662
-atu,wire_length_um,766476
+atu,wire_length_um,742353

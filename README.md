@@ -10,36 +10,36 @@ AXI4-Lite port on a divided clock holds the configuration. It is one flat
 layout on ASAP7 at 1.2 GHz (SS, 0.63 V, 100 C), built at two TLB banks with
 21 SRAMs.
 
-![Layout of run 10: bank 0 and a walk-cache pair in the north strip beside the keep-out and the monitor's corridor, bank 1 and the other pair in the south strip, the context table near the east end of the middle band, cell density shaded](doc/images/atu_final.png)
+![Layout of run 11: bank 0 and a walk-cache pair in the north strip beside the keep-out and the monitor's corridor, bank 1 and the other pair in the south strip, the context table near the east end of the middle band, cell density shaded](doc/images/atu_final.png)
 
-This is release 1.1, whose figures come from commit 07f210a. It is signed off: a whole `signoff run` on the layout built from a clean checkout of that commit gave `SIGNOFF PASS`, and the project's own scripts passed on the same layout. `signoff run --release` then passed on commit bc1cd1f (30 passed), whose layout inputs are those of 07f210a, and the only row in `signoff/pending` is the project's own, for the global-route overflow. Release 1.0 (commit 8534506) can still be built from its commit.
+This is release 1.2, whose figures come from commit 29b776f. It is signed off: a whole `signoff run` on the layout built from a clean checkout of that commit gave `SIGNOFF PASS` (29 passed), and the project's own scripts passed on the same layout. `signoff run --release` on the commit that records this release is given in [runs/](runs/README.rst), and the only row in `signoff/pending` is the project's own, for the global-route overflow. Releases 1.1 (commit 07f210a) and 1.0 (commit 8534506) can still be built from their commits.
 
 ## Targets
 
-Every figure comes from run 10 ([runs/](runs/README.rst)), a whole
-`signoff run` on commit 07f210a, built by `make signoff` from a clean
+Every figure comes from run 11 ([runs/](runs/README.rst)), a whole
+`signoff run` on commit 29b776f, built by `make signoff` from a clean
 checkout, and from the project's own scripts on the same layout.
 
 | Target | Limit | Measured |
 | --- | --- | --- |
-| Clock, setup at SS (0.63 V, 100 C) | 833 ps, slack >= 0 | +14.4 ps (sign-off, both modes) |
-| Hold at SS and FF | slack >= 0 | +10.2 ps (sign-off, both modes) |
-| Skew within core_clk, SS / FF | 60 ps | 28.8 / 23.3 ps |
-| Skew within cfg_clk, SS / FF | 60 ps | 6.8 / 7.8 ps |
-| Skew between core_clk and cfg_clk, SS / FF | 60 ps | 28.8 / 23.3 ps |
-| Insertion delay core_clk, SS | 380 ps | 235.4 ps |
-| Insertion delay cfg_clk, SS | 450 ps | 223.9 ps |
-| Hold buffers | < 7% of cell area | 0.83% |
-| SLVT cells | <= 25% of cells | 1.58% |
-| Static IR drop per rail | 3% | 2.04% VDD, 2.06% VSS (block's share 2.5%) |
+| Clock, setup at SS (0.63 V, 100 C) | 833 ps, slack >= 0 | +7.3 ps (sign-off, both modes) |
+| Hold at SS and FF | slack >= 0 | +8.1 ps (sign-off, both modes) |
+| Skew within core_clk, SS / FF | 60 ps | 30.7 / 23.1 ps |
+| Skew within cfg_clk, SS / FF | 60 ps | 6.1 / 7.2 ps |
+| Skew between core_clk and cfg_clk, SS / FF | 60 ps | 30.7 / 23.1 ps |
+| Insertion delay core_clk, SS | 380 ps | 236.6 ps |
+| Insertion delay cfg_clk, SS | 450 ps | 224.1 ps |
+| Hold buffers | < 7% of cell area | 0.92% |
+| SLVT cells | <= 25% of cells | 4.53% |
+| Static IR drop per rail | 3% | 1.64% VDD, 2.12% VSS (block's share 2.5%) |
 | Translations a cycle, conflict-free hits | 2.0 at two banks | 2.00 |
 | Hit latency | 7 cycles | 7 |
 | Router violations | 0 | 0 |
-| DRC | pass | pass on the 72 of 360 windows of 10 um that sign-off draws; 61,757 markers in 14 rules that stock blocks also break are not judged; 168 distinct windows with two more draws (`--seed` 11 and 12), no marker outside the stock rules (61,364 and 62,155 markers in the same 14 rules) |
+| DRC | pass | pass on the 72 of 360 windows of 10 um that sign-off draws; 59,443 markers in 17 rules that stock blocks also break are not judged; 172 distinct windows with two more draws (`--seed` 11 and 12), no marker outside the stock rules (59,056 and 60,939 markers) |
 | LVS | pass | pass; metal and vias traced to every cell pin, no device extracted (the kit has no LVS deck); both SRAMs black boxes taken as their LEF pins |
 | Shapes past the outline | none | none (the release 1.0 layout had 18,222) |
 | Monitor corridor, tracks on M5 / M7 | 16 each | 40 / 30 usable |
-| Global-route overflow | 0 | 33 tracks at the end of the stage (listed in `signoff/pending`) |
+| Global-route overflow | 0 | 10 tracks at the end of the stage, all over the bank SRAMs (listed in `signoff/pending`) |
 | Synthesized cells | 110,000 at most | 90,773 |
 | Die area | 35,412 um2 at most | 35,411.9 um2 (237.6 x 149.04 um) |
 | Starting utilization, aspect | 62%, 1.6:1 | 62.6%, 1.594 |
@@ -62,11 +62,12 @@ and the two timing models are committed in `views/` and held to the build.
 Every shape lies inside the outline, and the monitor's corridor is open in
 the layout and the abstract.
 
-Open: global routing ends with 33 tracks of overflow against its reduced
-capacity, one track on each of 33 edges spread over the die, all with
-free tracks, which the router clears with no violation. Four attempts
-(runs 07 to 10) did not remove it, the last one lowered it from 43 to 33,
-and `signoff/pending` lists it. DRC checked a sample of the die, as the table says.
+Open: global routing ends with 10 tracks of overflow against its reduced
+capacity, one track on each of 10 M6 edges over the bank SRAMs, where only
+M6 runs east to west, all with free tracks; the router clears it with no
+violation. Five attempts (runs 07 to 11) did not remove it; the last one,
+a lower placement density, cleared every edge over logic and lowered it
+from 33 to 10, and `signoff/pending` lists it. DRC checked a sample of the die, as the table says.
 
 The unit is built at two TLB banks. Four banks synthesize to 129,770 cells,
 1.56 times the planned 83,000 and more than one sign-off level fits on the
@@ -110,6 +111,6 @@ says which tool runs each step.
 - [doc/design_review.rst](doc/design_review.rst): the review table
 - [doc/integration.rst](doc/integration.rst): the user guide for chip
   integration, with every hand-off view
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.1 and 1.0
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.2, 1.1 and 1.0
 - [runs/README.rst](runs/README.rst): the table of runs and their records
 - [murphi/README.rst](murphi/README.rst): the protocol models

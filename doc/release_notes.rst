@@ -10,7 +10,10 @@ placement's target density changed, from 0.70 to 0.65. Its figures come
 from run 11, ``make signoff`` on a clean checkout of commit 29b776f with an
 empty build folder: a whole ``signoff run`` gave ``SIGNOFF PASS`` (29 checks
 passed, the rest not applicable) and the project's own scripts passed on
-the same layout. The release run is recorded in ``runs/r11_signoff.rst``.
+the same layout. With the release bars (``signoff run --release``), the
+same checkout at commit 4615588, whose layout inputs are unchanged, also
+gave ``SIGNOFF PASS`` (30 checks passed, the rest not applicable). Both
+runs are recorded in ``runs/r11_signoff.rst``.
 Release 1.1 can still be built from commit 07f210a, and release 1.0 from
 commit 8534506.
 

@@ -148,9 +148,10 @@ same five columns.
 ``signoff.csv`` holds the main figures of the last whole sign-off run, for
 the sign-off command's record check.
 
-CI (``.ci/run``) on commit bc1cd1f, from a fresh checkout with an empty
-build folder and an empty HOME, passed all 8 steps in 19 min 1 s at eight
+CI (``.ci/run``) on commit 4615588, from a fresh checkout with an empty
+build folder and an empty HOME, passed all 8 steps in 17 min 48 s at eight
 threads, while the release run of the sign-off command shared the machine:
-function 292 s, flow 226 s, early 244 s, floorplan 31 s, routed 323 s, the
-four-state check and its self-test 1 s, equivalence 21 s. Earlier runs took
-18 min 30 s (commit 8057b5a) and 20 min 25 s (commit b9ee082).
+function 264 s, flow 186 s, early 232 s, floorplan 29 s, routed 331 s, the
+four-state check and its self-test under 1 s each, equivalence 23 s.
+Earlier runs took 19 min 1 s (commit bc1cd1f), 18 min 30 s (commit
+8057b5a) and 20 min 25 s (commit b9ee082).

@@ -167,3 +167,25 @@ from the centres of the window files' V1 shapes on the 24 x 15 grid of
 windows. LVS traced the GDS's metal and vias to every cell pin with no
 device extracted, since the kit has no LVS deck, and both SRAM kinds were
 black boxes taken as their LEF pins.
+
+Release run
+-----------
+
+On commit 4615588, which adds only documents to 29b776f, the same
+checkout was brought up to date, ``make final handoff`` found nothing to
+rebuild, and ``signoff run signoff/atu.toml --release`` applied the release
+bars in 36 min 6 s at seven cores, while CI shared the machine (excerpt)::
+
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  slack        42 of 42 items passed, 570 s
+    PASS  drc          3 of 3 items passed, 1406 s
+    PASS  ir           2 of 2 items passed, 1452 s
+    PASS  mutants      2 of 2 items passed, 1636 s
+    PASS  clocks       13 of 13 items passed, 2151 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS atu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check compared the run's figures with those that run 11 wrote
+to ``runs/signoff.csv``, and every one matched. The pending row of the
+project's own (global-route overflow) does not enter the verdict.

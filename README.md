@@ -12,7 +12,7 @@ layout on ASAP7 at 1.2 GHz (SS, 0.63 V, 100 C), built at two TLB banks with
 
 ![Layout of run 11: bank 0 and a walk-cache pair in the north strip beside the keep-out and the monitor's corridor, bank 1 and the other pair in the south strip, the context table near the east end of the middle band, cell density shaded](doc/images/atu_final.png)
 
-This is release 1.2, whose figures come from commit 29b776f. It is signed off: a whole `signoff run` on the layout built from a clean checkout of that commit gave `SIGNOFF PASS` (29 passed), and the project's own scripts passed on the same layout. `signoff run --release` on the commit that records this release is given in [runs/](runs/README.rst), and the only row in `signoff/pending` is the project's own, for the global-route overflow. Releases 1.1 (commit 07f210a) and 1.0 (commit 8534506) can still be built from their commits.
+This is release 1.2, whose figures come from commit 29b776f. It is signed off: a whole `signoff run` on the layout built from a clean checkout of that commit gave `SIGNOFF PASS` (29 passed), and the project's own scripts passed on the same layout. `signoff run --release` then passed on commit 4615588 (30 passed), whose layout inputs are those of 29b776f, and the only row in `signoff/pending` is the project's own, for the global-route overflow. Releases 1.1 (commit 07f210a) and 1.0 (commit 8534506) can still be built from their commits.
 
 ## Targets
 

@@ -17,8 +17,8 @@ kinds of place:
 
 - 24 edges over standard cells, spread over the die: 20 horizontal ones
   with 12 to 19 tracks left after the router's reduction, and 4 vertical
-  ones with 26 or 27, between the south walk cache and the context table; each carries one wire
-  more than that;
+  ones with 26 or 27, between the south walk cache and the context
+  table; each carries one wire more than that;
 - 9 horizontal edges over the bank SRAMs, at 3 or 4 tracks each. The SRAMs
   block M1 to M4, so over them only M6 runs east to west. The wires there
   are the read data of the four ways whose pins face a bank's west
@@ -36,8 +36,8 @@ Trials
 ------
 
 Each trial changed one thing against run 10, the last one against the
-trial before it, in a scratch build folder, and was judged at global routing (first route, after the repair's incremental
-route, end of the stage):
+trial before it, in a scratch build folder, and was judged at global routing (first
+route, after the repair's incremental route, end of the stage):
 
 ==============================================  ==============  ==============
 Placement                                       Overflow        Placed HPWL
@@ -51,8 +51,9 @@ density 0.65, SRAM straps at 5.376 um           21 / 21 / 17    not read
 
 With the route's own capacity given to the placer and the routability
 mode at its target of 1.0, the placer's estimate stayed under the target
-(top 1% at 0.956), no cell was swollen, and the placement came out equal
-to run 10's, so that trial was not routed. At a target of 0.9 the cells
+(top 1% at 0.956), no cell was swollen, and the final HPWL equalled run 10's to the
+hundredth of a micron, so the placement was taken as unchanged and the
+trial was not routed. At a target of 0.9 the cells
 swelled only after iteration 162 of 251; the wire estimate grew from 674
 to 715 mm and the overflow did not fall. At a density of 0.65 every edge
 over logic cleared; the placed wire length rose by 2.9% (the routed one

@@ -159,6 +159,7 @@ module atu
     ) u_port (
       .clk           (core_clk),
       .rst_n         (core_rst_int_n),
+      .scan_en       (scan_en),
       .req_valid     (req_valid[p]),
       .req_ready     (req_ready[p]),
       .req_data      (req_data[p]),
@@ -197,6 +198,7 @@ module atu
   ) u_crossbar (
     .clk               (core_clk),
     .rst_n             (core_rst_int_n),
+    .scan_en           (scan_en),
     .issue_valid       (issue_valid),
     .issue_bank        (issue_bank),
     .issue_request     (issue_request),
@@ -233,6 +235,7 @@ module atu
     ) u_bank (
       .clk                (core_clk),
       .rst_n              (core_rst_int_n),
+      .scan_en            (scan_en),
       .request_valid      (bank_valid[b]),
       .request            (bank_request[b]),
       .ready              (bank_ready[b]),
@@ -283,6 +286,7 @@ module atu
   ) u_walker (
     .clk              (core_clk),
     .rst_n            (core_rst_int_n),
+    .scan_en          (scan_en),
     .walk_valid       (walk_valid),
     .walk_request     (walk_request),
     .walk_ready       (walk_ready),
@@ -333,6 +337,7 @@ module atu
   atu_walk_cache u_walk_cache (
     .clk        (core_clk),
     .rst_n      (core_rst_int_n),
+    .scan_en    (scan_en),
     .lookup     (cache_lookup),
     .level      (cache_level),
     .ctx        (cache_ctx),
@@ -361,6 +366,7 @@ module atu
   atu_context_table u_context_table (
     .clk               (core_clk),
     .rst_n             (core_rst_int_n),
+    .scan_en           (scan_en),
     .cfg_clk           (cfg_clk),
     .cfg_rst_n         (cfg_rst_int_n),
     .read              (context_read),
@@ -384,6 +390,7 @@ module atu
   ) u_shootdown (
     .clk             (core_clk),
     .rst_n           (core_rst_int_n),
+    .scan_en         (scan_en),
     .cmd_valid       (sd_cmd_valid),
     .cmd_ready       (sd_cmd_ready),
     .cmd_data        (sd_cmd_data),
@@ -406,6 +413,7 @@ module atu
     .cfg_rst_n         (cfg_rst_int_n),
     .clk               (core_clk),
     .rst_n             (core_rst_int_n),
+    .scan_en           (scan_en),
     .csr_awaddr        (csr_awaddr),
     .csr_awvalid       (csr_awvalid),
     .csr_awready       (csr_awready),

@@ -9,6 +9,7 @@ module atu_cfg
   input  logic cfg_rst_n,
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // byte lanes within a word are ignored
   /* verilator lint_off UNUSEDSIGNAL */

@@ -5,6 +5,7 @@ module atu_context_table
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic cfg_clk,
   input  logic cfg_rst_n,
   input  logic read,

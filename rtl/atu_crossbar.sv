@@ -7,6 +7,7 @@ module atu_crossbar
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic [3:0] issue_valid,
   input  logic [3:0][1:0] issue_bank,

@@ -8,6 +8,7 @@ module atu_miss_queue
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // lookup at E4 and the lookup that missed the ways at E5
   input  logic [6:0] lookup_ctx,

@@ -8,6 +8,7 @@ module atu_port
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic req_valid,
   output logic req_ready,

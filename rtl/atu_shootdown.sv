@@ -7,6 +7,7 @@ module atu_shootdown
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic cmd_valid,
   output logic cmd_ready,
   // context and page bits only, the rest is reserved

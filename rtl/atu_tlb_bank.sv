@@ -8,6 +8,7 @@ module atu_tlb_bank
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic request_valid,
   input  atu_request_t request,
   output logic ready,
@@ -162,6 +163,7 @@ module atu_tlb_bank
   ) u_miss_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .lookup_ctx(stage3_request.ctx),
     .lookup_vpn(stage3_request.va[47:16]),
     .miss_valid(miss_valid),

@@ -5,6 +5,7 @@ module atu_walk_cache
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic lookup,
   input  logic level,
   input  logic [6:0] ctx,

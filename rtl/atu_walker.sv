@@ -7,6 +7,7 @@ module atu_walker
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [BANKS-1:0] walk_valid,
   input  atu_walk_request_t [BANKS-1:0] walk_request,
   output logic [BANKS-1:0] walk_ready,

@@ -6,7 +6,8 @@ set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # cfg_clk
-set divider_gate [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
+# Find the divider by its instance, because the register clock gates use the same cell.
+set divider_gate [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *u_divider*]
 # The divider's gate passes every other core_clk pulse, so cfg_clk is high for
 # the first half of one core cycle and low for the next one and a half.
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges {1 2 5} \

@@ -35,7 +35,7 @@ puts "cts: [dict size $macro_clocks] SRAM clock pins taken off [lsort -unique [d
 # One tree grows from core_clk, with the divider's gate as one of its sinks
 # and the cfg_clk registers in a branch behind it. The gate is kept as it is,
 # because the SDC finds cfg_clk by the gate's cell.
-set divider_gates [get_cells -hierarchical -filter "ref_name == $divider_gate_master" *]
+set divider_gates [get_cells -hierarchical -filter "ref_name == $divider_gate_master" $divider_gate_name]
 if {[llength $divider_gates] != 1} {
   puts "cts: found [llength $divider_gates] divider gates"
   exit 1

@@ -266,6 +266,7 @@ set sram_split_pins {wd_in* addr_in*}
 set clock_layers {M5 M7}
 set macro_clock_pin clk
 set divider_gate_master ICGx1_ASAP7_75t_R
+set divider_gate_name *u_divider*
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx12f_ASAP7_75t_SL}
 set cts_cluster_size 24

@@ -10,6 +10,7 @@
     "rtl/atu_port.sv",
     "rtl/atu_crossbar.sv",
     "rtl/atu_miss_queue.sv",
+    "rtl/atu_way_compare.sv",
     "rtl/atu_tlb_bank.sv",
     "rtl/atu_walk_cache.sv",
     "rtl/atu_context_table.sv",

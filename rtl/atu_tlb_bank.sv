@@ -56,11 +56,22 @@ module atu_tlb_bank
     );
   end
 
+  // shootdown scan stages, read ahead of the lookup stages
+  logic do_scan;
+  logic scan_check;
+  logic command_all;
+  logic command_page;
+  logic command_scan;
+  logic [6:0] command_ctx;
+  logic [47:24] command_vpn;
+  logic [6:0] command_set;
+
   // E3 set index and valid bits
   logic [6:0] request_set;
   logic stage3_valid;
   atu_request_t stage3_request;
   logic [WAYS-1:0] stage3_ways;
+  logic stage3_clk;
 
   assign request_set = request.va[SET_LOW +: 7];
 
@@ -72,29 +83,67 @@ module atu_tlb_bank
     end
   end
 
+  // A scan read compares every way, valid or not, because clearing an invalid way changes nothing.
   always_ff @(posedge clk) begin
+    stage3_ways <= do_scan ? {WAYS{1'b1}} : valid[request_set] & {WAYS{request_valid}};
+  end
+
+  atu_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (request_valid),
+    .test_enable (scan_en),
+    .gclk        (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
     stage3_request <= request;
-    stage3_ways <= valid[request_set] & {WAYS{request_valid}};
   end
 
   // E4 tag compare and select
   logic [WAYS-1:0] tag_hit;
-  atu_tlb_entry_t selected;
+  logic [6:0] key_ctx;
+  logic [47:24] key_vpn;
+  logic match_page;
+  logic [1:0][7:0] half_peer;
+  logic [1:0][39:16] half_pfn;
+  logic [1:0] half_writable;
+  logic [7:0] selected_peer;
+  logic [39:16] selected_pfn;
+  logic selected_writable;
   logic stage4_valid;
   atu_request_t stage4_request;
   logic [WAYS-1:0] stage4_hit;
   logic [7:0] stage4_peer;
   logic [39:16] stage4_pfn;
   logic stage4_writable;
+  logic stage4_clk;
 
-  // Invalid ways are masked before the data is used, because unwritten words are unknown.
-  always_comb begin
-    selected = '0;
-    for (int way = 0; way < WAYS; way++) begin
-      tag_hit[way] = stage3_ways[way] && sram_data[way].ctx == stage3_request.ctx && sram_data[way].vpn == stage3_request.va[47:24];
-      selected = selected | (sram_data[way] & {64{tag_hit[way]}});
-    end
+  // choose the key of a lookup or of a scan
+  // A context scan masks the page bits.
+  assign key_ctx = scan_check ? command_ctx : stage3_request.ctx;
+  assign key_vpn = scan_check ? command_vpn : stage3_request.va[47:24];
+  assign match_page = !scan_check || command_page;
+
+  // compare in the channel that each half's pins face
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    atu_way_compare u_compare (
+      .way_data          (sram_data[4 * half +: 4]),
+      .way_valid         (stage3_ways[4 * half +: 4]),
+      .key_ctx           (key_ctx),
+      .key_vpn           (key_vpn),
+      .match_page        (match_page),
+      .match             (tag_hit[4 * half +: 4]),
+      .selected_peer     (half_peer[half]),
+      .selected_pfn      (half_pfn[half]),
+      .selected_writable (half_writable[half])
+    );
   end
+
+  // join the halves
+  // A page is held in one way at most, so at most one half has a match.
+  assign selected_peer = half_peer[0] | half_peer[1];
+  assign selected_pfn = half_pfn[0] | half_pfn[1];
+  assign selected_writable = |half_writable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,12 +153,19 @@ module atu_tlb_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  atu_clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (stage3_valid),
+    .test_enable (scan_en),
+    .gclk        (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
     stage4_request <= stage3_request;
     stage4_hit <= tag_hit;
-    stage4_peer <= selected.peer;
-    stage4_pfn <= selected.pfn;
-    stage4_writable <= selected.writable;
+    stage4_peer <= selected_peer;
+    stage4_pfn <= selected_pfn;
+    stage4_writable <= selected_writable;
   end
 
   // E5 miss detection
@@ -140,7 +196,16 @@ module atu_tlb_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic result_clk;
+
+  atu_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (stage4_valid),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     hit_port <= stage4_request.port;
     hit_result.slot <= stage4_request.slot;
     hit_result.status <= denied ? STATUS_PERMISSION_FAULT : STATUS_OK;
@@ -194,12 +259,7 @@ module atu_tlb_bank
 
   // copy the shootdown command
   logic command_taken;
-  logic command_all;
-  logic command_page;
-  logic command_scan;
-  logic [6:0] command_ctx;
-  logic [47:24] command_vpn;
-  logic [6:0] command_set;
+  logic command_clk;
   logic [BANK_BITS-1:0] page_bank;
 
   assign page_bank = sd_command.vpn[16 +: BANK_BITS] ^ sd_command.vpn[25 +: BANK_BITS];
@@ -213,15 +273,20 @@ module atu_tlb_bank
   end
 
   // The command bus comes from across the die, so it is copied once here and the clear masks are built from the copy.
-  always_ff @(posedge clk) begin
-    if (sd_invalidate) begin
-      command_all <= sd_command.kind == SHOOTDOWN_ALL || sd_command.kind == 2'd3;
-      command_page <= sd_command.kind == SHOOTDOWN_PAGE;
-      command_scan <= sd_command.kind == SHOOTDOWN_CONTEXT || (sd_command.kind == SHOOTDOWN_PAGE && page_bank == BANK_BITS'(BANK_INDEX));
-      command_ctx <= sd_command.ctx;
-      command_vpn <= sd_command.vpn[47:24];
-      command_set <= sd_command.vpn[SET_LOW +: 7];
-    end
+  atu_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (sd_invalidate),
+    .test_enable (scan_en),
+    .gclk        (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_all <= sd_command.kind == SHOOTDOWN_ALL || sd_command.kind == 2'd3;
+    command_page <= sd_command.kind == SHOOTDOWN_PAGE;
+    command_scan <= sd_command.kind == SHOOTDOWN_CONTEXT || (sd_command.kind == SHOOTDOWN_PAGE && page_bank == BANK_BITS'(BANK_INDEX));
+    command_ctx <= sd_command.ctx;
+    command_vpn <= sd_command.vpn[47:24];
+    command_set <= sd_command.vpn[SET_LOW +: 7];
   end
 
   // shootdown scope
@@ -237,8 +302,6 @@ module atu_tlb_bank
   logic claim_write;
   logic choose_write;
   logic claim_scan;
-  logic do_scan;
-  logic scan_check;
   logic want_write;
   logic want_scan;
   logic [1:0] in_flight;
@@ -308,6 +371,9 @@ module atu_tlb_bank
   logic [2:0] write_index;
   logic [WAYS-1:0] victim;
   logic [2:0] victim_index;
+  logic refill_clk;
+  logic claim_clk;
+  logic choose_clk;
 
   always_ff @(posedge clk) begin
     claim_set <= want_write ? refill_set : scan_pointer;
@@ -317,18 +383,44 @@ module atu_tlb_bank
     do_last <= claim_last;
     check_set <= do_set;
     check_last <= do_last;
-    if (want_write) begin
-      write_entry <= refill_entry;
-      write_data <= refill_word;
-    end
-    if (claim_write) begin
-      set_valid <= valid[claim_set];
-      set_lru <= lru[claim_set];
-    end
-    if (choose_write) begin
-      write_way <= victim;
-      write_index <= victim_index;
-    end
+  end
+
+  // Load the refill word whenever no refill is in the stages, because the
+  // shootdown mark that also holds it back comes from the command port.
+  atu_clock_gate u_refill_gate (
+    .clk         (clk),
+    .enable      (refill_valid && !claim_write && !choose_write && !do_write),
+    .test_enable (scan_en),
+    .gclk        (refill_clk)
+  );
+
+  always_ff @(posedge refill_clk) begin
+    write_entry <= refill_entry;
+    write_data <= refill_word;
+  end
+
+  atu_clock_gate u_claim_gate (
+    .clk         (clk),
+    .enable      (claim_write),
+    .test_enable (scan_en),
+    .gclk        (claim_clk)
+  );
+
+  always_ff @(posedge claim_clk) begin
+    set_valid <= valid[claim_set];
+    set_lru <= lru[claim_set];
+  end
+
+  atu_clock_gate u_choose_gate (
+    .clk         (clk),
+    .enable      (choose_write),
+    .test_enable (scan_en),
+    .gclk        (choose_clk)
+  );
+
+  always_ff @(posedge choose_clk) begin
+    write_way <= victim;
+    write_index <= victim_index;
   end
 
   // choose the victim, an invalid way first
@@ -358,18 +450,12 @@ module atu_tlb_bank
     end
   end
 
-  // compare the scanned set
-  logic [WAYS-1:0] scan_match;
+  // take the scanned set's matches from the channels
   logic clear_valid;
   logic clear_last;
   logic [6:0] clear_set;
   logic [WAYS-1:0] clear_ways;
-
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      scan_match[way] = sram_data[way].ctx == command_ctx && (!command_page || sram_data[way].vpn == command_vpn);
-    end
-  end
+  logic clear_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -379,10 +465,17 @@ module atu_tlb_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  atu_clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (scan_check),
+    .test_enable (scan_en),
+    .gclk        (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
     clear_set <= check_set;
     clear_last <= check_last;
-    clear_ways <= scan_match;
+    clear_ways <= tag_hit;
   end
 
   // report the end of the invalidation

@@ -146,18 +146,20 @@ set north_outer_y [snap_down [expr {$core_y + $core_height - $macro_height}]]
 set north_inner_y [expr {$north_outer_y - $macro_height - $bank_row_gap}]
 
 # Place the TLB banks
-# Ways 0 to 3 fill the row next to the middle band, ways 4 to 7 the row at the
-# core edge. The south strip takes the same columns as the north strip. The
+# Ways 0 to 3 form a bank's west pair and ways 4 to 7 its east pair, because
+# each channel compares the four ways whose pins face it. Within a pair, the
+# even ways take column 0 and the lower two ways the row next to the middle
+# band. The south strip takes the same columns as the north strip. The
 # southern row of each strip is flipped, so that the read data of all four
-# SRAMs of a pair leave near the middle of the strip, where the way compare
-# joins them.
+# SRAMs of a pair leave near the middle of the strip, where the channel's
+# compare joins them.
 foreach strip {north south} strip_banks [list $north_banks $south_banks] {
   set first_pair 0
   foreach bank $strip_banks {
     foreach name [dict get $bank_macros $bank] way {0 1 2 3 4 5 6 7} {
-      set pair [expr {$first_pair + ($way % 4) / 2}]
+      set pair [expr {$first_pair + $way / 4}]
       set column [expr {$way % 2}]
-      set row [expr {$way / 4}]
+      set row [expr {($way % 4) / 2}]
       set y [set ${strip}_[lindex {inner outer} $row]_y]
       set flipped [expr {($strip eq "north" && $row == 0) || ($strip eq "south" && $row == 1)}]
       place_in_pair $name [expr {$core_x + $pair * $pair_pitch}] $column $y $flipped

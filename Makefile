@@ -237,6 +237,9 @@ early: $(EARLY_INPUT)
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
 
+bench-directed:
+	scripts/bench_directed.sh
+
 # The project's own scripts for the targets that sign-off does not measure
 signoff-own: $(BUILD)/6_final.def
 	scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt

@@ -238,6 +238,7 @@ foreach sink $sinks {
   lassign [arrival $pin $clock] early late
   set latency [expr {$late - $port_arrival}]
   dict set middle $name [expr {($early + $late) / 2 - ($port_early + $port_arrival) / 2}]
+  dict set sink_latency $name $latency
   if {$kind eq "sram"} {
     set master [[[$pin instance] cell] name]
     if {![info exists internal($master)]} {
@@ -257,6 +258,81 @@ foreach sink $sinks {
       set high($group) $latency
       set high_pin($group) $name
     }
+  }
+}
+
+# Find the clock gates and the flops behind them
+# A gate's fanout is the flop clock pins that its output reaches through
+# buffers. A flop behind a gate other than the divider is a gated endpoint.
+proc gate_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[gate_sinks $output]
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $found
+}
+proc pin_slack {pin delay} {
+  set ends [find_timing_paths -to $pin -path_delay $delay]
+  if {[llength $ends] == 0} {
+    fail "no $delay path to the gate enable [get_full_name $pin]"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+set gate_rows {}
+set gated_sinks {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    fail "clock gate $name drives nothing"
+  }
+  set behind [gate_sinks $output]
+  set clocks [lmap found [get_property [sta::find_pin "$name/CLK"] clocks] {get_name $found}]
+  set clock [expr {"cfg_clk" in $clocks ? "cfg_clk" : "core_clk"}]
+  set setup [pin_slack [sta::find_pin "$name/ENA"] max]
+  set hold [pin_slack [sta::find_pin "$name/ENA"] min]
+  set slew [get_property [sta::find_pin "$name/GCLK"] slew_max]
+  set sink_slew 0.0
+  foreach pin_name $behind {
+    set sink_slew [expr {max($sink_slew, [get_property [sta::find_pin $pin_name] slew_max])}]
+  }
+  set divider [string match $divider_gate_name [string map {\\ {}} $name]]
+  if {!$divider} {
+    foreach pin_name $behind {
+      dict set gated_sinks [string map {\\ {}} $pin_name] $clock
+    }
+  }
+  lappend gate_rows [list [string map {\\ {}} $name] [[$inst getMaster] getName] $clock [llength $behind] \
+    $setup $hold $slew $sink_slew]
+}
+if {[llength $gate_rows] == 0} {
+  fail "the layout has no clock gate"
+}
+foreach clock $clock_names {
+  set gated_count($clock) 0
+}
+dict for {pin_name clock} $gated_sinks {
+  if {![dict exists $sink_latency $pin_name]} {
+    fail "gated endpoint $pin_name is no measured sink"
+  }
+  set value [dict get $sink_latency $pin_name]
+  incr gated_count($clock)
+  if {$gated_count($clock) == 1 || $value < $gated_low($clock)} {
+    set gated_low($clock) $value
+  }
+  if {$gated_count($clock) == 1 || $value > $gated_high($clock)} {
+    set gated_high($clock) $value
   }
 }
 
@@ -314,6 +390,12 @@ foreach group [concat $clock_names between] {
     lappend failures [format "%s skew %.1f ps over %.1f ps" $group $skew($group) $skew_limit]
   }
 }
+foreach row $gate_rows {
+  lassign $row name master clock fanout setup hold
+  if {$setup < 0 || $hold < 0} {
+    lappend failures [format "clock gate %s enable slack %.1f ps setup, %.1f ps hold" $name $setup $hold]
+  }
+}
 foreach clock $clock_names {
   if {$corner eq "slow" && $high($clock) > $insertion_limit($clock)} {
     lappend failures [format "%s insertion delay %.1f ps over %.1f ps" $clock $high($clock) \
@@ -361,6 +443,30 @@ foreach group [concat $clock_names between] {
     $low($group) $high($group) $skew($group) $skew_limit $insertion_text]
 }
 puts $channel ""
+puts $channel "Gated endpoints"
+puts $channel "Flops behind a register clock gate, against the whole domain above."
+puts $channel [format "  %-9s %6s %9s %9s %7s" domain flops earliest latest skew]
+foreach clock $clock_names {
+  if {$gated_count($clock) == 0} {
+    puts $channel [format "  %-9s %6d %9s %9s %7s" $clock 0 - - -]
+    continue
+  }
+  puts $channel [format "  %-9s %6d %9.1f %9.1f %7.1f" $clock $gated_count($clock) $gated_low($clock) \
+    $gated_high($clock) [expr {$gated_high($clock) - $gated_low($clock)}]]
+}
+puts $channel ""
+puts $channel "Clock gates"
+puts $channel "Fanout counts the flop clock pins behind the gate. Slack is that of the timer's"
+puts $channel "clock-gating checks at the enable pin. Slew is the worst at the gate output and at"
+puts $channel "the flops behind it."
+puts $channel [format "  %-62s %-10s %-8s %6s %8s %8s %8s %8s" gate cell clock fanout setup hold \
+  "out slew" "pin slew"]
+foreach row [lsort -index 0 $gate_rows] {
+  lassign $row name master clock fanout setup hold slew sink_slew
+  puts $channel [format "  %-62s %-10s %-8s %6d %8.1f %8.1f %8.1f %8.1f" $name [string range $master 0 9] \
+    $clock $fanout $setup $hold $slew $sink_slew]
+}
+puts $channel ""
 puts $channel "Port timing reference"
 puts $channel "The port budgets count from the mean clock arrival at the registers (midway between"
 puts $channel "early and late, macros and clock gates left out), here after the core_clk port."
@@ -399,6 +505,13 @@ foreach clock $clock_names {
   set short [lindex [split $clock _] 0]
   puts [format "FIGURE clock_%s_%s_mean_latency_ps %.1f" $corner $short $reference($clock)]
 }
+set gate_setups [lmap row $gate_rows {lindex $row 4}]
+set gate_holds [lmap row $gate_rows {lindex $row 5}]
+set gate_slews [lmap row $gate_rows {lindex $row 7}]
+puts [format "FIGURE clock_%s_gates %d" $corner [llength $gate_rows]]
+puts [format "FIGURE clock_%s_gate_setup_slack_ps %.1f" $corner [tcl::mathfunc::min {*}$gate_setups]]
+puts [format "FIGURE clock_%s_gate_hold_slack_ps %.1f" $corner [tcl::mathfunc::min {*}$gate_holds]]
+puts [format "FIGURE clock_%s_gate_pin_slew_ps %.1f" $corner [tcl::mathfunc::max {*}$gate_slews]]
 set sram_latencies [lmap row $sram_rows {lindex $row 5}]
 puts [format "FIGURE clock_%s_sram_insertion_min_ps %.1f" $corner [tcl::mathfunc::min {*}$sram_latencies]]
 puts [format "FIGURE clock_%s_sram_insertion_max_ps %.1f" $corner [tcl::mathfunc::max {*}$sram_latencies]]

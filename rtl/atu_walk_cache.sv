@@ -137,7 +137,17 @@ module atu_walk_cache
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the key only for a lookup, since the compare is read only while lookup_pending is set.
+  logic key_clk;
+
+  atu_clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (lookup_taken),
+    .test_enable (scan_en),
+    .gclk        (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
     pending_level <= level;
     pending_ctx <= ctx;
     pending_vpn <= lookup_vpn;
@@ -178,9 +188,28 @@ module atu_walk_cache
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit <= 1'b0;
-      base <= '0;
     end else begin
       hit <= lookup_pending && (|way_match);
+    end
+  end
+
+  // Hold the base between lookups, because the walker reads it only with hit.
+  logic answer_load;
+  logic answer_clk;
+
+  assign answer_load = lookup_pending || !rst_n;
+
+  atu_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_load),
+    .test_enable (scan_en),
+    .gclk        (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (!rst_n) begin
+      base <= '0;
+    end else begin
       base <= hit_base;
     end
   end

@@ -68,7 +68,16 @@ module atu_context_table
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic index_clk;
+
+  atu_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (read),
+    .test_enable (scan_en),
+    .gclk        (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     pending_index <= read_index;
   end
 
@@ -77,9 +86,28 @@ module atu_context_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      read_base <= '0;
     end else begin
       read_valid <= pending_valid;
+    end
+  end
+
+  // Load the base only after a read, so it keeps its last value while read_valid is low.
+  logic base_load;
+  logic base_clk;
+
+  assign base_load = read_pending || !rst_n;
+
+  atu_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (base_load),
+    .test_enable (scan_en),
+    .gclk        (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    if (!rst_n) begin
+      read_base <= '0;
+    end else begin
       read_base <= pending_valid ? sram_read_data[47:16] : 32'd0;
     end
   end
@@ -102,10 +130,18 @@ module atu_context_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (command_reading) begin
-      command_read_base <= sram_read_data[47:16];
-    end
+  // command read data
+  logic command_read_clk;
+
+  atu_clock_gate u_command_read_gate (
+    .clk         (clk),
+    .enable      (command_reading),
+    .test_enable (scan_en),
+    .gclk        (command_read_clk)
+  );
+
+  always_ff @(posedge command_read_clk) begin
+    command_read_base <= sram_read_data[47:16];
   end
 
   // valid bits on cfg_clk

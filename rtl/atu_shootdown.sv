@@ -62,7 +62,8 @@ module atu_shootdown
   assign taken = cmd_valid && cmd_ready;
   assign invalidation_over = &(banks_done | invalidate_done);
 
-  // sequence one command at a time
+  // Sequence one command at a time. The command stays on hold multiplexers,
+  // because it loads on sd_cmd_valid in the same cycle, too late for a gate.
   always_ff @(posedge clk) begin
     if (!late_rst_n) begin
       state <= IDLE;
@@ -72,7 +73,6 @@ module atu_shootdown
       sd_invalidate <= 1'b0;
       sd_command <= '0;
       banks_done <= '0;
-      waiting <= '0;
     end else begin
       sd_mark_old <= 1'b0;
       sd_invalidate <= 1'b0;
@@ -95,17 +95,11 @@ module atu_shootdown
         INVALIDATE: begin
           banks_done <= banks_done | invalidate_done;
           if (invalidation_over) begin
-            for (int p = 0; p < PORTS; p++) begin
-              waiting[p] <= slot_busy[p] & ~freed[p];
-            end
             state <= DRAIN;
           end
         end
 
         DRAIN: begin
-          for (int p = 0; p < PORTS; p++) begin
-            waiting[p] <= waiting[p] & ~freed[p];
-          end
           if (waiting == '0 && !old_walks) begin
             ack_valid <= 1'b1;
             state <= ACKNOWLEDGE;
@@ -123,6 +117,33 @@ module atu_shootdown
       if (!rst_n) begin
         cmd_ready <= 1'b0;
         ack_valid <= 1'b0;
+      end
+    end
+  end
+
+  // slots still to drain
+  logic waiting_load;
+  logic waiting_clk;
+
+  assign waiting_load = (state == INVALIDATE && invalidation_over) || state == DRAIN || !late_rst_n;
+
+  atu_clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (waiting_load),
+    .test_enable (scan_en),
+    .gclk        (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
+    if (!late_rst_n) begin
+      waiting <= '0;
+    end else if (state == DRAIN) begin
+      for (int p = 0; p < PORTS; p++) begin
+        waiting[p] <= waiting[p] & ~freed[p];
+      end
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        waiting[p] <= slot_busy[p] & ~freed[p];
       end
     end
   end

@@ -81,7 +81,8 @@ module atu_cfg
     late_rst_n <= cfg_rst_n;
   end
 
-  // write address and data holding
+  // Hold the write address and data. They stay on hold multiplexers, because
+  // they load on csr_awvalid and csr_wvalid in the same cycle.
   logic aw_full;
   logic w_full;
   logic [9:0] write_address;
@@ -162,51 +163,84 @@ module atu_cfg
   always_ff @(posedge cfg_clk) begin
     if (!late_rst_n) begin
       walk_enable <= 1'b0;
+    end else if (write_ctrl) begin
+      walk_enable <= write_data[0];
+    end
+  end
+
+  // context index
+  logic ctx_index_load;
+  logic ctx_index_clk;
+
+  assign ctx_index_load = write_ctx_index || !late_rst_n;
+
+  atu_clock_gate u_ctx_index_gate (
+    .clk         (cfg_clk),
+    .enable      (ctx_index_load),
+    .test_enable (scan_en),
+    .gclk        (ctx_index_clk)
+  );
+
+  always_ff @(posedge ctx_index_clk) begin
+    if (!late_rst_n) begin
       ctx_index <= '0;
-      ctx_base <= '0;
     end else begin
-      if (write_ctrl) begin
-        walk_enable <= write_data[0];
-      end
-      if (write_ctx_index) begin
-        ctx_index <= write_data[6:0];
-      end
-      if (command_finished && command_op == 2'd3) begin
-        ctx_base <= command_read_base;
-      end
-      if (write_ctx_base_lo) begin
-        ctx_base[31:16] <= write_data[31:16];
-      end
-      if (write_ctx_base_hi) begin
-        ctx_base[47:32] <= write_data[15:0];
+      ctx_index <= write_data[6:0];
+    end
+  end
+
+  // Gate each half of the context base apart, because a register write loads
+  // one half and a context read loads both.
+  logic base_read_return;
+  logic [1:0] base_half_write;
+  logic [47:16] base_write_value;
+
+  assign base_read_return = command_finished && command_op == 2'd3;
+  assign base_half_write = {write_ctx_base_hi, write_ctx_base_lo};
+  assign base_write_value = {write_data[15:0], write_data[31:16]};
+
+  for (genvar half = 0; half < 2; half++) begin : g_ctx_base
+    logic ctx_base_load;
+    logic ctx_base_clk;
+
+    assign ctx_base_load = base_half_write[half] || base_read_return || !late_rst_n;
+
+    atu_clock_gate u_gate (
+      .clk         (cfg_clk),
+      .enable      (ctx_base_load),
+      .test_enable (scan_en),
+      .gclk        (ctx_base_clk)
+    );
+
+    always_ff @(posedge ctx_base_clk) begin
+      if (!late_rst_n) begin
+        ctx_base[16 + 16 * half +: 16] <= '0;
+      end else if (base_half_write[half]) begin
+        ctx_base[16 + 16 * half +: 16] <= base_write_value[16 + 16 * half +: 16];
+      end else begin
+        ctx_base[16 + 16 * half +: 16] <= command_read_base[16 + 16 * half +: 16];
       end
     end
   end
+
+  // decode the context command
+  logic command_load;
+  logic clear_load;
+
+  assign command_load = write_ctx_cmd && !ctx_busy && (write_data == 32'd1 || write_data == 32'd3);
+  assign clear_load = write_ctx_cmd && !ctx_busy && write_data == 32'd2;
 
   // Leave done_wait set out of reset, so a done flag that the core side still
   // holds from a command cut short by this reset cannot end the next one.
   always_ff @(posedge cfg_clk) begin
     if (!late_rst_n) begin
       command_request <= 1'b0;
-      command_op <= 2'd0;
-      command_index <= '0;
-      command_base <= '0;
       done_wait <= 1'b1;
       clear_valid <= 1'b0;
-      clear_index <= '0;
     end else begin
-      clear_valid <= 1'b0;
-      if (write_ctx_cmd && !ctx_busy) begin
-        if (write_data == 32'd1 || write_data == 32'd3) begin
-          command_request <= 1'b1;
-          command_op <= write_data[1:0];
-          command_index <= ctx_index;
-          command_base <= ctx_base;
-        end
-        if (write_data == 32'd2) begin
-          clear_valid <= 1'b1;
-          clear_index <= ctx_index;
-        end
+      clear_valid <= clear_load;
+      if (command_load) begin
+        command_request <= 1'b1;
       end
       if (command_finished) begin
         command_request <= 1'b0;
@@ -215,6 +249,46 @@ module atu_cfg
       if (done_wait && !command_done) begin
         done_wait <= 1'b0;
       end
+    end
+  end
+
+  // context table command
+  logic command_clk;
+
+  atu_clock_gate u_command_gate (
+    .clk         (cfg_clk),
+    .enable      (command_load || !late_rst_n),
+    .test_enable (scan_en),
+    .gclk        (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (!late_rst_n) begin
+      command_op <= 2'd0;
+      command_index <= '0;
+      command_base <= '0;
+    end else begin
+      command_op <= write_data[1:0];
+      command_index <= ctx_index;
+      command_base <= ctx_base;
+    end
+  end
+
+  // valid clear index
+  logic clear_clk;
+
+  atu_clock_gate u_clear_gate (
+    .clk         (cfg_clk),
+    .enable      (clear_load || !late_rst_n),
+    .test_enable (scan_en),
+    .gclk        (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
+    if (!late_rst_n) begin
+      clear_index <= '0;
+    end else begin
+      clear_index <= ctx_index;
     end
   end
 
@@ -246,10 +320,6 @@ module atu_cfg
     if (!cfg_rst_n) begin
       fault_clear_seen <= 1'b0;
       fault_log_valid <= 1'b0;
-      fault_log_status <= '0;
-      fault_log_level <= '0;
-      fault_log_ctx <= '0;
-      fault_log_vpn <= '0;
       fault_log_count <= '0;
     end else begin
       fault_clear_seen <= fault_clear;
@@ -257,10 +327,6 @@ module atu_cfg
       // clear the log
       if (fault_clear_now) begin
         fault_log_valid <= 1'b0;
-        fault_log_status <= '0;
-        fault_log_level <= '0;
-        fault_log_ctx <= '0;
-        fault_log_vpn <= '0;
         fault_log_count <= '0;
       end
 
@@ -268,10 +334,6 @@ module atu_cfg
       if (fault_valid) begin
         if (!fault_log_valid || fault_clear_now) begin
           fault_log_valid <= 1'b1;
-          fault_log_status <= fault_status;
-          fault_log_level <= fault_level;
-          fault_log_ctx <= fault_ctx;
-          fault_log_vpn <= fault_vpn;
         end
         if (fault_clear_now) begin
           fault_log_count <= 16'd1;
@@ -282,7 +344,36 @@ module atu_cfg
     end
   end
 
-  // read address holding
+  // fault record
+  logic fault_record_load;
+  logic fault_record_clk;
+
+  assign fault_record_load = fault_clear_now || (fault_valid && !fault_log_valid) || !cfg_rst_n;
+
+  atu_clock_gate u_fault_record_gate (
+    .clk         (clk),
+    .enable      (fault_record_load),
+    .test_enable (scan_en),
+    .gclk        (fault_record_clk)
+  );
+
+  // The gate opens without a fault only for a reset or a clear, so the record
+  // is zeroed whenever no fault is present.
+  always_ff @(posedge fault_record_clk) begin
+    if (!cfg_rst_n || !fault_valid) begin
+      fault_log_status <= '0;
+      fault_log_level <= '0;
+      fault_log_ctx <= '0;
+      fault_log_vpn <= '0;
+    end else begin
+      fault_log_status <= fault_status;
+      fault_log_level <= fault_level;
+      fault_log_ctx <= fault_ctx;
+      fault_log_vpn <= fault_vpn;
+    end
+  end
+
+  // Hold the read address, on multiplexers for the same reason as the write.
   logic ar_full;
   logic [9:0] read_address;
   logic ar_taken;
@@ -320,7 +411,6 @@ module atu_cfg
       ar_full <= 1'b0;
       csr_arready <= 1'b0;
       csr_rvalid <= 1'b0;
-      csr_rdata <= '0;
       read_address <= '0;
     end else begin
       if (ar_taken) begin
@@ -330,7 +420,6 @@ module atu_cfg
       csr_arready <= !((ar_full || ar_taken) && !r_taken);
       if (ar_full && !csr_rvalid) begin
         csr_rvalid <= 1'b1;
-        csr_rdata <= read_value;
       end else if (r_taken) begin
         csr_rvalid <= 1'b0;
       end
@@ -338,6 +427,27 @@ module atu_cfg
         csr_arready <= 1'b0;
         csr_rvalid <= 1'b0;
       end
+    end
+  end
+
+  // read data register
+  logic read_data_load;
+  logic read_data_clk;
+
+  assign read_data_load = (ar_full && !csr_rvalid) || !late_rst_n;
+
+  atu_clock_gate u_read_data_gate (
+    .clk         (cfg_clk),
+    .enable      (read_data_load),
+    .test_enable (scan_en),
+    .gclk        (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (!late_rst_n) begin
+      csr_rdata <= '0;
+    end else begin
+      csr_rdata <= read_value;
     end
   end
 

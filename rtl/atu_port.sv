@@ -93,10 +93,27 @@ module atu_port
     end
   end
 
+  // slot tag registers
+  logic [SLOTS-1:0] tag_load;
+
+  always_comb begin
+    tag_load = '0;
+    tag_load[free_slot] = free_any;
+  end
+
   // Write the free slot's tag whenever one is free, so the enable does not wait for req_valid.
-  always_ff @(posedge clk) begin
-    if (free_any) begin
-      slot_tag[free_slot] <= req_data[62:55];
+  for (genvar i = 0; i < SLOTS; i++) begin : g_tag
+    logic tag_clk;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tag_load[i]),
+      .test_enable (scan_en),
+      .gclk        (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      slot_tag[i] <= req_data[62:55];
     end
   end
 
@@ -134,18 +151,38 @@ module atu_port
   end
 
   // Load skid entries without accept in the enable, because an entry not counted is never read.
-  always_ff @(posedge clk) begin
-    if (leave && skid_count == 2'd2) begin
+  logic skid_head_load;
+  logic skid_tail_load;
+  logic skid_head_clk;
+  logic skid_tail_clk;
+
+  assign skid_head_load = skid_count == 2'd0 || leave;
+  assign skid_tail_load = skid_count == 2'd1 && !leave;
+
+  atu_clock_gate u_skid_head_gate (
+    .clk         (clk),
+    .enable      (skid_head_load),
+    .test_enable (scan_en),
+    .gclk        (skid_head_clk)
+  );
+
+  atu_clock_gate u_skid_tail_gate (
+    .clk         (clk),
+    .enable      (skid_tail_load),
+    .test_enable (scan_en),
+    .gclk        (skid_tail_clk)
+  );
+
+  always_ff @(posedge skid_head_clk) begin
+    if (skid_count == 2'd2) begin
       skid_head <= skid_tail;
-    end else if (skid_count == 2'd0 || leave) begin
+    end else begin
       skid_head <= incoming;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_count == 2'd1 && !leave) begin
-      skid_tail <= incoming;
-    end
+  always_ff @(posedge skid_tail_clk) begin
+    skid_tail <= incoming;
   end
 
   // Derive the next ready from terms of the current state, so that req_valid and issue_grant pass few gates.
@@ -222,27 +259,51 @@ module atu_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      issue_request <= skid_head;
-      issue_bank <= 2'(bank_hash);
-    end
+  logic issue_clk;
+
+  atu_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gclk        (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_request <= skid_head;
+    issue_bank <= 2'(bank_hash);
   end
 
   // large-page hit delay line
   logic [DELAY_STAGES-1:0] delay_valid;
+  logic [DELAY_STAGES-1:0] delay_load;
   atu_result_t [DELAY_STAGES-1:0] delay_result;
+  atu_result_t [DELAY_STAGES-1:0] delay_input;
+
+  assign delay_load = {delay_valid[DELAY_STAGES-2:0], leave && large_hit};
+  assign delay_input = {delay_result[DELAY_STAGES-2:0], large_result};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delay_valid <= '0;
     end else begin
-      delay_valid <= {delay_valid[DELAY_STAGES-2:0], leave && large_hit};
+      delay_valid <= delay_load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    delay_result <= {delay_result[DELAY_STAGES-2:0], large_result};
+  // Move each stage only with its valid, because the result is read only at a valid last stage.
+  for (genvar i = 0; i < DELAY_STAGES; i++) begin : g_delay
+    logic delay_clk;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (delay_load[i]),
+      .test_enable (scan_en),
+      .gclk        (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk) begin
+      delay_result[i] <= delay_input[i];
+    end
   end
 
   // hit write port
@@ -349,6 +410,8 @@ module atu_port
     end
   end
 
+  // Keep the response data on hold multiplexers, because its load enable contains rsp_ready,
+  // which reaches the port too late for a clock gate.
   always_ff @(posedge clk) begin
     if (output_free) begin
       rsp_data[55:0] <= {slot_tag[next_slot], next_peer, next_pa};
@@ -401,16 +464,26 @@ module atu_port
   end
 
   // Store every arrival in its own slot, so that rsp_ready stays out of the write enables.
-  always_ff @(posedge clk) begin
-    if (arrival_valid) begin
-      stored_status[arrival.slot] <= arrival.status;
-      stored_peer[arrival.slot] <= arrival.peer;
-      stored_pa[arrival.slot] <= arrival.pa;
-    end
-    if (answer_valid) begin
-      stored_status[answer.slot] <= answer.status;
-      stored_peer[answer.slot] <= answer.peer;
-      stored_pa[answer.slot] <= answer.pa;
+  for (genvar i = 0; i < SLOTS; i++) begin : g_stored
+    logic stored_clk;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arrival_bit[i] || answer_bit[i]),
+      .test_enable (scan_en),
+      .gclk        (stored_clk)
+    );
+
+    always_ff @(posedge stored_clk) begin
+      if (answer_bit[i]) begin
+        stored_status[i] <= answer.status;
+        stored_peer[i] <= answer.peer;
+        stored_pa[i] <= answer.pa;
+      end else begin
+        stored_status[i] <= arrival.status;
+        stored_peer[i] <= arrival.peer;
+        stored_pa[i] <= arrival.pa;
+      end
     end
   end
 
@@ -488,15 +561,22 @@ module atu_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LARGE_ENTRIES; i++) begin
-      if (refill && refill_target[i]) begin
-        large_ctx[i] <= answer.large_ctx;
-        large_vpn[i] <= answer.large_vpn;
-        large_peer[i] <= answer.large_peer;
-        large_pfn[i] <= answer.large_pfn;
-        large_writable[i] <= answer.large_writable;
-      end
+  for (genvar i = 0; i < LARGE_ENTRIES; i++) begin : g_large
+    logic large_clk;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (refill && refill_target[i]),
+      .test_enable (scan_en),
+      .gclk        (large_clk)
+    );
+
+    always_ff @(posedge large_clk) begin
+      large_ctx[i] <= answer.large_ctx;
+      large_vpn[i] <= answer.large_vpn;
+      large_peer[i] <= answer.large_peer;
+      large_pfn[i] <= answer.large_pfn;
+      large_writable[i] <= answer.large_writable;
     end
   end
 

@@ -98,8 +98,17 @@ module atu_crossbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_request
+    logic bank_request_clk;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|bank_grant[b]),
+      .test_enable (scan_en),
+      .gclk        (bank_request_clk)
+    );
+
+    always_ff @(posedge bank_request_clk) begin
       bank_request[b] <= issue_request[request_winner[b]];
     end
   end
@@ -128,8 +137,17 @@ module atu_crossbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
+  for (genvar p = 0; p < PORTS; p++) begin : g_hit_result
+    logic hit_result_clk;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|hit_select[p]),
+      .test_enable (scan_en),
+      .gclk        (hit_result_clk)
+    );
+
+    always_ff @(posedge hit_result_clk) begin
       port_hit_result[p] <= hit_merged[p];
     end
   end
@@ -188,10 +206,19 @@ module atu_crossbar
   end
 
   // Clear the refill of an answer taken at a shootdown edge, because its walk is old by then.
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
+  for (genvar p = 0; p < PORTS; p++) begin : g_answer
+    logic answer_clk;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (answer_found[p]),
+      .test_enable (scan_en),
+      .gclk        (answer_clk)
+    );
+
+    always_ff @(posedge answer_clk) begin
       port_answer[p] <= bank_answer[answer_winner[p]];
-      port_answer[p].large_refill <= bank_answer[answer_winner[p]].large_refill && answer_found[p] && !sd_mark_old;
+      port_answer[p].large_refill <= bank_answer[answer_winner[p]].large_refill && !sd_mark_old;
     end
   end
 

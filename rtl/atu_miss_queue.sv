@@ -335,28 +335,51 @@ module atu_miss_queue
     end
   end
 
-  // store entry data
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < ENTRIES; index++) begin
-      if (allocate_one[index]) begin
-        entry_request[index] <= miss_request;
-        link[index] <= join_found ? join_index : 3'(index);
-        entry_status[index] <= STATUS_TRANSLATION_FAULT;
-        entry_large[index] <= 1'b0;
-        entry_peer[index] <= '0;
-        entry_pfn[index] <= '0;
-        entry_writable[index] <= 1'b0;
-      end
-      // store the status with the permission check applied
-      if (captured[index]) begin
-        entry_status[index] <= received_status;
-        if (received_status == STATUS_OK && entry_request[index].write && !received_writable) begin
-          entry_status[index] <= STATUS_PERMISSION_FAULT;
+  // entry request and link, loaded at allocation
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_request
+    logic request_clk;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate_one[i]),
+      .test_enable (scan_en),
+      .gclk        (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      entry_request[i] <= miss_request;
+      link[i] <= join_found ? join_index : 3'(i);
+    end
+  end
+
+  // entry walk result, cleared at allocation
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_result
+    logic result_clk;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate_one[i] || captured[i]),
+      .test_enable (scan_en),
+      .gclk        (result_clk)
+    );
+
+    // store the status with the permission check applied
+    always_ff @(posedge result_clk) begin
+      if (captured[i]) begin
+        entry_status[i] <= received_status;
+        if (received_status == STATUS_OK && entry_request[i].write && !received_writable) begin
+          entry_status[i] <= STATUS_PERMISSION_FAULT;
         end
-        entry_large[index] <= received_large;
-        entry_peer[index] <= received_peer;
-        entry_pfn[index] <= received_pfn;
-        entry_writable[index] <= received_writable;
+        entry_large[i] <= received_large;
+        entry_peer[i] <= received_peer;
+        entry_pfn[i] <= received_pfn;
+        entry_writable[i] <= received_writable;
+      end else begin
+        entry_status[i] <= STATUS_TRANSLATION_FAULT;
+        entry_large[i] <= 1'b0;
+        entry_peer[i] <= '0;
+        entry_pfn[i] <= '0;
+        entry_writable[i] <= 1'b0;
       end
     end
   end
@@ -370,13 +393,20 @@ module atu_miss_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (walk_load) begin
-      walk_request.bank <= 2'(BANK_INDEX);
-      walk_request.entry <= walk_pick;
-      walk_request.ctx <= entry_request[walk_pick].ctx;
-      walk_request.vpn <= entry_request[walk_pick].va[47:16];
-    end
+  logic walk_request_clk;
+
+  atu_clock_gate u_walk_request_gate (
+    .clk         (clk),
+    .enable      (walk_load),
+    .test_enable (scan_en),
+    .gclk        (walk_request_clk)
+  );
+
+  always_ff @(posedge walk_request_clk) begin
+    walk_request.bank <= 2'(BANK_INDEX);
+    walk_request.entry <= walk_pick;
+    walk_request.ctx <= entry_request[walk_pick].ctx;
+    walk_request.vpn <= entry_request[walk_pick].va[47:16];
   end
 
   // select the picked entry

@@ -68,19 +68,18 @@ module atu_walker
   typedef struct packed {
     walk_state_t state;
     logic old;
-    logic [1:0] bank;
-    logic [2:0] entry;
-    logic [6:0] ctx;
-    logic [47:16] vpn;
     logic [1:0] level;
-    logic [47:16] base;
     logic [2:0] leader;
     logic [1:0] status;
+  } walk_t;
+
+  // leaf fields of a walk
+  typedef struct packed {
     logic large_page;
     logic [7:0] peer;
     logic [39:16] pfn;
     logic writable;
-  } walk_t;
+  } leaf_t;
 
   // descriptor fields in use
   typedef struct packed {
@@ -93,6 +92,11 @@ module atu_walker
 
   walk_t walk [WALKS];
   walk_t walk_next [WALKS];
+
+  // slot data on gated clocks
+  atu_walk_request_t [WALKS-1:0] slot_request;
+  logic [WALKS-1:0][47:16] slot_base;
+  leaf_t [WALKS-1:0] slot_leaf;
 
   logic running;
 
@@ -123,6 +127,9 @@ module atu_walker
   descriptor_t beat_high;
   logic [WALKS-1:0] waiting_data;
   logic [WALKS-1:0] beat_lane;
+  descriptor_t beat_descriptor;
+  logic beat_pointer;
+  logic beat_leaf;
   logic beat_accept;
   logic unused_inputs;
 
@@ -143,30 +150,20 @@ module atu_walker
   logic [WALKS-1:0] address_requests;
   logic [WALKS-1:0] result_requests;
   logic [WALKS-1:0] old_active;
+  logic [WALKS-1:0] starting;
+  logic [WALKS-1:0] following;
+  logic [WALKS-1:0] base_load;
+  logic [WALKS-1:0] leaf_load;
 
   logic context_read_next;
-  logic [6:0] context_index_next;
-  logic [2:0] context_slot_next;
   logic cache_lookup_next;
-  logic cache_level_next;
-  logic [6:0] cache_ctx_next;
-  logic [47:29] cache_vpn_next;
-  logic [2:0] lookup_slot_next;
   logic cache_fill_next;
-  logic cache_fill_level_next;
-  logic [6:0] cache_fill_ctx_next;
-  logic [47:29] cache_fill_vpn_next;
-  logic [47:16] cache_fill_base_next;
   logic wm_arvalid_next;
   logic [2:0] wm_arid_next;
   logic [47:0] wm_araddr_next;
   logic result_valid_next;
   atu_walk_result_t result_next;
   logic fault_valid_next;
-  logic [1:0] fault_status_next;
-  logic [1:0] fault_level_next;
-  logic [6:0] fault_ctx_next;
-  logic [47:16] fault_vpn_next;
   logic old_walks_next;
   logic [2:0] context_pick;
   logic [2:0] lookup_pick;
@@ -289,12 +286,14 @@ module atu_walker
   always_comb begin
     for (int slot = 0; slot < WALKS; slot++) begin
       case (walk[slot].level)
-        2'd1: beat_lane[slot] = walk[slot].vpn[42];
-        2'd2: beat_lane[slot] = walk[slot].vpn[29];
-        default: beat_lane[slot] = walk[slot].vpn[16];
+        2'd1: beat_lane[slot] = slot_request[slot].vpn[42];
+        2'd2: beat_lane[slot] = slot_request[slot].vpn[29];
+        default: beat_lane[slot] = slot_request[slot].vpn[16];
       endcase
     end
   end
+
+  assign beat_descriptor = beat_lane[beat_id] ? beat_high : beat_low;
 
   assign beat_accept = wm_rready && wm_rvalid && waiting_data[wm_rid] && !(beat_valid && (beat_id == wm_rid));
 
@@ -321,6 +320,10 @@ module atu_walker
     beat_high.valid <= wm_rdata[64];
   end
 
+  // A table pointer below level 3 loads the next base, and a leaf below level 1 loads the page.
+  assign beat_pointer = beat_valid && beat_resp == 2'd0 && beat_descriptor.valid && beat_descriptor.table_pointer && walk[beat_id].level != 2'd3;
+  assign beat_leaf = beat_valid && beat_resp == 2'd0 && beat_descriptor.valid && !beat_descriptor.table_pointer && walk[beat_id].level != 2'd1;
+
   // request lists
   always_comb begin
     for (int slot = 0; slot < WALKS; slot++) begin
@@ -338,12 +341,10 @@ module atu_walker
 
   // next state of every walk
   always_comb begin
-    descriptor_t descriptor;
     logic [2:0] slot;
     logic [2:0] leader;
     logic merging;
 
-    descriptor = beat_low;
     slot = 3'd0;
     leader = 3'd0;
     merging = 1'b0;
@@ -354,51 +355,27 @@ module atu_walker
     resolve = '0;
 
     context_read_next = 1'b0;
-    context_index_next = context_index;
-    context_slot_next = context_slot;
     cache_lookup_next = 1'b0;
-    cache_level_next = cache_level;
-    cache_ctx_next = cache_ctx;
-    cache_vpn_next = cache_vpn;
-    lookup_slot_next = lookup_slot;
     cache_fill_next = 1'b0;
-    cache_fill_level_next = cache_fill_level;
-    cache_fill_ctx_next = cache_fill_ctx;
-    cache_fill_vpn_next = cache_fill_vpn;
-    cache_fill_base_next = cache_fill_base;
     wm_arvalid_next = wm_arvalid;
     wm_arid_next = wm_arid;
     wm_araddr_next = wm_araddr;
     result_valid_next = 1'b0;
-    result_next = result;
     fault_valid_next = 1'b0;
-    fault_status_next = fault_status;
-    fault_level_next = fault_level;
-    fault_ctx_next = fault_ctx;
-    fault_vpn_next = fault_vpn;
 
     // start a new walk
     if (accept) begin
       slot = free_slot;
       walk_next[slot].state = WALK_NEW;
       walk_next[slot].old = sd_mark_old;
-      walk_next[slot].bank = walk_request[grant_bank].bank;
-      walk_next[slot].entry = walk_request[grant_bank].entry;
-      walk_next[slot].ctx = walk_request[grant_bank].ctx;
-      walk_next[slot].vpn = walk_request[grant_bank].vpn;
       walk_next[slot].level = 2'd1;
       walk_next[slot].status = STATUS_OK;
-      walk_next[slot].large_page = 1'b0;
-      walk_next[slot].peer = 8'd0;
-      walk_next[slot].pfn = 24'd0;
-      walk_next[slot].writable = 1'b0;
     end
 
     // context table answer
     if (context_stage2) begin
       slot = context_stage2_slot;
       if (context_valid) begin
-        walk_next[slot].base = context_base;
         walk_next[slot].state = WALK_LOOKUP2;
       end else begin
         walk_next[slot].status = STATUS_TRANSLATION_FAULT;
@@ -413,7 +390,6 @@ module atu_walker
       slot = lookup_stage2_slot;
       if (walk[slot].state == WALK_LOOKUP2_WAIT) begin
         if (cache_hit) begin
-          walk_next[slot].base = cache_base;
           walk_next[slot].level = 2'd3;
           walk_next[slot].state = WALK_ADDRESS;
           resolve[slot] = 1'b1;
@@ -422,7 +398,6 @@ module atu_walker
         end
       end else begin
         if (cache_hit) begin
-          walk_next[slot].base = cache_base;
           walk_next[slot].level = 2'd2;
         end
         walk_next[slot].state = WALK_ADDRESS;
@@ -432,34 +407,23 @@ module atu_walker
     // descriptor from the walk master
     if (beat_valid) begin
       slot = beat_id;
-      descriptor = beat_lane[slot] ? beat_high : beat_low;
       walk_next[slot].state = WALK_RESULT;
       resolve[slot] = (walk[slot].level != 2'd3);
       if (beat_resp != 2'd0) begin
         walk_next[slot].status = STATUS_BUS_ERROR;
-      end else if (!descriptor.valid) begin
+      end else if (!beat_descriptor.valid) begin
         walk_next[slot].status = STATUS_TRANSLATION_FAULT;
-      end else if (descriptor.table_pointer) begin
+      end else if (beat_descriptor.table_pointer) begin
         if (walk[slot].level == 2'd3) begin
           walk_next[slot].status = STATUS_TRANSLATION_FAULT;
         end else begin
-          walk_next[slot].base = descriptor.base;
           walk_next[slot].level = walk[slot].level + 2'd1;
           walk_next[slot].state = WALK_ADDRESS;
           resolve[slot] = (walk[slot].level == 2'd2);
           cache_fill_next = !walk[slot].old && !sd_mark_old;
-          cache_fill_level_next = (walk[slot].level == 2'd2);
-          cache_fill_ctx_next = walk[slot].ctx;
-          cache_fill_vpn_next = walk[slot].vpn[47:29];
-          cache_fill_base_next = descriptor.base;
         end
       end else if (walk[slot].level == 2'd1) begin
         walk_next[slot].status = STATUS_TRANSLATION_FAULT;
-      end else begin
-        walk_next[slot].large_page = (walk[slot].level == 2'd2);
-        walk_next[slot].peer = descriptor.peer;
-        walk_next[slot].pfn = descriptor.base[39:16];
-        walk_next[slot].writable = descriptor.writable;
       end
     end
 
@@ -473,7 +437,7 @@ module atu_walker
       walk_next[slot].state = WALK_ISSUE;
       wm_arvalid_next = 1'b1;
       wm_arid_next = slot;
-      wm_araddr_next = descriptor_address(walk[slot].level, walk[slot].base, walk[slot].vpn);
+      wm_araddr_next = descriptor_address(walk[slot].level, slot_base[slot], slot_request[slot].vpn);
     end
 
     // context table read
@@ -481,8 +445,6 @@ module atu_walker
       slot = context_pick;
       walk_next[slot].state = WALK_CONTEXT_WAIT;
       context_read_next = 1'b1;
-      context_index_next = walk[slot].ctx;
-      context_slot_next = slot;
     end
 
     // Issue no lookup in the cycle that carries a fill, because the walk
@@ -491,10 +453,6 @@ module atu_walker
       slot = lookup_pick;
       walk_next[slot].state = (walk[slot].state == WALK_LOOKUP2) ? WALK_LOOKUP2_WAIT : WALK_LOOKUP1_WAIT;
       cache_lookup_next = 1'b1;
-      cache_level_next = (walk[slot].state == WALK_LOOKUP2);
-      cache_ctx_next = walk[slot].ctx;
-      cache_vpn_next = walk[slot].vpn[47:29];
-      lookup_slot_next = slot;
     end
 
     // send one result
@@ -502,26 +460,7 @@ module atu_walker
       slot = result_pick;
       walk_next[slot].state = WALK_IDLE;
       result_valid_next = 1'b1;
-      result_next.bank = walk[slot].bank;
-      result_next.entry = walk[slot].entry;
-      result_next.status = walk[slot].status;
-      result_next.refill = !walk[slot].old && !sd_mark_old;
-      result_next.large_page = 1'b0;
-      result_next.peer = 8'd0;
-      result_next.pfn = 24'd0;
-      result_next.writable = 1'b0;
-      if (walk[slot].status == STATUS_OK) begin
-        result_next.large_page = walk[slot].large_page;
-        result_next.peer = walk[slot].peer;
-        result_next.pfn = walk[slot].large_page ? {walk[slot].pfn[39:29], walk[slot].vpn[28:16]} : walk[slot].pfn;
-        result_next.writable = walk[slot].writable;
-      end else begin
-        fault_valid_next = 1'b1;
-      end
-      fault_status_next = walk[slot].status;
-      fault_level_next = walk[slot].level;
-      fault_ctx_next = walk[slot].ctx;
-      fault_vpn_next = walk[slot].vpn;
+      fault_valid_next = (walk[slot].status != STATUS_OK);
     end
 
     // A new walk joins a walk of the same context and 512 MB region that has
@@ -529,8 +468,8 @@ module atu_walker
     if (new_walk) begin
       for (int other = WALKS - 1; other >= 0; other--) begin
         if (before_level2(walk[other].state, walk[other].level) && !walk[other].old
-            && (walk[other].ctx == walk[new_slot].ctx)
-            && (walk[other].vpn[47:29] == walk[new_slot].vpn[47:29])) begin
+            && (slot_request[other].ctx == slot_request[new_slot].ctx)
+            && (slot_request[other].vpn[47:29] == slot_request[new_slot].vpn[47:29])) begin
           merging = 1'b1;
           leader = 3'(other);
         end
@@ -544,15 +483,10 @@ module atu_walker
     // cycle after the leader has it, so the copy starts at flops.
     for (int index = 0; index < WALKS; index++) begin
       leader = walk[index].leader;
-      if ((walk[index].state == WALK_FOLLOW) && resolved[leader]) begin
+      if (following[index]) begin
         walk_next[index].state = walk[leader].state;
         walk_next[index].level = walk[leader].level;
-        walk_next[index].base = walk[leader].base;
         walk_next[index].status = walk[leader].status;
-        walk_next[index].large_page = walk[leader].large_page;
-        walk_next[index].peer = walk[leader].peer;
-        walk_next[index].pfn = walk[leader].pfn;
-        walk_next[index].writable = walk[leader].writable;
       end
     end
 
@@ -574,13 +508,91 @@ module atu_walker
 
   assign old_walks_next = (|old_active) || (accept && sd_mark_old) || (result_valid && !result.refill);
 
-  // walk slots
+  // walk slot state
   always_ff @(posedge clk) begin
     for (int index = 0; index < WALKS; index++) begin
       walk[index] <= walk_next[index];
       if (!rst_n) begin
         walk[index].state <= WALK_IDLE;
         walk[index].old <= 1'b0;
+      end
+    end
+  end
+
+  // slot data events
+  always_comb begin
+    for (int index = 0; index < WALKS; index++) begin
+      starting[index] = accept && free_slot == 3'(index);
+      following[index] = walk[index].state == WALK_FOLLOW && resolved[walk[index].leader];
+      base_load[index] = (context_stage2 && context_stage2_slot == 3'(index) && context_valid)
+                      || (lookup_stage2 && lookup_stage2_slot == 3'(index) && cache_hit)
+                      || (beat_pointer && beat_id == 3'(index))
+                      || following[index];
+      leaf_load[index] = starting[index] || (beat_leaf && beat_id == 3'(index)) || following[index];
+    end
+  end
+
+  // slot request
+  for (genvar i = 0; i < WALKS; i++) begin : g_request
+    logic request_clk;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (starting[i]),
+      .test_enable (scan_en),
+      .gclk        (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      slot_request[i] <= walk_request[grant_bank];
+    end
+  end
+
+  // slot table base
+  for (genvar i = 0; i < WALKS; i++) begin : g_base
+    logic base_clk;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (base_load[i]),
+      .test_enable (scan_en),
+      .gclk        (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      if (following[i]) begin
+        slot_base[i] <= slot_base[walk[i].leader];
+      end else if (beat_pointer && beat_id == 3'(i)) begin
+        slot_base[i] <= beat_descriptor.base;
+      end else if (lookup_stage2 && lookup_stage2_slot == 3'(i) && cache_hit) begin
+        slot_base[i] <= cache_base;
+      end else begin
+        slot_base[i] <= context_base;
+      end
+    end
+  end
+
+  // slot leaf
+  for (genvar i = 0; i < WALKS; i++) begin : g_leaf
+    logic leaf_clk;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (leaf_load[i]),
+      .test_enable (scan_en),
+      .gclk        (leaf_clk)
+    );
+
+    always_ff @(posedge leaf_clk) begin
+      if (following[i]) begin
+        slot_leaf[i] <= slot_leaf[walk[i].leader];
+      end else if (beat_leaf && beat_id == 3'(i)) begin
+        slot_leaf[i].large_page <= (walk[i].level == 2'd2);
+        slot_leaf[i].peer <= beat_descriptor.peer;
+        slot_leaf[i].pfn <= beat_descriptor.base[39:16];
+        slot_leaf[i].writable <= beat_descriptor.writable;
+      end else begin
+        slot_leaf[i] <= '0;
       end
     end
   end
@@ -626,57 +638,141 @@ module atu_walker
   end
 
   // registered outputs
+  // The read address stays on multiplexers, because it loads on wm_arready in the same cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       context_read <= 1'b0;
-      context_index <= 7'd0;
-      context_slot <= 3'd0;
       cache_lookup <= 1'b0;
-      cache_level <= 1'b0;
-      cache_ctx <= 7'd0;
-      cache_vpn <= '0;
-      lookup_slot <= 3'd0;
       cache_fill <= 1'b0;
-      cache_fill_level <= 1'b0;
-      cache_fill_ctx <= 7'd0;
-      cache_fill_vpn <= '0;
-      cache_fill_base <= '0;
       wm_arvalid <= 1'b0;
       wm_arid <= 3'd0;
       wm_araddr <= 48'd0;
       result_valid <= 1'b0;
-      result <= '0;
       fault_valid <= 1'b0;
-      fault_status <= 2'd0;
-      fault_level <= 2'd0;
-      fault_ctx <= 7'd0;
-      fault_vpn <= '0;
       old_walks <= 1'b0;
     end else begin
       context_read <= context_read_next;
-      context_index <= context_index_next;
-      context_slot <= context_slot_next;
       cache_lookup <= cache_lookup_next;
-      cache_level <= cache_level_next;
-      cache_ctx <= cache_ctx_next;
-      cache_vpn <= cache_vpn_next;
-      lookup_slot <= lookup_slot_next;
       cache_fill <= cache_fill_next;
-      cache_fill_level <= cache_fill_level_next;
-      cache_fill_ctx <= cache_fill_ctx_next;
-      cache_fill_vpn <= cache_fill_vpn_next;
-      cache_fill_base <= cache_fill_base_next;
       wm_arvalid <= wm_arvalid_next;
       wm_arid <= wm_arid_next;
       wm_araddr <= wm_araddr_next;
       result_valid <= result_valid_next;
-      result <= result_next;
       fault_valid <= fault_valid_next;
-      fault_status <= fault_status_next;
-      fault_level <= fault_level_next;
-      fault_ctx <= fault_ctx_next;
-      fault_vpn <= fault_vpn_next;
       old_walks <= old_walks_next;
+    end
+  end
+
+  // context table read
+  logic context_clk;
+
+  atu_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (context_read_next || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    if (!rst_n) begin
+      context_index <= 7'd0;
+      context_slot <= 3'd0;
+    end else begin
+      context_index <= slot_request[context_pick].ctx;
+      context_slot <= context_pick;
+    end
+  end
+
+  // walk cache lookup
+  logic lookup_clk;
+
+  atu_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (cache_lookup_next || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    if (!rst_n) begin
+      cache_level <= 1'b0;
+      cache_ctx <= 7'd0;
+      cache_vpn <= '0;
+      lookup_slot <= 3'd0;
+    end else begin
+      cache_level <= (walk[lookup_pick].state == WALK_LOOKUP2);
+      cache_ctx <= slot_request[lookup_pick].ctx;
+      cache_vpn <= slot_request[lookup_pick].vpn[47:29];
+      lookup_slot <= lookup_pick;
+    end
+  end
+
+  // walk cache fill
+  // The fill fields load with every table pointer, an old walk's included, as cache_fill alone says whether it is written.
+  logic fill_clk;
+
+  atu_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (beat_pointer || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    if (!rst_n) begin
+      cache_fill_level <= 1'b0;
+      cache_fill_ctx <= 7'd0;
+      cache_fill_vpn <= '0;
+      cache_fill_base <= '0;
+    end else begin
+      cache_fill_level <= (walk[beat_id].level == 2'd2);
+      cache_fill_ctx <= slot_request[beat_id].ctx;
+      cache_fill_vpn <= slot_request[beat_id].vpn[47:29];
+      cache_fill_base <= beat_descriptor.base;
+    end
+  end
+
+  // form the result
+  always_comb begin
+    result_next.bank = slot_request[result_pick].bank;
+    result_next.entry = slot_request[result_pick].entry;
+    result_next.status = walk[result_pick].status;
+    result_next.refill = !walk[result_pick].old && !sd_mark_old;
+    result_next.large_page = 1'b0;
+    result_next.peer = 8'd0;
+    result_next.pfn = 24'd0;
+    result_next.writable = 1'b0;
+    if (walk[result_pick].status == STATUS_OK) begin
+      result_next.large_page = slot_leaf[result_pick].large_page;
+      result_next.peer = slot_leaf[result_pick].peer;
+      result_next.pfn = slot_leaf[result_pick].large_page ? {slot_leaf[result_pick].pfn[39:29], slot_request[result_pick].vpn[28:16]} : slot_leaf[result_pick].pfn;
+      result_next.writable = slot_leaf[result_pick].writable;
+    end
+  end
+
+  // result and fault record
+  logic result_clk;
+
+  atu_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_valid_next || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!rst_n) begin
+      result <= '0;
+      fault_status <= 2'd0;
+      fault_level <= 2'd0;
+      fault_ctx <= 7'd0;
+      fault_vpn <= '0;
+    end else begin
+      result <= result_next;
+      fault_status <= walk[result_pick].status;
+      fault_level <= walk[result_pick].level;
+      fault_ctx <= slot_request[result_pick].ctx;
+      fault_vpn <= slot_request[result_pick].vpn;
     end
   end
 

@@ -26,8 +26,12 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: BANKS = %d, cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
   $banks $cell_area $macro_area $die_width $die_height $core_width $core_height [expr {100 * $utilization}]]
-if {abs($utilization - $target_utilization) > 0.01} {
-  puts "floorplan: utilization off the 62% target, so derive the outline in flow/settings.tcl again"
+# Stop on cells that no longer fit the fixed outline
+# The outline was sized at 62% for the ungated registers. Clock gating lowers
+# the cell area, so the utilization may fall below the target but never rise
+# more than one point above it.
+if {$utilization > $target_utilization + 0.01} {
+  puts "floorplan: utilization over the 62% target, so derive the outline in flow/settings.tcl again"
   exit 1
 }
 set area_file [open $build_dir/2_floorplan_area.txt w]

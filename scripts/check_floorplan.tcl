@@ -103,8 +103,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100 * ([dict get $synthesized synth_cell_area_um2] + $macro_area) / ([$core dx] * [$core dy] / $dbu / $dbu)}]
-if {abs($utilization - 62) > 1} {
-  fail [format "starting utilization %.2f%%, needs 62 +- 1" $utilization]
+if {$utilization > 63} {
+  fail [format "starting utilization %.2f%%, needs at most 63" $utilization]
 } else {
   pass [format "starting utilization %.2f%%" $utilization]
 }

@@ -478,13 +478,34 @@ module atu_miss_queue
     end
   end
 
+  atu_answer_t answer_data;
+  logic answer_refill;
+  logic answer_clk;
+
+  atu_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_load),
+    .test_enable (scan_en),
+    .gclk        (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    answer_data <= next_answer;
+    answer_port <= chosen_request.port;
+  end
+
+  // Keep the refill flag apart, because a shootdown clears it while the rest of the answer holds.
   always_ff @(posedge clk) begin
     if (answer_load) begin
-      answer <= next_answer;
-      answer_port <= chosen_request.port;
+      answer_refill <= next_answer.large_refill;
     end else if (sd_mark_old) begin
-      answer.large_refill <= 1'b0;
+      answer_refill <= 1'b0;
     end
+  end
+
+  always_comb begin
+    answer = answer_data;
+    answer.large_refill = answer_refill;
   end
 
 endmodule

@@ -268,6 +268,143 @@ at most 380 ps on ``core_clk`` and 450 ps on ``cfg_clk`` at the slow corner.
 The kit's views state no internal clock delay for either SRAM, so that delay
 is counted as zero.
 
+Register clock gating
+---------------------
+
+ASAP7 flops have an inverted output and no enable, so a register that holds
+its value needs a hold multiplexer in front of every bit. A register whose
+bits load under one shared enable takes its clock from its own
+``atu_clock_gate`` instead. The gate removes the multiplexers, and the clock
+pins behind it stop while the register holds.
+
+A group is gated when it is at least the break-even width. The gate
+(``ICGx1_ASAP7_75t_R``) is 0.262 um2 against 0.117 um2 for the ``AO32x1``
+that holds one bit, so a gate pays for itself in area from 3 bits. Its clock
+pin (2.06 fF) toggles every cycle, where a flop's clock pin is 0.45 fF, so a
+group that seldom loads saves clock power from 5 bits. The break-even width
+is therefore 5 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Group
+     - Bits
+     - Gates
+     - Enable
+   * - ``atu_port``
+     - large-page cache entry
+     - 46
+     - 12 a port
+     - refill of that entry
+   * - ``atu_port``
+     - response slot tag
+     - 8
+     - 16 a port
+     - the slot is the lowest free one
+   * - ``atu_port``
+     - stored response
+     - 50
+     - 16 a port
+     - a hit or a miss answer for that slot
+   * - ``atu_port``
+     - skid head, skid tail, issue register
+     - 62, 62, 64
+     - 3 a port
+     - the skid count and the issue advance
+   * - ``atu_port``
+     - large-page hit delay stage
+     - 54
+     - 6 a port
+     - the stage's valid input
+   * - ``atu_crossbar``
+     - bank request, hit result, miss answer
+     - 62, 54, 101
+     - 2, 4, 4
+     - the grant or the valid of the register
+   * - ``atu_tlb_bank``
+     - stage 3 request, stage 4, result
+     - 62, 103, 56
+     - 3 a bank
+     - the valid of the stage before
+   * - ``atu_tlb_bank``
+     - shootdown command copy, refill word, victim set and way, clear
+     - 41, 67, 15, 11, 16
+     - 5 a bank
+     - the stage flags of the invalidation and the refill
+   * - ``atu_miss_queue``
+     - entry request, entry result
+     - 65, 36
+     - 16 a bank
+     - allocation, and the capture of the walk result
+   * - ``atu_miss_queue``
+     - walk request, answer
+     - 44, 100
+     - 2 a bank
+     - the request and answer loads
+   * - ``atu_walker``
+     - walk slot request, table base, leaf
+     - 44, 32, 34
+     - 24
+     - the start of a walk and the registered read beat
+   * - ``atu_walker``
+     - context read, cache lookup, cache fill, result
+     - 10, 30, 59, 85
+     - 4
+     - the read, lookup, fill and result strobes
+   * - ``atu_walk_cache``, ``atu_context_table``
+     - lookup key, answer base, read index, read base, command read
+     - 27, 32, 7, 32, 32
+     - 5
+     - the lookup and read strobes
+   * - ``atu_shootdown``
+     - drain set
+     - 64
+     - 1
+     - the end of the invalidation
+   * - ``atu_cfg``
+     - context index, context base (two halves), command, clear index,
+       fault record, read data
+     - 7, 32, 41, 7, 43, 32
+     - 7
+     - the register's write decode, a finished context read, a fault or the
+       read address
+
+These registers stay on multiplexers:
+
+- The valid and pseudo-LRU bits, because a flash invalidation clears bits
+  that a fill sets in the same set, and the handshake state, the counters,
+  the round-robin pointers and the reset synchronizers.
+- Registers whose load depends on a port input in the same cycle: the
+  response data (``rq<p>_rsp_ready``), the shootdown command
+  (``sd_cmd_valid``), the AXI4-Lite address and write data registers (the
+  channel valids) and the walk-master address (``wm_arready``). Registering
+  the event first would change the handshake at the port.
+- The refill flag of a miss answer, which a shootdown clears while the rest
+  of the answer holds.
+
+A register that a reset clears has its gate enabled while that reset is
+asserted, so its clear is never held off by its own gate. An enable comes
+from flops or from logic after them, because the gate closes at its own
+clock edge, which arrives earlier than the flops' edge by the tree below the
+gate. The ``test_enable`` of every gate is ``scan_en``, so every chain flop is
+clocked while the chains shift. The gate's latch is no scan cell, and it
+holds a known value after the first low phase of its clock once its enable
+is known after reset. SRAM clock pins are never gated, since each macro has
+its own enable.
+
+The ``cfg_clk`` registers sit behind two gates in series, the divider and
+their own. They are balanced against ``core_clk`` like every other endpoint,
+and no timing exception is added. The gates are placed beside their groups
+and the tree is built through them. Skew and insertion delay count gated and
+ungated flops and the SRAM clock pins together, and the clock report lists
+every gate with its fanout and its enable slack.
+
+Each flop still drives an inverter where its value feeds another register, a
+port, an SRAM pin or logic that takes the true value. Synthesis keeps every
+register at the value of the RTL, since sign-off pairs registers with the
+RTL by name, and the flop's only output is the complement.
+
 Resets
 ------
 

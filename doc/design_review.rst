@@ -9,7 +9,9 @@ R1 to R9 come from the first review of the plan, rows S1 to S4 from a second
 reading of it, rows M1 onwards from the Murphi models, rows P1 to P8 from
 a review of the power grid of run 05, which replaced the plan's grid, and
 rows L1 to L4 from a reading of the release 1.1 floorplan, grid and
-specification against the kit's rules and the integration notes.
+specification against the kit's rules and the integration notes, and rows G1
+to G3 from a review of the register clock gating and the per-channel way
+compare of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +257,40 @@ specification against the kit's rules and the integration notes.
      - The four-bank figures are given as run 01's, not built again, and the
        256x64 macro's span (18.2 um) is stated.
      - text only
+   * - G1
+     - A page shootdown clears the valid flop of way 1 of set 5, and the
+       SRAM keeps the tag. A channel that compares its four ways on the tags
+       alone matches way 1 on a new request for that page and answers with
+       the frame that was shot down. After a refill of the page into way 0,
+       two ways match.
+     - high
+     - The set's four valid bits of each half, read with the set in the
+       cycle before, cross into the channel and qualify each way's match
+       before the select.
+     - the locked bench's shootdown runs; ``scripts/bench_directed.sh``
+       (``+test=g1``: page shootdown, lookup of that page, refill of it into
+       another way of the same half, second lookup), which must fail on the
+       RTL with the valid term taken out of the match
+       (``tests/cases/directed_unqualified_match.sh``)
+   * - G2
+     - One hit bit per half cannot name the way. The pseudo-LRU update and
+       the forwarding need the way number, and a context shootdown that
+       finds the context in ways 0 and 2 of one half cannot clear them by
+       name.
+     - medium
+     - Each channel returns four per-way match bits with the selected entry,
+       and its compare takes a mode that masks the page bits for a context
+       scan.
+     - the locked bench's conflict, shootdown and random runs with the
+       model; ``scripts/bench_directed.sh`` (``+test=g2``: context shootdown
+       over ways 0 and 2 of one half, the other context's page in way 1
+       kept); the mutants in the bank; the hit latency of 7 cycles in the
+       workload run
+   * - G3
+     - A four-bank derivative would put a second design and an outline that
+       no locked limit holds into the repository.
+     - medium
+     - The gated four-bank synthesis is reported as an estimate only. It
+       gives 111,042 cells, over the 110,000 that one sign-off level fits,
+       so the unit stays at two banks and no four-bank layout is built.
+     - the synthesis record of the four-bank count (``runs/r12_clock_gating.rst``)

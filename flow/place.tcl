@@ -23,8 +23,34 @@ set_routing_layers -signal [join $signal_layers -]
 # SDC holds by case analysis, are left to the tree and the scan stitch.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# Thin out the cells around the keep-out
+# The blockages are soft, so that only global placement reads them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set keepout_west [expr {$keepout_center_x - $keepout_size / 2}]
+set keepout_east [expr {$keepout_center_x + $keepout_size / 2}]
+set keepout_south [expr {$keepout_center_y - $keepout_size / 2}]
+set keepout_north [expr {$keepout_center_y + $keepout_size / 2}]
+set ring_boxes [list \
+  [list [expr {$keepout_west - $keepout_ring}] [expr {$keepout_south - $keepout_ring}] $keepout_west $keepout_north] \
+  [list $keepout_west [expr {$keepout_south - $keepout_ring}] $keepout_east $keepout_south] \
+  [list $keepout_east [expr {$keepout_south - $keepout_ring}] [expr {$keepout_east + $keepout_ring}] $keepout_north]]
+foreach box $ring_boxes {
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
+  $blockage setMaxDensity $keepout_ring_density
+  $blockage setSoft
+}
+puts "place: [llength $ring_boxes] soft blockages at $keepout_ring_density% around the keep-out"
+
 # Place timing-driven with ideal clocks
 global_placement -timing_driven -density $placement_density
+
+# Remove the ring's blockages, which only global placement reads
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # Split the SRAM inputs that span two channels
 # A bank's write data and address reach the eight SRAMs of both its pairs,

@@ -249,11 +249,20 @@ set scan_enable_fanout 32
 set signal_layers {M2 M7}
 set clock_wire_layer M5
 set signal_wire_layers {M3 M4}
-# The target density spreads the cells beyond the 63% that they need, so
-# that no spot of logic crowds the horizontal layers. At 0.70, global routing
-# ended one track over on 33 edges, 23 of them over logic spread across the
-# die; at 0.65 none is left over logic (run 11).
-set placement_density 0.65
+# The target density spreads the cells beyond what they need, so that no
+# spot of logic crowds the horizontal layers. With the ungated registers at
+# 0.70, global routing ended one track over on 33 edges, 23 of them over
+# logic; 0.65 left none over logic (run 11). The gated registers lose the
+# hold multiplexers that tied them to their control, drift toward their data
+# and meet in the middle band, where 0.65 left 195 edges over and 0.55 left
+# 40 (run 12).
+set placement_density 0.55
+# Every east-west route of the middle band passes south of the keep-out or
+# through the strip gap north of it, so a ring around its west, south and
+# east sides is held to 40% of cells by a soft blockage. With a ring of
+# 12 um, 29 edges were left over (run 12).
+set keepout_ring 12.0
+set keepout_ring_density 40
 # A bank's SRAM write data and address, which reach both its channels, get
 # a buffer in each.
 set sram_split_buffer BUFx4_ASAP7_75t_R

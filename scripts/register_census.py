@@ -6,7 +6,9 @@ them, the inverters behind them and the clock gates.
 
 A hold multiplexer is the cell that drives a flop's D pin and reads that
 flop's own output, directly or through one inverter. An output inverter is
-an inverter whose input is a flop's QN pin.
+an inverter whose input is a flop's QN pin. Each output inverter is
+counted once, by the first of these that it feeds: its own flop's hold
+multiplexer, a register, an SRAM pin, an output port, other logic.
 """
 
 import re
@@ -76,15 +78,41 @@ def main():
             sources = set(inputs) | {through_inverter(net) for net in inputs}
             if output in sources:
                 counts["hold_multiplexers"] += 1
+    # sort the output inverters by what they feed
+    readers = {}
     for master, name, connections in cells:
-        if INVERTER.match(master):
-            source = driver.get(connections.get("A", ""))
-            if source and FLOP.match(source[0]):
-                counts["output_inverters"] += 1
-        if INVERTER.match(master):
-            counts["inverters"] += 1
+        for pin, net in connections.items():
+            if pin not in OUTPUT_PINS:
+                readers.setdefault(net, []).append((master, name, pin))
+    for master, name, connections in cells:
+        if not INVERTER.match(master):
+            continue
+        counts["inverters"] += 1
+        source = driver.get(connections.get("A", ""))
+        if not source or not FLOP.match(source[0]):
+            continue
+        counts["output_inverters"] += 1
+        loads = readers.get(connections.get("Y", ""), [])
+        kinds = set()
+        for load_master, load_name, load_pin in loads:
+            if FLOP.match(load_master):
+                kinds.add("register")
+            elif load_master.startswith("fakeram"):
+                kinds.add("sram")
+            elif source[1] in {reader[1] for reader in readers.get(by_name[load_name][2].get("Y", ""), [])}:
+                kinds.add("own_hold")
+            else:
+                kinds.add("logic")
+        if not loads:
+            kinds.add("port")
+        for kind in ("own_hold", "register", "sram", "port", "logic"):
+            if kind in kinds:
+                counts[f"output_inverters_to_{kind}"] += 1
+                break
     counts["cells"] = len(cells)
-    for key in ("cells", "registers", "hold_multiplexers", "inverters", "output_inverters", "clock_gates"):
+    keys = ["cells", "registers", "hold_multiplexers", "inverters", "output_inverters"]
+    keys += [f"output_inverters_to_{kind}" for kind in ("own_hold", "register", "sram", "port", "logic")]
+    for key in keys + ["clock_gates"]:
         print(f"FIGURE {key} {counts[key]}")
 
 

@@ -133,6 +133,18 @@ foreach {net groups} $split_nets {
 }
 puts "place: [expr {[llength $split_nets] / 2}] SRAM input nets split into $split_buffers channel buffers"
 
+# Keep the split through the repairs
+# The repairs would otherwise rebuild each net as one tree that crosses the
+# SRAM columns again. Hold buffers go ahead of the split buffers instead.
+set kept 0
+foreach inst [$block getInsts] {
+  if {![string match sram_split* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+  incr kept
+}
+puts "place: $kept channel buffers and their nets kept from the repairs"
+
 # Report the placement
 estimate_parasitics -placement
 report_worst_slack -max

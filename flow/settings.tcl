@@ -250,12 +250,13 @@ set signal_layers {M2 M7}
 set clock_wire_layer M5
 set signal_wire_layers {M3 M4}
 # The target density spreads the cells beyond what they need, so that no
-# spot of logic crowds the horizontal layers. With the ungated registers at
-# 0.70, global routing ended one track over on 33 edges, 23 of them over
-# logic; 0.65 left none over logic (run 11). The gated registers lose the
-# hold multiplexers that tied them to their control, drift toward their data
-# and meet in the middle band, where 0.65 left 195 edges over and 0.55 left
-# 40 (run 12).
+# spot of logic crowds the horizontal layers. With the ungated registers,
+# 0.70 left 33 edges over at global routing and 0.65 left 10 (run 11). The
+# gated registers lose the hold multiplexers that tied them to their
+# control, drift toward their data and meet in the middle band, where 0.65
+# left 195 edges over (run 12). The placer raises a target of 0.55 to 0.57,
+# which left 40 there, and 23 with the ring below and the channel buffers
+# kept. Its own uniform setting took 0.578 and left 37.
 set placement_density 0.55
 # Every east-west route of the middle band passes south of the keep-out or
 # through the strip gap north of it, so a ring around its west, south and
@@ -264,7 +265,8 @@ set placement_density 0.55
 set keepout_ring 12.0
 set keepout_ring_density 40
 # A bank's SRAM write data and address, which reach both its channels, get
-# a buffer in each.
+# a buffer in each. The repairs keep these buffers and their nets, since they
+# rebuilt them as single trees across the SRAM columns (run 12).
 set sram_split_buffer BUFx4_ASAP7_75t_R
 set sram_split_pins {wd_in* addr_in*}
 

@@ -37,7 +37,8 @@ Units
    * - ``atu_tlb_bank``
      - BANKS
      - 8 ways x 128 sets, one 128x64 SRAM a way, valid and tree pseudo-LRU
-       bits in flops, 8-way compare, refill, invalidation scan
+       bits in flops, a 4-way compare (``atu_way_compare``) in each of its
+       two channels, refill, invalidation scan
    * - ``atu_miss_queue``
      - BANKS
      - 8 entries, one request each; misses to one page share one walk
@@ -80,6 +81,11 @@ ASAP7 flops have an inverted output only and no enable, so each of the
 25,600 registers at 4 banks brings an inverter and a hold multiplexer. At 2
 banks the unit serves two translations a cycle on conflict-free hits, as
 the requirements state for that size, instead of four.
+
+Register clock gating (release 1.3) takes 77,150 cells at 2 banks. The same
+RTL and settings give 111,042 cells at 4 banks (16,712 um2 of cells, 366
+clock gates), still over the 110,000 that one sign-off level fits, so the
+unit stays at 2 banks.
 
 Entries
 -------
@@ -507,8 +513,9 @@ Macro placement
 The macros stand in two strips, two macros high, at the north and south
 core edges. The north strip holds bank 0 and the south strip bank 1. Each
 bank is two rows of four ways, in two facing pairs a row (pins toward a
-channel that holds the way compare), and neighbouring pairs abut back to
-back. The bank stands at the west edge, next to the ports. A walk-cache
+channel), and neighbouring pairs abut back to back. Ways 0 to 3 form the
+west pair of a bank and ways 4 to 7 the east pair, so that each channel
+holds the compare of the four ways whose pins face it. The bank stands at the west edge, next to the ports. A walk-cache
 pair stands at the east edge of each strip, next to the walker, and the
 context table stands at the east end of the middle band, 8.64 um in from
 the east edge.
@@ -521,19 +528,22 @@ four SRAMs of a pair leave near the middle of the strip. Both walk-cache
 pairs keep MY and R0. Flipped, the south pair would read toward the walker,
 but its clock pins would lie at the core edge, far from any register leaf
 of the clock tree, and the long leaf wires broke the clock slew limit.
-The way compare joins the read data of a bank's two pairs across the two
-SRAM columns between their channels, where only M6 runs east to west over
-the macros. The two rows of a strip therefore stand 2.184 um apart, a
-routing channel with no row in it at the height where the compare's wires
-cross: the two macro halos of 1.08 um, plus 24 nm, since a flipped macro
-stands half an M4 track off the grid of an unflipped one to keep its pins
-on the tracks.
+Each channel compares its four ways in the cycle after the read, with the
+set's four valid bits of that half read with the set, and returns four
+match bits and the selected peer, frame and writable bit (37 bits). Only
+these cross the SRAM columns to the bank control, where only M6 runs east
+to west over the macros, in place of the 256 read-data bits of four ways
+that crossed to one 8-way compare up to release 1.2. The two rows of a
+strip stand 2.184 um apart, a routing channel with no row in it at the
+height where those wires cross: the two macro halos of 1.08 um, plus 24 nm,
+since a flipped macro stands half an M4 track off the grid of an unflipped
+one to keep its pins on the tracks.
 
 The keep-out reaches into the north strip. The bank therefore ends 7 um
 short of the keep-out, which sets each facing pair to 49.4 um and the
 channels to 15.98 um, and the north strip has an 88 um gap around the
 keep-out. The south strip uses the same columns. A channel of 16 um holds
-the 8-way compare of a pair and about five hold buffers for each SRAM
+the 4-way compare of a pair and about five hold buffers for each SRAM
 input. The floorplan check holds the channels to at least 15 um. Rows stop
 2.16 um short of the keep-out, which leaves its corners to the routes that
 turn around it.
@@ -545,13 +555,15 @@ crossing there on M6 overflowed the global route. After global placement
 each such net gets a buffer in each channel, at the inner row's pins, so
 that the bits cross in the middle band and run down the channels (run 10).
 
-Global placement aims at a density of 0.65, while the cells need 63.3% of
-the free area. At 0.70 the placer packed the logic tighter than that in
-spots, and global routing ended one track over on 24 edges over logic. At
-0.65 none is left there (run 11). The 10 edges that remain lie on M6 over
-the bank SRAMs, which block M1 to M4, where the read data of the ways
-facing a bank's west channel cross to the way compare in the east
-channel.
+Global placement aims at a density of 0.55. The gated registers have no
+hold multiplexer to tie them to their control logic, so they settle nearer
+their data and meet in the middle band, whose east-west routes pass south
+of the keep-out or through the strip gap north of it. A soft blockage holds
+a 12 um ring around the keep-out's west, south and east sides to 40% of
+cells during global placement and is removed after it. At 0.65 without the
+ring, global routing ended 195 tracks over, at 0.55 with it 26 (run 12).
+None of them lies over the bank SRAMs, where the channel compare took away
+the read data that crossed them.
 
 The middle band holds, from west to east, the ports (port 0 at the north),
 the crossbar, the bank control beside each bank, the shootdown engine, and

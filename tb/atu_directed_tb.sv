@@ -1,4 +1,4 @@
-// Directed shootdown testbench
+// Directed testbench
 
 `timescale 1ns/1ps
 
@@ -192,6 +192,7 @@ module atu_directed_tb;
   } read_t;
 
   longint accepted_edge[4];
+  int accepted_on[4];
   int accepted_count;
   response_t responses[4][$];
   int response_count;
@@ -219,6 +220,7 @@ module atu_directed_tb;
       for (int p = 0; p < 4; p++) begin
         if (req_valid[p] && req_ready[p] === 1'b1) begin
           accepted_edge[p] = edges;
+          accepted_on[p]++;
           accepted_count++;
         end
         if (rsp_valid[p] === 1'b1 && rsp_ready[p]) begin
@@ -724,6 +726,253 @@ module atu_directed_tb;
     lookup(2, shot, third, 1'b0, "way 2 hits its new frame", 1'b1, old_third);
   endtask
 
+  // tag bit VA[41] in way 7
+  task automatic test_way7_tag();
+    bit [6:0] ctx;
+    bit [47:0] fill[7];
+    bit [47:0] high;
+    bit [47:0] low;
+    ctx = 7'd6;
+    for (int way = 0; way < 7; way++) begin
+      fill[way] = page(19'h06201, 5'(way), 9, 0, 16'h0100);
+    end
+    high = page(19'h07201, 5'd7, 9, 0, 16'h0200);
+    low = page(19'h06201, 5'd7, 9, 0, 16'h0200);
+    program_context(ctx);
+    for (int way = 0; way < 7; way++) begin
+      model.map_small(ctx, fill[way], 8'h40 + 8'(way), 24'h50_0000 + 24'(way), 1'b1);
+    end
+    model.map_small(ctx, high, 8'h47, 24'h51_0700, 1'b1);
+    model.map_small(ctx, low, 8'h48, 24'h52_0800, 1'b0);
+    csr_write(REG_CTRL, 32'd1);
+    model.walk_enable = 1'b1;
+
+    // fill ways 0 to 7 of bank 0 set 9
+    for (int way = 0; way < 7; way++) begin
+      lookup(way % 4, ctx, fill[way], 1'b1, $sformatf("fill way %0d", way));
+    end
+    lookup(3, ctx, high, 1'b1, "fill way 7 with VA[41] set");
+
+    // The two pages differ only in VA[41], so each must keep its own way.
+    lookup(1, ctx, high, 1'b0, "VA[41] set hits way 7");
+    lookup(2, ctx, low, 1'b1, "VA[41] clear walks");
+    lookup(0, ctx, high, 1'b0, "VA[41] set still hits");
+    lookup(3, ctx, low, 1'b0, "VA[41] clear hits its own way");
+  endtask
+
+  // page shootdown on VA[33]
+  task automatic test_shootdown_va33();
+    bit [6:0] ctx;
+    bit [47:0] shot;
+    bit [47:0] kept;
+    outcome_t old;
+    ctx = 7'd7;
+    shot = page(19'h06211, 5'd3, 21, 0, 16'h0440);
+    kept = page(19'h06201, 5'd3, 21, 0, 16'h0880);
+    program_context(ctx);
+    model.map_small(ctx, shot, 8'h61, 24'h60_0100, 1'b1);
+    model.map_small(ctx, kept, 8'h62, 24'h60_0200, 1'b1);
+    csr_write(REG_CTRL, 32'd1);
+    model.walk_enable = 1'b1;
+
+    // fill two ways of bank 0 set 21 with pages that differ only in VA[33]
+    lookup(0, ctx, shot, 1'b1, "fill VA[33] set");
+    lookup(1, ctx, kept, 1'b1, "fill VA[33] clear");
+    lookup(2, ctx, shot, 1'b0, "VA[33] set hits");
+    lookup(3, ctx, kept, 1'b0, "VA[33] clear hits");
+
+    // remap the page with VA[33] set and shoot it down
+    old = model.translate(1'b0, ctx, shot);
+    model.map_small(ctx, shot, 8'h63, 24'h60_0300, 1'b1);
+    shootdown(KIND_PAGE, ctx, shot, "page shootdown of VA[33] set");
+    lookup(0, ctx, shot, 1'b1, "VA[33] set walks to its new frame", 1'b1, old);
+    lookup(1, ctx, kept, 1'b0, "VA[33] clear survives");
+    lookup(2, ctx, shot, 1'b0, "VA[33] set hits its new frame", 1'b1, old);
+  endtask
+
+  // pseudo-LRU after a refill into a freed way
+  task automatic test_refill_lru();
+    bit [6:0] ctx;
+    bit [47:0] fill[8];
+    bit [47:0] first;
+    bit [47:0] second;
+    ctx = 7'd8;
+    for (int way = 0; way < 8; way++) begin
+      fill[way] = page(19'h06201, 5'(way), 118, 1, 16'h0010);
+    end
+    first = page(19'h06201, 5'd8, 118, 1, 16'h0020);
+    second = page(19'h06201, 5'd9, 118, 1, 16'h0030);
+    program_context(ctx);
+    for (int way = 0; way < 8; way++) begin
+      model.map_small(ctx, fill[way], 8'h70 + 8'(way), 24'h70_0000 + 24'(way), 1'b1);
+    end
+    model.map_small(ctx, first, 8'h78, 24'h70_0800, 1'b1);
+    model.map_small(ctx, second, 8'h79, 24'h70_0900, 1'b1);
+    csr_write(REG_CTRL, 32'd1);
+    model.walk_enable = 1'b1;
+
+    // Fill ways 0 to 7 of bank 1 set 118 in order and nothing else, so every tree node points towards way 0.
+    for (int way = 0; way < 8; way++) begin
+      lookup(way % 4, ctx, fill[way], 1'b1, $sformatf("fill way %0d", way));
+    end
+
+    // The refill of way 0 turns the tree towards way 4, so the next refill must evict way 4 and keep way 0.
+    shootdown(KIND_PAGE, ctx, fill[0], "page shootdown of way 0");
+    lookup(1, ctx, first, 1'b1, "refill way 0");
+    lookup(2, ctx, second, 1'b1, "refill evicts way 4");
+    lookup(3, ctx, first, 1'b0, "refilled way 0 still hits");
+    lookup(0, ctx, fill[5], 1'b0, "way 5 still hits");
+    lookup(1, ctx, fill[4], 1'b1, "evicted way 4 walks");
+  endtask
+
+  // walk-cache pointers after a shootdown
+  task automatic test_walk_cache();
+    bit [6:0] ctx;
+    bit [47:0] pages[4];
+    bit [47:0] pointer_address;
+    outcome_t old[4];
+    ctx = 7'd12;
+
+    // Give the four regions VA[36:29] equal to {VA[47:42], 2'b11}, so that their level-2 pointers and the shared
+    // level-1 pointer fall in one walk-cache set and fill all of its ways.
+    for (int i = 0; i < 4; i++) begin
+      pages[i] = page({6'h03, 5'(i + 1), 6'h03, 2'b11}, 5'(i), 30 + i, i % 2, 16'h0c00);
+    end
+    program_context(ctx);
+    for (int i = 0; i < 4; i++) begin
+      model.map_small(ctx, pages[i], 8'h80 + 8'(i), 24'h80_0000 + 24'(i), 1'b1);
+    end
+    csr_write(REG_CTRL, 32'd1);
+    model.walk_enable = 1'b1;
+
+    // fill the walk cache
+    for (int i = 0; i < 4; i++) begin
+      lookup(i, ctx, pages[i], 1'b1, $sformatf("walk region %0d", i));
+    end
+
+    // shoot the context down and move each region to a new level-3 table
+    for (int i = 0; i < 4; i++) begin
+      old[i] = model.translate(1'b0, ctx, pages[i]);
+    end
+    shootdown(KIND_CONTEXT, ctx, 48'd0, "context shootdown");
+    for (int i = 0; i < 4; i++) begin
+      pointer_address = model.descriptor_address(2, model.table_at(ctx, pages[i], 2), pages[i]);
+      model.write_word(pointer_address, model.pointer(model.new_table()));
+      model.map_small(ctx, pages[i], 8'h90 + 8'(i), 24'h90_0000 + 24'(i), 1'b1);
+    end
+
+    // every walk must read the new pointers
+    for (int i = 0; i < 4; i++) begin
+      lookup(3 - i, ctx, pages[i], 1'b1, $sformatf("region %0d walks its new table", i), 1'b1, old[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      lookup(i, ctx, pages[i], 1'b0, $sformatf("region %0d hits its new frame", i), 1'b1, old[i]);
+    end
+  endtask
+
+  // Offer a request with a new tag after each transfer, and drop valid only once total are taken.
+  task automatic send_until(int port, bit [6:0] ctx, bit [47:0] va, bit [7:0] first_tag, int total, int limit_edges);
+    int waited;
+    waited = 0;
+    while (accepted_on[port] < total && waited < limit_edges) begin
+      req_valid[port] = 1'b1;
+      req_data[port] = {1'b0, first_tag + 8'(accepted_on[port]), ctx, va};
+      @(negedge core_clk);
+      waited++;
+    end
+    if (accepted_on[port] >= total) begin
+      req_valid[port] = 1'b0;
+      req_data[port] = '0;
+    end
+  endtask
+
+  // response slots of one port
+  task automatic fill_slots(int port, bit [6:0] ctx, bit [47:0] va, string label);
+    localparam int SLOTS = 16;
+    localparam int TOTAL = 20;
+    outcome_t expected;
+    bit [7:0] first_tag;
+    bit [7:0] tag;
+    int seen[bit [7:0]];
+    int waited;
+    expected = model.translate(1'b0, ctx, va);
+    first_tag = next_tag;
+
+    // hold the responses back and offer more requests than slots
+    @(negedge core_clk);
+    rsp_ready[port] = 1'b0;
+    accepted_on[port] = 0;
+    responses[port].delete();
+    send_until(port, ctx, va, first_tag, TOTAL, 80);
+    if (accepted_on[port] != SLOTS) begin
+      fail($sformatf("%s: port %0d took %0d requests with its responses held, expected %0d", label, port,
+                     accepted_on[port], SLOTS));
+    end
+    $display("[%0d] %s: port %0d took %0d requests with its responses held", edges, label, port, accepted_on[port]);
+
+    // release the responses and send the rest
+    rsp_ready[port] = 1'b1;
+    send_until(port, ctx, va, first_tag, TOTAL, 200);
+    if (accepted_on[port] != TOTAL) begin
+      fail($sformatf("%s: port %0d took %0d of %0d requests after its responses were released", label, port,
+                     accepted_on[port], TOTAL));
+    end
+    req_valid[port] = 1'b0;
+    req_data[port] = '0;
+    next_tag = first_tag + 8'(accepted_on[port]);
+    waited = 0;
+    while (responses[port].size() < accepted_on[port] && waited < 500) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    wait_edges(QUIET_EDGES);
+
+    // check every answer by its tag
+    if (responses[port].size() != accepted_on[port]) begin
+      fail($sformatf("%s: %0d responses to %0d requests", label, responses[port].size(), accepted_on[port]));
+    end
+    foreach (responses[port][i]) begin
+      tag = responses[port][i].word[55:48];
+      if (tag - first_tag >= 8'(accepted_on[port])) begin
+        fail($sformatf("%s: response with tag %02h that was never sent", label, tag));
+      end
+      seen[tag] = seen.exists(tag) ? seen[tag] + 1 : 1;
+      if (responses[port][i].word[57:56] != expected.status || responses[port][i].word[47:40] != expected.peer
+          || responses[port][i].word[39:0] != expected.pa) begin
+        fail($sformatf("%s: tag %02h got %s, expected %s", label, tag,
+                       outcome_text(responses[port][i].word[57:56], responses[port][i].word[47:40],
+                                    responses[port][i].word[39:0]),
+                       outcome_text(expected.status, expected.peer, expected.pa)));
+      end
+    end
+    foreach (seen[t]) begin
+      if (seen[t] != 1) begin
+        fail($sformatf("%s: tag %02h answered %0d times", label, t, seen[t]));
+      end
+    end
+    $display("[%0d] %s: %0d requests, %0d responses, %0d tags", edges, label, accepted_on[port],
+             responses[port].size(), seen.size());
+    responses[port].delete();
+  endtask
+
+  // sixteen response slots a port
+  task automatic test_slots();
+    bit [6:0] ctx;
+    bit [47:0] va;
+    ctx = 7'd3;
+    va = page(19'h06201, 5'd1, 50, 1, 16'h2220);
+    program_context(ctx);
+    model.map_small(ctx, va, 8'ha1, 24'ha0_0100, 1'b1);
+    csr_write(REG_CTRL, 32'd1);
+    model.walk_enable = 1'b1;
+    lookup(0, ctx, va, 1'b1, "fill the page");
+
+    // hits wait in the slots while the response is held
+    for (int port = 0; port < 4; port++) begin
+      fill_slots(port, ctx, va, $sformatf("port %0d slots", port));
+    end
+  endtask
+
   function automatic void finish_run();
     int channel_total;
     finished = 1'b1;
@@ -763,6 +1012,11 @@ module atu_directed_tb;
     case (test_name)
       "g1": test_g1();
       "g2": test_g2();
+      "way7_tag": test_way7_tag();
+      "shootdown_va33": test_shootdown_va33();
+      "refill_lru": test_refill_lru();
+      "walk_cache": test_walk_cache();
+      "slots": test_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_edges(QUIET_EDGES);

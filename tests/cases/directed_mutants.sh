@@ -1,0 +1,103 @@
+#!/usr/bin/env bash
+# Directed testbench against single-bit mutants
+# usage: tests/cases/directed_mutants.sh [NUMBER ...]
+set -u
+cd "$(dirname "$0")/../.."
+work=build/directed-mutants
+rm -rf "$work"
+mkdir -p "$work"
+
+# Replace one exact text in a file of the copy, and stop if it is not there exactly once.
+edit() {
+  local file=$1 from=$2 to=$3 count
+  count=$(FROM="$from" perl -0777 -ne '$n = () = /\Q$ENV{FROM}\E/g; print $n' "$file")
+  if [ "$count" != 1 ]; then
+    echo "directed_mutants: '$from' found $count times in $(basename "$file"), expected once"
+    echo "directed_mutants: the RTL has changed, so update the edit"
+    exit 1
+  fi
+  FROM="$from" TO="$to" perl -0777 -i -pe 's/\Q$ENV{FROM}\E/$ENV{TO}/' "$file"
+  echo "  $(basename "$file"): $to"
+}
+
+# Apply mutant NUMBER to a fresh copy of rtl/.
+apply() {
+  local rtl=$1
+  case $2 in
+    8)
+      edit "$rtl/atu_walk_cache.sv" "pending_valid <= '0;" "pending_valid <= 4'b0100;"
+      edit "$rtl/atu_walk_cache.sv" "pending_valid <= valid[lookup_set] & {CACHE_WAYS{~clear}};" \
+        "pending_valid <= (valid[lookup_set] & {CACHE_WAYS{~clear}}) | 4'b0100;"
+      ;;
+    9)
+      edit "$rtl/atu_tlb_bank.sv" ".way_data          (sram_data[4 * half +: 4])," \
+        ".way_data          (BANK_INDEX == 0 && half == 1 ? sram_data[4 * half +: 4] & ~(256'd1 << 242) : sram_data[4 * half +: 4]),"
+      ;;
+    29)
+      edit "$rtl/atu_tlb_bank.sv" "command_vpn <= sd_command.vpn[47:24];" \
+        "command_vpn <= sd_command.vpn[47:24] & ~(BANK_INDEX == 0 ? 24'h000200 : 24'h000000);"
+      ;;
+    93)
+      edit "$rtl/atu_port.sv" "(free_any && !accept)" "(free_any && (PORT_INDEX == 3 ? accept : !accept))"
+      ;;
+    111)
+      edit "$rtl/atu_tlb_bank.sv" "if (do_write && do_set == 7'(set)) begin" \
+        "if (do_write && (do_set == 7'(set) && !(BANK_INDEX == 1 && set == 118))) begin"
+      ;;
+  esac
+}
+
+# mutant, test and place
+declare -A test_of=(
+  [8]=walk_cache
+  [9]=way7_tag
+  [29]=shootdown_va33
+  [93]=slots
+  [111]=refill_lru
+)
+declare -A place_of=(
+  [8]="walk cache pending_valid[2] stuck at 1"
+  [9]="bank 0 way 7 tag bit VA[41] read as 0"
+  [29]="bank 0 page shootdown address bit VA[33] stuck at 0"
+  [93]="port 3 slot_room with accept inverted"
+  [111]="bank 1 set 118 refill leaves the pseudo-LRU bits"
+)
+mutants=${*:-8 9 29 93 111}
+
+# Run the test of each mutant on its own copy
+declare -A verdict
+for number in $mutants; do
+  if [ -z "${test_of[$number]:-}" ]; then
+    echo "directed_mutants: no test for mutant $number"
+    exit 1
+  fi
+  echo "mutant $number: ${place_of[$number]}, test ${test_of[$number]}"
+  copy="$work/$number"
+  mkdir -p "$copy"
+  cp -r rtl "$copy/rtl"
+  apply "$copy/rtl" "$number"
+  start=$SECONDS
+  RTL_DIR="$copy/rtl" DIRECTED_WORK="$copy/bench" scripts/bench_directed.sh "${test_of[$number]}" \
+    > "$copy/bench.log" 2>&1
+  status=$?
+  grep -E '^BENCH' "$copy/bench.log" | head -2 | sed 's/^/  /'
+  case $status in
+    0) verdict[$number]=missed ;;
+    1) verdict[$number]=caught ;;
+    *) verdict[$number]="missed (the copy did not build)" ;;
+  esac
+  echo "  ${verdict[$number]} in $((SECONDS - start)) s"
+done
+
+# summary
+missed=0
+echo "directed_mutants:"
+for number in $mutants; do
+  printf '  %-4s %-16s %s\n' "$number" "${test_of[$number]}" "${verdict[$number]}"
+  [ "${verdict[$number]}" = caught ] || missed=$((missed + 1))
+done
+if [ $missed -gt 0 ]; then
+  echo "directed_mutants: $missed missed"
+  exit 1
+fi
+echo "directed_mutants: all caught"

@@ -78,7 +78,7 @@ module atu_directed_tb;
   wire cfg_clk_phase;
   wire [15:0] scan_out;
 
-  atu #(.BANKS(BANKS)) dut (
+  atu dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .cfg_rst_n     (cfg_rst_n),

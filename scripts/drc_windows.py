@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+# DRC windows drawn by sign-off
+# usage: $PYTHON_EXE scripts/drc_windows.py SIGNOFF_OUT...
+"""Count the distinct windows of the die that one or more sign-off DRC draws
+checked. Each draw leaves its clips as drc/window*.gds. A clip is one
+window of the 24 x 15 grid plus a halo, so the centre of its widest via
+layer names the window. A clip with no via, as in the keep-out, is placed
+by its small shapes.
+"""
+
+import glob
+import os
+import sys
+
+import klayout.db as db
+
+DIE_WIDTH, DIE_HEIGHT, COLUMNS, ROWS = 237.6, 149.04, 24, 15
+VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)
+
+
+def fail(reason):
+    print(f"FAIL: {reason}")
+    sys.exit(1)
+
+
+def window_of(path):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    box = db.DBox()
+    for layer in VIA_LAYERS:
+        index = layout.find_layer(layer, 0)
+        if index is None:
+            continue
+        found = top.dbbox_per_layer(index)
+        if not found.empty() and (box.empty() or found.area() > box.area()):
+            box = found
+    if box.empty():
+        for index in layout.layer_indexes():
+            found = top.dbbox_per_layer(index)
+            if not found.empty() and found.width() < 12 and found.height() < 12:
+                box = box + found
+    if box.empty() or box.width() > 12 or box.height() > 12:
+        fail(f"no window found in {path}")
+    centre = box.center()
+    return int(centre.x // (DIE_WIDTH / COLUMNS)), int(centre.y // (DIE_HEIGHT / ROWS))
+
+
+def main():
+    if len(sys.argv) < 2:
+        fail("usage: scripts/drc_windows.py SIGNOFF_OUT...")
+    seen = set()
+    for folder in sys.argv[1:]:
+        clips = glob.glob(os.path.join(folder, "drc", "window*.gds"))
+        if not clips:
+            fail(f"no DRC clips in {folder}")
+        windows = {window_of(clip) for clip in clips}
+        print(f"drc_windows: {folder} {len(windows)} windows")
+        seen |= windows
+    print(f"FIGURE drc_windows_checked {len(seen)}")
+    print(f"FIGURE drc_windows_total {COLUMNS * ROWS}")
+
+
+if __name__ == "__main__":
+    main()

@@ -291,6 +291,6 @@ compare of release 1.3.
        no locked limit holds into the repository.
      - medium
      - The gated four-bank synthesis is reported as an estimate only. It
-       gives 111,042 cells, over the 110,000 that one sign-off level fits,
+       gives 110,029 cells, over the 110,000 that one sign-off level fits,
        so the unit stays at two banks and no four-bank layout is built.
      - the synthesis record of the four-bank count (``runs/r12_clock_gating.rst``)

@@ -82,10 +82,11 @@ ASAP7 flops have an inverted output only and no enable, so each of the
 banks the unit serves two translations a cycle on conflict-free hits, as
 the requirements state for that size, instead of four.
 
-Register clock gating (release 1.3) takes 77,150 cells at 2 banks. The same
-RTL and settings give 111,042 cells at 4 banks (16,712 um2 of cells, 366
-clock gates), still over the 110,000 that one sign-off level fits, so the
-unit stays at 2 banks.
+With register clock gating (release 1.3), synthesis gives 77,150 cells at
+2 banks. The same RTL and settings give 110,029 cells at 4 banks (16,621 um2
+of cells, 26,280 registers, 370 clock gates), still over the 110,000 that
+one sign-off level fits, before the clock tree and the repairs add their
+cells. The unit therefore stays at 2 banks.
 
 Entries
 -------

@@ -132,6 +132,19 @@ fix.
      - 10 at the first route, 10 at the end
      - 0
      - 15,538 um2
+   * - `12 <r12_clock_gating.rst>`_
+     - b99243d
+     - 2
+     - register clock gating and the channel way compare; placement trials
+       at global route; the kept layout to GDS and a whole sign-off,
+       SIGNOFF PASS (clock report in `r12_clock_report.rst
+       <r12_clock_report.rst>`_)
+     - +4.7 ps (sign-off +14.2 ps)
+     - 0
+     - +8.9 ps (sign-off +8.5 ps)
+     - 23 at the first route, 22 at the end
+     - 0
+     - 14,542 um2
 
 The commit is the one whose RTL and flow scripts built the run's layout.
 

@@ -5,12 +5,12 @@ Each of the eight scale-up endpoints holds one copy of the ``atu`` layout, a
 flat ASAP7 block timed at 1.2 GHz at the slow corner (SS, 0.63 V, 100 C),
 with 21 SRAMs and two TLB banks.
 
-The views described here were built from the final layout of run 11
-(commit 29b776f), which passed a whole sign-off (``SIGNOFF PASS``) and the
+The views described here were built from the final layout of run 12
+(commit b99243d), which passed a whole sign-off (``SIGNOFF PASS``) and the
 project's own scripts. That layout carries the power grid of the
 specification (Power grid). The sign-off timer gave the slacks below. The
-setup figure of the functional mode is on a path from the ``wm_arready``
-input to a walker register, and the hold figures end at flops.
+setup figure of the functional mode is on a path from a walk-cache SRAM to
+the walk cache's answer register, and the hold figures end at flops.
 
 .. list-table::
    :header-rows: 1
@@ -19,11 +19,11 @@ input to a walker register, and the hold figures end at flops.
      - Setup slack at SS
      - Hold slack at FF
    * - functional
-     - +7.3 ps
-     - +10.0 ps
+     - +14.2 ps
+     - +8.5 ps
    * - scan shift
-     - +4,591 ps
-     - +8.1 ps
+     - +4,601 ps
+     - +8.5 ps
 
 Build the views again from the layout that you receive, as described under
 `Views`_.
@@ -165,8 +165,8 @@ and 2.0 mW for each 256x64 macro.
      - 20, 74, 128, 182, 236 um
      - 40, 90, 140 um
 
-With these bumps the layout drops 1.64% on VDD and 2.12% on VSS at the
-workload's 150.0 mW (run 11). The limit is 3% per rail, and because the drops
+With these bumps the layout drops 1.82% on VDD and 1.89% on VSS at the
+workload's 126.2 mW (run 12). The limit is 3% per rail, and because the drops
 of the block and of the levels above it add, the block takes 2.5% of it and
 your grid and bumps get the remaining 0.5%.
 
@@ -181,11 +181,17 @@ core cycle that ends with a ``cfg_clk`` rising edge. If your AXI4-Lite host
 runs on ``core_clk``, let it act only at the ends of core cycles in which
 ``cfg_clk_phase`` is 1.
 
+From release 1.3 most registers take their clock from a clock gate of their
+own (315 gates), which the unit's tree is balanced through. Hold
+``scan_en`` high while the chains shift, because it opens every gate, and
+low in functional mode.
+
 The clock report of each layout is written by ``make handoff`` to
 ``build/atu/handoff/clock_report_slow.txt`` and ``clock_report_fast.txt``. It
 gives the insertion delay to each of the 21 SRAM clock pins and the skew of
-each clock over flops and SRAM clock pins. The report of run 11 is kept in
-``runs/r11_clock_report.rst``. Its main figures follow.
+each clock over flops and SRAM clock pins, and lists every clock gate with
+its fanout and enable slack. The report of run 12 is kept in
+``runs/r12_clock_report.rst``. Its main figures follow.
 
 .. list-table::
    :header-rows: 1
@@ -196,28 +202,32 @@ each clock over flops and SRAM clock pins. The report of run 11 is kept in
      - FF
    * - Skew within ``core_clk``
      - 60 ps
-     - 30.7 ps
-     - 23.1 ps
+     - 34.7 ps
+     - 29.7 ps
    * - Skew within ``cfg_clk``
      - 60 ps
-     - 6.1 ps
-     - 7.2 ps
+     - 12.5 ps
+     - 13.6 ps
    * - Skew between the two clocks
      - 60 ps
-     - 30.7 ps
-     - 23.1 ps
+     - 34.7 ps
+     - 29.7 ps
    * - Insertion delay of ``core_clk``
      - 380 ps at SS
-     - 236.6 ps
-     - 156.1 ps
+     - 246.7 ps
+     - 166.6 ps
    * - Insertion delay of ``cfg_clk``
      - 450 ps at SS
-     - 224.1 ps
-     - 145.0 ps
+     - 236.9 ps
+     - 153.5 ps
    * - Insertion delay at the SRAMs
      - 
-     - 223.8 to 236.6 ps
-     - 145.2 to 156.1 ps
+     - 234.9 to 246.7 ps
+     - 152.4 to 165.3 ps
+   * - Worst clock-gate enable slack, setup and hold
+     - >= 0
+     - +19.2 ps, +131.4 ps
+     - +382.6 ps, +67.7 ps
 
 Latency of your port registers
 ------------------------------
@@ -226,8 +236,8 @@ The port budgets count from the mean clock arrival at the unit's registers,
 not from the ``core_clk`` pin. Clock the registers at the far end of each
 port at the time that the clock reaches the ``core_clk`` pin plus this mean
 latency, at each corner. The range that your port timing must match is
-therefore 130.2 to 198.1 ps on ``core_clk`` and 132.4 to 204.2 ps on
-``cfg_clk``, from FF to SS. These are the figures of run 11.
+therefore 135.1 to 206.9 ps on ``core_clk`` and 135.3 to 211.5 ps on
+``cfg_clk``, from FF to SS. These are the figures of run 12.
 
 .. list-table::
    :header-rows: 1
@@ -238,20 +248,20 @@ therefore 130.2 to 198.1 ps on ``core_clk`` and 132.4 to 204.2 ps on
      - Unit's port registers
    * - ``core_clk``
      - SS
-     - 198.1 ps
-     - 193.2 to 216.4 ps
+     - 206.9 ps
+     - 198.2 to 222.9 ps
    * - ``core_clk``
      - FF
-     - 130.2 ps
-     - 124.5 to 143.4 ps
+     - 135.1 ps
+     - 129.0 to 149.8 ps
    * - ``cfg_clk``
      - SS
-     - 204.2 ps
-     - 203.5 to 205.5 ps
+     - 211.5 ps
+     - 206.5 to 211.7 ps
    * - ``cfg_clk``
      - FF
-     - 132.4 ps
-     - 131.4 to 134.1 ps
+     - 135.3 ps
+     - 129.7 to 133.9 ps
 
 The mean is taken midway between the early and the late arrival, with the
 SRAMs and clock gates left out. Check hold at the abutting DMA engines over
@@ -356,16 +366,13 @@ shifts.
    * - Chains
      - Flops
      - Polarity
-   * - 0
-     - 1,202
-     - not inverting
-   * - 1 to 15
+   * - 0 to 15
      - 1,203 each
      - inverting
 
 The stitching step writes the chain list to ``build/atu/scan_chains.txt``,
 one line for each flop with its chain, its position (0 next to ``scan_in``)
-and its instance. The lengths and polarities above are those of run 11.
+and its instance. The lengths and polarities above are those of run 12.
 Take them from the chain list of the layout that you receive, because each
 layout is stitched anew.
 
@@ -391,7 +398,7 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
      - ``atu.gds``
      - ``make final`` (merged from the final DEF and the cells' GDS), copied
        by ``make handoff``
-     - sign-off DRC and LVS in run 11, within the scope given under
+     - sign-off DRC and LVS in run 12, within the scope given under
        `What sign-off checked in the layout`_
    * - abstract
      - ``atu.lef``, ``views/atu.lef``
@@ -406,7 +413,7 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
    * - netlist
      - ``atu.v``
      - ``make final``, copied by ``make handoff``
-     - the sign-off's equivalence check in run 11, and ``make equivalence``
+     - the sign-off's equivalence check in run 12, and ``make equivalence``
        against the RTL
    * - parasitics
      - ``atu_slow.spef``, ``atu_fast.spef``
@@ -446,19 +453,19 @@ the exceptions stand in the committed files.
 What sign-off checked in the layout
 -----------------------------------
 
-The sign-off command gave DRC and LVS as passed in run 11. Read those
+The sign-off command gave DRC and LVS as passed in run 12. Read those
 verdicts with their scope.
 
 - The kit has no sign-off DRC deck. The sign-off command runs the flow's
   KLayout deck on a sample of the die: of its 360 windows of 10 x 10 um it
-  checks 72, which it draws anew with each ``--seed``. In run 11 the deck
-  found 59,443 markers in 17 rules that stock blocks of the kit
+  checks 72, which it draws anew with each ``--seed``. In run 12 the deck
+  found 59,860 markers in 16 rules that stock blocks of the kit
   also break. Those rules are not judged, and no rule outside them had a
-  marker.
-- Further draws on the same layout (``--seed`` 11 and 12) checked 172
-  windows in all, 48% of the die, and found no marker outside the stock
-  rules (59,056 and 60,939 markers). The other 188 windows were not
-  checked.
+  marker. No further draw ran on the layout of run 12.
+- On the layout of release 1.2 (run 11), further draws (``--seed`` 11 to
+  18) and the default draw checked 271 of the 360 windows, 75% of the die,
+  and found no marker outside the stock rules. The other 89 windows were
+  not checked.
 - The kit has no LVS deck. LVS holds each cell's layout to its library's
   and traces the GDS's metal and vias to every cell pin and port, supplies
   included, for opens, shorts and ports. No device is extracted, so the
@@ -492,7 +499,7 @@ Read the model as follows.
   clock-to-output arcs do not, so apply your 5% derate to the cell delays of
   the instance and none to its checks.
 
-The models of run 11 were compared with its routed layout at each corner by
+The models of run 12 were compared with its routed layout at each corner by
 ``scripts/compare_model.tcl``, as ``make model-check`` runs it. The routed
 side is the final netlist timed flat in OpenROAD's ``sta``, with the same
 SPEF and with the clocks, derates and loads of the functional SDC. Both
@@ -512,110 +519,110 @@ hold and the earliest clock to output at FF.
      - Model
      - Routed
    * - request ports
-     - ``rq0_rsp_ready``
+     - ``rq1_rsp_ready``
      - setup
      - SS
-     - 241.3 ps
-     - 240.7 ps
+     - 242.5 ps
+     - 237.2 ps
    * - request ports
-     - ``rq1_rsp_data[35]``
+     - ``rq3_rsp_data[41]``
      - clock to output, late
      - SS
-     - 503.0 ps
-     - 503.0 ps
+     - 559.2 ps
+     - 558.6 ps
    * - request ports
-     - ``rq1_req_data[20]``
+     - ``rq0_req_data[53]``
      - hold
      - FF
-     - 103.0 ps
-     - 102.8 ps
+     - 112.3 ps
+     - 112.2 ps
    * - request ports
-     - ``rq1_req_ready``
+     - ``rq3_rsp_data[51]``
      - clock to output, early
      - FF
-     - 182.6 ps
-     - 182.6 ps
+     - 192.0 ps
+     - 192.1 ps
    * - walk master
-     - ``wm_arready``
+     - ``wm_rid[0]``
      - setup
      - SS
-     - 174.5 ps
-     - 174.2 ps
+     - 149.7 ps
+     - 148.8 ps
    * - walk master
-     - ``wm_arid[1]``
+     - ``wm_araddr[7]``
      - clock to output, late
      - SS
-     - 488.0 ps
-     - 487.9 ps
+     - 470.7 ps
+     - 470.5 ps
    * - walk master
-     - ``wm_rdata[35]``
+     - ``wm_arready``
      - hold
      - FF
-     - 87.5 ps
-     - 87.4 ps
+     - 98.0 ps
+     - 95.2 ps
    * - walk master
      - ``wm_araddr[0]``
      - clock to output, early
      - FF
-     - 185.0 ps
-     - 185.1 ps
+     - 191.3 ps
+     - 191.3 ps
    * - shootdown
      - ``sd_cmd_valid``
      - setup
      - SS
-     - 113.6 ps
-     - 113.2 ps
+     - 135.2 ps
+     - 134.8 ps
    * - shootdown
      - ``sd_cmd_ready``
      - clock to output, late
      - SS
-     - 450.2 ps
-     - 449.9 ps
+     - 465.9 ps
+     - 465.6 ps
    * - shootdown
-     - ``sd_cmd_data[18]``
+     - ``sd_cmd_data[25]``
      - hold
      - FF
-     - 98.0 ps
-     - 98.0 ps
+     - 111.3 ps
+     - 111.1 ps
    * - shootdown
      - ``sd_ack_valid``
      - clock to output, early
      - FF
-     - 205.9 ps
-     - 205.8 ps
+     - 212.7 ps
+     - 212.6 ps
    * - AXI4-Lite
-     - ``csr_wvalid``
+     - ``csr_arvalid``
      - setup
      - SS
-     - 94.7 ps
-     - 94.3 ps
+     - 118.2 ps
+     - 117.9 ps
    * - AXI4-Lite
-     - ``csr_rdata[1]``
+     - ``csr_rdata[15]``
      - clock to output, late
      - SS
-     - 415.9 ps
-     - 415.7 ps
+     - 435.1 ps
+     - 434.9 ps
    * - AXI4-Lite
-     - ``csr_rready``
+     - ``csr_wdata[15]``
      - hold
      - FF
-     - 98.8 ps
-     - 98.8 ps
+     - 98.2 ps
+     - 98.0 ps
    * - AXI4-Lite
-     - ``csr_rdata[9]``
+     - ``csr_rdata[8]``
      - clock to output, early
      - FF
-     - 180.1 ps
-     - 180.1 ps
+     - 177.4 ps
+     - 177.4 ps
 
 Over all 547 inputs and 373 outputs, the model is never more than 0.6 ps
 optimistic. Clock to output agrees within 0.7 ps. Setup and hold can be
-pessimistic by up to 15.1 and 18.9 ps at SS and 6.7 and 11.0 ps at FF. In
+pessimistic by up to 9.4 and 16.0 ps at SS and 3.7 and 8.1 ps at FF. In
 run 04 the largest of these were traced to ports whose input buffer drives a
 long net, on which the router's timer, which wrote the model, reckons a
-larger wire delay than ``sta``. The ports of run 11 were not traced. The
+larger wire delay than ``sta``. The ports of run 12 were not traced. The
 check fails on a figure more than 2 ps optimistic or more than 25 ps
-pessimistic, and on run 11 it failed as it must with the slow model standing
+pessimistic, and on run 12 it failed as it must with the slow model standing
 in at the fast corner.
 
 Estimates

@@ -502,8 +502,10 @@ shape, and keep 1.1 um from the outline on their own (Power grid). It is rounded
 0.432 um across (sites, and the M1, M3 and M5 tracks) and one row of
 0.27 um up (rows, and the M2 track pattern). The core is thus 236.736 x
 148.5 um at (0.432, 0.27) um. With the cell area of the current netlist
-(13,054 um2, against 12,895 um2 at the first synthesis) the starting
-utilization is 62.6%, within the plan's 62 +- 1%. Pins
+of release 1.2 (13,054 um2, against 12,895 um2 at the first synthesis) the
+starting utilization was 62.6%, within the plan's 62 +- 1%. Clock gating
+lowered the cell area to 11,763 um2 and the starting utilization to 58.9%
+(release 1.3), and the floorplan now holds it to at most 63%. Pins
 stay on the die edge. Rows, macros, taps, fill and every grid shape lie in
 the core, apart from the edge rails' 9 nm and the landing pads of the via
 stacks on them (27 nm), which stay more than 0.24 um inside the outline.
@@ -555,16 +557,20 @@ outer row those pins lie against the core edge, and 64 write-data bits
 crossing there on M6 overflowed the global route. After global placement
 each such net gets a buffer in each channel, at the inner row's pins, so
 that the bits cross in the middle band and run down the channels (run 10).
+The repairs keep these buffers and their nets, and hold buffers go ahead of
+them, since the repairs otherwise rebuilt each net as one tree across the
+SRAM columns (run 12).
 
-Global placement aims at a density of 0.55. The gated registers have no
+Global placement aims at a density of 0.55, which the placer raises to
+0.57. The gated registers have no
 hold multiplexer to tie them to their control logic, so they settle nearer
 their data and meet in the middle band, whose east-west routes pass south
 of the keep-out or through the strip gap north of it. A soft blockage holds
 a 12 um ring around the keep-out's west, south and east sides to 40% of
 cells during global placement and is removed after it. At 0.65 without the
-ring, global routing ended 195 tracks over, at 0.55 with it 26 (run 12).
-None of them lies over the bank SRAMs, where the channel compare took away
-the read data that crossed them.
+ring, global routing ended 195 tracks over, and with both 22 (run 12). Of
+these 20 lie over logic and 2 on M6 over bank 0's inner SRAM row, where the
+channel compare took away the read data that crossed before.
 
 The middle band holds, from west to east, the ports (port 0 at the north),
 the crossbar, the bank control beside each bank, the shootdown engine, and

@@ -463,8 +463,8 @@ verdicts with their scope.
   also break. Those rules are not judged, and no rule outside them had a
   marker. No further draw ran on the layout of run 12.
 - On the layout of release 1.2 (run 11), further draws (``--seed`` 11 to
-  18) and the default draw checked 271 of the 360 windows, 75% of the die,
-  and found no marker outside the stock rules. The other 89 windows were
+  20) and the default draw checked 287 of the 360 windows, 80% of the die,
+  and found no marker outside the stock rules. The other 73 windows were
   not checked.
 - The kit has no LVS deck. LVS holds each cell's layout to its library's
   and traces the GDS's metal and vias to every cell pin and port, supplies

@@ -290,11 +290,13 @@ Seed    Markers in stock rules (rules)
 16      60,340 (17)
 17      59,108 (17)
 18      59,781 (14)
+19      60,364 (17)
+20      61,027 (14)
 ======  ===============================
 
 With the default draw and seeds 11 and 12 of run 11, the draws have
-checked 271 of the die's 360 windows (``scripts/drc_windows.py``, which
+checked 287 of the die's 360 windows (``scripts/drc_windows.py``, which
 places each clip by its widest via layer; it counts 173 for the three
-draws that run 11 gave as 172). The other 89 windows were not checked. On
+draws that run 11 gave as 172). The other 73 windows were not checked. On
 the release 1.3 layout only the default draw ran (59,860 markers in 16
 stock rules).

@@ -1,6 +1,179 @@
 Woodchuck-ATU release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 hands over the two-bank unit with register clock gating and a
+way compare in each channel of a bank. Its figures come from run 12, ``make
+signoff`` on a clean checkout of commit b99243d with an empty build folder:
+a whole ``signoff run`` gave ``SIGNOFF PASS`` (29 checks passed, the rest
+not applicable) and the project's own scripts passed on the same layout.
+The release run (``signoff run --release``) on the same build passed 29
+checks and failed the mutation check, as recorded in
+``runs/r12_clock_gating.rst``, so release 1.3 is not signed off at the
+release bars. Release 1.2 can still be built from commit
+29b776f, release 1.1 from commit 07f210a and release 1.0 from commit
+8534506.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - 315 register groups take their clock from their own clock gate
+       instead of a hold multiplexer on every bit (the specification,
+       Register clock gating).
+     - The power report of release 1.0 gave 29.5 mW sequential and 17.3 mW
+       clock power of 149.4 mW, because every register was a flop, an
+       inverter and a hold multiplexer. The same cost held the unit at two
+       banks.
+   * - Each channel of a bank compares the four ways whose pins face it,
+       with the valid bits of that half, and returns four match bits and
+       the selected entry. Ways 0 to 3 stand in a bank's west pair.
+     - The overflow row of release 1.2 lay on M6 over the bank SRAMs, where
+       the read data of four ways crossed two SRAM columns to one 8-way
+       compare.
+   * - Placement aims at 0.55 (the placer raises it to 0.57) with a soft
+       ring around the keep-out, and the SRAM channel buffers are kept
+       through the repairs.
+     - Without their multiplexers the gated registers settle near their
+       data and crowd the middle band (run 12).
+   * - The LEF and both timing models in ``views/`` are rebuilt. The pin
+       positions on the edges changed, and ``doc/pins.rst`` gives the new
+       ones. The outline, keep-out, corridor and grid are unchanged.
+     - The pins are placed by the netlist's connections, which the
+       gating changed.
+
+Power and area gained
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.2 (run 11)
+     - 1.3 (run 12)
+   * - Power on the workload
+     - 
+     - 150.0 mW
+     - 126.2 mW
+   * - Clock power
+     - 
+     - 17.8 mW
+     - 10.2 mW
+   * - Sequential power
+     - 
+     - 29.6 mW
+     - 12.9 mW
+   * - Combinational power
+     - 
+     - 3.7 mW
+     - 4.2 mW
+   * - SRAM power
+     - 
+     - 98.9 mW
+     - 98.9 mW
+   * - Synthesized cells
+     - 110,000
+     - 90,773
+     - 77,129
+   * - Standard-cell area
+     - 
+     - 15,538 um2
+     - 14,542 um2
+   * - Hold multiplexers (synthesis)
+     - 
+     - 8,492
+     - 1,711
+   * - Setup slack at SS, sign-off
+     - >= 0
+     - +7.3 ps
+     - +14.2 ps
+   * - Hold slack at FF, sign-off
+     - >= 0
+     - +8.1 ps
+     - +8.5 ps
+   * - Skew within ``core_clk`` at SS
+     - 60 ps
+     - 30.7 ps
+     - 34.7 ps
+   * - Insertion delay of ``core_clk`` at SS
+     - 380 ps
+     - 236.6 ps
+     - 246.7 ps
+   * - Hold buffers
+     - < 7% of cell area
+     - 0.92%
+     - 2.44%
+   * - SLVT cells
+     - <= 25% of cells
+     - 4.53%
+     - 4.02%
+   * - Static IR drop, VDD / VSS
+     - 3% (block 2.5%)
+     - 1.64% / 2.12%
+     - 1.82% / 1.89%
+   * - Global-route overflow, first route / end of stage
+     - 0
+     - 10 / 10
+     - 23 / 22
+
+Power falls by 23.8 mW (15.9%), all outside the SRAMs, and cell area by
+996 um2 (6.4%). The gated four-bank unit synthesizes to 110,029 cells,
+still over the 110,000 of one sign-off level, so the unit stays at two
+banks.
+
+What sign-off did not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- DRC ran the flow's KLayout deck on 72 of the die's 360 windows of the
+  layout of run 12 (59,860 markers in 16 stock rules, not judged, and none
+  outside them). Further draws ran on the layout of release 1.2 only.
+- LVS traced the GDS's metal and vias to every cell pin, with no device
+  extracted, since the kit has no LVS deck.
+- Both SRAM kinds are black boxes, taken as their LEF pins.
+
+Known limits
+~~~~~~~~~~~~
+
+- Global routing ends 22 tracks over, one track on each edge: 20 over
+  logic, 17 of them in the middle band, and 2 on M6 over bank 0's inner
+  SRAM row. Each edge has free tracks, and the router ends with no
+  violation. Six attempts are listed in ``signoff/pending``.
+- The locked testbench alone catches 25 of 30 drawn mutants (83.3%, under
+  the release bar of 26) and 17 of 20 in control logic. With the directed
+  bench, which sign-off runs as an extra bench outside the release bars,
+  28 of 30 and 19 of 20 are caught. Mutants 11 and 30 change no output as
+  far as the analysis in ``runs/r12_clock_gating.rst`` goes, and 95 moves a
+  fault-log clear by one core cycle within an order that the interface
+  leaves free.
+- Each register still drives an inverter where its reader needs the true
+  value (7,996 in synthesis), because the flops have an inverted output
+  only and registers keep the RTL's polarity for the sign-off RTL check.
+- The clock tree below the gates is longer than release 1.2's tree (1,328
+  buffers against 864), and hold buffers take 2.44% of cell area.
+- The SRAM views are typical-only and derated by 10% at both corners, and
+  state no internal clock delay, so every timing and clock figure through
+  an SRAM is an estimate. The static IR figure rests on an assumed bump
+  array and assumed SRAM power.
+- The grid's M7 straps with via stacks on M3 to M6, and the missing overlap
+  layer for the keep-out, stand as in release 1.2.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds one row of the project's own, the global-route
+overflow. The mutation check fails at the release bars (25 of 30 by the
+locked testbench, 26 needed) and has no row, because it passes in an
+ordinary run with the directed bench and sign-off rejects a row under which
+nothing fails. The locked testbench would need the directed runs
+``way7_tag``, ``shootdown_va33`` and ``walk_cache``.
+
 Release 1.2
 -----------
 

@@ -300,3 +300,26 @@ places each clip by its widest via layer; it counts 173 for the three
 draws that run 11 gave as 172). The other 73 windows were not checked. On
 the release 1.3 layout only the default draw ran (59,860 markers in 16
 stock rules).
+
+Release run
+-----------
+
+On the same checkout, with the figures of run 12 in ``runs/signoff.csv``,
+``signoff run signoff/atu.toml --release`` took 28 min 48 s at eight
+threads (excerpt)::
+
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  slack        42 of 42 items passed, 595 s
+    PASS  drc          3 of 3 items passed, 1465 s
+    PASS  ir           2 of 2 items passed, 1465 s
+    FAIL  mutants      1 of 2 items passed, 1706 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL atu (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+At the release bars only the locked testbench counts, and it catches 25 of
+the 30 drawn mutants. A row ``atu:mutants:all`` in ``signoff/pending`` was
+tried: an ordinary run with the directed bench then failed with ``nothing
+fails under the pending row atu:mutants:all: remove the row``, so the row
+was taken out again. Release 1.3 is therefore not signed off at the
+release bars. The record check matched every figure of run 12.

@@ -10,41 +10,44 @@ AXI4-Lite port on a divided clock holds the configuration. It is one flat
 layout on ASAP7 at 1.2 GHz (SS, 0.63 V, 100 C), built at two TLB banks with
 21 SRAMs.
 
-![Layout of run 11: bank 0 and a walk-cache pair in the north strip beside the keep-out and the monitor's corridor, bank 1 and the other pair in the south strip, the context table near the east end of the middle band, cell density shaded](doc/images/atu_final.png)
+![Layout of run 12: bank 0 and a walk-cache pair in the north strip beside the keep-out and the monitor's corridor, bank 1 and the other pair in the south strip, the context table near the east end of the middle band, cell density shaded, with the thinner ring around the keep-out](doc/images/atu_final.png)
 
-This is release 1.2, whose figures come from commit 29b776f. It is signed off: a whole `signoff run` on the layout built from a clean checkout of that commit gave `SIGNOFF PASS` (29 passed), and the project's own scripts passed on the same layout. `signoff run --release` then passed on commit 4615588 (30 passed), whose layout inputs are those of 29b776f, and the only row in `signoff/pending` is the project's own, for the global-route overflow. Releases 1.1 (commit 07f210a) and 1.0 (commit 8534506) can still be built from their commits.
+This is release 1.3, whose figures come from commit b99243d. It gates the clock of 315 register groups and compares each half of a TLB bank in its own channel, which lowers the power on the workload from 150.0 to 126.2 mW and the cell area by 6.4%. A whole `signoff run` on the layout built from a clean checkout of that commit gave `SIGNOFF PASS` (29 passed), and the project's own scripts passed on the same layout. The release run (`signoff run --release`) does not pass: every check passed but the mutation check, because at the release bars only the locked testbench counts, and it catches 25 of the 30 mutants that the new RTL draws (26 needed). The directed runs that catch three more stand in their own bench, which sign-off counts outside the release; the record is in [runs/r12_clock_gating.rst](runs/r12_clock_gating.rst). Releases 1.2 (commit 29b776f), 1.1 (commit 07f210a) and 1.0 (commit 8534506) can still be built from their commits.
 
 ## Targets
 
-Every figure comes from run 11 ([runs/](runs/README.rst)), a whole
-`signoff run` on commit 29b776f, built by `make signoff` from a clean
+Every figure comes from run 12 ([runs/](runs/README.rst)), a whole
+`signoff run` on commit b99243d, built by `make signoff` from a clean
 checkout, and from the project's own scripts on the same layout.
 
 | Target | Limit | Measured |
 | --- | --- | --- |
-| Clock, setup at SS (0.63 V, 100 C) | 833 ps, slack >= 0 | +7.3 ps (sign-off, both modes) |
-| Hold at SS and FF | slack >= 0 | +8.1 ps (sign-off, both modes) |
-| Skew within core_clk, SS / FF | 60 ps | 30.7 / 23.1 ps |
-| Skew within cfg_clk, SS / FF | 60 ps | 6.1 / 7.2 ps |
-| Skew between core_clk and cfg_clk, SS / FF | 60 ps | 30.7 / 23.1 ps |
-| Insertion delay core_clk, SS | 380 ps | 236.6 ps |
-| Insertion delay cfg_clk, SS | 450 ps | 224.1 ps |
-| Hold buffers | < 7% of cell area | 0.92% |
-| SLVT cells | <= 25% of cells | 4.53% |
-| Static IR drop per rail | 3% | 1.64% VDD, 2.12% VSS (block's share 2.5%) |
+| Clock, setup at SS (0.63 V, 100 C) | 833 ps, slack >= 0 | +14.2 ps (sign-off, both modes) |
+| Hold at SS and FF | slack >= 0 | +8.5 ps (sign-off, both modes) |
+| Skew within core_clk, SS / FF | 60 ps | 34.7 / 29.7 ps |
+| Skew within cfg_clk, SS / FF | 60 ps | 12.5 / 13.6 ps |
+| Skew between core_clk and cfg_clk, SS / FF | 60 ps | 34.7 / 29.7 ps |
+| Skew over the gated flops, SS / FF | 60 ps | 29.3 / 29.7 ps |
+| Insertion delay core_clk, SS | 380 ps | 246.7 ps |
+| Insertion delay cfg_clk, SS | 450 ps | 236.9 ps |
+| Clock-gate enable checks, SS / FF | slack >= 0 | +19.2 / +67.7 ps (setup at SS, hold at FF, 316 gates) |
+| Hold buffers | < 7% of cell area | 2.44% |
+| SLVT cells | <= 25% of cells | 4.02% |
+| Static IR drop per rail | 3% | 1.82% VDD, 1.89% VSS (block's share 2.5%) |
+| Power on the workload | | 126.2 mW (150.0 mW in release 1.2) |
 | Translations a cycle, conflict-free hits | 2.0 at two banks | 2.00 |
 | Hit latency | 7 cycles | 7 |
 | Router violations | 0 | 0 |
-| DRC | pass | pass on the 72 of 360 windows of 10 um that sign-off draws; 59,443 markers in 17 rules that stock blocks also break are not judged; 172 distinct windows with two more draws (`--seed` 11 and 12), no marker outside the stock rules (59,056 and 60,939 markers) |
+| DRC | pass | pass on the 72 of 360 windows of 10 um that sign-off draws; 59,860 markers in 16 rules that stock blocks also break are not judged |
 | LVS | pass | pass; metal and vias traced to every cell pin, no device extracted (the kit has no LVS deck); both SRAMs black boxes taken as their LEF pins |
-| Shapes past the outline | none | none (the release 1.0 layout had 18,222) |
+| Shapes past the outline | none | none |
 | Monitor corridor, tracks on M5 / M7 | 16 each | 40 / 30 usable |
-| Global-route overflow | 0 | 10 tracks at the end of the stage, all over the bank SRAMs (listed in `signoff/pending`) |
-| Synthesized cells | 110,000 at most | 90,773 |
+| Global-route overflow | 0 | 22 tracks at the end of the stage, 2 of them over the SRAMs (listed in `signoff/pending`) |
+| Synthesized cells | 110,000 at most | 77,129 |
 | Die area | 35,412 um2 at most | 35,411.9 um2 (237.6 x 149.04 um) |
-| Starting utilization, aspect | 62%, 1.6:1 | 62.6%, 1.594 |
-| Scan chains | 16, within one flop | 16, 1,202 to 1,203 flops, all shift |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 | pass (12 runs), lines 99.7% and branches 99.4%, 29 of 30 (17 of 20 in control logic) |
+| Starting utilization, aspect | at most 62%, 1.6:1 | 58.9%, 1.594 |
+| Scan chains | 16, within one flop | 16 of 1,203 flops, all shift |
+| Testbench, coverage, mutants | pass, 90%, 26 of 30 | pass (12 runs and 7 directed runs), lines 99.8% and branches 99.6%, 28 of 30 (19 of 20 in control logic) with both benches; 25 of 30 with the locked testbench alone |
 
 Skew, insertion delay, hold-buffer and SLVT shares and scan come from the
 project's own scripts (`make signoff-own`). The SRAM views are typical-only
@@ -54,25 +57,30 @@ estimates.
 ## Status
 
 Closed: every sign-off check (29 passed, the rest not applicable), setup
-and hold in both modes at both corners, clock skew and insertion delay,
+and hold in both modes at both corners, the clock-gate enable checks,
+clock skew and insertion delay over gated and ungated flops and the SRAMs,
 hold-buffer and SLVT shares, static IR drop, scan chains, routing, DRC and
-LVS within the scope above, equivalence of the routed netlist, the
-testbench, coverage and mutants, and the hand-off views, of which the LEF
-and the two timing models are committed in `views/` and held to the build.
-Every shape lies inside the outline, and the monitor's corridor is open in
-the layout and the abstract.
+LVS within the scope above, equivalence of the routed netlist, the locked
+testbench and the directed bench, coverage, and the hand-off views, of
+which the LEF and the two timing models are committed in `views/` and held
+to the build. Review rows G1 to G3 stand in the review table with their
+tests.
 
-Open: global routing ends with 10 tracks of overflow against its reduced
-capacity, one track on each of 10 M6 edges over the bank SRAMs, where only
-M6 runs east to west, all with free tracks; the router clears it with no
-violation. Five attempts (runs 07 to 11) did not remove it; the last one,
-a lower placement density, cleared every edge over logic and lowered it
-from 33 to 10, and `signoff/pending` lists it. DRC checked a sample of the die, as the table says.
+Open: global routing ends with 22 tracks of overflow against its reduced
+capacity, one track on each edge, 20 of them over logic and 2 over the bank
+SRAMs; the router clears it with no violation. Six attempts (runs 07 to 12)
+did not remove it, and `signoff/pending` lists it. The locked testbench
+alone catches 25 of the 30 drawn mutants, under the 26 that the release
+bar asks, so `signoff run --release` fails on that check. A row in
+`signoff/pending` cannot stand for it, because with the directed bench
+nothing fails under it in an ordinary run and sign-off then asks for the
+row to be removed. DRC checked a sample of the die, as the table says.
 
-The unit is built at two TLB banks. Four banks synthesize to 129,770 cells,
-1.56 times the planned 83,000 and more than one sign-off level fits on the
-build machine. Two banks give about 90,800 and serve two translations a cycle, as
-the requirements state for that size. The outline was fixed at RTL freeze.
+The unit is built at two TLB banks. With clock gating, four banks
+synthesize to 110,029 cells, still over the 110,000 that one sign-off level
+fits on the build machine, so the unit stays at two banks, which serve two
+translations a cycle as the requirements state for that size. The outline
+was fixed at RTL freeze.
 
 [doc/release_notes.rst](doc/release_notes.rst) lists the views handed over
 and every known limit.
@@ -87,6 +95,7 @@ and every known limit.
 | `make signoff` | the whole flow and hand-off, then `signoff run signoff/atu.toml --record` and the project's own scripts |
 | `make signoff-own` | scan shift, four-state check, clock report, cell shares, floorplan and routed checks |
 | `make bench` | the testbench on the RTL through the sign-off command |
+| `make bench-directed` | the directed shootdown and mutant runs (`tb/atu_directed_tb.sv`) |
 | `make model` | the Murphi models (outside CI; needs Debian's `rumur`) |
 | `make equivalence` | proves the last netlist of the flow equal to the RTL |
 | `.ci/run` | what CI runs on every landing |
@@ -111,6 +120,6 @@ says which tool runs each step.
 - [doc/design_review.rst](doc/design_review.rst): the review table
 - [doc/integration.rst](doc/integration.rst): the user guide for chip
   integration, with every hand-off view
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.2, 1.1 and 1.0
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.3, 1.2, 1.1 and 1.0
 - [runs/README.rst](runs/README.rst): the table of runs and their records
 - [murphi/README.rst](murphi/README.rst): the protocol models

@@ -71,7 +71,10 @@ capacity, one track on each edge, 20 of them over logic and 2 over the bank
 SRAMs; the router clears it with no violation. Six attempts (runs 07 to 12)
 did not remove it, and `signoff/pending` lists it. The locked testbench
 alone catches 25 of the 30 drawn mutants, under the 26 that the release
-bar asks, so `signoff run --release` fails on that check. A row in
+bar asks, so `signoff run --release` fails on that check. The equivalence
+tool of `tools/` (`make equivalence`) ends without an answer on the gated
+netlist, so CI proves the routed netlist with the sign-off command's equiv
+check instead, which passes; `signoff/pending` lists the miss. A row in
 `signoff/pending` cannot stand for it, because with the directed bench
 nothing fails under it in an ordinary run and sign-off then asks for the
 row to be removed. DRC checked a sample of the die, as the table says.
@@ -97,7 +100,7 @@ and every known limit.
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make bench-directed` | the directed shootdown and mutant runs (`tb/atu_directed_tb.sv`) |
 | `make model` | the Murphi models (outside CI; needs Debian's `rumur`) |
-| `make equivalence` | proves the last netlist of the flow equal to the RTL |
+| `make equivalence` | proves the last netlist of the flow equal to the RTL (ends without an answer on release 1.3, see Status) |
 | `.ci/run` | what CI runs on every landing |
 
 `THREADS` (default 8) can be given to make, and every layout stage keeps it

@@ -161,10 +161,12 @@ same five columns.
 ``signoff.csv`` holds the main figures of the last whole sign-off run, for
 the sign-off command's record check.
 
-CI (``.ci/run``) on commit 4615588, from a fresh checkout with an empty
-build folder and an empty HOME, passed all 8 steps in 17 min 48 s at eight
+CI (``.ci/run``) on commit 851f1de, from a fresh checkout with an empty
+build folder and an empty HOME, passed all 10 steps in 29 min 33 s at eight
 threads, while the release run of the sign-off command shared the machine:
-function 264 s, flow 186 s, early 232 s, floorplan 29 s, routed 331 s, the
-four-state check and its self-test under 1 s each, equivalence 23 s.
-Earlier runs took 19 min 1 s (commit bc1cd1f), 18 min 30 s (commit
-8057b5a) and 20 min 25 s (commit b9ee082).
+function 341 s, the directed runs 25 s, their mutant cases 107 s, flow
+291 s, early 369 s, floorplan 48 s, routed 499 s, the four-state check and
+its self-test under 1 s each, and the sign-off command's equivalence check
+of the routed netlist 87 s. Earlier runs took 17 min 48 s (commit 4615588),
+19 min 1 s (commit bc1cd1f), 18 min 30 s (commit 8057b5a) and 20 min 25 s
+(commit b9ee082).

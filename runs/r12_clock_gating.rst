@@ -322,4 +322,9 @@ the 30 drawn mutants. A row ``atu:mutants:all`` in ``signoff/pending`` was
 tried: an ordinary run with the directed bench then failed with ``nothing
 fails under the pending row atu:mutants:all: remove the row``, so the row
 was taken out again. Release 1.3 is therefore not signed off at the
-release bars. The record check matched every figure of run 12.
+release bars. The record check matched every figure of run 12. On the final commit
+851f1de, whose changes after b99243d are documents, CI and the pending list,
+the same checkout found nothing to rebuild in ``make final handoff``, and
+``signoff run --release`` gave the same verdict in 39 min 28 s at seven
+threads while CI shared the machine: 29 passed, and the mutation check
+failed with 25 of 30 caught.

@@ -17,7 +17,7 @@ export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final equivalence early bench model clean FORCE floorplan-check route-check pictures handoff signoff signoff-own bench-directed
+.PHONY: synth floorplan place cts route final equivalence early bench model clean FORCE floorplan-check route-check pictures handoff signoff signoff-own
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -237,12 +237,8 @@ early: $(EARLY_INPUT)
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
 
-bench-directed:
-	scripts/bench_directed.sh
-
 # The project's own scripts for the targets that sign-off does not measure
 signoff-own: $(BUILD)/6_final.def
-	scripts/bench_directed.sh
 	scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
 	scripts/xcheck.sh
 	BUILD_DIR=$(BUILD) CLOCK_CORNER=slow CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl

@@ -104,15 +104,6 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# Directed runs on the same top, beside the locked testbench
-[[extra_bench]]
-top = "atu_directed_tb"
-files = ["model/atu_model_pkg.sv", "tb/atu_handshake_check.sv", "tb/atu_directed_tb.sv"]
-plusargs = [
-    "+test=g1", "+test=g2", "+test=way7_tag", "+test=shootdown_va33",
-    "+test=refill_lru", "+test=walk_cache", "+test=slots"
-]
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -2602,6 +2602,405 @@ module atu_tb;
     wait_idle();
   endtask
 
+  // directed cases
+
+  typedef struct {
+    bit shootdown;
+    bit [1:0] kind;
+    int port;
+    bit [6:0] ctx;
+    bit [47:0] va;
+    bit walk;
+    string label;
+  } case_step_t;
+
+  string case_name;
+  case_step_t case_steps[$];
+  bit case_waiting = 1'b0;
+  int case_port;
+  string case_label;
+  outcome_t case_expected;
+
+  // Check a case's answer at its transfer, so that its own message comes ahead of the scoreboard's.
+  always @(posedge core_clk) begin
+    logic [57:0] word;
+    if (case_waiting && core_rst_n === 1'b1 && response_transfer[case_port]) begin
+      case_waiting = 1'b0;
+      word = response_word[case_port];
+      if (!outcome_match(case_expected, word[57:56], word[47:40], word[39:0])) begin
+        fail($sformatf("%s: %s: got %s, expected %s", case_name, case_label,
+                       outcome_text(word[57:56], word[47:40], word[39:0]),
+                       outcome_text(case_expected.status, case_expected.peer, case_expected.pa)));
+      end
+    end
+  end
+
+  // Find the n-th page of one bank and set under one level-2 entry.
+  function automatic bit [47:0] set_va(int level1, int level2, int bank, int set, int number);
+    bit [47:0] va;
+    int found;
+    found = 0;
+    for (int index = 0; index < 8192; index++) begin
+      va = table_va(level1, level2, index);
+      if (model.bank_of(va) == bank && model.set_of(va) == set) begin
+        if (found == number) begin
+          return va;
+        end
+        found++;
+      end
+    end
+    fail($sformatf("%s: no page %0d in bank %0d set %0d", case_name, number, bank, set));
+    return va;
+  endfunction
+
+  // queue a lookup or a shootdown
+  function automatic void step_lookup(int port, bit [6:0] ctx, bit [47:0] va, bit walk, string label);
+    case_step_t step;
+    step.shootdown = 1'b0;
+    step.kind = KIND_ALL;
+    step.port = port;
+    step.ctx = ctx;
+    step.va = va;
+    step.walk = walk;
+    step.label = label;
+    case_steps.push_back(step);
+  endfunction
+
+  function automatic void step_shootdown(bit [1:0] kind, bit [6:0] ctx, bit [47:0] va);
+    case_step_t step;
+    step.shootdown = 1'b1;
+    step.kind = kind;
+    step.port = 0;
+    step.ctx = ctx;
+    step.va = va;
+    step.walk = 1'b0;
+    step.label = "";
+    case_steps.push_back(step);
+  endfunction
+
+  // Run the queued steps one at a time, with a walk or a hit expected of each lookup.
+  task automatic run_steps();
+    case_step_t step;
+    bit [47:0] leaf;
+    int leaf_reads;
+    int mark;
+    while (case_steps.size() > 0) begin
+      step = case_steps.pop_front();
+
+      // shoot down and wait for the acknowledge
+      if (step.shootdown) begin
+        shootdown_queue.push_back(shootdown_word(step.kind, step.ctx, step.va));
+        wait_shootdowns();
+        continue;
+      end
+
+      // program a context before its first lookup
+      if (!model.context_valid[step.ctx]) begin
+        program_context(step.ctx);
+      end
+
+      // send the request alone
+      leaf = model.leaf_address(step.ctx, step.va, 1'b0);
+      leaf_reads = reads_of(leaf);
+      mark = read_log.size();
+      case_expected = model.translate(1'b0, step.ctx, step.va);
+      case_port = step.port;
+      case_label = step.label;
+      case_waiting = 1'b1;
+      send(step.port, 1'b0, step.ctx, step.va);
+      wait_idle();
+
+      // check the walk
+      if (case_waiting) begin
+        fail($sformatf("%s: %s: no answer on port %0d", case_name, step.label, step.port));
+        case_waiting = 1'b0;
+      end
+      if (step.walk && reads_of(leaf) != leaf_reads + 1) begin
+        fail($sformatf("%s: %s: leaf %012h read %0d times, expected once", case_name, step.label, leaf,
+                       reads_of(leaf) - leaf_reads));
+      end
+      if (!step.walk && read_log.size() != mark) begin
+        fail($sformatf("%s: %s: expected a hit, but the walk master made %0d reads", case_name, step.label,
+                       read_log.size() - mark));
+      end
+    end
+  endtask
+
+  // stale way after a page shootdown
+  task automatic case_stale_way();
+    bit [6:0] ctx;
+    bit [47:0] first;
+    bit [47:0] second;
+    bit [47:0] target;
+    ctx = 7'd30;
+    first = set_va(40, 1, 0, 5, 0);
+    second = set_va(40, 1, 0, 5, 1);
+    target = set_va(40, 1, 0, 5, 2);
+    map_random(ctx, first, 1'b1);
+    map_random(ctx, second, 1'b1);
+    map_random(ctx, target, 1'b0);
+
+    // fill ways 0 to 2 of bank 0 set 5
+    step_lookup(0, ctx, first, 1'b1, "fill way 0");
+    step_lookup(0, ctx, second, 1'b1, "fill way 1");
+    step_lookup(0, ctx, target, 1'b1, "fill way 2 with P");
+    step_lookup(1, ctx, target, 1'b0, "P hits before the shootdown");
+
+    // free way 1 below P
+    step_shootdown(KIND_PAGE, ctx, second);
+    step_lookup(2, ctx, first, 1'b0, "way 0 survives");
+    step_lookup(3, ctx, target, 1'b0, "P survives");
+
+    // shoot P down and remap it
+    step_shootdown(KIND_PAGE, ctx, target);
+    run_steps();
+    map_random(ctx, target, 1'b1);
+
+    // The refill takes way 1, the lowest invalid way, so the stale copy in way 2 stays in the SRAM.
+    step_lookup(1, ctx, target, 1'b1, "P walks to its new frame");
+    step_lookup(2, ctx, target, 1'b0, "P hits its new frame");
+    step_lookup(3, ctx, first, 1'b0, "way 0 still hits");
+    step_lookup(0, ctx, second, 1'b1, "shot page walks again");
+    step_lookup(0, ctx, target, 1'b0, "P hits once more");
+    run_steps();
+  endtask
+
+  // context shootdown within one half
+  task automatic case_context_half();
+    bit [6:0] shot;
+    bit [6:0] kept;
+    bit [47:0] first;
+    bit [47:0] third;
+    shot = 7'd31;
+    kept = 7'd32;
+    first = set_va(40, 1, 1, 12, 0);
+    third = set_va(40, 1, 1, 12, 1);
+    map_random(shot, first, 1'b1);
+    map_random(kept, first, 1'b1);
+    map_random(shot, third, 1'b1);
+
+    // Fill way 1 with the same VA in the other context, so only the context tells the ways apart.
+    step_lookup(0, shot, first, 1'b1, "fill way 0, shot context");
+    step_lookup(0, kept, first, 1'b1, "fill way 1, kept context");
+    step_lookup(0, shot, third, 1'b1, "fill way 2, shot context");
+    step_lookup(1, shot, first, 1'b0, "way 0 hits");
+    step_lookup(2, kept, first, 1'b0, "way 1 hits");
+    step_lookup(3, shot, third, 1'b0, "way 2 hits");
+
+    // shoot the context down and remap its pages
+    step_shootdown(KIND_CONTEXT, shot, 48'd0);
+    run_steps();
+    map_random(shot, first, 1'b1);
+    map_random(shot, third, 1'b1);
+
+    // check each way
+    step_lookup(1, kept, first, 1'b0, "kept context still hits");
+    step_lookup(2, shot, first, 1'b1, "way 0 walks again");
+    step_lookup(3, shot, third, 1'b1, "way 2 walks again");
+    step_lookup(0, kept, first, 1'b0, "kept context hits after the refills");
+    step_lookup(1, shot, first, 1'b0, "way 0 hits its new frame");
+    step_lookup(2, shot, third, 1'b0, "way 2 hits its new frame");
+    run_steps();
+  endtask
+
+  // page shootdown on VA[33]
+  task automatic case_shootdown_va33();
+    bit [6:0] ctx;
+    bit [47:0] shot;
+    bit [47:0] kept;
+    ctx = 7'd33;
+    shot = set_va(40, 17, 0, 21, 0);
+    kept = set_va(40, 1, 0, 21, 0);
+    map_random(ctx, shot, 1'b1);
+    map_random(ctx, kept, 1'b1);
+
+    // fill two ways of bank 0 set 21 with pages that differ only in VA[33]
+    step_lookup(0, ctx, shot, 1'b1, "fill VA[33] set");
+    step_lookup(1, ctx, kept, 1'b1, "fill VA[33] clear");
+    step_lookup(2, ctx, shot, 1'b0, "VA[33] set hits");
+    step_lookup(3, ctx, kept, 1'b0, "VA[33] clear hits");
+    run_steps();
+
+    // remap the page with VA[33] set and shoot it down
+    model.remap(ctx, shot, 1'b0, random_leaf(1'b1));
+    step_shootdown(KIND_PAGE, ctx, shot);
+    step_lookup(0, ctx, shot, 1'b1, "VA[33] set walks to its new frame");
+    step_lookup(1, ctx, kept, 1'b0, "VA[33] clear survives");
+    step_lookup(2, ctx, shot, 1'b0, "VA[33] set hits its new frame");
+    run_steps();
+  endtask
+
+  // tag bit VA[41] in way 7
+  task automatic case_way7_tag();
+    bit [6:0] ctx;
+    bit [47:0] fill[7];
+    bit [47:0] high;
+    bit [47:0] low;
+    ctx = 7'd34;
+    for (int way = 0; way < 7; way++) begin
+      fill[way] = set_va(40, 1, 0, 9, way);
+      map_random(ctx, fill[way], 1'b1);
+    end
+    high = set_va(40, 4096 + 1, 0, 9, 7);
+    low = set_va(40, 1, 0, 9, 7);
+    map_random(ctx, high, 1'b1);
+    map_random(ctx, low, 1'b0);
+
+    // fill ways 0 to 7 of bank 0 set 9
+    for (int way = 0; way < 7; way++) begin
+      step_lookup(way % 4, ctx, fill[way], 1'b1, $sformatf("fill way %0d", way));
+    end
+    step_lookup(3, ctx, high, 1'b1, "fill way 7 with VA[41] set");
+
+    // The two pages differ only in VA[41], so each must keep its own way.
+    step_lookup(1, ctx, high, 1'b0, "VA[41] set hits way 7");
+    step_lookup(2, ctx, low, 1'b1, "VA[41] clear walks");
+    step_lookup(0, ctx, high, 1'b0, "VA[41] set still hits");
+    step_lookup(3, ctx, low, 1'b0, "VA[41] clear hits its own way");
+    run_steps();
+  endtask
+
+  // pseudo-LRU after a refill into a freed way
+  task automatic case_refill_lru();
+    bit [6:0] ctx;
+    bit [47:0] pages[10];
+    ctx = 7'd35;
+    for (int i = 0; i < 10; i++) begin
+      pages[i] = set_va(40, 1, 1, 118, i);
+      map_random(ctx, pages[i], 1'b1);
+    end
+
+    // fill ways 0 to 7 of bank 1 set 118
+    for (int way = 0; way < 8; way++) begin
+      step_lookup(way % 4, ctx, pages[way], 1'b1, $sformatf("fill way %0d", way));
+    end
+
+    // Hit ways 0 to 7 in order, so that every tree node points towards way 0 whatever the run left in the set.
+    for (int way = 0; way < 8; way++) begin
+      step_lookup(way % 4, ctx, pages[way], 1'b0, $sformatf("way %0d hits", way));
+    end
+
+    // The refill of way 0 turns the tree towards way 4, so the next refill must evict way 4 and keep way 0.
+    step_shootdown(KIND_PAGE, ctx, pages[0]);
+    step_lookup(1, ctx, pages[8], 1'b1, "refill way 0");
+    step_lookup(2, ctx, pages[9], 1'b1, "refill evicts way 4");
+    step_lookup(3, ctx, pages[8], 1'b0, "refilled way 0 still hits");
+    step_lookup(0, ctx, pages[5], 1'b0, "way 5 still hits");
+    step_lookup(1, ctx, pages[4], 1'b1, "evicted way 4 walks");
+    run_steps();
+  endtask
+
+  // walk-cache pointers after a shootdown
+  task automatic case_walk_cache();
+    bit [6:0] ctx;
+    bit [47:0] pages[4];
+    bit [47:0] pointer_address;
+    int level1;
+    ctx = 7'd36;
+    level1 = 3;
+
+    // Give the four regions VA[36:29] equal to {VA[47:42], 2'b11}, so that their level-2 pointers and the shared
+    // level-1 pointer fall in one walk-cache set and fill all of its ways.
+    for (int i = 0; i < 4; i++) begin
+      pages[i] = table_va(level1, 256 * (i + 1) + 4 * level1 + 3, i);
+      map_random(ctx, pages[i], 1'b1);
+      step_lookup(i, ctx, pages[i], 1'b1, $sformatf("walk region %0d", i));
+    end
+    step_shootdown(KIND_CONTEXT, ctx, 48'd0);
+    run_steps();
+
+    // move each region to a new level-3 table
+    for (int i = 0; i < 4; i++) begin
+      pointer_address = model.descriptor_address(2, model.table_at(ctx, pages[i], 2), pages[i]);
+      model.write_word(pointer_address, model.pointer(model.new_table()));
+      map_random(ctx, pages[i], 1'b1);
+    end
+
+    // check that every walk reads the new pointers
+    for (int i = 0; i < 4; i++) begin
+      step_lookup(3 - i, ctx, pages[i], 1'b1, $sformatf("region %0d walks its new table", i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      step_lookup(i, ctx, pages[i], 1'b0, $sformatf("region %0d hits its new frame", i));
+    end
+    run_steps();
+  endtask
+
+  // sixteen response slots a port
+  task automatic case_slots();
+    localparam int SLOTS = 16;
+    localparam int TOTAL = 20;
+    bit [6:0] ctx;
+    bit [47:0] pages[4];
+    longint accepted_before[4];
+    ctx = 7'd37;
+
+    // fill one page for each port
+    for (int p = 0; p < 4; p++) begin
+      pages[p] = bank_va(40, 1, p % banks, p / banks);
+      map_random(ctx, pages[p], 1'b1);
+      step_lookup(p, ctx, pages[p], 1'b1, $sformatf("fill the page of port %0d", p));
+    end
+    run_steps();
+
+    // hold the responses back and offer more requests than slots
+    for (int p = 0; p < 4; p++) begin
+      ready_percent[p] = 0;
+      accepted_before[p] = accepted_count[p];
+      for (int i = 0; i < TOTAL; i++) begin
+        send(p, 1'b0, ctx, pages[p] | 48'(8 * i));
+      end
+    end
+    wait_cycles(150);
+    for (int p = 0; p < 4; p++) begin
+      if (accepted_count[p] - accepted_before[p] != SLOTS) begin
+        fail($sformatf("%s: port %0d took %0d requests with its responses held, expected %0d", case_name, p,
+                       accepted_count[p] - accepted_before[p], SLOTS));
+      end
+    end
+
+    // release the responses
+    for (int p = 0; p < 4; p++) begin
+      ready_percent[p] = 100;
+    end
+    wait_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (accepted_count[p] - accepted_before[p] != TOTAL) begin
+        fail($sformatf("%s: port %0d took %0d of %0d requests after its responses were released", case_name, p,
+                       accepted_count[p] - accepted_before[p], TOTAL));
+      end
+    end
+  endtask
+
+  // Run the directed cases that belong to this run, each from an empty TLB and walk cache.
+  task automatic run_cases();
+    string names[$];
+    if (test_name == "shootdown") begin
+      names = '{"g1", "g2", "shootdown_va33"};
+    end else if (test_name == "miss") begin
+      names = '{"way7_tag", "refill_lru", "walk_cache"};
+    end else if (test_name == "conflict") begin
+      names = '{"slots"};
+    end
+    foreach (names[i]) begin
+      case_name = names[i];
+      $display("[%0d] case %s: start", cycle, case_name);
+      shootdown_queue.push_back(shootdown_word(KIND_ALL, 7'd0, 48'd0));
+      wait_shootdowns();
+      case (case_name)
+        "g1": case_stale_way();
+        "g2": case_context_half();
+        "shootdown_va33": case_shootdown_va33();
+        "way7_tag": case_way7_tag();
+        "refill_lru": case_refill_lru();
+        "walk_cache": case_walk_cache();
+        "slots": case_slots();
+        default: fail($sformatf("unknown case %s", case_name));
+      endcase
+      $display("[%0d] case %s: done", cycle, case_name);
+    end
+  endtask
+
   // run selection
   initial begin
     int seed;
@@ -2725,6 +3124,7 @@ module atu_tb;
     end else begin
       fail($sformatf("unknown run %s", test_name));
     end
+    run_cases();
     finish_run();
   end
 

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Directed testbench against single-bit mutants
+# Directed cases against single-bit mutants
 # usage: tests/cases/directed_mutants.sh [NUMBER ...]
 set -u
 cd "$(dirname "$0")/../.."
-work=build/directed-mutants
+work=${MUTANTS_WORK:-build/directed-mutants}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -47,13 +47,20 @@ apply() {
   esac
 }
 
-# mutant, test and place
-declare -A test_of=(
+# mutant, case, run and place
+declare -A case_of=(
   [8]=walk_cache
   [9]=way7_tag
   [29]=shootdown_va33
   [93]=slots
   [111]=refill_lru
+)
+declare -A run_of=(
+  [8]=miss
+  [9]=miss
+  [29]=shootdown
+  [93]=conflict
+  [111]=miss
 )
 declare -A place_of=(
   [8]="walk cache pending_valid[2] stuck at 1"
@@ -64,26 +71,37 @@ declare -A place_of=(
 )
 mutants=${*:-8 9 29 93 111}
 
-# Run the test of each mutant on its own copy
+# Run the run that holds each mutant's case on its own copy
 declare -A verdict
 for number in $mutants; do
-  if [ -z "${test_of[$number]:-}" ]; then
-    echo "directed_mutants: no test for mutant $number"
+  if [ -z "${case_of[$number]:-}" ]; then
+    echo "directed_mutants: no case for mutant $number"
     exit 1
   fi
-  echo "mutant $number: ${place_of[$number]}, test ${test_of[$number]}"
+  run=${run_of[$number]}
+  echo "mutant $number: ${place_of[$number]}, case ${case_of[$number]} in run $run"
   copy="$work/$number"
   mkdir -p "$copy"
   cp -r rtl "$copy/rtl"
   apply "$copy/rtl" "$number"
   start=$SECONDS
-  RTL_DIR="$copy/rtl" DIRECTED_WORK="$copy/bench" scripts/bench_directed.sh "${test_of[$number]}" \
+
+  # Let the run go on past its first error, so that it reaches the case even when its own sequence fails first.
+  RTL_DIR="$copy/rtl" RUNS_WORK="$copy/bench" PLUSARGS=+verilator+error+limit+1000 scripts/bench_runs.sh "$run" \
     > "$copy/bench.log" 2>&1
   status=$?
-  grep -E '^BENCH' "$copy/bench.log" | head -2 | sed 's/^/  /'
+  grep -m 1 '^BENCH' "$copy/bench.log" | sed 's/^/  first: /'
+  pattern="^(BENCH FAIL|\[[0-9]+\] MISMATCH) ${case_of[$number]}: "
   case $status in
     0) verdict[$number]=missed ;;
-    1) verdict[$number]=caught ;;
+    1)
+      if grep -Eq "$pattern" "$copy/bench/$run.log"; then
+        grep -Em 1 "$pattern" "$copy/bench/$run.log" | sed 's/^/  case:  /'
+        verdict[$number]=caught
+      else
+        verdict[$number]="missed (the run failed, but not in the case)"
+      fi
+      ;;
     *) verdict[$number]="missed (the copy did not build)" ;;
   esac
   echo "  ${verdict[$number]} in $((SECONDS - start)) s"
@@ -93,7 +111,7 @@ done
 missed=0
 echo "directed_mutants:"
 for number in $mutants; do
-  printf '  %-4s %-16s %s\n' "$number" "${test_of[$number]}" "${verdict[$number]}"
+  printf '  %-4s %-16s %-10s %s\n' "$number" "${case_of[$number]}" "${run_of[$number]}" "${verdict[$number]}"
   [ "${verdict[$number]}" = caught ] || missed=$((missed + 1))
 done
 if [ $missed -gt 0 ]; then

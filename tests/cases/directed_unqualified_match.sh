@@ -1,8 +1,8 @@
 #!/bin/sh
-# Directed testbench on a way match without its valid bit
+# Case g1 on a way match without its valid bit
 # usage: tests/cases/directed_unqualified_match.sh
 cd "$(dirname "$0")/../.."
-work=build/directed-unqualified-match
+work=${MATCH_WORK:-build/directed-unqualified-match}
 rm -rf "$work"
 mkdir -p "$work"
 cp -r rtl "$work/rtl"
@@ -27,15 +27,24 @@ if grep -Eq "$pattern" "$file"; then
 fi
 diff "rtl/$(basename "$file")" "$file" | sed -n 's/^> */  after:  /p'
 
-# Expect the G1 run to fail, and a build failure to prove nothing
-RTL_DIR="$work/rtl" DIRECTED_WORK="$work/bench" scripts/bench_directed.sh g1
+# Expect case g1 of the shootdown run to fail, and a build failure to prove nothing
+# The run goes on past its first error, because its own sequence fails ahead of the case.
+RTL_DIR="$work/rtl" RUNS_WORK="$work/bench" PLUSARGS=+verilator+error+limit+1000 scripts/bench_runs.sh shootdown
 status=$?
 if [ $status -eq 2 ]; then
   echo "directed_unqualified_match: the copy did not build"
   exit 1
 fi
 if [ $status -eq 0 ]; then
-  echo "directed_unqualified_match: G1 passed with an unqualified way match"
+  echo "directed_unqualified_match: the shootdown run passed with an unqualified way match"
   exit 1
 fi
-echo "directed_unqualified_match: G1 failed as it should"
+
+# Accept only a failure of the case itself
+failure='^(BENCH FAIL|\[[0-9]+\] MISMATCH) g1: '
+if ! grep -Eq "$failure" "$work/bench/shootdown.log"; then
+  echo "directed_unqualified_match: the shootdown run failed, but not in case g1"
+  exit 1
+fi
+grep -E "$failure" "$work/bench/shootdown.log" | sed 's/^/  /'
+echo "directed_unqualified_match: case g1 of the shootdown run failed as it should"

@@ -267,11 +267,10 @@ compare of release 1.3.
      - The set's four valid bits of each half, read with the set in the
        cycle before, cross into the channel and qualify each way's match
        before the select.
-     - the locked bench's shootdown runs; ``scripts/bench_directed.sh``
-       (``+test=g1``: page shootdown, lookup of that page, refill of it into
-       another way of the same half, second lookup), which must fail on the
-       RTL with the valid term taken out of the match
-       (``tests/cases/directed_unqualified_match.sh``)
+     - the testbench's shootdown run, whose case g1 shoots down a page,
+       looks it up, refills it into another way of the same half and looks
+       it up again; it must fail on the RTL with the valid term taken out of
+       the match (``tests/cases/directed_unqualified_match.sh``)
    * - G2
      - One hit bit per half cannot name the way. The pseudo-LRU update and
        the forwarding need the way number, and a context shootdown that
@@ -281,11 +280,10 @@ compare of release 1.3.
      - Each channel returns four per-way match bits with the selected entry,
        and its compare takes a mode that masks the page bits for a context
        scan.
-     - the locked bench's conflict, shootdown and random runs with the
-       model; ``scripts/bench_directed.sh`` (``+test=g2``: context shootdown
-       over ways 0 and 2 of one half, the other context's page in way 1
-       kept); the mutants in the bank; the hit latency of 7 cycles in the
-       workload run
+     - the testbench's conflict, shootdown and random runs with the model;
+       case g2 of the shootdown run (a context shootdown over ways 0 and 2
+       of one half, with the other context's page in way 1 kept); the
+       mutants in the bank; the hit latency of 7 cycles in the workload run
    * - G3
      - A four-bank derivative would put a second design and an outline that
        no locked limit holds into the repository.

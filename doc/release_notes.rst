@@ -5,16 +5,16 @@ Release 1.3
 -----------
 
 Release 1.3 hands over the two-bank unit with register clock gating and a
-way compare in each channel of a bank. Its figures come from run 12, ``make
-signoff`` on a clean checkout of commit b99243d with an empty build folder:
-a whole ``signoff run`` gave ``SIGNOFF PASS`` (29 checks passed, the rest
-not applicable) and the project's own scripts passed on the same layout.
-The release run (``signoff run --release``) on the same build passed 29
-checks and failed the mutation check, as recorded in
-``runs/r12_clock_gating.rst``, so release 1.3 is not signed off at the
-release bars. Release 1.2 can still be built from commit
-29b776f, release 1.1 from commit 07f210a and release 1.0 from commit
-8534506.
+way compare in each channel of a bank, at commit 088d4bb. Its figures come
+from run 13, ``make signoff`` on a clean checkout of that commit with an
+empty build folder: a whole ``signoff run`` gave ``SIGNOFF PASS`` (29 checks
+passed, the rest not applicable), the project's own scripts passed on the
+same layout, and the release run (``signoff run --release``) on the same
+build gave ``SIGNOFF PASS`` (30 checks passed, the rest not applicable). Both runs are recorded in
+``runs/r13_release.rst``. The layout is that of run 12 (commit b99243d),
+whose RTL and flow scripts commit 088d4bb keeps, and only the testbench
+changed since. Release 1.2 can still be built from commit 29b776f, release
+1.1 from commit 07f210a and release 1.0 from commit 8534506.
 
 Changes since 1.2
 ~~~~~~~~~~~~~~~~~
@@ -42,6 +42,13 @@ Changes since 1.2
        through the repairs.
      - Without their multiplexers the gated registers settle near their
        data and crowd the middle band (run 12).
+   * - The testbench holds the directed cases in the runs of their
+       subject: g1, g2 and a page shootdown on VA[33] in the shootdown run,
+       the way-7 tag, the pseudo-LRU after a refill and the walk cache in
+       the miss run, and the 16 response slots in the conflict run.
+     - At the release bars only the testbench counts for the mutation
+       check, and without these cases it caught 25 of 30 mutants of the
+       new RTL, under the bar of 26.
    * - The LEF and both timing models in ``views/`` are rebuilt. The pin
        positions on the edges changed, and ``doc/pins.rst`` gives the new
        ones. The outline, keep-out, corridor and grid are unchanged.
@@ -131,9 +138,11 @@ banks.
 What sign-off did not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- DRC ran the flow's KLayout deck on 72 of the die's 360 windows of the
-  layout of run 12 (59,860 markers in 16 stock rules, not judged, and none
-  outside them). Further draws ran on the layout of release 1.2 only.
+- DRC ran the flow's KLayout deck on 72 of the die's 360 windows in each
+  draw. The default draw of run 13 and the draws with seeds 11 to 14 on
+  the same layout checked 222 distinct windows, with no marker
+  outside the 16 stock rules that are not judged. The other windows were
+  not checked.
 - LVS traced the GDS's metal and vias to every cell pin, with no device
   extracted, since the kit has no LVS deck.
 - Both SRAM kinds are black boxes, taken as their LEF pins.
@@ -145,13 +154,10 @@ Known limits
   logic, 17 of them in the middle band, and 2 on M6 over bank 0's inner
   SRAM row. Each edge has free tracks, and the router ends with no
   violation. Six attempts are listed in ``signoff/pending``.
-- The locked testbench alone catches 25 of 30 drawn mutants (83.3%, under
-  the release bar of 26) and 17 of 20 in control logic. With the directed
-  bench, which sign-off runs as an extra bench outside the release bars,
-  28 of 30 and 19 of 20 are caught. Mutants 11 and 30 change no output as
-  far as the analysis in ``runs/r12_clock_gating.rst`` goes, and 95 moves a
-  fault-log clear by one core cycle within an order that the interface
-  leaves free.
+- The testbench catches 28 of 30 drawn mutants and 19 of 20 in control
+  logic. Mutants 11 and 30 change no output as far as the analysis in
+  ``runs/r12_clock_gating.rst`` goes, and 95 moves a fault-log clear by one
+  core cycle within an order that the interface leaves free.
 - Each register still drives an inverter where its reader needs the true
   value (7,996 in synthesis), because the flops have an inverted output
   only and registers keep the RTL's polarity for the sign-off RTL check.
@@ -167,12 +173,9 @@ Known limits
 Open items
 ~~~~~~~~~~
 
-``signoff/pending`` holds one row of the project's own, the global-route
-overflow. The mutation check fails at the release bars (25 of 30 by the
-locked testbench, 26 needed) and has no row, because it passes in an
-ordinary run with the directed bench and sign-off rejects a row under which
-nothing fails. The locked testbench would need the directed runs
-``way7_tag``, ``shootdown_va33`` and ``walk_cache``.
+``signoff/pending`` holds the global-route overflow and the equivalence
+tool's miss, both rows of the project's own. Neither is a sign-off check,
+and both stand open.
 
 Release 1.2
 -----------

@@ -145,6 +145,18 @@ fix.
      - 23 at the first route, 22 at the end
      - 0
      - 14,542 um2
+   * - `13 <r13_release.rst>`_
+     - 088d4bb
+     - 2
+     - the directed cases in the testbench; make signoff from a clean
+       checkout, SIGNOFF PASS, and the release run, SIGNOFF PASS; the
+       layout of run 12
+     - +4.7 ps (sign-off +14.2 ps)
+     - 0
+     - +8.9 ps (sign-off +8.5 ps)
+     - 23 at the first route, 22 at the end
+     - 0
+     - 14,542 um2
 
 The commit is the one whose RTL and flow scripts built the run's layout.
 

@@ -12,12 +12,12 @@ layout on ASAP7 at 1.2 GHz (SS, 0.63 V, 100 C), built at two TLB banks with
 
 ![Layout of run 12: bank 0 and a walk-cache pair in the north strip beside the keep-out and the monitor's corridor, bank 1 and the other pair in the south strip, the context table near the east end of the middle band, cell density shaded, with the thinner ring around the keep-out](doc/images/atu_final.png)
 
-This is release 1.3, whose figures come from commit b99243d. It gates the clock of 315 register groups and compares each half of a TLB bank in its own channel, which lowers the power on the workload from 150.0 to 126.2 mW and the cell area by 6.4%. A whole `signoff run` on the layout built from a clean checkout of that commit gave `SIGNOFF PASS` (29 passed), and the project's own scripts passed on the same layout. The release run (`signoff run --release`) does not pass: every check passed but the mutation check, because at the release bars only the locked testbench counts, and it catches 25 of the 30 mutants that the new RTL draws (26 needed). The directed runs that catch three more stand in their own bench, which sign-off counts outside the release; the record is in [runs/r12_clock_gating.rst](runs/r12_clock_gating.rst). Releases 1.2 (commit 29b776f), 1.1 (commit 07f210a) and 1.0 (commit 8534506) can still be built from their commits.
+This is release 1.3, commit 088d4bb, signed off at the release bars. It gates the clock of 315 register groups and compares each half of a TLB bank in its own channel, which lowers the power on the workload from 150.0 to 126.2 mW and the cell area by 6.4%. Run 13, `make signoff` on a clean checkout of that commit with an empty build folder, gave `SIGNOFF PASS` (29 passed), and the project's own scripts passed on the same layout. `signoff run --release` on the same build then gave `SIGNOFF PASS` (30 passed). The testbench now holds the directed cases, so at the release bars it catches 28 of the 30 drawn mutants and 19 of 20 in control logic; the record is in [runs/r13_release.rst](runs/r13_release.rst). The layout is the one of run 12 (commit b99243d), which had the same RTL and flow scripts. Releases 1.2 (commit 29b776f), 1.1 (commit 07f210a) and 1.0 (commit 8534506) can still be built from their commits.
 
 ## Targets
 
-Every figure comes from run 12 ([runs/](runs/README.rst)), a whole
-`signoff run` on commit b99243d, built by `make signoff` from a clean
+Every figure comes from run 13 ([runs/](runs/README.rst)), a whole
+`signoff run` on commit 088d4bb, built by `make signoff` from a clean
 checkout, and from the project's own scripts on the same layout.
 
 | Target | Limit | Measured |
@@ -38,7 +38,7 @@ checkout, and from the project's own scripts on the same layout.
 | Translations a cycle, conflict-free hits | 2.0 at two banks | 2.00 |
 | Hit latency | 7 cycles | 7 |
 | Router violations | 0 | 0 |
-| DRC | pass | pass on the 72 of 360 windows of 10 um that sign-off draws; 59,860 markers in 16 rules that stock blocks also break are not judged |
+| DRC | pass | pass on the 72 of 360 windows of 10 um that sign-off draws, and on 222 distinct windows with the four further draws of run 13; 59,860 markers in 16 rules that stock blocks also break are not judged |
 | LVS | pass | pass; metal and vias traced to every cell pin, no device extracted (the kit has no LVS deck); both SRAMs black boxes taken as their LEF pins |
 | Shapes past the outline | none | none |
 | Monitor corridor, tracks on M5 / M7 | 16 each | 40 / 30 usable |
@@ -47,7 +47,7 @@ checkout, and from the project's own scripts on the same layout.
 | Die area | 35,412 um2 at most | 35,411.9 um2 (237.6 x 149.04 um) |
 | Starting utilization, aspect | at most 62%, 1.6:1 | 58.9%, 1.594 |
 | Scan chains | 16, within one flop | 16 of 1,203 flops, all shift |
-| Testbench, coverage, mutants | pass, 90%, 26 of 30 | pass (12 runs and 7 directed runs), lines 99.8% and branches 99.6%, 28 of 30 (19 of 20 in control logic) with both benches; 25 of 30 with the locked testbench alone |
+| Testbench, coverage, mutants | pass, 90%, 26 of 30 | pass (12 runs, with 7 directed cases), lines 99.8% and branches 99.6%, 28 of 30 (19 of 20 in control logic) |
 
 Skew, insertion delay, hold-buffer and SLVT shares and scan come from the
 project's own scripts (`make signoff-own`). The SRAM views are typical-only
@@ -56,34 +56,30 @@ estimates.
 
 ## Status
 
-Closed: every sign-off check (29 passed, the rest not applicable), setup
-and hold in both modes at both corners, the clock-gate enable checks,
-clock skew and insertion delay over gated and ungated flops and the SRAMs,
-hold-buffer and SLVT shares, static IR drop, scan chains, routing, DRC and
-LVS within the scope above, equivalence of the routed netlist, the locked
-testbench and the directed bench, coverage, and the hand-off views, of
-which the LEF and the two timing models are committed in `views/` and held
-to the build. Review rows G1 to G3 stand in the review table with their
-tests.
+Closed: every sign-off check (29 passed, the rest not applicable) and the
+release run, setup and hold in both modes at both corners, the clock-gate
+enable checks, clock skew and insertion delay over gated and ungated flops
+and the SRAMs, hold-buffer and SLVT shares, static IR drop, scan chains,
+routing, DRC and LVS within the scope above, equivalence of the routed
+netlist, the testbench with its directed cases, coverage, and the hand-off
+views, of which the LEF and the two timing models are committed in
+`views/` and held to the build. Review rows G1 to G3 stand in the review
+table with the runs that cover them.
 
 Open: global routing ends with 22 tracks of overflow against its reduced
 capacity, one track on each edge, 20 of them over logic and 2 over the bank
 SRAMs; the router clears it with no violation. Six attempts (runs 07 to 12)
-did not remove it, and `signoff/pending` lists it. The locked testbench
-alone catches 25 of the 30 drawn mutants, under the 26 that the release
-bar asks, so `signoff run --release` fails on that check. The equivalence
-tool of `tools/` (`make equivalence`) ends without an answer on the gated
-netlist, so CI proves the routed netlist with the sign-off command's equiv
-check instead, which passes; `signoff/pending` lists the miss. A row in
-`signoff/pending` cannot stand for it, because with the directed bench
-nothing fails under it in an ordinary run and sign-off then asks for the
-row to be removed. DRC checked a sample of the die, as the table says.
+did not remove it, and `signoff/pending` lists it. The equivalence tool of
+`tools/` (`make equivalence`) ends without an answer on the gated netlist,
+so CI proves the routed netlist with the sign-off command's equiv check
+instead, which passes; `signoff/pending` lists the miss. Mutants 11 and 30
+survive, with no output change found, and 95 moves a fault-log clear by one
+cycle within an order that the interface leaves free. DRC checked a sample
+of the die, as the table says.
 
-The unit is built at two TLB banks. With clock gating, four banks
-synthesize to 110,029 cells, still over the 110,000 that one sign-off level
-fits on the build machine, so the unit stays at two banks, which serve two
-translations a cycle as the requirements state for that size. The outline
-was fixed at RTL freeze.
+The unit is built at two TLB banks, which serve two translations a cycle
+as the requirements state for that size. The outline was fixed at RTL
+freeze.
 
 [doc/release_notes.rst](doc/release_notes.rst) lists the views handed over
 and every known limit.
@@ -98,7 +94,6 @@ and every known limit.
 | `make signoff` | the whole flow and hand-off, then `signoff run signoff/atu.toml --record` and the project's own scripts |
 | `make signoff-own` | scan shift, four-state check, clock report, cell shares, floorplan and routed checks |
 | `make bench` | the testbench on the RTL through the sign-off command |
-| `make bench-directed` | the directed shootdown and mutant runs (`tb/atu_directed_tb.sv`) |
 | `make model` | the Murphi models (outside CI; needs Debian's `rumur`) |
 | `make equivalence` | proves the last netlist of the flow equal to the RTL (ends without an answer on release 1.3, see Status) |
 | `.ci/run` | what CI runs on every landing |

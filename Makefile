@@ -108,6 +108,12 @@ floorplan-check: $(BUILD)/3_place.def
 	elif ! grep -q 'FAIL 1 mesh shapes closer than 1.0 um' $(LOGS)/floorplan_edge.log; then \
 	  echo "floorplan-check: the M9 strap against the outline failed for another reason"; exit 1; \
 	else echo "floorplan-check: the M9 strap against the outline fails as it must"; fi
+	@if BUILD_DIR=$(BUILD) CHECK_SETTINGS=tests/cases/settings_low_die.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/floorplan_low.log 2>&1; then \
+	  echo "floorplan-check: the four-bank die under 173 um was not caught"; exit 1; \
+	elif ! grep -q 'FAIL die 170.640 um high, under the 172.96 um' $(LOGS)/floorplan_low.log; then \
+	  echo "floorplan-check: the four-bank die under 173 um failed for another reason"; exit 1; \
+	else echo "floorplan-check: the four-bank die under 173 um fails as it must"; fi
 
 # The outline check must pass on the merged GDS and fail on each kept shape.
 OUTLINE_CHECK := klayout -zz -r scripts/check_outline.py -rd gds_file=$(BUILD)/6_final.gds -rd def_file=$(BUILD)/6_final.def

@@ -106,12 +106,31 @@ if {$keepout_top > $strip_bottom} {
   set limited_channel [expr {floor(($limit - 2 * $macro_width) / $channel_grid) * $channel_grid}]
   set pair_pitch [expr {min($pair_pitch, 2 * $macro_width + $limited_channel)}]
 }
+set pair_xs [lmap pair [lrange {0 1 2 3 4 5 6 7 8} 0 $bank_pairs] {expr {$core_x + $pair * $pair_pitch}}]
+set west_pitch $pair_pitch
+
+# Keep the channels' mouths clear of the keep-out
+# With the keep-out south of the north strip, an even spread puts the channel
+# of the first pair east of the midline right over it. That pair starts at
+# the keep-out's west edge instead, so that an SRAM column stands over most
+# of it, and the pairs on either side are spread evenly.
+if {$keepout_top <= $strip_bottom} {
+  set split_pair [expr {$bank_pairs / 2}]
+  set west_pitch [expr {($keepout_west - $core_x) / $split_pair}]
+  set pair_pitch [expr {($core_x + $core_width - $keepout_west) / ($bank_pairs + 1 - $split_pair)}]
+  set pair_xs {}
+  for {set pair 0} {$pair <= $bank_pairs} {incr pair} {
+    lappend pair_xs [expr {$pair < $split_pair ? $core_x + $pair * $west_pitch \
+      : $keepout_west + ($pair - $split_pair) * $pair_pitch}]
+  }
+}
 set channel_width [expr {$pair_pitch - 2 * $macro_width}]
+set west_channel_width [expr {$west_pitch - 2 * $macro_width}]
 set cache_x [expr {$core_x + $core_width - $pair_pitch}]
-puts [format "floorplan: strip pitch %.3f um, channel %.3f um, walk cache pair at %.3f um" \
-  $pair_pitch $channel_width $cache_x]
-if {$channel_width < $min_channel_width} {
-  puts [format "floorplan: channel %.3f um is under %.1f um" $channel_width $min_channel_width]
+puts [format "floorplan: strip pitch %.3f um, channel %.3f um, west of the keep-out %.3f um, walk cache pair at %.3f um" \
+  $pair_pitch $channel_width $west_channel_width $cache_x]
+if {min($channel_width, $west_channel_width) < $min_channel_width} {
+  puts [format "floorplan: channel %.3f um is under %.1f um" [expr {min($channel_width, $west_channel_width)}] $min_channel_width]
   exit 1
 }
 if {$keepout_top > $strip_bottom && $cache_x < $keepout_east + $keepout_clearance} {
@@ -124,8 +143,8 @@ if {$keepout_top > $strip_bottom && $cache_x < $keepout_east + $keepout_clearanc
 # 1 keeps its pins on the west edge toward the same channel. A flipped macro
 # is also mirrored north to south, so that its read data pins, which fill the
 # lower part of the pin edge, face north.
-proc place_in_pair {name pair_x column y {flipped 0}} {
-  set x [expr {$pair_x + $column * ($::macro_width + $::channel_width)}]
+proc place_in_pair {name pair_x column y flipped channel} {
+  set x [expr {$pair_x + $column * ($::macro_width + $channel)}]
   set orientation [lindex {{MY R0} {R180 MX}} $flipped $column]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   set inst [[ord::get_db_block] findInst $name]
@@ -166,7 +185,9 @@ foreach strip {north south} strip_banks [list $north_banks $south_banks] {
       set row [expr {($way % 4) / 2}]
       set y [set ${strip}_[lindex {inner outer} $row]_y]
       set flipped [expr {($strip eq "north" && $row == 0) || ($strip eq "south" && $row == 1)}]
-      place_in_pair $name [expr {$core_x + $pair * $pair_pitch}] $column $y $flipped
+      set pair_x [lindex $pair_xs $pair]
+      set channel [expr {$pair_x < $keepout_west ? $west_channel_width : $channel_width}]
+      place_in_pair $name $pair_x $column $y $flipped $channel
     }
     incr first_pair 2
   }
@@ -179,9 +200,9 @@ foreach strip {north south} strip_banks [list $north_banks $south_banks] {
 # limit. Unflipped, its clock pins lie by the middle band's leaves.
 foreach name $cache_macros slot {0 1 2 3} {
   if {$slot < 2} {
-    place_in_pair $name $cache_x [expr {$slot % 2}] [snap_down [expr {$core_y + $core_height - $cache_height}]]
+    place_in_pair $name $cache_x [expr {$slot % 2}] [snap_down [expr {$core_y + $core_height - $cache_height}]] 0 $channel_width
   } else {
-    place_in_pair $name $cache_x [expr {$slot % 2}] [snap_up $core_y]
+    place_in_pair $name $cache_x [expr {$slot % 2}] [snap_up $core_y] 0 $channel_width
   }
 }
 

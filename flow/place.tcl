@@ -71,7 +71,7 @@ foreach left $macros {
   foreach right $macros {
     set right_box [[lindex $right 0] getBBox]
     set gap [expr {[$right_box xMin] - [$left_box xMax]}]
-    if {$gap <= 0 || $gap > 20 * $dbu} continue
+    if {$gap <= 0 || $gap > 2 * $min_channel_width * $dbu} continue
     if {[$right_box yMin] >= [$left_box yMax] || [$right_box yMax] <= [$left_box yMin]} continue
     set low [expr {min([$left_box yMin], [$right_box yMin])}]
     set high [expr {max([$left_box yMax], [$right_box yMax])}]

@@ -107,20 +107,20 @@ proc report_path_groups {delay {count 12}} {
 
 # Floorplan outline
 # Each outline comes from that size's synthesized cell area (by LEF outlines)
-# and its macros at 62% and 1.6:1. The width is snapped to 0.432 um (site and
-# M5 pitch) and the height to 2.16 um (row and M4 pitch).
-#   BANKS = 4: 129,733 cells of 18,084 um2 and 37 macros of 14,727 um2 need
-#   52,920 um2, or 290.99 x 181.87 um, snapped to 291.168 x 181.44 um
-#   (62.11%, aspect 1.605).
+# and its macros at 62% and 1.6:1. The width is rounded up to 0.432 um (site
+# and M5 pitch) and the height to 2.16 um (row and M4 pitch).
+#   BANKS = 4: 110,029 gated cells of 16,621 um2 and 37 macros of 14,727 um2
+#   need 50,562 um2, or 284.43 x 177.77 um, rounded up to 284.688 x 179.28 um
+#   (61.79% of the core, aspect 1.588).
 #   BANKS = 2: 90,705 cells of 12,895 um2 and 21 macros of 8,949 um2 need
-#   35,232 um2, or 237.43 x 148.39 um, snapped to 237.6 x 149.04 um
+#   35,232 um2, or 237.43 x 148.39 um, rounded up to 237.6 x 149.04 um
 #   (61.68%, aspect 1.594).
 set banks 2
 if {[info exists ::env(BANKS)]} {
   set banks $::env(BANKS)
 }
 set outlines {
-  4 {291.168 181.44}
+  4 {284.688 179.28}
   2 {237.6 149.04}
 }
 if {![dict exists $outlines $banks]} {
@@ -156,9 +156,10 @@ set keepout_halo 2.16
 # Corridor for the monitor's wiring
 # The corridor runs from the keep-out to the north edge on the two upper
 # north-south signal layers. It is 32 M7 tracks wide, twice the 16 that the
-# monitor needs, and lies between two M7 rail straps.
+# monitor needs, and lies centred between the two M7 rail straps on either
+# side of the midline (corridor_x, after the grid below).
 set corridor_layers {M5 M7}
-set corridor_x {117.808 119.856}
+set corridor_width 2.048
 
 # Macro strips
 # The first half of the banks fills the north strip, the rest the south
@@ -223,6 +224,11 @@ set mesh_clearance 1.0
 set mesh_band 0.1
 set rail_width 0.018
 set m7_strap {0.16 6.784 1.376}
+set strap_step [expr {[lindex $m7_strap 1] / 2}]
+set strap_west [expr {$core_x + [lindex $m7_strap 2] + floor(($die_width / 2 - $core_x - [lindex $m7_strap 2]) / $strap_step) * $strap_step}]
+set corridor_centre [expr {$strap_west + $strap_step / 2}]
+set corridor_x [list [format %.3f [expr {$corridor_centre - $corridor_width / 2}]] \
+  [format %.3f [expr {$corridor_centre + $corridor_width / 2}]]]
 set m8_strap {2.0 6.75 2.0}
 set m9_strap {2.0 6.75 2.0}
 set macro_m7_strap {0.288 2.688 0.528}

@@ -77,6 +77,19 @@ if {abs($aspect - 1.6) > 0.02 || abs($die_width / $die_height - 1.6) > 0.02} {
   pass [format "aspect %.4f" $aspect]
 }
 
+# Check the height that a full north strip leaves the keep-out
+# With four banks the north strip has no gap, so the keep-out, a third of the
+# die height down from the north edge, must lie wholly south of it.
+if {$banks >= 4} {
+  set strip_height [expr {2 * [[[ord::get_db] findMaster $way_master] getHeight] / $dbu + $bank_row_gap}]
+  set die_floor [expr {3 * ($core_y + $strip_height + $keepout_size / 2)}]
+  if {$die_height < $die_floor} {
+    fail [format "die %.3f um high, under the %.2f um that keeps the keep-out south of the north strip" $die_height $die_floor]
+  } else {
+    pass [format "die %.3f um high, at least %.2f um for the keep-out south of the north strip" $die_height $die_floor]
+  }
+}
+
 # Check the rows inside the core
 set outside_rows {}
 foreach row [$block getRows] {
@@ -445,6 +458,7 @@ foreach strip {north south} {
     set macros [lsort -integer -index 0 [concat [dict get $rows $level] \
       [expr {[dict exists $rows ${strip}_cache] ? [dict get $rows ${strip}_cache] : {}}]]]
     set channels {}
+    set west_channels {}
     set cache_channels {}
     foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
       set left_edge [expr {[lindex $left 1] / $dbu}]
@@ -456,6 +470,8 @@ foreach strip {north south} {
         continue
       } elseif {$gap > 1 && $facing && [lindex $left 4] eq "cache" && [lindex $right 4] eq "cache"} {
         lappend cache_channels $gap
+      } elseif {$gap > 1 && $facing && $right_edge <= $keepout_west + 0.001} {
+        lappend west_channels $gap
       } elseif {$gap > 1 && $facing} {
         lappend channels $gap
       } elseif {$gap > 1 && $backs && $left_edge <= $keepout_west - $keepout_clearance + 0.001 \
@@ -466,18 +482,28 @@ foreach strip {north south} {
           [lindex $left 3] [lindex $right 3] $level $gap]
       }
     }
-    if {[llength $channels] + [llength $cache_channels] != $pair_count || [llength $cache_channels] != 1} {
-      fail "$level has [llength $channels] bank and [llength $cache_channels] walk cache channels, expected [expr {$pair_count - 1}] and 1"
+    # Channels west of the keep-out may be wider where a pair starts at it.
+    if {$channels eq {}} {
+      set channels $west_channels
+      set west_channels {}
+    }
+    set widths [concat $channels $west_channels]
+    if {[llength $widths] + [llength $cache_channels] != $pair_count || [llength $cache_channels] != 1} {
+      fail "$level has [llength $widths] bank and [llength $cache_channels] walk cache channels, expected [expr {$pair_count - 1}] and 1"
     } elseif {[tcl::mathfunc::max {*}$channels] - [tcl::mathfunc::min {*}$channels] > $site} {
       fail "$level channels differ by more than a site: $channels"
-    } elseif {[tcl::mathfunc::min {*}$channels] < $min_channel_width} {
-      fail [format "%s channels of %.3f um, needs %.1f" $level [lindex $channels 0] $min_channel_width]
+    } elseif {$west_channels ne {} && [tcl::mathfunc::max {*}$west_channels] - [tcl::mathfunc::min {*}$west_channels] > $site} {
+      fail "$level channels west of the keep-out differ by more than a site: $west_channels"
+    } elseif {[tcl::mathfunc::min {*}$widths] < $min_channel_width} {
+      fail [format "%s channels of %.3f um, needs %.1f" $level [tcl::mathfunc::min {*}$widths] $min_channel_width]
     } elseif {abs([lindex $cache_channels 0] - [lindex $channels 0] - $cache_extra) > $site} {
       fail [format "%s walk cache channel %.3f um, expected %.3f" $level [lindex $cache_channels 0] \
         [expr {[lindex $channels 0] + $cache_extra}]]
     } else {
-      pass [format "%s: %d channels of %.3f um, walk cache channel %.3f um, %s" $level [llength $channels] \
-        [lindex $channels 0] [lindex $cache_channels 0] [join [dict get $orientations $level] /]]
+      set west_text [expr {$west_channels eq {} ? "" : [format ", %d of %.3f um west of the keep-out" \
+        [llength $west_channels] [lindex $west_channels 0]]}]
+      pass [format "%s: %d channels of %.3f um%s, walk cache channel %.3f um, %s" $level [llength $channels] \
+        [lindex $channels 0] $west_text [lindex $cache_channels 0] [join [dict get $orientations $level] /]]
     }
   }
 }

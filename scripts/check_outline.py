@@ -93,6 +93,19 @@ def given(name):
 
 
 corridor_x_text = given("corridor_x")
+if corridor_x_text is None and re.search(r"^\s*set\s+corridor_centre\s", settings_text, re.M):
+    # The corridor is centred between the two M7 rail straps on either side
+    # of the midline, by the settings' own formula.
+    try:
+        strap_pitch, strap_offset = [float(value) for value in setting("m7_strap").split()][1:3]
+        margin_x = float(setting("core_margin_x"))
+        corridor_width = float(setting("corridor_width"))
+    except (AttributeError, TypeError, ValueError):
+        fail("m7_strap, core_margin_x or corridor_width not found in %s" % settings_path)
+    step = strap_pitch / 2
+    strap_west = margin_x + strap_offset + int((die.width() / 2 - margin_x - strap_offset) // step) * step
+    centre = strap_west + step / 2
+    corridor_x_text = "%.3f %.3f" % (centre - corridor_width / 2, centre + corridor_width / 2)
 corridor_layers_text = given("corridor_layers")
 corridor_bottom_text = option("corridor_bottom")
 if corridor_bottom_text is None:

@@ -17,7 +17,7 @@ export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final equivalence early bench model clean FORCE floorplan-check route-check pictures handoff signoff signoff-own
+.PHONY: synth floorplan place cts route final equivalence early bench model clean FORCE floorplan-check route-check pictures handoff signoff signoff-own bank-paths trial-signoff
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -234,7 +234,10 @@ model-check: $(HANDOFF)/atu_slow.lib $(HANDOFF)/atu_fast.lib $(HANDOFF)/atu_slow
 	else echo "model-check: the slow model fails at the fast corner as it must"; fi
 
 # sign-off
-SIGNOFF := signoff run signoff/atu.toml -j $(THREADS)
+# Another bank count reads its own build folder and a design description
+# whose RTL copy has that default.
+SIGNOFF_VARS := $(if $(filter 2,$(BANKS)),,-D banks=$(BANKS) -D build=$(BUILD) -D design=$(BUILD)/design.json)
+SIGNOFF := signoff run signoff/atu.toml -j $(THREADS) $(SIGNOFF_VARS)
 EARLY_INPUT ?= $(BUILD)/3_place.def
 
 early: $(EARLY_INPUT)
@@ -257,6 +260,18 @@ signoff-own: $(BUILD)/6_final.def
 signoff: final handoff
 	$(SIGNOFF) --record --out build/signoff
 	$(MAKE) signoff-own
+
+# Trial at another bank count
+$(BUILD)/design.json: $(DESIGN) $(RTL_FILES) scripts/banks_design.py
+	python3 scripts/banks_design.py $(BANKS) $(BUILD)
+
+bank-paths: $(BUILD)/6_final.def
+	BUILD_DIR=$(BUILD) PATHS_DB=$(BUILD)/6_final.odb PATHS_SPEF=$(BUILD)/6_final.spef $(LAYOUT) scripts/bank_paths.tcl
+
+# The whole sign-off run of a trial, with its time and peak memory by check
+TRIAL_OUT := build/signoff-banks$(BANKS)
+trial-signoff: $(BUILD)/6_final.def $(BUILD)/design.json
+	scripts/memory_by_check.py $(TRIAL_OUT) -- /usr/bin/time -v -o $(TRIAL_OUT).time $(SIGNOFF) --out $(TRIAL_OUT)
 
 # protocol models
 ifneq ($(wildcard mk/model.mk),)

@@ -6,13 +6,26 @@ import sys
 
 # Bump array of the chip
 # 16 um pads, both nets on the same columns, rows of the two nets 25 um apart.
+# The array keeps its pitch over any outline and takes every pad that
+# reaches the die.
 pad_size = 16.0
-pad_columns = [20.0, 74.0, 128.0, 182.0, 236.0]
-pad_rows = {"VDD": [15.0, 65.0, 115.0], "VSS": [40.0, 90.0, 140.0]}
+first_column = 20.0
+column_pitch = 54.0
+first_rows = {"VDD": 15.0, "VSS": 40.0}
+row_pitch = 50.0
 point_spacing = 6.0
 
 
-def read_settings(path):
+def pad_centres(first, pitch, extent):
+    centres = []
+    centre = first
+    while centre - pad_size / 2 < extent:
+        centres.append(centre)
+        centre += pitch
+    return centres
+
+
+def read_settings(path, banks):
     text = open(path).read()
     values = {}
     for name in ("m9_strap", "keepout_size", "core_margin_x", "core_margin_y"):
@@ -20,9 +33,9 @@ def read_settings(path):
         if not match:
             sys.exit("bump_sources: %s not found in %s" % (name, path))
         values[name] = [float(value) for value in match.group(1).split()]
-    match = re.search(r"^\s+2 \{([0-9.]+) ([0-9.]+)\}$", text, re.M)
+    match = re.search(r"^\s+%d \{([0-9.]+) ([0-9.]+)\}$" % banks, text, re.M)
     if not match:
-        sys.exit("bump_sources: the two-bank outline is not found in %s" % path)
+        sys.exit("bump_sources: the outline for BANKS = %d is not found in %s" % (banks, path))
     values["outline"] = [float(match.group(1)), float(match.group(2))]
     return values
 
@@ -40,7 +53,8 @@ def strap_centres(width, pitch, offset, core_x, core_width, first):
 
 
 def main():
-    settings = read_settings(sys.argv[1] if len(sys.argv) > 1 else "flow/settings.tcl")
+    banks = int(sys.argv[1]) if len(sys.argv) > 1 else 2
+    settings = read_settings(sys.argv[2] if len(sys.argv) > 2 else "flow/settings.tcl", banks)
     width, pitch, offset = settings["m9_strap"]
     die_width, die_height = settings["outline"]
     core_x = settings["core_margin_x"][0]
@@ -54,8 +68,8 @@ def main():
     for net, first in (("VDD", False), ("VSS", True)):
         points = []
         centres = strap_centres(width, pitch, offset, core_x, core_width, first)
-        for column in pad_columns:
-            for row in pad_rows[net]:
+        for column in pad_centres(first_column, column_pitch, die_width):
+            for row in pad_centres(first_rows[net], row_pitch, die_height):
                 for x in centres:
                     if abs(x - column) > pad_size / 2:
                         continue

@@ -33,6 +33,50 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Buffer the ports that the repairs left bare
+# A repair may take out a port buffer that did not help timing, and every
+# port must meet a buffer or an inverter. The inputs under case analysis
+# keep their trees, as at placement.
+set case_ports {scan_en scan_mode}
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in $case_ports || $net eq "NULL" || [$net isSpecial]} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} continue
+  set first_master [[[lindex $iterms 0] getInst] getMaster]
+  if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [$first_master getName]]} continue
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+    -buffer_name port_buffer -net_name port_buffer
+  lappend port_nets $net
+  puts "eco: port [$bterm getName] meets [llength $iterms] pins with no buffer, so it gets one"
+}
+if {$port_nets ne {}} {
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {![string match port_buffer* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -congestion_iterations 100
+  detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+    -or_seed 1 -verbose 1
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef $spef_file
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # Repair in rounds
 # A round repairs on the extracted wires, legalizes, frees the wires of every
 # cell that moved or changed, and routes those nets again. It stops once

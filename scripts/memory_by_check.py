@@ -51,7 +51,7 @@ def check_of(pid, out):
     except OSError:
         pass
     for place in places:
-        place = os.path.abspath(place) if place.startswith(("/", ".", "build")) else place
+        place = os.path.realpath(place) if place.startswith(("/", ".", "build")) else place
         if place.startswith(out + "/"):
             return place[len(out) + 1:].split("/")[0]
     return "signoff"
@@ -60,8 +60,9 @@ def check_of(pid, out):
 def main():
     if len(sys.argv) < 4 or sys.argv[2] != "--":
         sys.exit("usage: scripts/memory_by_check.py OUT_DIR -- COMMAND ...")
-    out = os.path.abspath(sys.argv[1])
-    report = out + ".memory.txt"
+    # The sign-off command reports its folders with links resolved.
+    report = os.path.abspath(sys.argv[1]) + ".memory.txt"
+    out = os.path.realpath(sys.argv[1])
     start = time.time()
     process = subprocess.Popen(sys.argv[3:])
     peaks = {}

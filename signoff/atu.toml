@@ -186,9 +186,8 @@ modes = ["func"]
 reason = "asserted asynchronously and released through the two-stage atu_reset_sync on cfg_clk"
 
 # Power
-# The feed points of the bump array stand in signoff/atu_bumps$banks.toml.
-[power]
-workload = "test=workload"
+# The activity comes from the run named *workload* at either bank count, and
+# the feed points of the bump array stand in signoff/atu_bumps$banks.toml.
 
 # Coverage
 [[coverage.exclude]]

@@ -116,7 +116,9 @@ floorplan-check: $(BUILD)/3_place.def
 	else echo "floorplan-check: the four-bank die under 173 um fails as it must"; fi
 
 # The outline check must pass on the merged GDS and fail on each kept shape.
+# Another bank count takes the shapes moved to its own die.
 OUTLINE_CHECK := klayout -zz -r scripts/check_outline.py -rd gds_file=$(BUILD)/6_final.gds -rd def_file=$(BUILD)/6_final.def
+CASE_SUFFIX := $(if $(filter 2,$(BANKS)),,_banks$(BANKS))
 
 route-check: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	BUILD_DIR=$(BUILD) ROUTED_CORNER=slow openroad -no_splash -exit scripts/check_routed.tcl
@@ -128,12 +130,12 @@ route-check: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	  echo "route-check: the unlisted overflow failed for another reason"; exit 1; \
 	else echo "route-check: the unlisted overflow fails as it must"; fi
 	$(OUTLINE_CHECK)
-	@if $(OUTLINE_CHECK) -rd inject=tests/cases/outline_m7_overhang.txt > $(LOGS)/outline_m7_overhang.log 2>&1; then \
+	@if $(OUTLINE_CHECK) -rd inject=tests/cases/outline_m7_overhang$(CASE_SUFFIX).txt > $(LOGS)/outline_m7_overhang.log 2>&1; then \
 	  echo "route-check: the M7 strap past the north edge was not caught"; exit 1; \
 	elif ! grep -q 'FAIL 70/0 (M7): 1 shapes past the die outline, worst 27.0 nm' $(LOGS)/outline_m7_overhang.log; then \
 	  echo "route-check: the M7 strap past the north edge failed for another reason"; exit 1; \
 	else echo "route-check: the M7 strap past the north edge fails as it must"; fi
-	@if $(OUTLINE_CHECK) -rd inject=tests/cases/corridor_m5_wire.txt > $(LOGS)/corridor_m5_wire.log 2>&1; then \
+	@if $(OUTLINE_CHECK) -rd inject=tests/cases/corridor_m5_wire$(CASE_SUFFIX).txt > $(LOGS)/corridor_m5_wire.log 2>&1; then \
 	  echo "route-check: the M5 wire in the corridor was not caught"; exit 1; \
 	elif ! grep -q 'FAIL 50/0 (M5): 1 shapes in the corridor of M5' $(LOGS)/corridor_m5_wire.log; then \
 	  echo "route-check: the M5 wire in the corridor failed for another reason"; exit 1; \

@@ -11,7 +11,8 @@ a review of the power grid of run 05, which replaced the plan's grid, and
 rows L1 to L4 from a reading of the release 1.1 floorplan, grid and
 specification against the kit's rules and the integration notes, and rows G1
 to G3 from a review of the register clock gating and the per-channel way
-compare of release 1.3.
+compare of release 1.3, and rows F1 to F4 from a review of the move to
+four banks.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +293,46 @@ compare of release 1.3.
        gives 110,029 cells, over the 110,000 that one sign-off level fits,
        so the unit stays at two banks and no four-bank layout is built.
      - the synthesis record of the four-bank count (``runs/r12_clock_gating.rst``)
+   * - F1
+     - CI took 29.5 min at 77,129 cells. At 110,029 cells the flow, the
+       equivalence check and the testbench, whose workload grows with the
+       bank count, take about 1.43 times as long in series, past the
+       30-minute aim.
+     - medium
+     - CI runs a function lane (testbench, coverage, mutants, the mutant
+       cases, the four-state check) beside a layout lane (flow, early,
+       floorplan, routed and equivalence checks), and takes ``BANKS=4`` to
+       build the trial in its own folder.
+     - CI at four banks in ``runs/r14_four_bank_trial.rst``, by step
+   * - F2
+     - The macro power of the IR analysis rises from 28.4 to 47.6 mW. With
+       the same bumps the drop would pass the 2.5% share, and the west pair
+       of bank 1 stands just north of the keep-out's hole in the grid.
+     - medium
+     - The bump array keeps its pitch over the larger outline
+       (``scripts/bump_sources.py``), and static IR runs on the trial's
+       grid before the outline is locked.
+     - the IR check of the trial's whole sign-off run
+       (``runs/r14_four_bank_trial.rst``)
+   * - F3
+     - The synthesized cells stand at the 110,000 that one sign-off level
+       fits, and placement and repair add about a sixth, so the move may
+       not fit the machine.
+     - low
+     - The move goes ahead only if a whole sign-off run on the routed trial
+       completes within the machine's memory and time-outs.
+     - the trial's whole sign-off run, with its time and peak memory by
+       check (``make trial-signoff``)
+   * - F4
+     - The far pairs of banks 1 and 3 lie 220 to 255 um from the crossbar
+       at E3, and their control about 270 um from the ports at E6, with no
+       budget. The keep-out clears the north strip by 1.8 um only while the
+       die is at least 173 um high. Spread evenly, bank 1's west channel
+       opens onto the keep-out.
+     - low
+     - Every bank's E3 and E6 paths are timed after placement, the clock
+       tree, global routing and the final route. Bank 1's west pair starts
+       at the keep-out's west edge. The floorplan check holds a four-bank
+       die to 172.96 um.
+     - ``make bank-paths``; ``make floorplan-check``, which must fail on a
+       four-bank die of 170.64 um (``tests/cases/settings_low_die.tcl``)

@@ -84,9 +84,10 @@ the requirements state for that size, instead of four.
 
 With register clock gating (release 1.3), synthesis gives 77,150 cells at
 2 banks. The same RTL and settings give 110,029 cells at 4 banks (16,621 um2
-of cells, 26,280 registers, 370 clock gates), still over the 110,000 that
-one sign-off level fits, before the clock tree and the repairs add their
-cells. The unit therefore stays at 2 banks.
+of cells, 26,280 registers, 370 clock gates), about the 110,000 that one
+sign-off level fits. The four-bank trial layout (run 14) routes at those
+figures, and a whole sign-off run on it completed within the build
+machine's memory and time-outs. Release 1.3 is built at 2 banks.
 
 Entries
 -------
@@ -605,10 +606,40 @@ that a wire needs from a wide obstruction, 30 M7 and 40 M5 tracks are
 usable, which leaves room for wider or shielded wires. It lies between two
 M7 rail straps 3.392 um apart, so that no strap is cut for it.
 
-Run 01 placed four banks with the scripts of that time: ten macro columns a
-strip with five channels of 24.8 um on a 291.2 x 181.4 um outline, with the
-keep-out just south of the north strip. The four-bank floorplan has not
-been built again with the core margin, the corridor or the flipped rows.
+The corridor's place follows from the grid: it is centred between the two
+M7 rail straps on either side of the vertical midline, which gives x
+117.808 to 119.856 um at two banks and x 141.552 to 143.6 um on the
+four-bank trial outline.
+
+Four-bank trial floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-bank trial (run 14) is built with the same scripts and settings,
+given ``BANKS=4`` and its own build folder. Its outline comes from the
+gated synthesis at four banks, 16,621 um2 of cells and 14,727 um2 of
+macros (33 x 361.15 um2 and 4 x 702.24 um2). At 62% they need 50,562 um2,
+or 284.43 x 177.77 um at 1.6:1, and rounded up to the site and row grids
+the outline is 284.688 x 179.28 um (51,040 um2), with the core margin of
+the two-bank unit. The starting utilization is 61.79% and the aspect
+1.588.
+
+Each strip holds, from the west, bank 0 (or 2), then bank 1 (or 3), then a
+walk-cache pair, with no gap. The keep-out (x 130.344 to 154.344 um, y
+107.52 to 131.52 um) lies just south of the north strip, whose lower row
+begins 2.1 um above it. That clearance holds while the die is at least
+3 x (0.27 + 45.384 + 12) = 172.96 um high, and the floorplan check fails a
+four-bank die under that floor (``tests/cases/settings_low_die.tcl``).
+
+Spread evenly, the ten macro columns put the channel of bank 1's west pair
+right over the keep-out, and every wire of that channel had to leave
+through the 2.1 um between them: global routing ended 127 tracks over,
+82 of them at the keep-out's north corners. Bank 1's west pair therefore
+starts at the keep-out's west edge, so that its west SRAM column stands
+over most of the keep-out and 10.6 um of its channel's mouth stays open
+east of it. The two pairs of bank 0 share the strip west of the keep-out,
+with channels of 31.5 um, and the two pairs of bank 1 and the walk-cache
+pair share the rest, with channels of 17.9 um. Global routing then ends
+32 tracks over. The south strip repeats the north strip's columns.
 
 Power grid
 ----------
@@ -676,6 +707,9 @@ The IR figure assumes the chip's bump array above the block: 16 um pads in
 columns at x = 20, 74, 128, 182 and 236 um, with VDD pads at y = 15, 65 and
 115 um and VSS pads at y = 40, 90 and 140 um. Each net's pads are thus 54 um
 apart across and 50 um apart up, and the two nets alternate every 25 um.
+The array keeps this pitch over a larger outline and takes every pad that
+reaches the die, so the four-bank trial adds a column at x = 290 um and a
+VDD row at y = 165 um.
 That pitch is an assumption of a fine-pitch micro-bump array of about 50 um,
 with the column pitch set to eight M9 strap pitches so that every column
 lies over the straps at the same place. The block does not own the bumps,

@@ -157,6 +157,18 @@ fix.
      - 23 at the first route, 22 at the end
      - 0
      - 14,542 um2
+   * - `14 <r14_four_bank_trial.rst>`_
+     - f2af763
+     - 4
+     - four-bank trial: outline from the gated synthesis, floorplan trials
+       at global route, the kept layout to GDS and two whole sign-off runs
+       against the two-bank limits
+     - +15.4 ps (sign-off +26.3 ps)
+     - 0
+     - +8.2 ps (sign-off +7.7 ps)
+     - 39 at the first route, 32 at the end
+     - 0
+     - 20,375 um2
 
 The commit is the one whose RTL and flow scripts built the run's layout.
 
@@ -173,12 +185,14 @@ same five columns.
 ``signoff.csv`` holds the main figures of the last whole sign-off run, for
 the sign-off command's record check.
 
-CI (``.ci/run``) on commit 851f1de, from a fresh checkout with an empty
-build folder and an empty HOME, passed all 10 steps in 29 min 33 s at eight
-threads, while the release run of the sign-off command shared the machine:
-function 341 s, the directed runs 25 s, their mutant cases 107 s, flow
-291 s, early 369 s, floorplan 48 s, routed 499 s, the four-state check and
-its self-test under 1 s each, and the sign-off command's equivalence check
-of the routed netlist 87 s. Earlier runs took 17 min 48 s (commit 4615588),
-19 min 1 s (commit bc1cd1f), 18 min 30 s (commit 8057b5a) and 20 min 25 s
-(commit b9ee082).
+CI (``.ci/run``) on commit 954d9a0, from a fresh checkout with an empty
+build folder and an empty HOME, passed all 10 steps in 18 min 31 s at two
+banks, with its function lane (six jobs) beside its layout lane (eight
+threads), alone on the machine. By step: routed 382 s, function 363 s,
+early 330 s, the directed mutant cases 295 s, flow 272 s, the sign-off
+command's equivalence check 74 s, the unqualified-match case 64 s,
+floorplan 48 s, and the four-state check and its self-test under 1 s
+each. At four banks (run 14) it took 25 min 23 s, and its routed step failed on a kept case that commit f51245a then moved to the four-bank die. Earlier runs took 29 min 33 s in series (commit
+851f1de, with a release run on the machine), 17 min 48 s (commit
+4615588), 19 min 1 s (commit bc1cd1f), 18 min 30 s (commit 8057b5a) and
+20 min 25 s (commit b9ee082).

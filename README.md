@@ -81,6 +81,25 @@ The unit is built at two TLB banks, which serve two translations a cycle
 as the requirements state for that size. The outline was fixed at RTL
 freeze.
 
+## Four-bank trial
+
+A trial of the planned four banks is under way, and release 1.3 stays the
+released design. Run 14 ([runs/r14_four_bank_trial.rst](runs/r14_four_bank_trial.rst))
+builds it from the release 1.3 RTL and the flow scripts of commit
+f2af763 with `BANKS=4` in its own build folder, on an outline of
+284.688 x 179.28 um derived from the gated synthesis. It routes with no violation and 32 tracks
+of global-route overflow, and a whole sign-off run on it passed 27 checks,
+among them setup (+26.3 ps at SS), hold (+7.7 ps at FF), static IR (1.46%
+VDD, 2.26% VSS) and the mutation check, with 214.7 mW on the workload and
+four translations a cycle at the 7-cycle hit. It failed only where it is
+held to the two-bank unit's files and limits: the committed views, the die
+area goal and the recorded figures. That run took 49 min with a peak of
+30.9 GB, so the four-bank sign-off fits the build machine. CI at four
+banks (`BANKS=4 .ci/run`) took 25 min 23 s with its two lanes side by side;
+its routed step failed on a kept outline case drawn for the two-bank die,
+which has since been moved, and CI at four banks was not run again. No
+locked limit holds a four-bank outline yet.
+
 [doc/release_notes.rst](doc/release_notes.rst) lists the views handed over
 and every known limit.
 
@@ -96,7 +115,10 @@ and every known limit.
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make model` | the Murphi models (outside CI; needs Debian's `rumur`) |
 | `make equivalence` | proves the last netlist of the flow equal to the RTL (ends without an answer on release 1.3, see Status) |
-| `.ci/run` | what CI runs on every landing |
+| `make bank-paths` | the E3 and E6 slack of every bank and the paths that failed in run 01, on the routed layout |
+| `make BANKS=4 BUILD=build/atu4 final` | the four-bank trial in its own build folder (any target takes the two variables) |
+| `make BANKS=4 BUILD=build/atu4 trial-signoff` | a whole sign-off run of the trial, with its time and peak memory by check |
+| `.ci/run` | what CI runs on every landing; `BANKS=4 .ci/run` runs it on the four-bank trial |
 
 `THREADS` (default 8) can be given to make, and every layout stage keeps it
 in its checkpoint's inputs, so a run repeats exactly at the same count.

@@ -1,8 +1,9 @@
 # Woodchuck-ATU build
 
-BANKS ?= 2
+# Four banks are the design; another bank count builds in its own folder.
+BANKS ?= 4
 THREADS ?= 8
-BUILD ?= build/atu
+BUILD ?= $(if $(filter 4,$(BANKS)),build/atu,build/atu$(BANKS))
 LOGS := $(BUILD)/logs
 export BANKS THREADS
 export BUILD_DIR := $(BUILD)
@@ -118,7 +119,7 @@ floorplan-check: $(BUILD)/3_place.def
 # The outline check must pass on the merged GDS and fail on each kept shape.
 # Another bank count takes the shapes moved to its own die.
 OUTLINE_CHECK := klayout -zz -r scripts/check_outline.py -rd gds_file=$(BUILD)/6_final.gds -rd def_file=$(BUILD)/6_final.def
-CASE_SUFFIX := $(if $(filter 2,$(BANKS)),,_banks$(BANKS))
+CASE_SUFFIX := $(if $(filter 4,$(BANKS)),,_banks$(BANKS))
 
 route-check: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	BUILD_DIR=$(BUILD) ROUTED_CORNER=slow openroad -no_splash -exit scripts/check_routed.tcl
@@ -238,7 +239,7 @@ model-check: $(HANDOFF)/atu_slow.lib $(HANDOFF)/atu_fast.lib $(HANDOFF)/atu_slow
 # sign-off
 # Another bank count reads its own build folder and a design description
 # whose RTL copy has that default.
-SIGNOFF_VARS := $(if $(filter 2,$(BANKS)),,-D banks=$(BANKS) -D build=$(BUILD) -D design=$(BUILD)/design.json)
+SIGNOFF_VARS := $(if $(filter 4,$(BANKS)),,-D banks=$(BANKS) -D build=$(BUILD) -D design=$(BUILD)/design.json)
 SIGNOFF := signoff run signoff/atu.toml -j $(THREADS) $(SIGNOFF_VARS)
 EARLY_INPUT ?= $(BUILD)/3_place.def
 

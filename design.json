@@ -50,18 +50,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=miss",
-      "+test=large",
-      "+test=conflict",
-      "+test=starve",
-      "+test=shootdown",
-      "+test=csr",
-      "+test=reset_core",
-      "+test=reset_cfg",
-      "+test=reset_both",
-      "+test=reset_crossing",
-      "+test=random +seed=3"
+      "+test=workload +banks=4",
+      "+test=miss +banks=4",
+      "+test=large +banks=4",
+      "+test=conflict +banks=4",
+      "+test=starve +banks=4",
+      "+test=shootdown +banks=4",
+      "+test=csr +banks=4",
+      "+test=reset_core +banks=4",
+      "+test=reset_cfg +banks=4",
+      "+test=reset_both +banks=4",
+      "+test=reset_crossing +banks=4",
+      "+test=random +seed=3 +banks=4"
     ]
   },
   "spec": "doc/specification.rst",

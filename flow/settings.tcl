@@ -115,7 +115,7 @@ proc report_path_groups {delay {count 12}} {
 #   BANKS = 2: 90,705 cells of 12,895 um2 and 21 macros of 8,949 um2 need
 #   35,232 um2, or 237.43 x 148.39 um, rounded up to 237.6 x 149.04 um
 #   (61.68%, aspect 1.594).
-set banks 2
+set banks 4
 if {[info exists ::env(BANKS)]} {
   set banks $::env(BANKS)
 }

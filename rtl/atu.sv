@@ -3,7 +3,7 @@
 module atu
   import atu_pkg::*;
 #(
-  parameter int BANKS = 2
+  parameter int BANKS = 4
 ) (
   input  logic core_clk,
   input  logic core_rst_n,

@@ -33,7 +33,13 @@ def main():
     design["files"] = files
 
     # Run every bench run at that size
-    design["bench"]["plusargs"] = ["%s +banks=%d" % (run, banks) for run in design["bench"]["plusargs"]]
+    runs = []
+    for run in design["bench"]["plusargs"]:
+        run, count = re.subn(r"\+banks=\d+", "+banks=%d" % banks, run)
+        if count != 1:
+            sys.exit("banks_design: expected one +banks in the bench run '%s'" % run)
+        runs.append(run)
+    design["bench"]["plusargs"] = runs
     target = os.path.join(build, "design.json")
     json.dump(design, open(target, "w"), indent=2)
     print("banks_design: %s with BANKS = %d, %d RTL files in %s" % (target, banks, len(files), rtl))

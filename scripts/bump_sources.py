@@ -53,7 +53,7 @@ def strap_centres(width, pitch, offset, core_x, core_width, first):
 
 
 def main():
-    banks = int(sys.argv[1]) if len(sys.argv) > 1 else 2
+    banks = int(sys.argv[1]) if len(sys.argv) > 1 else 4
     settings = read_settings(sys.argv[2] if len(sys.argv) > 2 else "flow/settings.tcl", banks)
     width, pitch, offset = settings["m9_strap"]
     die_width, die_height = settings["outline"]

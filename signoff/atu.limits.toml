@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the two-bank estimate, a third below the planned 83,000
-cells = 110000
+# Ceiling at twice the planned 83,000
+cells = 166000
 
 [limits]
 ir_drop_pct = 3
@@ -64,17 +64,17 @@ modes = ["func"]
 input_ns = [0.0, 0.833]
 output_ns = [0.0, 0.833]
 
-# Two translations a cycle on conflict-free hits at two banks
+# Four translations a cycle on conflict-free hits
 [[goal]]
 figure = "bench_hit_translations_per_cycle"
-min = 2.0
+min = 4.0
 
 # Hit latency from acceptance to response valid
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 7
 
-# Outline fixed at RTL freeze, 237.6 x 149.04 um
+# Four-bank outline, 284.688 x 179.28 um
 [[goal]]
 figure = "die_area_um2"
-max = 35412
+max = 51039

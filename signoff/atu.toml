@@ -1,10 +1,10 @@
 include = ["signoff/atu.limits.toml", "signoff/atu_bumps$banks.toml"]
 design = "$design"
 
-# The two-bank unit by default; a trial at four banks passes
-# -D banks=4 -D build=build/atu4 -D design=build/atu4/design.json.
+# The four-bank unit by default; a build at two banks passes
+# -D banks=2 -D build=build/atu2 -D design=build/atu2/design.json.
 [vars]
-banks = "2"
+banks = "4"
 build = "build/atu"
 design = "design.json"
 

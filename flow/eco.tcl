@@ -34,9 +34,10 @@ report_worst_slack -min
 report_tns
 
 # Buffer the ports that the repairs left bare
-# A repair may take out a port buffer that did not help timing, and every
-# port must meet a buffer or an inverter. The inputs under case analysis
-# keep their trees, as at placement.
+# Placement keeps the net between each port and its buffer from the
+# repairs, so no port should be bare here. The stage reports each one that
+# is, and buffers it, since every port must meet a buffer or an inverter.
+# The inputs under case analysis keep their trees, as at placement.
 set case_ports {scan_en scan_mode}
 set port_nets {}
 foreach bterm [$block getBTerms] {
@@ -54,6 +55,7 @@ foreach bterm [$block getBTerms] {
   lappend port_nets $net
   puts "eco: port [$bterm getName] meets [llength $iterms] pins with no buffer, so it gets one"
 }
+puts "eco: [llength $port_nets] bare ports"
 if {$port_nets ne {}} {
   detailed_placement
   foreach inst [$block getInsts] {

@@ -23,6 +23,23 @@ set_routing_layers -signal [join $signal_layers -]
 # SDC holds by case analysis, are left to the tree and the scan stitch.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# Keep the port buffers through every repair
+# A repair removes a buffer that does not help timing, as it did at the
+# input of sd_cmd_valid, and the port is then bare. The net between each
+# port and its buffer is kept from the repairs, which may still size the
+# buffer and add hold buffers behind it.
+set kept_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  if {![regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  $net setDoNotTouch 1
+  incr kept_ports
+}
+puts "place: $kept_ports port nets kept from the repairs"
+
 # Thin out the cells around the keep-out
 # The blockages are soft, so that only global placement reads them.
 set block [ord::get_db_block]

@@ -59,6 +59,36 @@ foreach box $ring_boxes {
 }
 puts "place: [llength $ring_boxes] soft blockages at $keepout_ring_density% around the keep-out"
 
+# Thin out the walk cache's valid bits north of the context table
+# The 1,024 valid bits and their two 256-way read multiplexers gather in the
+# corner between the context table, the east edge and the north walk cache
+# pair, where the horizontal layers ran out. A soft blockage holds the cells
+# there to a share of the area, from a margin west of the context table to
+# the core's east edge and from the table's north edge to the north strip.
+set core [$block getCoreArea]
+set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set context_box {}
+set north_strip_south [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[string match $context_table_pattern [string map {\\ {}} [$inst getName]]]} {
+    set context_box $box
+  } elseif {[$box yMin] > $core_middle_y} {
+    set north_strip_south [expr {min($north_strip_south, [$box yMin])}]
+  }
+}
+if {$context_box eq ""} {
+  puts "place: no context table macro found"
+  exit 1
+}
+set corner [list [expr {[$context_box xMin] - round($valid_corner_margin * $dbu)}] [$context_box yMax] \
+  [$core xMax] $north_strip_south]
+set blockage [odb::dbBlockage_create $block {*}$corner]
+$blockage setMaxDensity $valid_corner_density
+$blockage setSoft
+puts "place: soft blockage at $valid_corner_density% over [lmap value $corner {expr {$value / double($dbu)}}]"
+
 # Place timing-driven with ideal clocks
 global_placement -timing_driven -density $placement_density
 

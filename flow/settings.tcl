@@ -270,6 +270,13 @@ set placement_density 0.55
 # 12 um, 29 edges were left over (run 12).
 set keepout_ring 12.0
 set keepout_ring_density 40
+# At four banks 34 tracks were left over at the end of global routing, 20 of
+# them on M6 over the walk cache's valid bits and their read multiplexers
+# just north of the context table. A soft blockage over that corner at 45%
+# left 3, but the walk cache's enable paths, which read the valid bits, lost
+# 32 ps of setup; at 55% it leaves 5 and setup keeps 27 ps in the flow.
+set valid_corner_margin 8.0
+set valid_corner_density 55
 # A bank's SRAM write data and address, which reach both its channels, get
 # a buffer in each. The repairs keep these buffers and their nets, since they
 # rebuilt them as single trees across the SRAM columns (run 12).

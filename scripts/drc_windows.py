@@ -1,20 +1,23 @@
 #!/usr/bin/env python3
 # DRC windows drawn by sign-off
-# usage: $PYTHON_EXE scripts/drc_windows.py SIGNOFF_OUT...
+# usage: $PYTHON_EXE scripts/drc_windows.py [--die WIDTH HEIGHT] SIGNOFF_OUT...
 """Count the distinct windows of the die that one or more sign-off DRC draws
 checked. Each draw leaves its clips as drc/window*.gds. A clip is one
-window of the 24 x 15 grid plus a halo, so the centre of its widest via
-layer names the window. A clip with no via, as in the keep-out, is placed
-by its small shapes.
+window of a grid of about 10 um plus a halo (24 x 15 on the two-bank die of
+237.6 x 149.04 um, 29 x 18 on the four-bank die of 284.688 x 179.28 um, the
+default), so the centre of its widest via layer names the window. A clip
+with no via, as in the keep-out, is placed by its small shapes.
 """
 
 import glob
+import math
 import os
 import sys
 
 import klayout.db as db
 
-DIE_WIDTH, DIE_HEIGHT, COLUMNS, ROWS = 237.6, 149.04, 24, 15
+DIE_WIDTH, DIE_HEIGHT = 284.688, 179.28
+WINDOW = 10.0
 VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)
 
 
@@ -43,14 +46,25 @@ def window_of(path):
     if box.empty() or box.width() > 12 or box.height() > 12:
         fail(f"no window found in {path}")
     centre = box.center()
-    return int(centre.x // (DIE_WIDTH / COLUMNS)), int(centre.y // (DIE_HEIGHT / ROWS))
+    window = int(centre.x // (DIE_WIDTH / COLUMNS)), int(centre.y // (DIE_HEIGHT / ROWS))
+    if not (0 <= window[0] < COLUMNS and 0 <= window[1] < ROWS):
+        fail(f"{path} lies outside the {COLUMNS} x {ROWS} grid of the die")
+    return window
 
 
 def main():
-    if len(sys.argv) < 2:
-        fail("usage: scripts/drc_windows.py SIGNOFF_OUT...")
+    global DIE_WIDTH, DIE_HEIGHT, COLUMNS, ROWS
+    args = sys.argv[1:]
+    if args[:1] == ["--die"]:
+        if len(args) < 3:
+            fail("--die takes a width and a height in um")
+        DIE_WIDTH, DIE_HEIGHT = float(args[1]), float(args[2])
+        args = args[3:]
+    COLUMNS, ROWS = math.ceil(DIE_WIDTH / WINDOW), math.ceil(DIE_HEIGHT / WINDOW)
+    if not args:
+        fail("usage: scripts/drc_windows.py [--die WIDTH HEIGHT] SIGNOFF_OUT...")
     seen = set()
-    for folder in sys.argv[1:]:
+    for folder in args:
         clips = glob.glob(os.path.join(folder, "drc", "window*.gds"))
         if not clips:
             fail(f"no DRC clips in {folder}")

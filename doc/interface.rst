@@ -163,10 +163,14 @@ The unit never interprets the tag, so tags need not be unique.
 
 A request to a translation held in the large-page cache or in a TLB bank is
 a hit. Without contention a hit raises ``rsp_valid`` exactly 7 cycles after
-the edge at which the request was accepted. Four ports that send hits to
-different banks are served at four translations a cycle. Contention that
-delays a hit is a lost round-robin arbitration at a bank, a bank stall, or
-older responses waiting on the same port.
+the edge at which the request was accepted. The unit has four TLB banks,
+and each bank takes one request a cycle, so four ports that send hits to
+four different banks in one cycle are all served in that cycle, at four
+translations a cycle. A hit in a port's large-page cache uses no bank and
+meets no other port. A build with ``BANKS`` = 2 serves at most two bank
+hits a cycle. Contention that delays a hit is a lost round-robin
+arbitration at a bank, a bank stall, or older responses waiting on the same
+port.
 
 Each port holds 16 response slots. A request takes a slot when it is
 accepted and frees it at its response handshake, so ``req_ready`` stays low
@@ -271,7 +275,26 @@ the bank bits.
      - VA[16] xor VA[25]
      - VA[23:17]
 
-Requests from different ports to one bank are granted in round-robin order.
+The unit is built with ``BANKS`` = 4. The 64 KB pages at VA 0x0_0000,
+0x1_0000, 0x2_0000 and 0x3_0000 of one context, for example, fall in banks
+0, 1, 2 and 3, all in set 0. The pages at 0x0_0000, 0x4_0000, 0x8_0000 and
+0xC_0000 all fall in bank 0, in sets 0, 1, 2 and 3. The page at 0x603_0000
+(VA[17:16] = 3, VA[26:25] = 3) falls in bank 0, set 0, where it competes
+for the eight ways with the page at 0x0_0000 and is told apart by its tag.
+At ``BANKS`` = 2 the first four pages fall in banks 0, 1, 0 and 1, in sets
+0, 0, 1 and 1.
+
+Each bank has its own round robin over the four ports. Its pointer names
+port 0 after a core reset. In each cycle in which the bank can take a
+request, it grants the first port at or after the pointer, in the cyclic
+order 0, 1, 2, 3, that has a request for that bank, and the pointer moves
+to the port after the one granted. A bank that stalls grants nothing and keeps its
+pointer. The round robins of the banks are independent, so requests to
+different banks never delay each other. If all four ports present a hit for
+bank 0 in the same cycle after a reset, ports 0, 1, 2 and 3 are granted in
+four consecutive cycles, and with nothing else waiting the hit of port p
+raises ``rsp_valid`` 7 + p cycles after it was accepted. A port that waits
+for its grant holds the requests behind it, large-page hits included.
 
 Shootdown
 ---------
@@ -327,7 +350,7 @@ register.
    * - 0x000
      - ID
      - RO
-     - [31:16] 0x4154, [15:8] BANKS, [7:0] version 0
+     - [31:16] 0x4154, [15:8] ``BANKS`` (4), [7:0] version 0
    * - 0x004
      - CTRL
      - RW
@@ -393,10 +416,15 @@ Where requests meet
 
    * - Meeting
      - Outcome
-   * - Several ports request one bank in one cycle
-     - The round robin grants one a cycle. The others wait in their ports,
-       and their ``req_ready`` falls once the two-entry skid is full. Every
-       request is answered.
+   * - Ports request four different banks in one cycle (for example pages
+       0x0_0000, 0x1_0000, 0x2_0000 and 0x3_0000)
+     - Every bank grants its port in that cycle, and each hit answers 7
+       cycles after it was accepted.
+   * - Several ports request one bank in one cycle (for example pages
+       0x0_0000, 0x4_0000, 0x8_0000 and 0xC_0000)
+     - The bank's round robin grants one a cycle, starting from its pointer.
+       The others wait in their ports, and their ``req_ready`` falls once
+       the two-entry skid is full. Every request is answered.
    * - Several requests miss on one 64 KB page
      - They share one walk and all get its translation, in any order.
    * - A hit and a refill on one set
@@ -418,7 +446,9 @@ Where requests meet
      - The walk reads the entry before or after the command, and the order
        is free. A walk that reads a valid bit of 1 always gets the base that
        the write command stored.
-   * - Two walks on one 512 MB region (different banks)
+   * - Two walks on one 512 MB region from different banks (for example
+       misses on pages 0x0_0000 and 0x1_0000 of one context, in banks 0
+       and 1)
      - The later one follows the earlier one up to its level-2 outcome,
        unless the earlier one is old.
 

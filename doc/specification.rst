@@ -269,12 +269,26 @@ domain alone never stops ``cfg_clk`` or changes its rate, and the cfg reset
 synchronizer always has its clock.
 
 The SRAM clock pins are disconnected before clock tree synthesis and hung on
-the register tree afterwards. The targets are 60 ps of skew within each
-domain and between them, counted over flops and SRAM clock pins with the
-macro's internal clock delay from its Liberty view, and an insertion delay of
-at most 380 ps on ``core_clk`` and 450 ps on ``cfg_clk`` at the slow corner.
-The kit's views state no internal clock delay for either SRAM, so that delay
-is counted as zero.
+the register tree afterwards, each on a leaf near its pin. The tree reaches
+26,280 flops, 318 of them on ``cfg_clk``, and the 37 SRAM clock pins, and
+15,556 of the flops sit behind the 370 register clock gates. The targets are
+60 ps of skew within each domain and between them, counted over flops and
+SRAM clock pins with the macro's internal clock delay from its Liberty view,
+and an insertion delay of at most 380 ps on ``core_clk`` and 450 ps on
+``cfg_clk`` at the slow corner. The kit's views state no internal clock
+delay for either SRAM, so that delay is counted as zero, and every figure
+that includes the SRAM pins is an estimate.
+
+On the layout of run 15 the slow corner gives 36.9 ps of skew and 269.9 ps
+of insertion on ``core_clk``, 9.4 ps and 255.9 ps on ``cfg_clk``, and 36.9 ps
+between the two. The SRAM clock pins see 248.0 to 269.9 ps, and the latest
+of them (way 2 of bank 3) sets the insertion of ``core_clk``. The worst slew
+at a flop behind a clock gate is 40.7 ps. At two banks (release 1.3, run 12)
+the same tree gave 34.7 ps of skew and 246.7 ps of insertion on
+``core_clk``, so the longer strips and the 16 further SRAMs cost about
+23 ps of insertion and 2 ps of skew. The integration notes give the fast
+corner and the enable slack of the gates (Woodchuck-ATU integration notes,
+Clocks).
 
 Register clock gating
 ---------------------
@@ -477,16 +491,26 @@ because against the 833 ps AXI4-Lite budget it would have no time left.
 Floorplan
 ---------
 
-The outline follows from the measured area of the first synthesis at two
-banks: 12,895 um2 of cells and 8,948.5 um2 of macros (17 x 361.15 um2 and
-4 x 702.24 um2). At 62% starting utilization, counted as cell and macro area
-over core area, that needs 35,232 um2, or 237.43 x 148.39 um at 1.6:1. The
-outline is snapped to the site and track grid (0.432 um across, 2.16 um up)
-at 237.6 x 149.04 um, 35,412 um2, and was fixed at RTL freeze in
-``flow/settings.tcl``. The keep-out for the endpoint's thermal and process
-monitor is 24 x 24 um on every layer, centered on the vertical midline a
-third of the die height down from the north edge, at x 106.8 to 130.8 um and
-y 87.36 to 111.36 um.
+The outline follows from the measured area of the gated synthesis at four
+banks: 16,621 um2 of cells (110,029 cells, by LEF outline) and 14,727 um2 of
+macros (33 x 361.15 um2 and 4 x 702.24 um2). At 62% starting utilization,
+counted as cell and macro area over core area, they need 50,562 um2, or
+284.43 x 177.77 um at 1.6:1. The outline is snapped up to the site and
+track grid (0.432 um across, 2.16 um up) at 284.688 x 179.28 um, 51,039 um2
+with an aspect of 1.588. It is set in ``flow/settings.tcl`` and held by the
+locked limits as the goal ``die_area_um2`` of at most 51,039 um2.
+Sign-off measures 51,038.9 um2 on the layout of run 15.
+
+The keep-out for the endpoint's thermal and process monitor is 24 x 24 um
+on every layer, centered on the vertical midline a third of the die height
+down from the north edge, at x 130.344 to 154.344 um and y 107.52 to
+131.52 um.
+
+The two-bank unit of release 1.3 took its outline the same way from
+12,895 um2 of cells and 8,948.5 um2 of macros. It measured 237.6 x
+149.04 um, with the keep-out at x 106.8 to 130.8 um and y 87.36 to
+111.36 um, and the settings keep that outline for a build with
+``BANKS=2``.
 
 Core margin
 ~~~~~~~~~~~
@@ -499,30 +523,72 @@ via stacks at the edge rails, and no layer asks more than 40 nm between
 narrow shapes (M8 and M9), so that a shape of an abutting block or of the
 chip's grid may stand right at the outline. The margin must therefore be at
 least 49 nm. The 2 um straps of the M8 and M9 mesh need 1 um to a wide
-shape, and keep 1.1 um from the outline on their own (Power grid). It is rounded up to the grids that count from the die's origin:
-0.432 um across (sites, and the M1, M3 and M5 tracks) and one row of
-0.27 um up (rows, and the M2 track pattern). The core is thus 236.736 x
-148.5 um at (0.432, 0.27) um. With the cell area of the current netlist
-of release 1.2 (13,054 um2, against 12,895 um2 at the first synthesis) the
-starting utilization was 62.6%, within the plan's 62 +- 1%. Clock gating
-lowered the cell area to 11,763 um2 and the starting utilization to 58.9%
-(release 1.3), and the floorplan now holds it to at most 63%. Pins
-stay on the die edge. Rows, macros, taps, fill and every grid shape lie in
-the core, apart from the edge rails' 9 nm and the landing pads of the via
+shape, and keep 1.1 um from the outline on their own (Power grid). The
+margin is rounded up to the grids that count from the die's origin: 0.432
+um across (sites, and the M1, M3 and M5 tracks) and one row of 0.27 um up
+(rows, and the M2 track pattern).
+
+The core is thus 283.824 x 178.74 um at (0.432, 0.27) um, and the
+synthesized cells and macros fill 61.79% of it, within the plan's 62 +- 1%.
+The floorplan stops on a netlist that fills more than 63%. With the same
+margin the two-bank core was 236.736 x 148.5 um, filled to 62.6% in
+release 1.2 and to 58.9% after clock gating in release 1.3. Pins stay on
+the die edge. Rows, macros, taps, fill and every grid shape lie in the
+core, apart from the edge rails' 9 nm and the landing pads of the via
 stacks on them (27 nm), which stay more than 0.24 um inside the outline.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 The macros stand in two strips, two macros high, at the north and south
-core edges. The north strip holds bank 0 and the south strip bank 1. Each
-bank is two rows of four ways, in two facing pairs a row (pins toward a
-channel), and neighbouring pairs abut back to back. Ways 0 to 3 form the
-west pair of a bank and ways 4 to 7 the east pair, so that each channel
-holds the compare of the four ways whose pins face it. The bank stands at the west edge, next to the ports. A walk-cache
-pair stands at the east edge of each strip, next to the walker, and the
-context table stands at the east end of the middle band, 8.64 um in from
-the east edge.
+core edges. The north strip holds banks 0 and 1 and the south strip banks 2
+and 3. Each bank is two facing pairs of SRAM columns, each column two
+macros high, with the pins of both columns toward the channel between
+them, and neighbouring pairs abut back to back. Ways 0 to 3 form the west
+pair of a bank and ways 4 to 7 the east pair, so that each channel holds
+the compare of the four ways whose pins face it. From the west, each strip
+holds bank 0 or 2 next to the ports, then bank 1 or 3 across the midline,
+then a walk-cache pair next to the walker. A strip is thus ten SRAM columns
+of 16.72 um and five channels, with no gap. The context table, one 128x64
+SRAM of 16.72 x 21.6 um, stands at the east end of the middle band, 8.64 um
+in from the core's east edge, at x 258.896 to 275.616 um and y 78.816 to
+100.416 um.
+
+Both strips use the columns below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - SRAM columns, x (um)
+     - Channel, x (um)
+     - Channel width
+   * - bank 0 or 2, ways 0 to 3
+     - 0.432 to 17.152, 48.668 to 65.388
+     - 17.152 to 48.668
+     - 31.516 um
+   * - bank 0 or 2, ways 4 to 7
+     - 65.388 to 82.108, 113.624 to 130.344
+     - 82.108 to 113.624
+     - 31.516 um
+   * - bank 1 or 3, ways 0 to 3
+     - 130.344 to 147.064, 164.928 to 181.648
+     - 147.064 to 164.928
+     - 17.864 um
+   * - bank 1 or 3, ways 4 to 7
+     - 181.648 to 198.368, 216.232 to 232.952
+     - 198.368 to 216.232
+     - 17.864 um
+   * - walk cache, ways 0 and 1 (north), 2 and 3 (south)
+     - 232.952 to 249.672, 267.536 to 284.256
+     - 249.672 to 267.536
+     - 17.864 um
+
+The bank rows lie at y 133.608 to 155.208 and 157.392 to 178.992 um in the
+north strip and at y 0.312 to 21.912 and 24.096 to 45.696 um in the south
+strip. A walk-cache macro (42.0 um high) fills the height of its strip on
+its own. The middle band between the strips runs from y 45.696 to
+133.608 um.
 
 An SRAM's pins lie on one edge: read data in the lower part (9.1 um of a
 128x64 macro, 18.2 um of a 256x64 macro), write data above it, then the
@@ -543,14 +609,39 @@ height where those wires cross: the two macro halos of 1.08 um, plus 24 nm,
 since a flipped macro stands half an M4 track off the grid of an unflipped
 one to keep its pins on the tracks.
 
-The keep-out reaches into the north strip. The bank therefore ends 7 um
-short of the keep-out, which sets each facing pair to 49.4 um and the
-channels to 15.98 um, and the north strip has an 88 um gap around the
-keep-out. The south strip uses the same columns. A channel of 16 um holds
-the 4-way compare of a pair and about five hold buffers for each SRAM
-input. The floorplan check holds the channels to at least 15 um. Rows stop
-2.16 um short of the keep-out, which leaves its corners to the routes that
-turn around it.
+The keep-out lies just south of the north strip, whose lower row begins
+2.088 um above it, so no bank has to end short of it and the strips need
+no gap. That clearance holds while the die is at least 3 x (0.27 + 45.384
++ 12) = 172.96 um high. The keep-out's north edge lies 12 um above two
+thirds of the die height, and the strip of 45.384 um (two rows of 21.6 um
+and the 2.184 um row gap) stands below the north core margin of 0.27 um. The floorplan
+check fails a four-bank die under that floor
+(``tests/cases/settings_low_die.tcl``). Rows stop 2.16 um short of the
+keep-out, which leaves its corners to the routes that turn around it.
+
+Spread evenly, the ten columns would stand at a pair pitch of a fifth of
+the core width and put the channel of bank 1's west pair right over the
+keep-out. Every wire of that channel then had to leave through the 2.1 um
+between the keep-out and the strip, and global routing ended 127 tracks
+over, 82 of them at the keep-out's north corners (run 14). Bank 1's west
+pair therefore starts at the keep-out's west edge (x 130.344 um), so that
+its west SRAM column stands over most of the keep-out and 10.584 um of its
+channel's mouth (x 154.344 to 164.928 um) stays open east of it. The two
+pairs of bank 0 share the strip west of the keep-out at a pitch of
+64.956 um, and the two pairs of bank 1 and the walk-cache pair share the
+rest at 51.304 um, which gives channels of 31.516 um west of the keep-out
+and 17.864 um from there east. A pair that started one SRAM column short
+of the keep-out's east edge opened its channel fully, but narrowed the
+channels east of it to 15.4 um and left 41 tracks over (run 14). A channel
+of 17.864 um holds the 4-way compare of a pair and about five hold buffers
+for each SRAM input, and the floorplan check holds every channel to at
+least 15 um.
+
+At two banks (release 1.3) the keep-out reached into the north strip. The
+bank there ended 7 um short of the keep-out, which set each facing pair to
+49.4 um and the channels to 15.98 um, and the north strip had an 88 um gap
+around the keep-out. The settings still take that rule wherever the
+keep-out reaches the strip.
 
 A bank's write data and address reach the eight SRAMs of both its pairs,
 so each bit would cross the two SRAM columns between the channels. Over the
@@ -558,88 +649,86 @@ outer row those pins lie against the core edge, and 64 write-data bits
 crossing there on M6 overflowed the global route. After global placement
 each such net gets a buffer in each channel, at the inner row's pins, so
 that the bits cross in the middle band and run down the channels (run 10).
-The repairs keep these buffers and their nets, and hold buffers go ahead of
-them, since the repairs otherwise rebuilt each net as one tree across the
-SRAM columns (run 12).
+At four banks that splits 150 nets into 300 channel buffers. The repairs
+keep these buffers and their nets, and hold buffers go ahead of them, since
+the repairs otherwise rebuilt each net as one tree across the SRAM columns
+(run 12).
 
 Global placement aims at a density of 0.55, which the placer raises to
-0.57. The gated registers have no
-hold multiplexer to tie them to their control logic, so they settle nearer
-their data and meet in the middle band, whose east-west routes pass south
-of the keep-out or through the strip gap north of it. A soft blockage holds
-a 12 um ring around the keep-out's west, south and east sides to 40% of
-cells during global placement and is removed after it. At 0.65 without the
-ring, global routing ended 195 tracks over, and with both 22 (run 12). Of
-these 20 lie over logic and 2 on M6 over bank 0's inner SRAM row, where the
-channel compare took away the read data that crossed before.
+0.59 at four banks (0.57 at two). The gated registers have no hold
+multiplexer to tie them to their control logic, so they settle nearer their
+data and meet in the middle band, whose east-west routes pass south of the
+keep-out or through the 2.1 um north of it. A soft blockage holds a 12 um
+ring around the keep-out's west, south and east sides to 40% of cells
+during global placement and is removed after it. At two banks, 0.65
+without the ring left 195 tracks over at global routing, and 0.55 with the
+ring 22 (run 12).
+
+A second soft blockage, also read only by global placement, holds the
+corner north of the context table to 55% of cells. It reaches from 8 um
+west of the context table to the core's east edge and from the table's
+north edge to the north strip (x 250.896 to 284.256 um, y 100.416 to
+133.608 um). The walk cache's 1,024 valid bits and their two 256-way read
+multiplexers gather in that corner, between the context table, the east
+edge and the north walk-cache pair, and crowded M6 there. Without the
+blockage global routing ended 34 tracks over, and with it 5. A limit of
+45% left 3 but cost the walk cache's enable paths, which read the valid
+bits, 32 ps of setup. Padding the valid flops by two sites instead left 46
+tracks over.
+With both blockages the flow ends at +27.2 ps of setup at the slow corner
+and +7.9 ps of hold, by its own timer.
 
 The middle band holds, from west to east, the ports (port 0 at the north),
 the crossbar, the bank control beside each bank, the shootdown engine, and
 the walker at the east edge. The AXI4-Lite slave and the clock divider sit
-near the midline.
+near the midline. The crossbar and the return registers stay at the west
+for every bank. In run 14 the E3 paths to the far pairs of banks 1 and 3
+kept more than 220 ps of setup and the E6 paths of every bank more than
+260 ps, so none of these registers was moved toward the midline.
 
-Pins: the west edge carries the request ports 0 to 3 from north to south, the
-east edge the walk master and the shootdown port, and the south edge the
-AXI4-Lite port, the clock (at the middle of the edge), the resets,
-``cfg_clk_phase`` and scan. The north edge carries no pins. South pins keep
-0.3 um away from every M7 rail strap, whose via stack reaches the bottom
-rail.
+Pins: the west edge carries the request ports 0 to 3 from north to south,
+each in a quarter of the middle band's height (y 45.70 to 133.61 um), the
+east edge the walk master and the shootdown port over the same height, and
+the south edge the AXI4-Lite port, the clock (at the middle of the edge),
+the resets, ``cfg_clk_phase`` and scan. The north edge carries no pins.
+South pins keep 0.3 um away from every M7 rail strap, whose via stack
+reaches the bottom rail, and the two pins of each scan chain sit on the
+open stretch of the south edge nearest the slice of the core that the chain
+covers. Every switching port is buffered at placement, and the net between
+the port and its buffer is kept through every repair, because a repair once
+removed the input buffer of ``sd_cmd_valid`` and left the port on an AND4
+input (run 14). The ECO stage reports any bare port, and found none on the
+layout of run 15. The integration notes give every pin position
+(Woodchuck-ATU integration notes, Pins).
 
 Run 08 in ``runs/`` gives the trials behind the flipped rows, the row gap,
-the inset of the context table and the halo of the keep-out.
+the inset of the context table and the halo of the keep-out, and run 14
+the trials behind the four-bank columns.
 
 Monitor corridor
 ~~~~~~~~~~~~~~~~
 
 The monitor's wiring is the chip's, and reaches the keep-out through a
-corridor from its north side to the north edge of the die: x 117.808 to
-119.856 um, y 111.36 to 149.04 um, on M5 and M7. These are the two upper
+corridor from its north side to the north edge of the die: x 141.552 to
+143.6 um, y 131.52 to 179.28 um, on M5 and M7. These are the two upper
 signal layers that run north to south, and both have less resistance than
-M3. The block has no wire, grid shape or pin on M5 or M7 in the
-corridor, and the abstract leaves it open on those layers. Under it the
-block keeps its cells and its wires on M1 to M4 and M6, and the M8 and M9
-mesh covers it.
+M3. The block has no wire, grid shape or pin on M5 or M7 in the corridor,
+and the abstract leaves it open on those layers. Under it the block keeps
+its cells and its wires on M1 to M4 and M6, and the M8 and M9 mesh covers
+it. The corridor crosses the north strip over the west SRAM column of
+bank 1 (ways 0 and 2), which obstructs only M1 to M4.
 
 The monitor needs 16 tracks on each layer. The corridor is 32 M7 tracks
 (2.048 um) wide, with its edges halfway between M7 tracks. With the 72 nm
-that a wire needs from a wide obstruction, 30 M7 and 40 M5 tracks are
-usable, which leaves room for wider or shielded wires. It lies between two
-M7 rail straps 3.392 um apart, so that no strap is cut for it.
+that a wire needs from a wide obstruction, 30 M7 and 39 M5 tracks are
+usable in the views of run 15, which leaves room for wider or shielded
+wires. It lies between two M7 rail straps 3.392 um apart, so that no strap
+is cut for it.
 
-The corridor's place follows from the grid: it is centred between the two
-M7 rail straps on either side of the vertical midline, which gives x
-117.808 to 119.856 um at two banks and x 141.552 to 143.6 um on the
-four-bank trial outline.
-
-Four-bank trial floorplan
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The four-bank trial (run 14) is built with the same scripts and settings,
-given ``BANKS=4`` and its own build folder. Its outline comes from the
-gated synthesis at four banks, 16,621 um2 of cells and 14,727 um2 of
-macros (33 x 361.15 um2 and 4 x 702.24 um2). At 62% they need 50,562 um2,
-or 284.43 x 177.77 um at 1.6:1, and rounded up to the site and row grids
-the outline is 284.688 x 179.28 um (51,040 um2), with the core margin of
-the two-bank unit. The starting utilization is 61.79% and the aspect
-1.588.
-
-Each strip holds, from the west, bank 0 (or 2), then bank 1 (or 3), then a
-walk-cache pair, with no gap. The keep-out (x 130.344 to 154.344 um, y
-107.52 to 131.52 um) lies just south of the north strip, whose lower row
-begins 2.1 um above it. That clearance holds while the die is at least
-3 x (0.27 + 45.384 + 12) = 172.96 um high, and the floorplan check fails a
-four-bank die under that floor (``tests/cases/settings_low_die.tcl``).
-
-Spread evenly, the ten macro columns put the channel of bank 1's west pair
-right over the keep-out, and every wire of that channel had to leave
-through the 2.1 um between them: global routing ended 127 tracks over,
-82 of them at the keep-out's north corners. Bank 1's west pair therefore
-starts at the keep-out's west edge, so that its west SRAM column stands
-over most of the keep-out and 10.6 um of its channel's mouth stays open
-east of it. The two pairs of bank 0 share the strip west of the keep-out,
-with channels of 31.5 um, and the two pairs of bank 1 and the walk-cache
-pair share the rest, with channels of 17.9 um. Global routing then ends
-32 tracks over. The south strip repeats the north strip's columns.
+The corridor's place follows from the grid. It is centred between the two
+M7 rail straps on either side of the vertical midline (x 140.88 and
+144.272 um), which gives x 141.552 to 143.6 um. On the two-bank outline the
+same rule gave x 117.808 to 119.856 um.
 
 Power grid
 ----------
@@ -669,8 +758,9 @@ multiples of two tracks (0.128 um). Run 05 in ``runs/`` shows the grid trials.
 The M8 and M9 straps are 2 um wide, and the kit asks 1 um between wide
 shapes on those layers. The mesh therefore keeps 1.1 um from the outline,
 where a neighbour or the chip's own grid may run, and from the keep-out,
-which the monitor fills. The straps that cross the keep-out stop short of
-it.
+which the monitor fills. On the four-bank outline each net has 42 M9
+straps, and the four of each net that cross the keep-out stop short of it,
+at y 106.42 and 132.62 um.
 
 .. list-table::
    :header-rows: 1
@@ -704,18 +794,26 @@ Bump array
 ~~~~~~~~~~
 
 The IR figure assumes the chip's bump array above the block: 16 um pads in
-columns at x = 20, 74, 128, 182 and 236 um, with VDD pads at y = 15, 65 and
-115 um and VSS pads at y = 40, 90 and 140 um. Each net's pads are thus 54 um
-apart across and 50 um apart up, and the two nets alternate every 25 um.
-The array keeps this pitch over a larger outline and takes every pad that
-reaches the die, so the four-bank trial adds a column at x = 290 um and a
-VDD row at y = 165 um.
-That pitch is an assumption of a fine-pitch micro-bump array of about 50 um,
-with the column pitch set to eight M9 strap pitches so that every column
-lies over the straps at the same place. The block does not own the bumps,
-and its grid must meet the drop with this array as it is. A pad feeds every
-M9 strap of its net under it, at three points 6 um apart
-(``scripts/bump_sources.py`` writes them into the sign-off configuration).
+six columns at x = 20, 74, 128, 182, 236 and 290 um, with VDD pads at
+y = 15, 65, 115 and 165 um and VSS pads at y = 40, 90 and 140 um. Each net's
+pads are thus 54 um apart across and 50 um apart up, and the two nets
+alternate every 25 um. That pitch is an assumption of a fine-pitch
+micro-bump array of about 50 um, with the column pitch set to eight M9
+strap pitches so that every column lies over the straps at the same place.
+The block does not own the bumps, and its grid must meet the drop with
+this array as it is. A pad feeds every M9 strap of its net under it, at
+three points 6 um apart (``scripts/bump_sources.py`` writes them into the
+sign-off configuration).
+
+The array keeps its pitch over any outline and takes every pad that reaches
+the die. On the two-bank outline that was five columns and three rows of
+each net. The four-bank outline adds the column at x = 290 um and the VDD
+row at y = 165 um, which gives 189 feed points on VDD and 90 on VSS. The
+new column reaches VDD straps only, because the easternmost VSS strap
+(x 279.182 um) lies outside its pads, so no VSS point lies east of
+x 238.682 um. The VDD pad at (128, 115) reaches 5.7 um over the keep-out's
+west side, and the three points of the VDD strap that the keep-out cuts
+there are left out.
 
 Drop budget
 ~~~~~~~~~~~
@@ -723,14 +821,19 @@ Drop budget
 The static drop is at most 3% of each rail (21 mV of the 0.7 V that the IR
 analysis uses). Because the drops of the block and of the chip above it
 add, the block takes 2.5% and leaves 0.5% for the chip's grid and bumps.
-The workload draws 149.4 mW (run 05). Of that, 98.9 mW is the SRAMs' (their
-Liberty power plus the 1.2 mW for each 128x64 macro and 2.0 mW for each
-256x64 that the IR analysis adds), and 50.5 mW, or 72 mA a rail, is the
-cells'. Over the 26,460 um2 of rows that is 2.7 uA per um2, or 1.5 uA per
-um of rail, since each rail feeds half of the two rows beside it. The parts
-of the path follow from the kit's resistances (M1 1.268, M2 0.832 and M7
-0.401 ohm a square, 17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on
-V6 and V7).
+
+On the workload the unit draws 214.7 mW (run 15). Of that, 171.8 mW is
+the SRAMs' (their Liberty power plus the 1.2 mW for each 128x64 macro and
+2.0 mW for each 256x64 that the IR analysis adds, 47.6 mW over the 37
+macros), and 42.9 mW, or 61 mA a rail, is the cells'. Over the 33,091 um2
+of rows that is 1.9 uA per um2, or 1.0 uA per um of rail, since each rail
+feeds the two rows beside it. Both power figures rest on typical-only SRAM
+views and the assumed macro power, and are estimates.
+
+The parts of the path were budgeted on the two-bank layout of run 05, at
+1.5 uA per um of rail, and follow from the kit's resistances (M1 1.268, M2
+0.832 and M7 0.401 ohm a square, 17.2 ohm a cut on V1 to V3, 11.8 on V4
+and V5, 8.2 on V6 and V7).
 
 .. list-table::
    :header-rows: 1
@@ -761,27 +864,28 @@ straps under it and the current must spread from there through both mesh
 layers. With straps of the layers' largest width (2.0 um) at a 6.75 um
 pitch per net, each layer has 1.35 ohm a square per net. A 16 um pad then
 covers two or three VDD straps but only two VSS straps, since six
-alternating straps span 16.9 um, so VSS has 77 feed points to VDD's 124 and
-is the limiting rail. In the trials on the run 04 layout (0.288 um M7
-straps, VDD only), a 13.5 um pitch with 1.6 um straps (the earlier mesh)
-left the far corners of the north SRAM strip at 4.2%, a 10.8 um pitch with
-2.0 um straps at 3.05%, 6.75 um with 1.6 um straps at 1.70% and 6.75 um
-with 2.0 um straps at 1.28% of VDD. Run 05 then gave 1.36% on VDD and
-1.89% on VSS, within the block's 2.5%. Release 1.1 moves the straps with
-the core and the corridor (run 10: 2.04% on VDD, 2.06% on VSS). In release
-1.2 the worst points lie where rails end at a macro halo, at (230.20,
-74.52) um on VDD, east of the context table, and (80.84, 26.73) um on VSS,
-in the south strip's east channel beside an SRAM: run 11 gives 1.64% on
-VDD and 2.12% on VSS.
+alternating straps span 16.9 um, so VSS has fewer feed points than VDD and
+is the limiting rail. The mesh was chosen in trials on the two-bank layout
+of run 04 (0.288 um M7 straps, VDD only). A 13.5 um pitch with 1.6 um
+straps left the far corners of the north SRAM strip at 4.2%, a 10.8 um
+pitch with 2.0 um straps at 3.05%, 6.75 um with 1.6 um straps at 1.70%
+and 6.75 um with 2.0 um straps at 1.28% of VDD. The rail straps cannot be
+thinned to give their via stacks' M6 pads back to the router. At four
+times their pitch (27.1 um a net) a trial dropped 6.0% on VDD, with the
+rail ends beside the keep-out fed from one side (run 09).
 
-The rail straps cannot be thinned to give their via stacks' M6 pads back
-to the router. At four times their pitch (27.1 um a net) a trial dropped
-6.0% on VDD, with the rail ends beside the keep-out fed from one side (run
-09).
-
-Two pads of the assumed array, VSS at (128, 90) and VDD at (128, 115), lie
-over the keep-out, and nine feed points come from them. Without them VSS
-drops 1.91%, so the figure does not rest on them.
+The cells of the four-bank unit draw about two thirds of the current per
+um of rail that the budget assumed, so the rail and via parts keep within
+it, and the mesh and its straps are those of the two-bank unit. Run 15
+gives 1.34% on VDD and 2.57% on VSS, within the 3% limit. The worst VDD
+point is a clock buffer just east of the keep-out, at (157.25, 112.86) um.
+The worst VSS point is a clock leaf buffer in the channel of bank 1's east
+pair near the north edge, at (200.88, 174.69) um, where the drop passes
+the block's 2.5% share by 0.07 points (18.0 mV against 17.5 mV). The grid
+is unchanged from run 14, and no strap has been added for that point. Run
+14, before the port buffers were kept and before the blockage north of the
+context table, gave 1.46% on VDD and 2.26% on VSS, worst at the east edge
+beside the context table. At two banks run 12 gave 1.82% and 1.89%.
 
 Scan
 ----

@@ -3,14 +3,20 @@ Woodchuck-ATU integration notes
 
 Each of the eight scale-up endpoints holds one copy of the ``atu`` layout, a
 flat ASAP7 block timed at 1.2 GHz at the slow corner (SS, 0.63 V, 100 C),
-with 21 SRAMs and two TLB banks.
+with four TLB banks and 37 SRAMs. Releases 1.0 to 1.3 were two-bank
+layouts with 21 SRAMs, in release 1.3 on an outline of 237.6 x 149.04 um,
+and each is built from its own commit.
 
-The views described here were built from the final layout of run 12
-(commit b99243d), which passed a whole sign-off (``SIGNOFF PASS``) and the
-project's own scripts. That layout carries the power grid of the
-specification (Power grid). The sign-off timer gave the slacks below. The
-setup figure of the functional mode is on a path from a walk-cache SRAM to
-the walk cache's answer register, and the hold figures end at flops.
+The views described here were built from the final layout of run 15, made
+by the flow of commit 302bc9e. The whole sign-off run on it gave
+``SIGNOFF PASS``, with the die area (51,038.9 um2 against at most 51,039),
+four translations a cycle and the 7-cycle hit of the locked limits met. That
+layout carries the power grid of the specification (Woodchuck-ATU
+specification, Power grid). The sign-off timer gave the slacks below. The
+setup figure of the functional mode is on a path from ``wm_arready`` to a
+walk register of the walker. The hold figure at FF ends at a write-data pin
+of a walk-cache SRAM, so it rests on the typical-only SRAM view and is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -19,11 +25,11 @@ the walk cache's answer register, and the hold figures end at flops.
      - Setup slack at SS
      - Hold slack at FF
    * - functional
-     - +14.2 ps
-     - +8.5 ps
+     - +31.7 ps
+     - +6.5 ps
    * - scan shift
-     - +4,601 ps
-     - +8.5 ps
+     - +4,617.7 ps
+     - +6.5 ps
 
 Build the views again from the layout that you receive, as described under
 `Views`_.
@@ -31,20 +37,21 @@ Build the views again from the layout that you receive, as described under
 Outline, keep-out and corridor
 ------------------------------
 
-The block is a rectangle of 237.6 x 149.04 um (35,411.9 um2) with its origin
-at the south-west corner. The core stands 0.432 um inside the west and east
-edges and 0.27 um inside the north and south edges, and every shape of the
-block, on every layer, lies within the outline. Only the pins reach the
-edge. You can abut another block or run your grid right up to the outline.
+The block is a rectangle of 284.688 x 179.28 um (51,038.9 um2) with its
+origin at the south-west corner. The core stands 0.432 um inside the west
+and east edges and 0.27 um inside the north and south edges, and every
+shape of the block, on every layer, lies within the outline. Only the pins
+reach the edge. You can abut another block or run your grid right up to the
+outline.
 
-The keep-out is a square of 24 x 24 um from x 106.8 to 130.8 um and from
-y 87.36 to 111.36 um. It is centered on the vertical midline, a third of the
-height down from the north edge, where the endpoint's hot spot is. It is
-reserved for the endpoint's thermal and process monitor, which you place.
-The block has no cell, wire or grid shape in the keep-out on any layer, and
-its abstract has no obstruction there. The M8 and M9 straps stop 1.1 um
-short of it and of the outline, which is more than the 1 um that the kit asks
-between wide shapes on those layers.
+The keep-out is a square of 24 x 24 um from x 130.344 to 154.344 um and
+from y 107.52 to 131.52 um. It is centered on the vertical midline, a third
+of the height down from the north edge, where the endpoint's hot spot is.
+It is reserved for the endpoint's thermal and process monitor, which you
+place. The block has no cell, wire or grid shape in the keep-out on any
+layer, and its abstract has no obstruction there. The M8 and M9 straps stop
+1.1 um short of it and of the outline, which is more than the 1 um that the
+kit asks between wide shapes on those layers.
 
 The monitor's instance overlaps the block's outline. The kit's technology
 LEF defines no overlap layer, so the abstract cannot mark the keep-out as a
@@ -58,25 +65,26 @@ corridor to the north edge on M5 and M7. The block has no wire, grid shape
 or pin on those two layers in the corridor, and the abstract leaves it open
 on them. Under it the block keeps its cells and its wires on M1 to M4 and
 M6, and the M8 and M9 mesh covers it, so route the monitor's wires on M5
-and M7 only.
+and M7 only. North of the keep-out the corridor runs over an SRAM column
+of bank 1, which obstructs only M1 to M4.
 
 ::
 
-                       corridor, x 117.808 to 119.856 um
+                       corridor, x 141.552 to 143.6 um
                        open on M5 and M7
                                   |
-       north edge, y 149.04  -----+--+-----------------
+       north edge, y 179.28  -----+--+-----------------
                                   |  |
-                                  |  |   2.048 um wide, 37.68 um long
+                                  |  |   2.048 um wide, 47.76 um long
                                   |  |
-       y 111.36        +----------+  +----------+
+       y 131.52        +----------+  +----------+
                        |                        |
                        |        keep-out        |
                        |       24 x 24 um       |
                        |  open on every layer   |
                        |                        |
-       y 87.36         +------------------------+
-                    x 106.8                  x 130.8
+       y 107.52        +------------------------+
+                    x 130.344                x 154.344
 
 .. list-table::
    :header-rows: 1
@@ -86,16 +94,16 @@ and M7 only.
      - y
      - Layers open in the abstract
    * - keep-out
-     - 106.8 to 130.8 um
-     - 87.36 to 111.36 um
+     - 130.344 to 154.344 um
+     - 107.52 to 131.52 um
      - every layer
    * - corridor
-     - 117.808 to 119.856 um
-     - 111.36 to 149.04 um
+     - 141.552 to 143.6 um
+     - 131.52 to 179.28 um
      - M5, M7
 
 The corridor is 32 M7 tracks wide. With the 72 nm that a wire needs from
-the abstract's obstructions beside it, 30 M7 tracks and 40 M5 tracks are
+the abstract's obstructions beside it, 30 M7 tracks and 39 M5 tracks are
 usable, against the 16 a layer that the monitor needs.
 
 Pins
@@ -107,10 +115,28 @@ shootdown port, all on M4 and M6. The south edge carries the AXI4-Lite port,
 ``core_clk``, the resets, ``cfg_clk_phase`` and scan, all on M5. The north
 edge has no pin.
 
-The table of the pins by edge, with their layers and positions, is in
-`pins.rst <pins.rst>`_. It is generated from ``views/atu.lef`` by
-``scripts/pin_table.tcl`` (``make pin-table``). The abstract holds the exact
-shapes.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pin centres
+   * - west
+     - ``rq0_*`` to ``rq3_*``, north to south
+     - y 45.708 to 133.548 um
+   * - east
+     - ``wm_*``, ``sd_*``
+     - y 45.708 to 133.520 um
+   * - south
+     - ``csr_*``, ``core_clk``, resets, ``cfg_clk_phase``, scan
+     - x 17.196 to 267.372 um
+
+Each request port keeps to its own quarter of the west edge. Port 0 spans
+y 111.632 to 133.548 um, port 1 y 89.676 to 111.564 um, port 2 y 67.692 to
+89.616 um and port 3 y 45.708 to 67.600 um. The table of every pin by edge,
+with its layers and position, is the document Woodchuck-ATU pins by edge.
+It is generated from ``views/atu.lef`` by ``scripts/pin_table.tcl``
+(``make pin-table``), and the abstract holds the exact shapes.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +146,7 @@ shapes.
      - Width along the edge
      - Depth into the block
    * - M4
-     - 458
+     - 455
      - 0.024 um
      - 0.084 um
    * - M5
@@ -128,7 +154,7 @@ shapes.
      - 0.024 um
      - 0.084 um
    * - M6
-     - 323
+     - 326
      - 0.032 um
      - 0.069 um
 
@@ -138,19 +164,20 @@ Power
 The supply pins are the M9 straps of the block's mesh: 2.0 um wide over the
 height of the mesh, 6.75 um apart for each net, with VSS centred at
 x = 2.432 um and every 6.75 um after it, and VDD 3.375 um east of each VSS
-strap, 39 straps a net. Each strap ends 1.1 um inside the north and south
-edges, and the straps that would cross the keep-out stop 1.1 um short of
-it. Inside the block
-the M1 and M2 rails reach the M8 and M9 mesh through narrow M7 straps, and
-the SRAMs' M4 supply bars reach it through M7 straps over each macro (the
-specification, Power grid).
+strap, 42 straps a net. Each strap ends 1.1 um inside the north and south
+edges. The four straps of each net that would cross the keep-out stop
+1.1 um short of it, at y 106.42 and 132.62 um, so the abstract has 46 supply
+shapes a net. Inside the block the M1 and M2 rails reach the M8 and M9 mesh
+through narrow M7 straps, and the SRAMs' M4 supply bars reach it through M7
+straps over each macro (Woodchuck-ATU specification, Power grid).
 
 The static IR figure assumes the bump array below, which you must provide
-above the block: 16 um pads, both nets on the same five columns, each net's
+above the block: 16 um pads, both nets on the same six columns, each net's
 pads 54 um apart across and 50 um apart up, the two nets alternating every
 25 um. A pad feeds every M9 strap of its net that lies under it, at three
-points 6 um apart. The SRAMs are taken to draw 1.2 mW for each 128x64 macro
-and 2.0 mW for each 256x64 macro.
+points 6 um apart, which gives 189 points on VDD and 90 on VSS. The SRAMs
+are taken to draw 1.2 mW for each 128x64 macro and 2.0 mW for each 256x64
+macro.
 
 .. list-table::
    :header-rows: 1
@@ -159,21 +186,24 @@ and 2.0 mW for each 256x64 macro.
      - Pad columns (x)
      - Pad rows (y)
    * - VDD
-     - 20, 74, 128, 182, 236 um
-     - 15, 65, 115 um
+     - 20, 74, 128, 182, 236, 290 um
+     - 15, 65, 115, 165 um
    * - VSS
-     - 20, 74, 128, 182, 236 um
+     - 20, 74, 128, 182, 236, 290 um
      - 40, 90, 140 um
 
-With these bumps the layout drops 1.82% on VDD and 1.89% on VSS at the
-workload's 126.2 mW (run 12). The limit is 3% per rail, and because the drops
-of the block and of the levels above it add, the block takes 2.5% of it and
-your grid and bumps get the remaining 0.5%.
+The VSS pads of the column at x = 290 um lie over no VSS strap, so the east
+edge is fed on VSS from the column at x = 236 um. With these bumps the
+layout drops 1.34% on VDD and 2.57% on VSS at the workload's 214.7 mW (run
+15). The limit is 3% per rail, and because the drops of the block and of
+the levels above it add, the block takes 2.5% of it and your grid and bumps
+get the remaining 0.5%. On VSS the block is 0.07 points over its share, at
+one point in the north strip, which leaves 0.43% to your grid and bumps.
 
 Clocks
 ------
 
-Drive ``core_clk`` at the middle of the south edge (M5, x 118.812 um). The
+Drive ``core_clk`` at the middle of the south edge (M5, x 142.332 um). The
 unit divides it by two for its AXI4-Lite port (``cfg_clk``, 600 MHz) through
 a clock gate, so the two clocks are synchronous and every ``cfg_clk`` edge is
 a ``core_clk`` edge. ``cfg_clk`` has no pin. ``cfg_clk_phase`` is high in the
@@ -181,17 +211,18 @@ core cycle that ends with a ``cfg_clk`` rising edge. If your AXI4-Lite host
 runs on ``core_clk``, let it act only at the ends of core cycles in which
 ``cfg_clk_phase`` is 1.
 
-From release 1.3 most registers take their clock from a clock gate of their
-own (315 gates), which the unit's tree is balanced through. Hold
-``scan_en`` high while the chains shift, because it opens every gate, and
-low in functional mode.
+Most registers take their clock from a clock gate of their own (370 gates,
+with 15,556 of the 26,280 flops behind them), which the unit's tree is
+balanced through. Hold ``scan_en`` high while the chains shift, because it
+opens every gate, and low in functional mode.
 
 The clock report of each layout is written by ``make handoff`` to
 ``build/atu/handoff/clock_report_slow.txt`` and ``clock_report_fast.txt``. It
-gives the insertion delay to each of the 21 SRAM clock pins and the skew of
+gives the insertion delay to each of the 37 SRAM clock pins and the skew of
 each clock over flops and SRAM clock pins, and lists every clock gate with
-its fanout and enable slack. The report of run 12 is kept in
-``runs/r12_clock_report.rst``. Its main figures follow.
+its fanout and enable slack. The figures below are those of the layout of
+run 15. At two banks (run 12) ``core_clk`` had 34.7 ps of skew and 246.7 ps
+of insertion at SS.
 
 .. list-table::
    :header-rows: 1
@@ -202,32 +233,36 @@ its fanout and enable slack. The report of run 12 is kept in
      - FF
    * - Skew within ``core_clk``
      - 60 ps
-     - 34.7 ps
-     - 29.7 ps
+     - 36.9 ps
+     - 35.2 ps
    * - Skew within ``cfg_clk``
      - 60 ps
-     - 12.5 ps
-     - 13.6 ps
+     - 9.4 ps
+     - 7.5 ps
    * - Skew between the two clocks
      - 60 ps
-     - 34.7 ps
-     - 29.7 ps
+     - 36.9 ps
+     - 35.2 ps
    * - Insertion delay of ``core_clk``
      - 380 ps at SS
-     - 246.7 ps
-     - 166.6 ps
+     - 269.9 ps
+     - 182.5 ps
    * - Insertion delay of ``cfg_clk``
      - 450 ps at SS
-     - 236.9 ps
-     - 153.5 ps
+     - 255.9 ps
+     - 161.9 ps
    * - Insertion delay at the SRAMs
      - 
-     - 234.9 to 246.7 ps
-     - 152.4 to 165.3 ps
+     - 248.0 to 269.9 ps
+     - 160.2 to 182.5 ps
    * - Worst clock-gate enable slack, setup and hold
      - >= 0
-     - +19.2 ps, +131.4 ps
-     - +382.6 ps, +67.7 ps
+     - +49.7 ps, +131.2 ps
+     - +377.9 ps, +67.8 ps
+   * - Worst slew at the flops behind a gate
+     - 
+     - 40.7 ps
+     - 25.8 ps
 
 Latency of your port registers
 ------------------------------
@@ -236,8 +271,8 @@ The port budgets count from the mean clock arrival at the unit's registers,
 not from the ``core_clk`` pin. Clock the registers at the far end of each
 port at the time that the clock reaches the ``core_clk`` pin plus this mean
 latency, at each corner. The range that your port timing must match is
-therefore 135.1 to 206.9 ps on ``core_clk`` and 135.3 to 211.5 ps on
-``cfg_clk``, from FF to SS. These are the figures of run 12.
+therefore 146.7 to 223.2 ps on ``core_clk`` and 146.8 to 230.7 ps on
+``cfg_clk``, from FF to SS. These are the figures of run 15.
 
 .. list-table::
    :header-rows: 1
@@ -248,20 +283,20 @@ therefore 135.1 to 206.9 ps on ``core_clk`` and 135.3 to 211.5 ps on
      - Unit's port registers
    * - ``core_clk``
      - SS
-     - 206.9 ps
-     - 198.2 to 222.9 ps
+     - 223.2 ps
+     - 216.9 to 243.0 ps
    * - ``core_clk``
      - FF
-     - 135.1 ps
-     - 129.0 to 149.8 ps
+     - 146.7 ps
+     - 142.2 to 163.7 ps
    * - ``cfg_clk``
      - SS
-     - 211.5 ps
-     - 206.5 to 211.7 ps
+     - 230.7 ps
+     - 227.0 to 233.9 ps
    * - ``cfg_clk``
      - FF
-     - 135.3 ps
-     - 129.7 to 133.9 ps
+     - 146.8 ps
+     - 145.0 to 149.2 ps
 
 The mean is taken midway between the early and the late arrival, with the
 SRAMs and clock gates left out. Check hold at the abutting DMA engines over
@@ -366,13 +401,16 @@ shifts.
    * - Chains
      - Flops
      - Polarity
-   * - 0 to 15
-     - 1,203 each
+   * - 3, 7, 11, 15
+     - 1,643 each
      - inverting
+   * - the other twelve
+     - 1,642 each
+     - not inverting
 
 The stitching step writes the chain list to ``build/atu/scan_chains.txt``,
 one line for each flop with its chain, its position (0 next to ``scan_in``)
-and its instance. The lengths and polarities above are those of run 12.
+and its instance. The lengths and polarities above are those of run 15.
 Take them from the chain list of the layout that you receive, because each
 layout is stitched anew.
 
@@ -398,7 +436,7 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
      - ``atu.gds``
      - ``make final`` (merged from the final DEF and the cells' GDS), copied
        by ``make handoff``
-     - sign-off DRC and LVS in run 12, within the scope given under
+     - sign-off DRC and LVS in run 15, within the scope given under
        `What sign-off checked in the layout`_
    * - abstract
      - ``atu.lef``, ``views/atu.lef``
@@ -413,7 +451,7 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
    * - netlist
      - ``atu.v``
      - ``make final``, copied by ``make handoff``
-     - the sign-off's equivalence check in run 12, and ``make equivalence``
+     - the sign-off's equivalence check in run 15, and ``make equivalence``
        against the RTL
    * - parasitics
      - ``atu_slow.spef``, ``atu_fast.spef``
@@ -453,19 +491,19 @@ the exceptions stand in the committed files.
 What sign-off checked in the layout
 -----------------------------------
 
-The sign-off command gave DRC and LVS as passed in run 12. Read those
+The sign-off command gave DRC and LVS as passed in run 15. Read those
 verdicts with their scope.
 
 - The kit has no sign-off DRC deck. The sign-off command runs the flow's
-  KLayout deck on a sample of the die: of its 360 windows of 10 x 10 um it
-  checks 72, which it draws anew with each ``--seed``. In run 12 the deck
-  found 59,860 markers in 16 rules that stock blocks of the kit
-  also break. Those rules are not judged, and no rule outside them had a
-  marker. No further draw ran on the layout of run 12.
-- On the layout of release 1.2 (run 11), further draws (``--seed`` 11 to
-  20) and the default draw checked 287 of the 360 windows, 80% of the die,
-  and found no marker outside the stock rules. The other 73 windows were
-  not checked.
+  KLayout deck on a sample of the die: of its 522 windows of 10 x 10 um it
+  checks 105, which it draws anew with each ``--seed``. In run 15 the deck
+  found 87,879 markers in 14 rules that stock blocks of the kit also
+  break. Those rules are not judged, and no rule outside them had a
+  marker. The other 417 windows of the four-bank layout are not counted
+  here.
+- On the two-bank layout of release 1.2 (run 11), further draws and the
+  default draw checked 287 of its 360 windows and found no marker outside
+  the stock rules.
 - The kit has no LVS deck. LVS holds each cell's layout to its library's
   and traces the GDS's metal and vias to every cell pin and port, supplies
   included, for opens, shorts and ports. No device is extracted, so the
@@ -482,7 +520,7 @@ Timing model
 Each model is one cell, ``atu``, with one clock pin, ``core_clk``. It has
 setup and hold at every input, clock to output at every output and the
 insertion delay of the clock (``min_clock_tree_path`` and
-``max_clock_tree_path``). Its area is the outline, 35,411.904 um2. The early
+``max_clock_tree_path``). Its area is the outline, 51,038.865 um2. The early
 clock-to-output times stand in the timing groups that carry
 ``sdf_cond : "1'b1"``, and the late ones in the groups beside them.
 
@@ -499,7 +537,10 @@ Read the model as follows.
   clock-to-output arcs do not, so apply your 5% derate to the cell delays of
   the instance and none to its checks.
 
-The models of run 12 were compared with its routed layout at each corner by
+The models have not yet been compared with the four-bank layout of run
+15, so run ``make model-check`` on the views that you receive before you
+rely on the margins below. The two-bank models of run 12, written by the
+same steps, were compared with their routed layout at each corner by
 ``scripts/compare_model.tcl``, as ``make model-check`` runs it. The routed
 side is the final netlist timed flat in OpenROAD's ``sta``, with the same
 SPEF and with the clocks, derates and loads of the functional SDC. Both

@@ -7,10 +7,9 @@ context to an 8-bit peer ID and a 40-bit peer physical address, for 64 KB and
 512 MB pages, by walking three-level tables in fabric memory. The die holds
 eight endpoints, each with one copy of this layout. The unit is one flat
 layout on ASAP7, timed at 1.2 GHz at the slow corner (SS, 0.63 V, 100 C).
-It is built with two TLB banks, which gives about 91,000 synthesized cells
-and 21 SRAM macros. The plan's estimate for that size is about 55,000 cells,
-a third fewer than the 83,000 planned at four banks (see Units for how the
-size was chosen).
+It is built with four TLB banks, which gives 110,029 synthesized cells and
+37 SRAM macros, against the 83,000 cells that the plan estimated (see Units
+for how the size was chosen).
 
 What you see at the ports and registers is specified in the interface
 document (Woodchuck-ATU interface). This document describes how the unit is
@@ -71,23 +70,25 @@ The sizing parameter ``BANKS`` is the number of TLB banks, 2 to 4. Three
 banks are not built, because no whole address bit would be implied by the
 hash and the entry would no longer fit one 64-bit word.
 
-The unit is built at 2 banks. The first full synthesis at 4 banks gave
-129,770 cells (18,084 um2 of cells and 37 SRAMs), 1.56 times the planned
-83,000 and beyond the 110,000 synthesized cells that one sign-off level fits
-on the build machine. At 2 banks it gives about 92,000 cells (12,984 um2) and
-21 SRAMs: 16 TLB ways, 4 walk-cache ways and the context table. That is the
-nearer of the two sizes to the plan. Most of the excess is register cost:
-ASAP7 flops have an inverted output only and no enable, so each of the
-25,600 registers at 4 banks brings an inverter and a hold multiplexer. At 2
-banks the unit serves two translations a cycle on conflict-free hits, as
-the requirements state for that size, instead of four.
+The unit is built at 4 banks: 32 TLB ways, 4 walk-cache ways and the
+context table, 37 SRAMs, serving four translations a cycle on
+conflict-free hits. The first full synthesis at 4 banks, before register
+clock gating, gave 129,770 cells (18,084 um2 of cells), 1.56 times the
+planned 83,000 and beyond the 110,000 synthesized cells that one sign-off
+level fits on the build machine, so releases 1.0 to 1.3 were built at 2
+banks (about 92,000 cells and 21 SRAMs, two translations a cycle). Most of
+the excess was register cost: ASAP7 flops have an inverted output only and
+no enable, so each of the 25,600 registers at 4 banks brought an inverter
+and a hold multiplexer.
 
-With register clock gating (release 1.3), synthesis gives 77,150 cells at
-2 banks. The same RTL and settings give 110,029 cells at 4 banks (16,621 um2
-of cells, 26,280 registers, 370 clock gates), about the 110,000 that one
-sign-off level fits. The four-bank trial layout (run 14) routes at those
-figures, and a whole sign-off run on it completed within the build
-machine's memory and time-outs. Release 1.3 is built at 2 banks.
+With register clock gating (release 1.3), synthesis gives 77,150 cells at 2
+banks and 110,029 at 4 banks (16,621 um2 of cells, 26,280 registers, 370
+clock gates). The four-bank trial layout (run 14) routed at those figures,
+and a whole sign-off run on it completed within the build machine's memory
+and time-outs, so release 2.0 moves to 4 banks as its one design. The
+planned size of 83,000 cells is corrected to the measured one; nothing is
+added or removed to meet it. ``BANKS=2`` remains a build of the flow, with
+its own outline, and is not signed off against the four-bank limits.
 
 Entries
 -------

@@ -1,16 +1,16 @@
 name,figure,value
 atu,bench_hit_latency_cycles,7
-atu,bench_hit_translations_per_cycle,2
-atu,cell_area_um2,14542.3
-atu,core_area_um2,35155.3
-atu,die_area_um2,35411.9
+atu,bench_hit_translations_per_cycle,4
+atu,cell_area_um2,20468.7
+atu,core_area_um2,50730.7
+atu,die_area_um2,51038.9
 atu,excepted_endpoints,38
 atu,exceptions,8
-atu,hold_slack_ns,0.008484
+atu,hold_slack_ns,0.006477
 atu,max_delays_ns,10.833
 atu,period_ns,0.833
-atu,power_mw,126.193
-atu,setup_slack_ns,0.014171
-atu,synth_cells,77129
-atu,timed_endpoints,81264
-atu,wire_length_um,757678
+atu,power_mw,214.67
+atu,setup_slack_ns,0.03174
+atu,synth_cells,109992
+atu,timed_endpoints,111816
+atu,wire_length_um,1.0715e+06

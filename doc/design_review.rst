@@ -303,7 +303,8 @@ four banks.
        cases, the four-state check) beside a layout lane (flow, early,
        floorplan, routed and equivalence checks), and takes ``BANKS=4`` to
        build the trial in its own folder.
-     - CI at four banks in ``runs/r14_four_bank_trial.rst``, by step
+     - CI at four banks in ``runs/r14_four_bank_trial.rst`` and
+       ``runs/r16_release.rst``, by step
    * - F2
      - The macro power of the IR analysis rises from 28.4 to 47.6 mW. With
        the same bumps the drop would pass the 2.5% share, and the west pair
@@ -313,7 +314,10 @@ four banks.
        (``scripts/bump_sources.py``), and static IR runs on the trial's
        grid before the outline is locked.
      - the IR check of the trial's whole sign-off run
-       (``runs/r14_four_bank_trial.rst``)
+       (``runs/r14_four_bank_trial.rst``) and of the release build
+       (``runs/r15_four_bank_closure.rst``, ``runs/r16_release.rst``): 2.57%
+       on VSS, within the 3% limit but over the 2.5% share at one rail end,
+       where no strap was added
    * - F3
      - The synthesized cells stand at the 110,000 that one sign-off level
        fits, and placement and repair add about a sixth, so the move may
@@ -322,7 +326,8 @@ four banks.
      - The move goes ahead only if a whole sign-off run on the routed trial
        completes within the machine's memory and time-outs.
      - the trial's whole sign-off run, with its time and peak memory by
-       check (``make trial-signoff``)
+       check (``make trial-signoff``), and the whole sign-off runs of
+       runs 15 and 16
    * - F4
      - The far pairs of banks 1 and 3 lie 220 to 255 um from the crossbar
        at E3, and their control about 270 um from the ports at E6, with no
@@ -335,4 +340,5 @@ four banks.
        at the keep-out's west edge. The floorplan check holds a four-bank
        die to 172.96 um.
      - ``make bank-paths``; ``make floorplan-check``, which must fail on a
-       four-bank die of 170.64 um (``tests/cases/settings_low_die.tcl``)
+       four-bank die of 170.64 um (``tests/cases/settings_low_die.tcl``);
+       setup at sign-off in runs 15 and 16

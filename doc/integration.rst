@@ -537,10 +537,8 @@ Read the model as follows.
   clock-to-output arcs do not, so apply your 5% derate to the cell delays of
   the instance and none to its checks.
 
-The models have not yet been compared with the four-bank layout of run
-15, so run ``make model-check`` on the views that you receive before you
-rely on the margins below. The two-bank models of run 12, written by the
-same steps, were compared with their routed layout at each corner by
+The models of the four-bank layout (run 15, the layout of run 16) were
+compared with their routed layout at each corner by
 ``scripts/compare_model.tcl``, as ``make model-check`` runs it. The routed
 side is the final netlist timed flat in OpenROAD's ``sta``, with the same
 SPEF and with the clocks, derates and loads of the functional SDC. Both
@@ -563,108 +561,109 @@ hold and the earliest clock to output at FF.
      - ``rq1_rsp_ready``
      - setup
      - SS
-     - 242.5 ps
-     - 237.2 ps
+     - 162.9 ps
+     - 162.1 ps
    * - request ports
-     - ``rq3_rsp_data[41]``
+     - ``rq2_rsp_data[22]``
      - clock to output, late
      - SS
-     - 559.2 ps
-     - 558.6 ps
+     - 596.9 ps
+     - 596.2 ps
    * - request ports
-     - ``rq0_req_data[53]``
+     - ``rq3_rsp_ready``
      - hold
      - FF
-     - 112.3 ps
-     - 112.2 ps
+     - 106.1 ps
+     - 105.9 ps
    * - request ports
-     - ``rq3_rsp_data[51]``
+     - ``rq0_rsp_data[56]``
      - clock to output, early
      - FF
-     - 192.0 ps
-     - 192.1 ps
+     - 193.2 ps
+     - 193.1 ps
    * - walk master
      - ``wm_rid[0]``
      - setup
      - SS
-     - 149.7 ps
-     - 148.8 ps
+     - 119.5 ps
+     - 118.6 ps
    * - walk master
-     - ``wm_araddr[7]``
+     - ``wm_araddr[21]``
      - clock to output, late
      - SS
-     - 470.7 ps
-     - 470.5 ps
+     - 488.7 ps
+     - 488.7 ps
    * - walk master
-     - ``wm_arready``
+     - ``wm_rvalid``
      - hold
      - FF
-     - 98.0 ps
-     - 95.2 ps
+     - 111.4 ps
+     - 111.3 ps
    * - walk master
-     - ``wm_araddr[0]``
+     - ``wm_araddr[1]``
      - clock to output, early
      - FF
-     - 191.3 ps
-     - 191.3 ps
+     - 204.3 ps
+     - 204.5 ps
    * - shootdown
-     - ``sd_cmd_valid``
+     - ``sd_ack_ready``
      - setup
      - SS
-     - 135.2 ps
-     - 134.8 ps
-   * - shootdown
-     - ``sd_cmd_ready``
-     - clock to output, late
-     - SS
-     - 465.9 ps
-     - 465.6 ps
-   * - shootdown
-     - ``sd_cmd_data[25]``
-     - hold
-     - FF
-     - 111.3 ps
-     - 111.1 ps
+     - 69.4 ps
+     - 69.1 ps
    * - shootdown
      - ``sd_ack_valid``
-     - clock to output, early
-     - FF
-     - 212.7 ps
-     - 212.6 ps
-   * - AXI4-Lite
-     - ``csr_arvalid``
-     - setup
-     - SS
-     - 118.2 ps
-     - 117.9 ps
-   * - AXI4-Lite
-     - ``csr_rdata[15]``
      - clock to output, late
      - SS
-     - 435.1 ps
-     - 434.9 ps
-   * - AXI4-Lite
-     - ``csr_wdata[15]``
+     - 521.5 ps
+     - 522.1 ps
+   * - shootdown
+     - ``sd_cmd_data[41]``
      - hold
      - FF
-     - 98.2 ps
-     - 98.0 ps
-   * - AXI4-Lite
-     - ``csr_rdata[8]``
+     - 114.0 ps
+     - 108.2 ps
+   * - shootdown
+     - ``sd_cmd_ready``
      - clock to output, early
      - FF
-     - 177.4 ps
-     - 177.4 ps
+     - 252.1 ps
+     - 252.0 ps
+   * - AXI4-Lite
+     - ``csr_awvalid``
+     - setup
+     - SS
+     - 100.8 ps
+     - 100.4 ps
+   * - AXI4-Lite
+     - ``csr_wready``
+     - clock to output, late
+     - SS
+     - 425.5 ps
+     - 425.4 ps
+   * - AXI4-Lite
+     - ``csr_wdata[22]``
+     - hold
+     - FF
+     - 111.7 ps
+     - 111.6 ps
+   * - AXI4-Lite
+     - ``csr_arready``
+     - clock to output, early
+     - FF
+     - 191.2 ps
+     - 191.2 ps
 
-Over all 547 inputs and 373 outputs, the model is never more than 0.6 ps
-optimistic. Clock to output agrees within 0.7 ps. Setup and hold can be
-pessimistic by up to 9.4 and 16.0 ps at SS and 3.7 and 8.1 ps at FF. In
-run 04 the largest of these were traced to ports whose input buffer drives a
-long net, on which the router's timer, which wrote the model, reckons a
-larger wire delay than ``sta``. The ports of run 12 were not traced. The
-check fails on a figure more than 2 ps optimistic or more than 25 ps
-pessimistic, and on run 12 it failed as it must with the slow model standing
-in at the fast corner.
+Over all ports, the model is never more than 0.6 ps optimistic. Clock to
+output agrees within 0.7 ps. Setup and hold can be pessimistic by up to
+13.5 and 15.6 ps at SS and 6.9 and 9.2 ps at FF, the largest at the
+shootdown command inputs (``sd_cmd_data[55]``) and ``wm_rid[2]``. In run 04
+the largest of these were traced to ports whose input buffer drives a long
+net, on which the router's timer, which wrote the model, reckons a larger
+wire delay than ``sta``; the ports of the four-bank layout were not traced.
+The check fails on a figure more than 2 ps optimistic or more than 25 ps
+pessimistic, and on the four-bank models it failed as it must with the
+slow model standing in at the fast corner.
 
 Estimates
 ---------

@@ -169,6 +169,18 @@ fix.
      - 39 at the first route, 32 at the end
      - 0
      - 20,375 um2
+   * - `15 <r15_four_bank_closure.rst>`_
+     - 302bc9e
+     - 4
+     - four banks as the design: port buffers kept, trials at global route
+       against the overflow north of the context table, the kept layout to
+       GDS and a whole sign-off, SIGNOFF PASS
+     - +27.2 ps (sign-off +31.7 ps)
+     - 0
+     - +7.9 ps (sign-off +6.5 ps)
+     - 16 at the first route, 5 at the end
+     - 0
+     - 20,469 um2
 
 The commit is the one whose RTL and flow scripts built the run's layout.
 
@@ -185,7 +197,17 @@ same five columns.
 ``signoff.csv`` holds the main figures of the last whole sign-off run, for
 the sign-off command's record check.
 
-CI (``.ci/run``) on commit 954d9a0, from a fresh checkout with an empty
+CI (``.ci/run``) on commit 5ece2c5, at four banks, from a fresh checkout
+with an empty build folder and an empty HOME, passed all 10 steps in
+24 min 49 s, within the 30-minute aim, with its function lane (six jobs)
+beside its layout lane (eight threads), while two DRC draws of two jobs
+each and the own scripts of run 15 ran on the machine. By step: function
+501 s, routed 498 s, early 475 s, flow 424 s, the directed mutant cases
+335 s, floorplan 66 s, the unqualified-match case 61 s, the equivalence
+proof (``make equivalence``) 26 s, and the four-state check and its
+self-test under 1 s each. Its largest process took 2.9 GB.
+
+At two banks, CI on commit 954d9a0, from a fresh checkout with an empty
 build folder and an empty HOME, passed all 10 steps in 18 min 31 s at two
 banks, with its function lane (six jobs) beside its layout lane (eight
 threads), alone on the machine. By step: routed 382 s, function 363 s,

@@ -1,6 +1,153 @@
 Woodchuck-ATU release notes
 ===========================
 
+Release 2.0
+-----------
+
+Release 2.0 hands over the unit at four TLB banks, its one design from now
+on: 37 SRAMs, four translations a cycle on conflict-free hits at the same
+7-cycle hit, on the outline of the four-bank trial (284.688 x 179.28 um),
+which the locked limits now hold. The release commit is 5ece2c5. Its
+figures come from run 16, ``make signoff`` on a clean checkout of that
+commit with an empty build folder, and the release run
+(``signoff run --release``) on the same build; both are recorded in
+``runs/r16_release.rst``. Run 15 (``runs/r15_four_bank_closure.rst``) gives
+the closure work on the same layout. Releases 1.0 to 1.3 can still be built
+from their commits (8534506, 07f210a, 29b776f, 088d4bb). ``BANKS=2``
+remains a build of the flow, in ``build/atu2`` with its own outline, and is
+not signed off against these limits.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - ``BANKS`` defaults to 4 in the RTL, the make rules, the sign-off
+       description and CI; every bench run passes ``+banks=4``.
+     - Register gating brought the four-bank unit to 110,029 synthesized
+       cells, and its trial (run 14) completed a whole sign-off run within
+       the machine's memory and time-outs.
+   * - The outline is 284.688 x 179.28 um (51,038.9 um2). Each strip holds
+       two banks and a walk-cache pair; bank 1's west pair starts at the
+       keep-out's west edge, and the channels are 31.5 um west of the
+       keep-out and 17.9 um east of it. The floorplan check holds the die
+       to at least 172.96 um high.
+     - The specification, Floorplan; an even spread of the columns opened
+       bank 1's west channel onto the keep-out (127 tracks over).
+   * - Placement keeps the net between each port and its buffer from the
+       repairs, and the ECO reports bare ports (none on this layout).
+     - A repair removed the input buffer of ``sd_cmd_valid`` in run 14.
+   * - Global placement holds the corner north of the context table to 55%
+       of cells.
+     - The walk cache's valid bits and their read multiplexers crowded M6
+       there (34 tracks over without it, 5 with it).
+   * - The LEF and both timing models in ``views/``, and ``doc/pins.rst``,
+       are rebuilt for the four-bank layout.
+     - Every pin, the corridor (x 141.552 to 143.6 um) and the keep-out
+       moved with the outline.
+   * - CI runs the equivalence proof of the tools again, under a limit of
+       20 minutes.
+     - It proves the routed four-bank netlist in 37 s.
+
+Figures against 1.3
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.3 (run 13, two banks)
+     - 2.0 (run 15, four banks)
+   * - Setup at SS, sign-off
+     - >= 0
+     - +14.2 ps
+     - +31.7 ps
+   * - Hold at FF, sign-off
+     - >= 0
+     - +8.5 ps
+     - +6.5 ps
+   * - Translations a cycle, hit latency
+     - >= 4.0, <= 7
+     - 2.00, 7
+     - 4, 7
+   * - Power on the workload, of it SRAM (estimate)
+     -
+     - 126.2 mW, 98.9 mW
+     - 214.7 mW, 171.8 mW
+   * - Static IR drop, VDD and VSS
+     - 3%
+     - 1.82%, 1.89%
+     - 1.34%, 2.57%
+   * - Skew and insertion of ``core_clk`` at SS
+     - 60 ps, 380 ps
+     - 34.7 ps, 246.7 ps
+     - 36.9 ps, 269.9 ps
+   * - Hold buffers, SLVT cells
+     - < 7%, <= 25%
+     - 2.44%, 4.02%
+     - 2.87%, 6.87%
+   * - Synthesized cells, cell area after the ECO
+     - 249,000 (size check)
+     - 77,129, 14,542 um2
+     - 110,029, 20,469 um2
+   * - Die area
+     - <= 51,039 um2
+     - 35,411.9 um2
+     - 51,038.9 um2
+   * - Global-route overflow, end of stage
+     - 0
+     - 22 tracks
+     - 5 tracks
+   * - Mutants, all and control
+     - 85%, 70%
+     - 28 of 30, 19 of 20
+     - 26 of 30, 18 of 20
+
+What sign-off did not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- DRC ran the flow's KLayout deck on 105 of the die's 522 windows in each
+  draw. The default draw and the draws with seeds 21 to 26 on the same
+  layout checked 343 distinct windows, with no marker outside the 14 stock
+  rules that are not judged (``runs/r16_release.rst``). The other 179
+  windows were not checked.
+- LVS traced the GDS's metal and vias to every cell pin, with no device
+  extracted, since the kit has no LVS deck.
+- Both SRAM kinds are black boxes, taken as their LEF pins.
+
+Known limits
+~~~~~~~~~~~~
+
+- Global routing ends 5 tracks over, one track on each edge with free
+  tracks, and the router ends with no violation (``signoff/pending``).
+- Static drop on VSS is 2.57%, within the 3% limit but 0.5 mV over the
+  block's 2.5% share of the drop budget at 7 points, all at the west end
+  of two rows at the north edge in the channel of bank 1's east pair,
+  where the rail is fed from one side; the chip's grid and bumps keep
+  0.43% instead of 0.5% there. The grid is that of the trial, and no strap
+  was added.
+- The testbench catches 26 of 30 drawn mutants and 18 of 20 in control
+  logic. Survivors 0, 19, 26 and 92 survive at four banks where the
+  two-bank draws were caught; ``runs/r15_four_bank_closure.rst`` gives each
+  cause and a short directed test that catches it. Survivors 12 and 97 are
+  of the classes that survived at two banks.
+- The SRAM views are typical-only and derated by 10% at both corners, and
+  state no internal clock delay, so every timing and clock figure through
+  an SRAM is an estimate. The static IR figure rests on an assumed bump
+  array and assumed SRAM power.
+- The grid's M7 straps with via stacks on M3 to M6, and the missing overlap
+  layer for the keep-out, stand as in release 1.2.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds the global-route overflow, a row of the project's
+own that is not a sign-off check.
+
 Release 1.3
 -----------
 

@@ -181,6 +181,17 @@ fix.
      - 16 at the first route, 5 at the end
      - 0
      - 20,469 um2
+   * - `16 <r16_release.rst>`_
+     - 5ece2c5
+     - 4
+     - release 2.0: make signoff from a clean checkout, SIGNOFF PASS, and
+       the release run, SIGNOFF PASS; the layout of run 15
+     - +27.2 ps (sign-off +31.7 ps)
+     - 0
+     - +7.9 ps (sign-off +6.5 ps)
+     - 16 at the first route, 5 at the end
+     - 0
+     - 20,469 um2
 
 The commit is the one whose RTL and flow scripts built the run's layout.
 

@@ -499,8 +499,10 @@ verdicts with their scope.
   checks 105, which it draws anew with each ``--seed``. In run 15 the deck
   found 87,879 markers in 14 rules that stock blocks of the kit also
   break. Those rules are not judged, and no rule outside them had a
-  marker. The other 417 windows of the four-bank layout are not counted
-  here.
+  marker. On the same layout, the default draw and twelve further draws
+  (seeds 21 to 32, runs 15 and 16) checked 382 distinct windows together
+  and found no marker outside the stock rules. The other 140 windows were
+  not checked.
 - On the two-bank layout of release 1.2 (run 11), further draws and the
   default draw checked 287 of its 360 windows and found no marker outside
   the stock rules.

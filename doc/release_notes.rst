@@ -111,9 +111,9 @@ What sign-off did not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - DRC ran the flow's KLayout deck on 105 of the die's 522 windows in each
-  draw. The default draw and the draws with seeds 21 to 26 on the same
-  layout checked 343 distinct windows, with no marker outside the 14 stock
-  rules that are not judged (``runs/r16_release.rst``). The other 179
+  draw. The default draw and the draws with seeds 21 to 32 on the same
+  layout checked 382 distinct windows, with no marker outside the 14 to 16
+  stock rules that are not judged (``runs/r16_release.rst``). The other 140
   windows were not checked.
 - LVS traced the GDS's metal and vias to every cell pin, with no device
   extracted, since the kit has no LVS deck.

@@ -208,15 +208,18 @@ same five columns.
 ``signoff.csv`` holds the main figures of the last whole sign-off run, for
 the sign-off command's record check.
 
-CI (``.ci/run``) on commit 5ece2c5, at four banks, from a fresh checkout
+CI (``.ci/run``) on commit 0af1459, at four banks, from a fresh checkout
 with an empty build folder and an empty HOME, passed all 10 steps in
-24 min 49 s, within the 30-minute aim, with its function lane (six jobs)
-beside its layout lane (eight threads), while two DRC draws of two jobs
-each and the own scripts of run 15 ran on the machine. By step: function
-501 s, routed 498 s, early 475 s, flow 424 s, the directed mutant cases
-335 s, floorplan 66 s, the unqualified-match case 61 s, the equivalence
-proof (``make equivalence``) 26 s, and the four-state check and its
-self-test under 1 s each. Its largest process took 2.9 GB.
+20 min 41 s, within the 30-minute aim, with its function lane (six jobs)
+beside its layout lane (eight threads), alone on the machine. By step:
+routed 483 s, function 445 s, early 370 s, flow 303 s, the directed mutant
+cases 263 s, floorplan 56 s, the unqualified-match case 50 s, the
+equivalence proof (``make equivalence``) 29 s, and the four-state check and
+its self-test under 1 s each. Its largest process took 2.9 GB.
+
+On commit 5ece2c5 CI also passed all 10 steps, in 24 min 49 s, while two
+DRC draws of two jobs each and the own scripts of run 15 ran beside it
+(function 501 s, routed 498 s, early 475 s, flow 424 s, equivalence 26 s).
 
 At two banks, CI on commit 954d9a0, from a fresh checkout with an empty
 build folder and an empty HOME, passed all 10 steps in 18 min 31 s at two

@@ -8,6 +8,11 @@ started once the sign-off command of ``make signoff`` had ended.
 make signoff
 ------------
 
+A first start, from a checkout in a folder where the lock files could not
+be reached, was stopped after about 12 minutes, once its sign-off step had begun: the
+lock check had reported N/A (nothing to compare), which a release run must
+not rest on. The run below started afresh in a checkout beside the others.
+
 ``make signoff`` ran synthesis, the flow to GDS, the hand-off views, the
 sign-off command with ``--record`` and the project's own scripts. It ended
 with exit 0 after 65 min 47 s (12:46 to 13:52 by the clock; the sign-off
@@ -80,12 +85,15 @@ DRC draws
 
 Each draw runs the deck on 105 of the die's 522 windows. On this layout
 (the GDS of run 15, which is this one bit for bit) the default draw and the
-draws with seeds 21 to 26 (``signoff run --only drc --seed N``, two jobs
-each, 42 to 53 minutes a draw beside the other runs) all passed, with no
-marker outside the 14 rules that stock blocks also break (85,268 to 89,498
-such markers a draw, not judged). Together they checked 343 distinct
-windows (``scripts/drc_windows.py``), 65.7% of the die, against release
-1.3's 222 of 360 (61.7%). The other 179 windows were not checked.
+draws with seeds 21 to 32 (``signoff run --only drc --seed N``; seeds 21 to
+26 with two jobs each, 42 to 53 minutes a draw beside the other runs, and
+seeds 27 to 32 with four jobs each, 19 to 21 minutes a draw, three at a
+time) all passed, with no marker outside the 14 to 16 rules that stock
+blocks also break (84,335 to 89,963 such markers a draw, not judged).
+Together they checked 382 distinct windows (``scripts/drc_windows.py``),
+73.2% of the die, against release 1.3's 222 of 360 (61.7%). The default
+draw with seeds 21 to 26 alone had reached 343. The other 140 windows were
+not checked.
 
 Release run
 -----------
@@ -116,7 +124,9 @@ Other runs on commit 5ece2c5
 ----------------------------
 
 - CI (``.ci/run``) at four banks from a fresh checkout: 10 of 10 steps in
-  24 min 49 s (``runs/README.rst`` gives the steps).
+  24 min 49 s beside other runs, and on the commit that declares the
+  release (0af1459), alone, in 20 min 41 s (``runs/README.rst`` gives the
+  steps).
 - ``BANKS=2 make final`` still builds the two-bank flow to GDS, in
   ``build/atu2`` from an RTL copy, in 4 min 13 s at four threads: no bare
   port, setup +6.2 ps and hold +7.7 ps in the flow, and 41 tracks over at

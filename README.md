@@ -48,7 +48,7 @@ checkout, and from the project's own scripts on the same layout.
 | Translations a cycle, conflict-free hits | 4.0 | 4 |
 | Hit latency | 7 cycles | 7 |
 | Router violations | 0 | 0 |
-| DRC | pass | pass on the 105 of 522 windows of about 10 um that sign-off draws, and on 343 distinct windows (65.7%) with the six further draws of seeds 21 to 26; markers in 14 rules that stock blocks also break are not judged |
+| DRC | pass | pass on the 105 of 522 windows of about 10 um that sign-off draws, and on 382 distinct windows (73.2%) with the twelve further draws of seeds 21 to 32; markers in 14 to 16 rules that stock blocks also break are not judged |
 | LVS | pass | pass; metal and vias traced to every cell pin, no device extracted (the kit has no LVS deck); both SRAMs black boxes taken as their LEF pins |
 | Shapes past the outline | none | none |
 | Monitor corridor, tracks on M5 / M7 | 16 each | 39 / 30 usable |

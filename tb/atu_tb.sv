@@ -2972,6 +2972,411 @@ module atu_tb;
     end
   endtask
 
+  // survivor cases
+
+  // Sign-off takes twelve runs at most, so the survivor cases run alone
+  // (+test=directed) or after another run (+directed), with a watchdog of
+  // their own counted from the first of them. At two banks each case takes
+  // its bank modulo two.
+  localparam int DIRECTED_CYCLES = 30000;
+  bit directed_started = 1'b0;
+
+  task automatic test_directed();
+    start();
+  endtask
+
+  function automatic void directed_watchdog();
+    if (!directed_started) begin
+      directed_started = 1'b1;
+      watchdog_cycles = cycle + DIRECTED_CYCLES;
+      $display("[%0d] survivor cases: watchdog at cycle %0d", cycle, watchdog_cycles);
+    end
+  endfunction
+
+  // expected answers of requests in flight together, by context and VA
+  outcome_t directed_answer[bit [54:0]];
+  string directed_label[bit [54:0]];
+
+  function automatic void send_expected(int port, bit write, bit [6:0] ctx, bit [47:0] va, string label);
+    directed_answer[{ctx, va}] = model.translate(write, ctx, va);
+    directed_label[{ctx, va}] = label;
+    send(port, write, ctx, va);
+  endfunction
+
+  always @(posedge core_clk) begin
+    logic [57:0] word;
+    bit [54:0] key;
+    for (int p = 0; p < 4; p++) begin
+      if (directed_answer.size() > 0 && core_rst_n === 1'b1 && response_transfer[p]) begin
+        word = response_word[p];
+        foreach (outstanding[p][i]) begin
+          key = outstanding[p][i].request.word[54:0];
+          if (outstanding[p][i].request.word[62:55] == word[55:48] && directed_answer.exists(key)) begin
+            if (!outcome_match(directed_answer[key], word[57:56], word[47:40], word[39:0])) begin
+              fail($sformatf("%s: %s: got %s, expected %s", case_name, directed_label[key],
+                             outcome_text(word[57:56], word[47:40], word[39:0]),
+                             outcome_text(directed_answer[key].status, directed_answer[key].peer,
+                                          directed_answer[key].pa)));
+            end
+            directed_answer.delete(key);
+            directed_label.delete(key);
+          end
+        end
+      end
+    end
+  end
+
+  function automatic void check_answers();
+    foreach (directed_answer[key]) begin
+      fail($sformatf("%s: %s: no answer", case_name, directed_label[key]));
+    end
+    directed_answer.delete();
+    directed_label.delete();
+  endfunction
+
+  function automatic void check_leaf_reads(bit [47:0] leaf, int earlier, string label);
+    if (reads_of(leaf) != earlier + 1) begin
+      fail($sformatf("%s: %s: leaf %012h read %0d times, expected once", case_name, label, leaf,
+                     reads_of(leaf) - earlier));
+    end
+  endfunction
+
+  // pseudo-LRU of one set, kept as the specification states it
+  typedef struct {
+    bit [47:0] page[8];
+    bit filled[8];
+    bit [6:0] tree;
+    bit [47:0] replaced;
+  } lru_set_t;
+
+  function automatic lru_set_t lru_empty();
+    lru_set_t set;
+    for (int way = 0; way < 8; way++) begin
+      set.page[way] = '0;
+      set.filled[way] = 1'b0;
+    end
+    set.tree = '0;
+    set.replaced = '0;
+    return set;
+  endfunction
+
+  // Turn every node on the way's path away from it.
+  function automatic lru_set_t lru_touch(lru_set_t set, int way);
+    bit [2:0] index;
+    index = 3'(way);
+    set.tree[0] = !index[2];
+    set.tree[1 + int'(index[2])] = !index[1];
+    set.tree[3 + int'(index[2:1])] = !index[0];
+    return set;
+  endfunction
+
+  // Take the lowest invalid way, else the way that the tree points to.
+  function automatic int lru_victim(lru_set_t set);
+    bit [2:0] index;
+    for (int way = 0; way < 8; way++) begin
+      if (!set.filled[way]) begin
+        return way;
+      end
+    end
+    index[2] = set.tree[0];
+    index[1] = set.tree[1 + int'(index[2])];
+    index[0] = set.tree[3 + int'(index[2:1])];
+    return int'(index);
+  endfunction
+
+  function automatic lru_set_t lru_refill(lru_set_t set, bit [47:0] page);
+    int way;
+    way = lru_victim(set);
+    set.replaced = set.page[way];
+    set.page[way] = page;
+    set.filled[way] = 1'b1;
+    return lru_touch(set, way);
+  endfunction
+
+  // misses merge on the whole page, VA[35] of a waiting miss included
+  task automatic case_merge_va35();
+    bit [6:0] ctx;
+    bit [47:0] first;
+    bit [47:0] second;
+    bit [47:0] high;
+    bit [47:0] low;
+    bit [47:0] high_leaf;
+    bit [47:0] low_leaf;
+    int high_reads;
+    int low_reads;
+    outcome_t high_outcome;
+    int bank;
+    directed_watchdog();
+    ctx = 7'd38;
+    bank = 2 % banks;
+    if (!model.context_valid[ctx]) begin
+      program_context(ctx);
+    end
+
+    // VA[35] is bit 6 of the level-2 index, so the two pages share bank and set and differ only there.
+    first = bank_va(42, 2, bank, 0);
+    second = bank_va(42, 2, bank, 1);
+    high = bank_va(42, 64 + 3, bank, 2);
+    low = bank_va(42, 3, bank, 2);
+    map_random(ctx, first, 1'b1);
+    map_random(ctx, second, 1'b1);
+    map_random(ctx, high, 1'b1);
+    high_outcome = model.translate(1'b0, ctx, high);
+    model.map_small(ctx, low, high_outcome.peer, high_outcome.pa[39:16] ^ 24'h00_0001, 1'b1);
+    high_leaf = model.leaf_address(ctx, high, 1'b0);
+    low_leaf = model.leaf_address(ctx, low, 1'b0);
+    high_reads = reads_of(high_leaf);
+    low_reads = reads_of(low_leaf);
+
+    // Two misses ahead of the held one keep the first entries of the miss queue busy.
+    latency_low = 20;
+    latency_high = 30;
+    hold_address = high_leaf;
+    hold_seen = 1'b0;
+    hold_enable = 1'b1;
+    send_expected(0, 1'b0, ctx, first, "first miss");
+    send_expected(0, 1'b0, ctx, second, "second miss");
+    send_expected(0, 1'b0, ctx, high, "miss with VA[35] set");
+    wait_hold();
+
+    // The page with VA[35] clear must walk on its own, and the held page again must join its waiting miss.
+    send_expected(1, 1'b0, ctx, low | 48'h48, "page with VA[35] clear");
+    send_expected(2, 1'b0, ctx, high | 48'h50, "page with VA[35] set again");
+    wait_cycles(40);
+    hold_enable = 1'b0;
+    wait_idle();
+    check_answers();
+    check_leaf_reads(high_leaf, high_reads, "two misses with VA[35] set");
+    check_leaf_reads(low_leaf, low_reads, "miss with VA[35] clear");
+    latency_low = 2;
+    latency_high = 12;
+  endtask
+
+  // pseudo-LRU victim with the root toward ways 4 to 7
+  task automatic case_lru_root();
+    bit [6:0] ctx;
+    bit [47:0] pages[9];
+    lru_set_t set;
+    int bank;
+    int victim;
+    directed_watchdog();
+    ctx = 7'd39;
+    bank = 3 % banks;
+    set = lru_empty();
+    for (int i = 0; i < 9; i++) begin
+      pages[i] = set_va(43, 1, bank, 23, i);
+      map_random(ctx, pages[i], 1'b1);
+    end
+
+    // fill ways 0 to 7 of set 23 in order
+    for (int i = 0; i < 8; i++) begin
+      step_lookup(i % 4, ctx, pages[i], 1'b1, $sformatf("fill way %0d", lru_victim(set)));
+      set = lru_refill(set, pages[i]);
+    end
+
+    // Hit ways 7 down to 0, so that the root points to ways 4 to 7.
+    for (int way = 7; way >= 0; way--) begin
+      step_lookup(way % 4, ctx, set.page[way] | 48'h100, 1'b0, $sformatf("way %0d hits", way));
+      set = lru_touch(set, way);
+    end
+
+    // a ninth page replaces the pseudo-LRU way alone
+    victim = lru_victim(set);
+    step_lookup(0, ctx, pages[8], 1'b1, $sformatf("ninth page replaces way %0d", victim));
+    set = lru_refill(set, pages[8]);
+    for (int way = 0; way < 8; way++) begin
+      step_lookup(way % 4, ctx, set.page[way] | 48'h200, 1'b0, $sformatf("way %0d still hits", way));
+    end
+    step_lookup(1, ctx, set.replaced | 48'h300, 1'b1, $sformatf("page replaced in way %0d walks", victim));
+    run_steps();
+  endtask
+
+  // write to a read-only page that meets its refill
+  task automatic case_bypass_permission();
+    bit [6:0] ctx;
+    bit [47:0] shared;
+    bit [47:0] page;
+    bit [47:0] leaf;
+    int reads;
+    int bank;
+    directed_watchdog();
+    ctx = 7'd40;
+    bank = 1 % banks;
+    if (!model.context_valid[ctx]) begin
+      program_context(ctx);
+    end
+
+    // Fill the whole miss queue with misses on one writable page.
+    shared = bank_va(44, 1, bank, 0);
+    map_random(ctx, shared, 1'b1);
+    leaf = model.leaf_address(ctx, shared, 1'b0);
+    reads = reads_of(leaf);
+    hold_address = leaf;
+    hold_seen = 1'b0;
+    hold_enable = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      send_expected(i % 4, 1'(i / 4), ctx, shared | 48'(8 * i), $sformatf("miss %0d on the writable page", i));
+    end
+    wait_hold();
+    wait_cycles(40);
+    hold_enable = 1'b0;
+    wait_idle();
+    check_answers();
+    check_leaf_reads(leaf, reads, "eight misses on one page");
+
+    // A write to a read-only page is a permission fault whether it joins the miss, meets the refill or hits.
+    rvalid_percent = 100;
+    for (int offset = 0; offset <= 14; offset++) begin
+      page = bank_va(44, 2, bank, offset);
+      map_random(ctx, page, 1'b0);
+      leaf = model.leaf_address(ctx, page, 1'b0);
+      reads = reads_of(leaf);
+      hold_address = leaf;
+      hold_seen = 1'b0;
+      hold_enable = 1'b1;
+      send_expected(0, 1'b0, ctx, page, $sformatf("read of the read-only page %0d", offset));
+      wait_hold();
+      wait_cycles(4);
+      hold_enable = 1'b0;
+      wait_cycles(offset);
+      send_expected(1, 1'b1, ctx, page | 48'h28, $sformatf("write %0d cycles after the walk's data", offset));
+      wait_idle();
+      check_answers();
+      check_leaf_reads(leaf, reads, $sformatf("read and write of page %0d", offset));
+    end
+    rvalid_percent = 90;
+  endtask
+
+  // pseudo-LRU over refills in every set of one bank
+  task automatic case_lru_every_set();
+    bit [6:0] ctx;
+    bit [47:0] pages[128][12];
+    int found[128];
+    int next[128];
+    lru_set_t sets[128];
+    int order[8] = '{4, 5, 6, 7, 0, 1, 2, 3};
+    bit seen[bit [47:0]];
+    bit [47:0] va;
+    int bank;
+    int set;
+    int mark;
+    int victim;
+    directed_watchdog();
+    ctx = 7'd41;
+    bank = 2 % banks;
+    if (!model.context_valid[ctx]) begin
+      program_context(ctx);
+    end
+
+    // twelve pages for each set, all under one level-2 table
+    for (int s = 0; s < 128; s++) begin
+      found[s] = 0;
+      next[s] = 8;
+      sets[s] = lru_empty();
+    end
+    for (int index = 0; index < 8192; index++) begin
+      va = table_va(45, 1, index);
+      set = model.set_of(va);
+      if (model.bank_of(va) == bank && found[set] < 12) begin
+        map_random(ctx, va, 1'b1);
+        pages[set][found[set]] = va;
+        found[set]++;
+      end
+    end
+    for (int s = 0; s < 128; s++) begin
+      if (found[s] < 12) begin
+        fail($sformatf("%s: only %0d pages in bank %0d set %0d", case_name, found[s], bank, s));
+      end
+    end
+    latency_low = 1;
+    latency_high = 2;
+    arready_percent = 100;
+    rvalid_percent = 100;
+
+    // fill ways 0 to 7 of every set
+    for (int step = 0; step < 8; step++) begin
+      for (int s = 0; s < 128; s++) begin
+        send(s % 4, 1'b0, ctx, pages[s][step]);
+        sets[s] = lru_refill(sets[s], pages[s][step]);
+      end
+      wait_idle(6000);
+    end
+
+    // touch ways 4 to 7, then 0 to 3
+    mark = read_log.size();
+    foreach (order[step]) begin
+      for (int s = 0; s < 128; s++) begin
+        send(s % 4, 1'(step % 2), ctx, sets[s].page[order[step]] | 48'h100);
+        sets[s] = lru_touch(sets[s], order[step]);
+      end
+      wait_idle(6000);
+    end
+    if (read_log.size() != mark) begin
+      fail($sformatf("%s: hits on eight full ways of 128 sets made %0d walk reads", case_name, read_log.size() - mark));
+    end
+    $display("[%0d] %s: 128 sets of bank %0d filled and touched", cycle, case_name, bank);
+
+    // Refill each set twice after hits on ways 5 and 6. Every set follows a
+    // refill of another set, and set 0 comes first and again last, so that
+    // no victim may depend on the set that was refilled before.
+    for (int turn = 0; turn <= 128; turn++) begin
+      set = turn % 128;
+      for (int way = 5; way <= 6; way++) begin
+        step_lookup(way - 5, ctx, sets[set].page[way] | 48'(8 * turn + 8'h80), 1'b0,
+                    $sformatf("set %0d way %0d hits", set, way));
+        sets[set] = lru_touch(sets[set], way);
+      end
+      for (int refill = 0; refill < 2; refill++) begin
+        victim = lru_victim(sets[set]);
+        step_lookup(2 + refill, ctx, pages[set][next[set]], 1'b1,
+                    $sformatf("set %0d refill %0d replaces way %0d", set, refill, victim));
+        sets[set] = lru_refill(sets[set], pages[set][next[set]]);
+        next[set]++;
+      end
+      run_steps();
+    end
+
+    // every page that the pseudo-LRU kept must hit
+    for (int way = 0; way < 8; way++) begin
+      mark = read_log.size();
+      for (int s = 0; s < 128; s++) begin
+        send(s % 4, 1'b0, ctx, sets[s].page[way] | 48'h300);
+      end
+      wait_idle(6000);
+      seen.delete();
+      for (int i = mark; i < read_log.size(); i++) begin
+        seen[read_log[i].address] = 1'b1;
+      end
+      for (int s = 0; s < 128; s++) begin
+        if (seen.exists(model.leaf_address(ctx, sets[s].page[way], 1'b0))) begin
+          fail($sformatf("%s: bank %0d set %0d: way %0d walked, so a refill replaced it against the pseudo-LRU",
+                         case_name, bank, s, way));
+        end
+      end
+    end
+
+    // the page that each set replaced last must walk
+    mark = read_log.size();
+    for (int s = 0; s < 128; s++) begin
+      send(s % 4, 1'b0, ctx, sets[s].replaced | 48'h400);
+    end
+    wait_idle(6000);
+    seen.delete();
+    for (int i = mark; i < read_log.size(); i++) begin
+      seen[read_log[i].address] = 1'b1;
+    end
+    for (int s = 0; s < 128; s++) begin
+      if (!seen.exists(model.leaf_address(ctx, sets[s].replaced, 1'b0))) begin
+        fail($sformatf("%s: bank %0d set %0d: the page replaced last still hit", case_name, bank, s));
+      end
+    end
+    latency_low = 2;
+    latency_high = 12;
+    arready_percent = 80;
+    rvalid_percent = 90;
+    $display("[%0d] %s: pseudo-LRU victims checked in 128 sets of bank %0d", cycle, case_name, bank);
+  endtask
+
   // Run the directed cases that belong to this run, each from an empty TLB and walk cache.
   task automatic run_cases();
     string names[$];
@@ -2981,6 +3386,9 @@ module atu_tb;
       names = '{"way7_tag", "refill_lru", "walk_cache"};
     end else if (test_name == "conflict") begin
       names = '{"slots"};
+    end
+    if (test_name == "directed" || $test$plusargs("directed")) begin
+      names = {names, "merge_va35", "lru_root", "bypass_permission", "lru_every_set"};
     end
     foreach (names[i]) begin
       case_name = names[i];
@@ -2995,6 +3403,10 @@ module atu_tb;
         "refill_lru": case_refill_lru();
         "walk_cache": case_walk_cache();
         "slots": case_slots();
+        "merge_va35": case_merge_va35();
+        "lru_root": case_lru_root();
+        "bypass_permission": case_bypass_permission();
+        "lru_every_set": case_lru_every_set();
         default: fail($sformatf("unknown case %s", case_name));
       endcase
       $display("[%0d] case %s: done", cycle, case_name);
@@ -3119,6 +3531,8 @@ module atu_tb;
       test_reset_crossing();
     end else if (test_name == "random") begin
       test_random();
+    end else if (test_name == "directed") begin
+      test_directed();
     end else if (test_name == "alias") begin
       test_alias();
     end else begin

@@ -54,7 +54,7 @@
       "+test=miss +banks=4",
       "+test=large +banks=4",
       "+test=conflict +banks=4",
-      "+test=starve +banks=4",
+      "+test=starve +directed +banks=4",
       "+test=shootdown +banks=4",
       "+test=csr +banks=4",
       "+test=reset_core +banks=4",

@@ -23,7 +23,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module atu_tb 
 
 # Run the runs that depend on the hash
 status=0
-for run in workload alias miss conflict large; do
+for run in workload alias miss conflict large directed; do
   echo "run $run"
   "$work/obj/atu_tb" +test=$run +banks=$banks +period_ns=0.833 > "$work/$run.log" 2>&1 || true
   grep '^FIGURE' "$work/$run.log" || true

@@ -44,16 +44,43 @@ apply() {
       edit "$rtl/atu_tlb_bank.sv" "if (do_write && do_set == 7'(set)) begin" \
         "if (do_write && (do_set == 7'(set) && !(BANK_INDEX == 1 && set == 118))) begin"
       ;;
+    0)
+      edit "$rtl/atu_miss_queue.sv" "entry_request[index].va[47:16] == lookup_vpn;" \
+        "(entry_request[index].va[47:16] & ~(BANK_INDEX == 2 && index == 2 ? 32'h0008_0000 : 32'h0)) == lookup_vpn;"
+      ;;
+    19)
+      edit "$rtl/atu_tlb_bank.sv" "lru <= lru_next;" \
+        "lru <= BANK_INDEX == 3 ? lru_next & ~((SETS * 7)'(1) << (23 * 7)) : lru_next;"
+      ;;
+    26)
+      edit "$rtl/atu_miss_queue.sv" "          bypass_writable = bypass_writable | entry_writable[index];
+        end
+" "          bypass_writable = bypass_writable | (entry_writable[index] && !(BANK_INDEX == 1 && index == 7));
+        end
+        if (BANK_INDEX == 1 && index == 7 && !refill_match[index]) begin
+          bypass_writable = bypass_writable | entry_writable[index];
+        end
+"
+      ;;
+    92)
+      edit "$rtl/atu_tlb_bank.sv" "if (do_write && do_set == 7'(set)) begin" \
+        "if ((do_write || (BANK_INDEX == 2 && set == 57)) && do_set == 7'(set)) begin"
+      ;;
   esac
 }
 
 # mutant, case, run and place
+# The cases of 0, 19, 26 and 92 follow the starve run, which carries +directed in the bench list.
 declare -A case_of=(
   [8]=walk_cache
   [9]=way7_tag
   [29]=shootdown_va33
   [93]=slots
   [111]=refill_lru
+  [0]=merge_va35
+  [19]=lru_root
+  [26]=bypass_permission
+  [92]=lru_every_set
 )
 declare -A run_of=(
   [8]=miss
@@ -61,6 +88,10 @@ declare -A run_of=(
   [29]=shootdown
   [93]=conflict
   [111]=miss
+  [0]=starve
+  [19]=starve
+  [26]=starve
+  [92]=starve
 )
 declare -A place_of=(
   [8]="walk cache pending_valid[2] stuck at 1"
@@ -68,8 +99,12 @@ declare -A place_of=(
   [29]="bank 0 page shootdown address bit VA[33] stuck at 0"
   [93]="port 3 slot_room with accept inverted"
   [111]="bank 1 set 118 refill leaves the pseudo-LRU bits"
+  [0]="bank 2 miss-queue entry 2 VA[35] read as 0 in the early page compare"
+  [19]="bank 3 set 23 pseudo-LRU root bit stuck at 0"
+  [26]="bank 1 refill_match[7] inverted in the refill bypass's writable bit"
+  [92]="bank 2 set 57 pseudo-LRU update with do_write stuck at 1"
 )
-mutants=${*:-8 9 29 93 111}
+mutants=${*:-8 9 29 93 111 0 19 26 92}
 
 # Run the run that holds each mutant's case on its own copy
 declare -A verdict
@@ -111,7 +146,7 @@ done
 missed=0
 echo "directed_mutants:"
 for number in $mutants; do
-  printf '  %-4s %-16s %-10s %s\n' "$number" "${case_of[$number]}" "${run_of[$number]}" "${verdict[$number]}"
+  printf '  %-4s %-18s %-10s %s\n' "$number" "${case_of[$number]}" "${run_of[$number]}" "${verdict[$number]}"
   [ "${verdict[$number]}" = caught ] || missed=$((missed + 1))
 done
 if [ $missed -gt 0 ]; then

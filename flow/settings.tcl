@@ -233,6 +233,16 @@ set m8_strap {2.0 6.75 2.0}
 set m9_strap {2.0 6.75 2.0}
 set macro_m7_strap {0.288 2.688 0.528}
 
+# Rail end feeds
+# A rail end past the last M7 strap of its net is fed from one side. Longer
+# than half the net's strap pitch, it drops more than the middle of a span
+# fed from both sides (specification, Drop budget), so it gets a feed: an M7
+# strap of the rail straps' width at the end, with their via stacks. A feed
+# keeps the spacing of wide M7 wires from every other M7 shape.
+set feed_end_limit [expr {[lindex $m7_strap 1] / 2}]
+set feed_width [lindex $m7_strap 0]
+set feed_spacing 0.072
+
 # Scan
 # The reset synchronizers' two asynchronous stages stay plain flops.
 set scan_chain_count 16

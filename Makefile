@@ -88,7 +88,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
 
 # checks of the layout
 # The floorplan check must pass on the layout and fail on its kept bad
-# settings. The routed check reads the final layout at each corner.
+# settings, and the grid stage must fail on its kept bad feeds. The routed
+# check reads the final layout at each corner.
 floorplan-check: $(BUILD)/3_place.def
 	BUILD_DIR=$(BUILD) openroad -no_splash -exit scripts/check_floorplan.tcl
 	@if BUILD_DIR=$(BUILD) CHECK_SETTINGS=tests/cases/settings_wrong_aspect.tcl \
@@ -115,6 +116,18 @@ floorplan-check: $(BUILD)/3_place.def
 	elif ! grep -q 'FAIL die 170.640 um high, under the 172.96 um' $(LOGS)/floorplan_low.log; then \
 	  echo "floorplan-check: the four-bank die under 173 um failed for another reason"; exit 1; \
 	else echo "floorplan-check: the four-bank die under 173 um fails as it must"; fi
+	@if STAGE_INPUT=$(BUILD)/2_1_floorplan.odb STAGE_OUTPUT=$(BUILD)/feed_case.odb PDN_INJECT=tests/cases/feed_stack_other_net.tcl \
+	    $(LAYOUT) -log $(LOGS)/feed_other_net.log flow/pdn.tcl > /dev/null 2>&1; then \
+	  rm -f $(BUILD)/feed_case.odb; echo "floorplan-check: the feed stack on the other net was not caught"; exit 1; \
+	elif ! grep -Eq 'FAIL VSS feed at x [0-9.]+ um: 1 vias off its net' $(LOGS)/feed_other_net.log; then \
+	  echo "floorplan-check: the feed stack on the other net failed for another reason"; exit 1; \
+	else echo "floorplan-check: the feed stack on the other net fails as it must"; fi
+	@if STAGE_INPUT=$(BUILD)/2_1_floorplan.odb STAGE_OUTPUT=$(BUILD)/feed_case.odb PDN_INJECT=tests/cases/feed_no_mesh_via.tcl \
+	    $(LAYOUT) -log $(LOGS)/feed_no_mesh_via.log flow/pdn.tcl > /dev/null 2>&1; then \
+	  rm -f $(BUILD)/feed_case.odb; echo "floorplan-check: the feed without an M8 via was not caught"; exit 1; \
+	elif ! grep -Eq 'FAIL VSS feed at x [0-9.]+ um: no M8 via' $(LOGS)/feed_no_mesh_via.log; then \
+	  echo "floorplan-check: the feed without an M8 via failed for another reason"; exit 1; \
+	else echo "floorplan-check: the feed without an M8 via fails as it must"; fi
 
 # The outline check must pass on the merged GDS and fail on each kept shape.
 # Another bank count takes the shapes moved to its own die.

@@ -777,7 +777,7 @@ at y 106.42 and 132.62 um.
    * - M7
      - 0.16 um
      - 6.784 um
-     - rail straps, via stacks down to M2
+     - rail straps and rail end feeds, via stacks down to M2
    * - M7 over SRAMs
      - 0.288 um
      - 2.688 um
@@ -882,11 +882,186 @@ gives 1.34% on VDD and 2.57% on VSS, within the 3% limit. The worst VDD
 point is a clock buffer just east of the keep-out, at (157.25, 112.86) um.
 The worst VSS point is a clock leaf buffer in the channel of bank 1's east
 pair near the north edge, at (200.88, 174.69) um, where the drop passes
-the block's 2.5% share by 0.07 points (18.0 mV against 17.5 mV). The grid
-is unchanged from run 14, and no strap has been added for that point. Run
-14, before the port buffers were kept and before the blockage north of the
-context table, gave 1.46% on VDD and 2.26% on VSS, worst at the east edge
-beside the context table. At two banks run 12 gave 1.82% and 1.89%.
+the block's 2.5% share by 0.07 points (18.0 mV against 17.5 mV). That point
+lies at the tip of a rail end fed from one side, and the feeds below were
+added for it and for every end like it. Run 14, before the port buffers were
+kept and before the blockage north of the context table, gave 1.46% on VDD
+and 2.26% on VSS, worst at the east edge beside the context table. At two
+banks run 12 gave 1.82% and 1.89%.
+
+Rail end feeds
+~~~~~~~~~~~~~~
+
+A rail is fed by the M7 rail straps of its net, 6.784 um apart. Where its
+row stops at an SRAM halo, at the keep-out's halo or at the core edge, the
+part of the rail beyond the last strap of its net is fed from one side only.
+With the current spread along the rail at i per um and the rail's r of 27.9
+ohm per um, such an end of length d drops :math:`i r d^2/2` at its tip,
+while the middle of a span L fed from both sides drops :math:`i r L^2/8`.
+The two are equal at d = L/2, so every end longer than half its net's strap
+pitch (3.392 um, measured from the end of the rail to the first stack on it)
+gets a feed, and shorter ends are left as they are. At the budget's 1.5 uA
+per um that limit drops 0.24 mV, the same as the middle of a span, where the
+longest end of release 2.0 (6.648 um, east of the context table) dropped
+0.92 mV. Note that the rule holds for current spread along the rail. A cell
+that draws far more than its neighbours drops :math:`I r d` at the tip of an
+end, twice its drop in the middle of a span at d = L/2, so such points are
+judged by the sign-off IR check. The worst VSS point of run 15 is one of
+them: the clock leaf buffer 1.4 um from the tip of a 5.85 um end read 18.0
+mV, 5.9 mV more than the rail where the strap feeds it.
+
+A feed is an M7 strap of the rail straps' width (0.16 um) on the first M7
+track inside the end that keeps 0.072 um, the kit's spacing for wide M7
+wires, from every other M7 shape, the keep-out and the corridor, and stays
+out of the macros and their halos. It carries the rail straps' own via stack
+on every rail of its net that it crosses, and their 52-cut M7 to M8 via
+under every M8 strap of its net, and nothing lands on the other net. A via
+stack alone at the end would not do, because M8 runs along the rails, so
+such a stack lands under an M8 strap of the other net, where it shorts the
+two, or under a gap as often as under one of its own. A feed takes the
+current of its rail from the end to the middle of the span to the next
+strap, at most 3.4 um or 5.1 uA a rail at the budget's current. Its stack of
+39 ohm then drops 0.2 mV against the 0.5% of the via part, and its M7 drops
+0.14 mV between two M8 straps of its net (12.5 rails, 64 uA) against the
+0.1% of the M7 part. The narrowest M7 width that holds two cuts a via
+therefore serves the feeds as it serves the rail straps, with the same cuts
+(two on V2 to V4 and V6, one on V5).
+
+The twelve rows along the inner edge of each walk cache, beside bank 1 and
+3's east pairs, lie along no M8 strap of VSS, so their feeds run on through
+the rows of the middle band to the nearest one, about 5 um from the farthest
+rail, and drop under 0.5 mV. The M8 straps stop at their last M9 strap, and
+in four places that is short of a feed: the VDD straps at the west edge of
+the middle band and east of the keep-out, and the VSS straps at the east
+edge of the middle band and west of the keep-out. There the 33 straps
+concerned are lengthened to the feed, and keep at least 1.1 um from the
+outline and the keep-out as the mesh does. For that reason the feeds at the
+core edges stand at least 1.1 um in from the outline, 0.8 um (VDD, west) and
+1.2 um (VSS, east) from the ends of their rails. The grid stage counts each
+feed's vias, and stops when a via lands on the other net, when a feed has no
+rail stack or no M8 via, or when an end longer than the limit is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Rail ends
+     - Length before
+     - Feeds
+     - Ends fed
+   * - VSS
+     - west ends in the channels of bank 0 and 2's west pairs
+     - 3.908 um
+     - 2
+     - 174
+   * - VSS
+     - east ends in the channels of bank 0 and 2's west pairs
+     - 5.062 um
+     - 2
+     - 174
+   * - VSS
+     - east ends in the channels of bank 1 and 3's west pairs
+     - 5.996 um
+     - 2
+     - 174
+   * - VSS
+     - west ends in the channels of bank 1 and 3's east pairs
+     - 5.852 um
+     - 2
+     - 174
+   * - VSS
+     - west ends along the walk caches' inner edges
+     - 5.212 um
+     - 2
+     - 14
+   * - VSS
+     - east ends west of the context table
+     - 4.980 um
+     - 1
+     - 44
+   * - VSS
+     - east ends west of the keep-out
+     - 4.222 um
+     - 1
+     - 50
+   * - VSS
+     - east ends at the core edge
+     - 4.304 um
+     - 1
+     - 172
+   * - VDD
+     - west ends in the channels of bank 0 and 2's east pairs
+     - 3.394 um
+     - 2
+     - 172
+   * - VDD
+     - east ends in the channels of bank 0 and 2's east pairs
+     - 5.576 um
+     - 2
+     - 172
+   * - VDD
+     - west ends in the channels of bank 1 and 3's west pairs
+     - 6.272 um
+     - 2
+     - 170
+   * - VDD
+     - east ends in the channels of bank 1 and 3's east pairs
+     - 6.416 um
+     - 2
+     - 172
+   * - VDD
+     - west ends in the walk cache channels
+     - 5.432 um
+     - 2
+     - 160
+   * - VDD
+     - east ends in the walk cache channels
+     - 3.444 um
+     - 2
+     - 160
+   * - VDD
+     - west ends east of the context table
+     - 6.648 um
+     - 1
+     - 44
+   * - VDD
+     - west ends east of the keep-out
+     - 4.686 um
+     - 1
+     - 52
+   * - VDD
+     - west ends at the core edge
+     - 4.768 um
+     - 1
+     - 159
+
+That gives 13 feeds for 976 VSS ends with 988 rail stacks and 74 M7 to M8
+vias, and 15 feeds for 1,261 VDD ends with 1,261 rail stacks and 94 M7 to M8
+vias. The longest end left is 3.256 um on VSS (east of the context table)
+and 2.604 um on VDD. The sign-off IR check on the layout with the feeds,
+before the spare cells were placed, gives both rails within the block's
+share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Release 2.0 (run 15)
+     - With the feeds
+   * - VDD
+     - 1.34%, 9.38 mV at a clock buffer at the rail ends east of the
+       keep-out, (157.25, 112.86) um
+     - 1.18%, 8.26 mV at two clock leaf buffers in the channel of bank 1's
+       west pair, (150.12, 135.00) um
+   * - VSS
+     - 2.57%, 18.0 mV at a clock leaf buffer at a rail end in the channel of
+       bank 1's east pair, (200.88, 174.69) um
+     - 1.97%, 13.8 mV at a clock leaf buffer in the middle of a span in the
+       north walk cache channel, (263.09, 176.85) um
+
+At the two points of release 2.0 the drop is now 1.4 mV (VDD) and 12.5 mV
+(VSS). The worst points with the feeds lie in the middle of spans fed from
+both sides, where the mesh gives most of the drop.
 
 Scan
 ----

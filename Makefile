@@ -64,7 +64,8 @@ $(eval $(call layout_stage,pdn,2_1_floorplan.odb,2_2_pdn.odb))
 $(eval $(call layout_stage,scan_swap,2_2_pdn.odb,2_floorplan.odb))
 $(eval $(call layout_stage,place,2_floorplan.odb,3_1_place.odb))
 $(eval $(call layout_stage,scan_stitch,3_1_place.odb,3_2_scan_stitch.odb))
-$(eval $(call layout_stage,detail_place,3_2_scan_stitch.odb,3_place.odb))
+$(eval $(call layout_stage,spares,3_2_scan_stitch.odb,3_3_spares.odb))
+$(eval $(call layout_stage,detail_place,3_3_spares.odb,3_place.odb))
 
 # The detailed placement writes its DEF beside the database.
 $(BUILD)/3_place.def: $(BUILD)/3_place.odb

@@ -4,7 +4,7 @@ source flow/settings.tcl
 set_thread_count $thread_count
 
 read_libraries
-read_db [stage_file STAGE_INPUT 3_2_scan_stitch.odb]
+read_db [stage_file STAGE_INPUT 3_3_spares.odb]
 read_sdc $sdc_file
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl

@@ -283,6 +283,36 @@ set valid_corner_density 55
 set sram_split_buffer BUFx4_ASAP7_75t_R
 set sram_split_pins {wd_in* addr_in*}
 
+# Spare cells
+# The reserve for metal-only fixes, placed after the scan stitch. The pitch,
+# the channel depth and the distance bound are derived in the specification
+# (Spare cells). Each channel between macro columns gets one cluster at
+# spare_channel_depth of its length from the outer end, and the middle band
+# a square grid of spare_grid_pitch. Every input is tied to the value that
+# lets the gate's other inputs through, so that a fix cuts only the inputs
+# that it uses. The flops are of the design's most common scan type, found
+# by query.
+set spare_prefix spare_
+set spare_grid_pitch 32.0
+set spare_channel_depth 0.4
+set spare_distance_limit 25.0
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_cells {
+  inverter_small INVx1_ASAP7_75t_R   {A low}
+  inverter_large INVx4_ASAP7_75t_R   {A low}
+  buffer_small   BUFx2_ASAP7_75t_R   {A low}
+  buffer_large   BUFx4_ASAP7_75t_R   {A low}
+  nand           NAND2x1_ASAP7_75t_R {A high B high}
+  nor            NOR2x1_ASAP7_75t_R  {A low B low}
+  and_or         AO21x1_ASAP7_75t_R  {A1 high A2 high B low}
+  or_and         OA21x2_ASAP7_75t_R  {A1 low A2 low B high}
+  xor            XOR2x2_ASAP7_75t_R  {A low B low}
+  xnor           XNOR2x2_ASAP7_75t_R {A low B low}
+  flop_0         scan_flop           {D low SI low SE low}
+  flop_1         scan_flop           {D low SI low SE low}
+}
+
 # Clock tree
 # BUFx12f in SLVT keeps the insertion under 380 ps at SS over 19,000 flops.
 # Clock wires are estimated and routed on M5 to M7, where their resistance is

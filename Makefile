@@ -131,6 +131,13 @@ route-check: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	elif ! grep -q 'global routing ends with 23 tracks of overflow' $(LOGS)/routed_overflow.log; then \
 	  echo "route-check: the unlisted overflow failed for another reason"; exit 1; \
 	else echo "route-check: the unlisted overflow fails as it must"; fi
+	@if BUILD_DIR=$(BUILD) ROUTED_INJECT=tests/cases/spare_lost.tcl \
+	    openroad -no_splash -exit scripts/check_routed.tcl > $(LOGS)/routed_spare_lost.log 2>&1; then \
+	  echo "route-check: the lost spare was not caught"; exit 1; \
+	elif ! grep -q -E 'spares: [0-9]+ in the final layout, [0-9]+ before the clock tree \(spare_[a-z]+[0-9]+_nand is gone\)' \
+	    $(LOGS)/routed_spare_lost.log; then \
+	  echo "route-check: the lost spare failed for another reason"; exit 1; \
+	else echo "route-check: the lost spare fails as it must"; fi
 	$(OUTLINE_CHECK)
 	@if $(OUTLINE_CHECK) -rd inject=tests/cases/outline_m7_overhang$(CASE_SUFFIX).txt > $(LOGS)/outline_m7_overhang.log 2>&1; then \
 	  echo "route-check: the M7 strap past the north edge was not caught"; exit 1; \

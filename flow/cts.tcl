@@ -13,6 +13,44 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
+# Count the spares before the tree
+# Every cell that the spares stage listed must arrive here with its master.
+# The list found here is the one that the final stage and the routed check
+# hold the final layout to.
+if {![file exists $build_dir/spares.txt]} {
+  puts "cts: no spare list $build_dir/spares.txt"
+  exit 1
+}
+set listed {}
+set channel [open $build_dir/spares.txt]
+foreach line [split [read $channel] \n] {
+  if {$line eq "" || [string match #* $line]} continue
+  lassign $line cluster x y name master
+  dict set listed $name $master
+}
+close $channel
+set found {}
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]]} {
+    dict set found [$inst getName] [[$inst getMaster] getName]
+  }
+}
+set changed [lmap name [dict keys $listed] {
+  if {[dict exists $found $name] && [dict get $found $name] eq [dict get $listed $name]} continue
+  set name
+}]
+set spare_file [open $build_dir/spares_before_cts.txt w]
+puts $spare_file "# instance master, as the clock tree stage found them"
+dict for {name master} $found {
+  puts $spare_file "$name $master"
+}
+close $spare_file
+puts "cts: [dict size $found] spares before the clock tree, [dict size $listed] listed by the spares stage"
+if {[dict size $found] != [dict size $listed] || [llength $changed] > 0} {
+  puts "cts: [llength $changed] listed spares are missing or changed, such as [lindex $changed 0]"
+  exit 1
+}
+
 # Take the SRAM clock pins off the clock
 # The tree builder would give the macros a tree of their own and clock them
 # well ahead of the flops around them, so they are left out of the tree and
@@ -132,20 +170,27 @@ detailed_placement
 check_placement -verbose
 
 # Measure the hold buffers
+# The spares are left out of the cell area, so that the share is the one of
+# the design's own cells.
 set dbu [$block getDbUnitsPerMicron]
 set hold_area 0.0
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[string match $spare_prefix* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   if {![dict exists $existing [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
   }
 }
-puts [format "cts: hold buffers %.1f um2 of %.1f um2 cell area (%.2f%%)" $hold_area $cell_area \
-  [expr {100 * $hold_area / $cell_area}]]
+puts [format "cts: hold buffers %.1f um2 of %.1f um2 cell area (%.2f%%), spares of %.1f um2 left out" \
+  $hold_area $cell_area [expr {100 * $hold_area / $cell_area}] $spare_area]
 
 # Report timing with the tree
 estimate_parasitics -placement

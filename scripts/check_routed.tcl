@@ -125,6 +125,51 @@ foreach liberty $corner_libraries {
 }
 read_def $def_file
 
+# Apply a kept fault
+if {[info exists ::env(ROUTED_INJECT)]} {
+  source $::env(ROUTED_INJECT)
+}
+
+# Count the spares against the list from before the clock tree
+set before_file $build_dir/spares_before_cts.txt
+set before {}
+if {![file exists $before_file]} {
+  lappend failures "no spare list $before_file"
+} else {
+  set channel [open $before_file]
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    dict set before {*}$line
+  }
+  close $channel
+}
+set final_spares {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match $spare_prefix* $name]} {
+    dict set final_spares $name [[$inst getMaster] getName]
+  }
+}
+set spare_changes {}
+dict for {name master} $before {
+  if {![dict exists $final_spares $name]} {
+    lappend spare_changes "$name is gone"
+  } elseif {[dict get $final_spares $name] ne $master} {
+    lappend spare_changes "$name became [dict get $final_spares $name]"
+  }
+}
+dict for {name master} $final_spares {
+  if {![dict exists $before $name]} {
+    lappend spare_changes "$name is new"
+  }
+}
+puts "FIGURE spares_before_cts [dict size $before]"
+puts "FIGURE spares_final [dict size $final_spares]"
+if {[dict size $before] == 0 || [llength $spare_changes] > 0} {
+  lappend failures "spares: [dict size $final_spares] in the final layout, [dict size $before] before the clock tree\
+    ([join [lrange $spare_changes 0 2] {; }])"
+}
+
 # Count signal nets without wires
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {

@@ -116,6 +116,12 @@ floorplan-check: $(BUILD)/3_place.def
 	elif ! grep -q 'FAIL die 170.640 um high, under the 172.96 um' $(LOGS)/floorplan_low.log; then \
 	  echo "floorplan-check: the four-bank die under 173 um failed for another reason"; exit 1; \
 	else echo "floorplan-check: the four-bank die under 173 um fails as it must"; fi
+	@if BUILD_DIR=$(BUILD) CHECK_INJECT=tests/cases/spares_grid_only.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/floorplan_spares.log 2>&1; then \
+	  echo "floorplan-check: the spares without channel clusters were not caught"; exit 1; \
+	elif ! grep -q 'FAIL largest distance from a row to a spare cluster' $(LOGS)/floorplan_spares.log; then \
+	  echo "floorplan-check: the spares without channel clusters failed for another reason"; exit 1; \
+	else echo "floorplan-check: the spares without channel clusters fail as they must"; fi
 
 # The outline check must pass on the merged GDS and fail on each kept shape.
 # Another bank count takes the shapes moved to its own die.

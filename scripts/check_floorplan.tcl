@@ -540,15 +540,23 @@ while {[gets $chain_channel line] >= 0} {
 }
 close $chain_channel
 set lengths [lmap chain [dict keys $chains] {llength [dict get $chains $chain]}]
+# The spare flops are scan flops that stay outside the chains.
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict set scan_flops [string map {\\ {}} [$inst getName]] 0
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match $spare_prefix* $name]} {
+    dict set spare_flops $name 1
+  } else {
+    dict set scan_flops $name 0
   }
 }
 set strangers 0
 foreach name [concat {*}[dict values $chains]] {
-  if {![dict exists $scan_flops $name]} {
+  if {[dict exists $spare_flops $name]} {
+    fail "spare flop $name is in a chain"
+  } elseif {![dict exists $scan_flops $name]} {
     incr strangers
   } else {
     dict incr scan_flops $name
@@ -567,7 +575,153 @@ if {[dict size $chains] != $scan_chain_count || [llength $lengths] == 0} {
 } elseif {$strangers > 0 || $unchained > 0} {
   fail "$strangers chain entries are no scan flop, $unchained scan flops are in no chain or in two"
 } else {
-  pass "$scan_chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+  pass "$scan_chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, [dict size $spare_flops] spare flops outside them"
+}
+
+# Check the spare clusters
+# A cluster is the spares that share the name part after the prefix, and
+# stands at the mean of its cells' centres. Each must hold the whole mix,
+# and none of its cells may stand in a macro halo, the keep-out, the ring
+# around it or the corridor.
+set spare_kinds [list tie_high tie_low {*}[lmap {kind master pins} $spare_cells {set kind}]]
+set clusters {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match $spare_prefix* $name]} continue
+  if {![regexp "^${spare_prefix}(\[a-z\]+\[0-9\]+)_(.+)\$" $name -> cluster kind]} {
+    fail "spare $name is named by no cluster"
+    continue
+  }
+  dict lappend clusters $cluster [list $kind $inst]
+}
+set spare_blocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend spare_blocked [list "halo of [$inst getName]" \
+      [expr {[$box xMin] - round($macro_halo_x * $dbu)}] [expr {[$box yMin] - round($macro_halo_y * $dbu)}] \
+      [expr {[$box xMax] + round($macro_halo_x * $dbu)}] [expr {[$box yMax] + round($macro_halo_y * $dbu)}]]
+  }
+}
+lassign $expected keepout_x_low keepout_y_low keepout_x_high keepout_y_high
+set ring [expr {round($keepout_ring * $dbu)}]
+lappend spare_blocked [list keep-out {*}$expected] \
+  [list "keep-out ring" [expr {$keepout_x_low - $ring}] [expr {$keepout_y_low - $ring}] $keepout_x_low $keepout_y_high] \
+  [list "keep-out ring" $keepout_x_low [expr {$keepout_y_low - $ring}] $keepout_x_high $keepout_y_low] \
+  [list "keep-out ring" $keepout_x_high [expr {$keepout_y_low - $ring}] [expr {$keepout_x_high + $ring}] $keepout_y_high] \
+  [list corridor {*}$corridor]
+set centres {}
+set misplaced_spares {}
+set incomplete {}
+dict for {cluster members} $clusters {
+  set kinds [lsort [lmap member $members {lindex $member 0}]]
+  if {$kinds ne [lsort $spare_kinds]} {
+    lappend incomplete $cluster
+  }
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach member $members {
+    set box [[lindex $member 1] getBBox]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+    foreach area $spare_blocked {
+      lassign $area what x_low y_low x_high y_high
+      if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
+        lappend misplaced_spares "[[lindex $member 1] getName] in the $what"
+      }
+    }
+  }
+  dict set centres $cluster [list [expr {$x_sum / [llength $members] / $dbu}] [expr {$y_sum / [llength $members] / $dbu}]]
+}
+set spare_count [llength [concat {*}[dict values $clusters]]]
+if {[dict size $clusters] == 0} {
+  fail "no spare cells named $spare_prefix*"
+} elseif {[llength $incomplete] > 0} {
+  fail "[llength $incomplete] spare clusters lack part of the mix, such as [lindex $incomplete 0]"
+} elseif {[llength $misplaced_spares] > 0} {
+  fail "[llength $misplaced_spares] spares in a blocked area, such as [lindex $misplaced_spares 0]"
+} else {
+  pass "[dict size $clusters] spare clusters of [llength $spare_kinds] cells, $spare_count spares, none in a halo, the keep-out, its ring or the corridor"
+}
+
+# Check that each channel between macro columns holds a cluster
+# The macros of each strip merge into columns where they touch, and each
+# gap between two columns, from the core edge to the band, is a channel.
+set empty_channels {}
+set channel_count 0
+foreach strip {north south} {
+  set boxes [lsort -integer -index 0 [lmap macro [dict get $strip_macros $strip] {lrange $macro 3 6}]]
+  set columns {}
+  foreach box $boxes {
+    lassign $box x_low x_high y_low y_high
+    if {[llength $columns] > 0 && $x_low <= [lindex $columns end 1]} {
+      lset columns end 1 [expr {max([lindex $columns end 1], $x_high)}]
+      lset columns end 2 [expr {min([lindex $columns end 2], $y_low)}]
+      lset columns end 3 [expr {max([lindex $columns end 3], $y_high)}]
+    } else {
+      lappend columns $box
+    }
+  }
+  foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+    incr channel_count
+    set x_low [expr {[lindex $west 1] / $dbu}]
+    set x_high [expr {[lindex $east 0] / $dbu}]
+    set y_low [expr {max([lindex $west 2], [lindex $east 2]) / $dbu}]
+    set y_high [expr {min([lindex $west 3], [lindex $east 3]) / $dbu}]
+    set held 0
+    dict for {cluster centre} $centres {
+      lassign $centre x y
+      if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
+        incr held
+      }
+    }
+    if {$held == 0} {
+      lappend empty_channels [format "%s channel %.3f to %.3f um" $strip $x_low $x_high]
+    }
+  }
+}
+if {[llength $empty_channels] > 0} {
+  fail "[llength $empty_channels] of $channel_count channels hold no spare cluster, such as the [lindex $empty_channels 0]"
+} else {
+  pass "each of the $channel_count channels holds a spare cluster"
+}
+
+# Measure the largest distance from a row to a cluster
+# Each row is sampled along its middle every micron and at its ends, and
+# the straight distance to the nearest cluster centre is taken.
+set centre_list [concat {*}[dict values $centres]]
+set worst 0.0
+set worst_point {}
+if {[llength $centre_list] > 0} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set x_low [expr {[$box xMin] / $dbu}]
+    set x_high [expr {[$box xMax] / $dbu}]
+    set samples [expr {int(ceil($x_high - $x_low))}]
+    for {set sample 0} {$sample <= $samples} {incr sample} {
+      set x [expr {min($x_low + $sample, $x_high)}]
+      set nearest Inf
+      foreach {centre_x centre_y} $centre_list {
+        set squared [expr {($x - $centre_x) ** 2 + ($y - $centre_y) ** 2}]
+        if {$squared < $nearest} {
+          set nearest $squared
+        }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_point [list $x $y]
+      }
+    }
+  }
+  set worst [expr {sqrt($worst)}]
+  set distance_text [format "largest distance from a row to a spare cluster %.1f um, at (%.1f, %.1f) um" \
+    $worst {*}$worst_point]
+  if {$worst > $spare_distance_limit} {
+    fail [format "%s, over the %.1f um bound" $distance_text $spare_distance_limit]
+  } else {
+    pass [format "%s, bound %.1f um" $distance_text $spare_distance_limit]
+  }
 }
 
 # Check the routing layers

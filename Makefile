@@ -270,6 +270,7 @@ signoff-own: $(BUILD)/6_final.def
 	BUILD_DIR=$(BUILD) CLOCK_CORNER=slow CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl
 	BUILD_DIR=$(BUILD) CLOCK_CORNER=fast CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl
 	BUILD_DIR=$(BUILD) openroad -exit -no_splash scripts/cell_shares.tcl
+	tests/cases/scan_spare_chained.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
 	$(MAKE) floorplan-check route-check
 
 # Everything from a clean checkout to GDS, then sign-off and the own scripts

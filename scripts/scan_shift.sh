@@ -7,6 +7,7 @@ chain_file=${2:-build/atu/scan_chains.txt}
 work=${SCAN_WORK:-build/atu/scan_shift}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 chain_count=16
+spare_prefix=spare_
 
 fail() {
   echo "FAIL: $*"
@@ -55,9 +56,15 @@ echo "FIGURE scan_flops $listed"
 echo "FIGURE scan_longest_chain $longest"
 
 # Match the chains against the netlist
-# A chain file older than the netlist would shift the wrong lengths.
-found=$(grep -cE '^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' "$netlist")
-[ "$found" -eq "$listed" ] || fail "$netlist has $found scan flops, $chain_file lists $listed"
+# A chain file older than the netlist would shift the wrong lengths. The
+# spare flops are scan flops that stay outside the chains.
+flop_pattern='^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ '
+found=$(grep -E "$flop_pattern" "$netlist" | grep -cv " $spare_prefix")
+spares=$(grep -cE "$flop_pattern$spare_prefix" "$netlist")
+echo "FIGURE scan_spare_flops $spares"
+[ "$found" -eq "$listed" ] || fail "$netlist has $found scan flops besides the spares, $chain_file lists $listed"
+chained=$(awk -v prefix="$spare_prefix" '!/^#/ && index($3, prefix) == 1' "$chain_file" | head -n 1)
+[ -z "$chained" ] || fail "$chain_file puts spare flop ${chained##* } in chain ${chained%% *}"
 
 # Make the cell models of every flavour
 # The kit ships behavioural models of the R cells only. The L and SL cells

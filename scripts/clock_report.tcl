@@ -336,6 +336,45 @@ dict for {pin_name clock} $gated_sinks {
   }
 }
 
+# Find the spare flops among the sinks
+# Every spare flop must be a sink of the ungated core_clk tree, so that a
+# fix that takes one into the logic changes no clock sink.
+set spare_layout 0
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    incr spare_layout
+  }
+}
+set spare_sinks 0
+set spare_faults {}
+foreach sink $sinks {
+  lassign $sink pin name kind clock
+  if {$kind ne "flop" || ![string match $spare_prefix* $name]} continue
+  incr spare_sinks
+  set latency [dict get $sink_latency $name]
+  if {$spare_sinks == 1 || $latency < $spare_low} {
+    set spare_low $latency
+  }
+  if {$spare_sinks == 1 || $latency > $spare_high} {
+    set spare_high $latency
+  }
+  if {$clock ne "core_clk"} {
+    lappend spare_faults "spare flop $name is clocked by $clock"
+  } elseif {[dict exists $gated_sinks $name]} {
+    lappend spare_faults "spare flop $name is behind a clock gate"
+  }
+}
+if {$spare_layout == 0} {
+  fail "the layout has no spare flop"
+}
+if {$spare_sinks == 0} {
+  set spare_low 0.0
+  set spare_high 0.0
+}
+if {$spare_sinks != $spare_layout} {
+  lappend spare_faults "$spare_sinks of the $spare_layout spare flops are clock sinks"
+}
+
 # Find the registers on port paths
 # Resets, scan controls and the clock carry no port budget.
 set unbudgeted {core_clk core_rst_n cfg_rst_n scan_en scan_mode}
@@ -383,7 +422,7 @@ foreach clock $clock_names {
 }
 
 # Check the figures
-set failures {}
+set failures $spare_faults
 foreach group [concat $clock_names between] {
   set skew($group) [expr {$high($group) - $low($group)}]
   if {$skew($group) > $skew_limit} {
@@ -455,6 +494,11 @@ foreach clock $clock_names {
     $gated_high($clock) [expr {$gated_high($clock) - $gated_low($clock)}]]
 }
 puts $channel ""
+puts $channel "Spare flops"
+puts $channel "Sinks of the ungated core_clk tree, outside the scan chains."
+puts $channel [format "  %-9s %6s %9s %9s" domain flops earliest latest]
+puts $channel [format "  %-9s %6d %9.1f %9.1f" core_clk $spare_sinks $spare_low $spare_high]
+puts $channel ""
 puts $channel "Clock gates"
 puts $channel "Fanout counts the flop clock pins behind the gate. Slack is that of the timer's"
 puts $channel "clock-gating checks at the enable pin. Slew is the worst at the gate output and at"
@@ -501,6 +545,7 @@ foreach clock $clock_names {
   puts [format "FIGURE clock_%s_%s_skew_ps %.1f" $corner $short $skew($clock)]
 }
 puts [format "FIGURE clock_%s_between_skew_ps %.1f" $corner $skew(between)]
+puts [format "FIGURE clock_%s_spare_flop_sinks %d" $corner $spare_sinks]
 foreach clock $clock_names {
   set short [lindex [split $clock _] 0]
   puts [format "FIGURE clock_%s_%s_mean_latency_ps %.1f" $corner $short $reference($clock)]

@@ -270,6 +270,12 @@ signoff-own: $(BUILD)/6_final.def
 	BUILD_DIR=$(BUILD) CLOCK_CORNER=slow CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl
 	BUILD_DIR=$(BUILD) CLOCK_CORNER=fast CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl
 	BUILD_DIR=$(BUILD) openroad -exit -no_splash scripts/cell_shares.tcl
+	@if BUILD_DIR=$(BUILD) SHARES_LIMITS=tests/cases/shares_spare_limit.tcl \
+	    openroad -exit -no_splash scripts/cell_shares.tcl > $(LOGS)/shares_spare_limit.log 2>&1; then \
+	  echo "signoff-own: the spares over a tight limit were not caught"; exit 1; \
+	elif ! grep -q 'of the placed cells and .* of their area, limit under 0.1%' $(LOGS)/shares_spare_limit.log; then \
+	  echo "signoff-own: the spares over a tight limit failed for another reason"; exit 1; \
+	else echo "signoff-own: the spares over a tight limit fail as they must"; fi
 	tests/cases/scan_spare_chained.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
 	$(MAKE) floorplan-check route-check
 

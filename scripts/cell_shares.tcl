@@ -19,28 +19,44 @@ if {![file exists $def_file]} {
 puts "cell_shares: layout $def_file"
 
 # Set the limits
+# The spares must stay under half a percent of the placed cells and of
+# their area (specification, Spare cells).
 set hold_limit 7.0
 set slvt_limit 25.0
+set spare_limit 0.5
 if {[info exists ::env(SHARES_LIMITS)] && $::env(SHARES_LIMITS) ne ""} {
   puts "cell_shares: limits from $::env(SHARES_LIMITS)"
   source $::env(SHARES_LIMITS)
 }
 
-# Read the layout
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
+# Read the layout at the slow corner
+# The extracted parasitics beside the layout are read when they exist.
+read_libraries
 read_def $def_file
+set spef_file [file rootname $def_file].spef
+if {[file exists $spef_file]} {
+  read_spef $spef_file
+  puts "cell_shares: parasitics $spef_file"
+} else {
+  puts "cell_shares: no parasitics beside the layout, so the wires are left out of the power"
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Sort the instances
 # Taps, fillers and decaps carry no logic, so the shares leave them out.
+# The spares are found by their prefix and counted apart, so that the hold
+# and SLVT shares are those of the design's own cells.
 # Hold repair names every buffer and delay cell that it adds hold<N>, so the
 # hold share is found by that prefix. It also resizes a few existing buffers
 # into delay cells (HB*), which keep their names. Those count too, because
 # delay cells are on the dont-use list of synthesis and placement.
+set spare_count 0
+set spare_area 0.0
+set spares {}
 set logic_count 0
 set logic_area 0.0
 set physical_area 0.0
@@ -70,6 +86,12 @@ foreach inst [$block getInsts] {
   if {![string match *_ASAP7_75t_* $name]} {
     fail "instance [$inst getName] has an unknown master $name"
   }
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
+    lappend spares [$inst getName]
+    continue
+  }
   incr logic_count
   set logic_area [expr {$logic_area + $area}]
   set repair_name [regexp {^hold[0-9]+$} [$inst getName]]
@@ -89,18 +111,58 @@ if {$logic_count == 0} {
   fail "no standard cells in $def_file"
 }
 
+if {$spare_count == 0} {
+  fail "no spares named $spare_prefix* in $def_file"
+}
+
+# Add up the power of the spares and of the whole layout
+# The power is OpenSTA's at the slow corner, with the clocks of the
+# functional SDC and the timer's default activity on the inputs, not a
+# workload. Macros and physical cells are in the total.
+set scene [sta::cmd_scene]
+set spare_leakage 0.0
+set spare_power 0.0
+foreach name $spares {
+  lassign [sta::instance_power [sta::find_instance $name] $scene] internal switching leakage total
+  set spare_leakage [expr {$spare_leakage + $leakage}]
+  set spare_power [expr {$spare_power + $total}]
+}
+lassign [sta::design_power $scene] design_internal design_switching design_leakage design_power
+if {$design_power <= 0 || $design_leakage <= 0} {
+  fail "the timer gives no power for $def_file"
+}
+
 # Work out the shares
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set hold_share [expr {100.0 * $hold_area / $logic_area}]
 set slvt_share [expr {100.0 * $slvt_count / $logic_count}]
 set slvt_area_share [expr {100.0 * $slvt_area / $logic_area}]
-set utilization [expr {100.0 * ($logic_area + $physical_area + $macro_area) / $core_area}]
-puts [format "cell_shares: %d standard cells, %.1f um2, %d hold cells (%d resized), %d SLVT cells" \
-  $logic_count $logic_area $hold_count $resized_count $slvt_count]
+set placed_count [expr {$logic_count + $spare_count}]
+set placed_area [expr {$logic_area + $spare_area}]
+set spare_count_share [expr {100.0 * $spare_count / $placed_count}]
+set spare_area_share [expr {100.0 * $spare_area / $placed_area}]
+set spare_leakage_share [expr {100.0 * $spare_leakage / $design_leakage}]
+set spare_power_share [expr {100.0 * $spare_power / $design_power}]
+set utilization [expr {100.0 * ($placed_area + $physical_area + $macro_area) / $core_area}]
+puts [format "cell_shares: %d placed standard cells with the spares, %d without, %.1f um2 with, %.1f um2 without" \
+  $placed_count $logic_count $placed_area $logic_area]
+puts [format "cell_shares: %d spares of %.1f um2, %.3f uW leakage and %.1f uW in all, of %.1f uW leakage and %.1f mW in all" \
+  $spare_count $spare_area [expr {$spare_leakage * 1e6}] [expr {$spare_power * 1e6}] \
+  [expr {$design_leakage * 1e6}] [expr {$design_power * 1e3}]]
+puts [format "cell_shares: without the spares, %d hold cells (%d resized) and %d SLVT cells" \
+  $hold_count $resized_count $slvt_count]
 puts [format "cell_shares: core %.1f um2, macros %.1f um2, taps %.1f um2, fillers and decaps %.1f um2" \
   $core_area $macro_area $physical_area $filler_area]
-puts [format "FIGURE standard_cell_area_um2 %.1f" $logic_area]
+puts [format "FIGURE placed_cells %d" $placed_count]
+puts [format "FIGURE placed_cells_without_spares %d" $logic_count]
+puts [format "FIGURE spare_cells %d" $spare_count]
+puts [format "FIGURE spare_cell_share_pct %.3f" $spare_count_share]
+puts [format "FIGURE spare_area_share_pct %.3f" $spare_area_share]
+puts [format "FIGURE spare_leakage_share_pct %.3f" $spare_leakage_share]
+puts [format "FIGURE spare_power_share_pct %.3f" $spare_power_share]
+puts [format "FIGURE standard_cell_area_um2 %.1f" $placed_area]
+puts [format "FIGURE standard_cell_area_without_spares_um2 %.1f" $logic_area]
 puts [format "FIGURE hold_buffer_area_um2 %.1f" $hold_area]
 puts [format "FIGURE hold_buffer_share_pct %.2f" $hold_share]
 puts [format "FIGURE slvt_cell_share_pct %.2f" $slvt_share]
@@ -114,6 +176,10 @@ if {$hold_share >= $hold_limit} {
 }
 if {$slvt_share > $slvt_limit} {
   lappend failures [format "SLVT %.2f%% of cells, limit %.1f%%" $slvt_share $slvt_limit]
+}
+if {$spare_count_share >= $spare_limit || $spare_area_share >= $spare_limit} {
+  lappend failures [format "spares %.3f%% of the placed cells and %.3f%% of their area, limit under %.1f%%" \
+    $spare_count_share $spare_area_share $spare_limit]
 }
 if {[llength $failures] > 0} {
   fail [join $failures ", "]

@@ -64,7 +64,8 @@ $(eval $(call layout_stage,pdn,2_1_floorplan.odb,2_2_pdn.odb))
 $(eval $(call layout_stage,scan_swap,2_2_pdn.odb,2_floorplan.odb))
 $(eval $(call layout_stage,place,2_floorplan.odb,3_1_place.odb))
 $(eval $(call layout_stage,scan_stitch,3_1_place.odb,3_2_scan_stitch.odb))
-$(eval $(call layout_stage,detail_place,3_2_scan_stitch.odb,3_place.odb))
+$(eval $(call layout_stage,spares,3_2_scan_stitch.odb,3_3_spares.odb))
+$(eval $(call layout_stage,detail_place,3_3_spares.odb,3_place.odb))
 
 # The detailed placement writes its DEF beside the database.
 $(BUILD)/3_place.def: $(BUILD)/3_place.odb
@@ -128,6 +129,12 @@ floorplan-check: $(BUILD)/3_place.def
 	elif ! grep -Eq 'FAIL VSS feed at x [0-9.]+ um: no M8 via' $(LOGS)/feed_no_mesh_via.log; then \
 	  echo "floorplan-check: the feed without an M8 via failed for another reason"; exit 1; \
 	else echo "floorplan-check: the feed without an M8 via fails as it must"; fi
+	@if BUILD_DIR=$(BUILD) CHECK_INJECT=tests/cases/spares_grid_only.tcl \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/floorplan_spares.log 2>&1; then \
+	  echo "floorplan-check: the spares without channel clusters were not caught"; exit 1; \
+	elif ! grep -q 'FAIL largest distance from a row to a spare cluster' $(LOGS)/floorplan_spares.log; then \
+	  echo "floorplan-check: the spares without channel clusters failed for another reason"; exit 1; \
+	else echo "floorplan-check: the spares without channel clusters fail as they must"; fi
 
 # The outline check must pass on the merged GDS and fail on each kept shape.
 # Another bank count takes the shapes moved to its own die.
@@ -143,6 +150,13 @@ route-check: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	elif ! grep -q 'global routing ends with 23 tracks of overflow' $(LOGS)/routed_overflow.log; then \
 	  echo "route-check: the unlisted overflow failed for another reason"; exit 1; \
 	else echo "route-check: the unlisted overflow fails as it must"; fi
+	@if BUILD_DIR=$(BUILD) ROUTED_INJECT=tests/cases/spare_lost.tcl \
+	    openroad -no_splash -exit scripts/check_routed.tcl > $(LOGS)/routed_spare_lost.log 2>&1; then \
+	  echo "route-check: the lost spare was not caught"; exit 1; \
+	elif ! grep -q -E 'spares: [0-9]+ in the final layout, [0-9]+ before the clock tree \(spare_[a-z]+[0-9]+_nand is gone\)' \
+	    $(LOGS)/routed_spare_lost.log; then \
+	  echo "route-check: the lost spare failed for another reason"; exit 1; \
+	else echo "route-check: the lost spare fails as it must"; fi
 	$(OUTLINE_CHECK)
 	@if $(OUTLINE_CHECK) -rd inject=tests/cases/outline_m7_overhang$(CASE_SUFFIX).txt > $(LOGS)/outline_m7_overhang.log 2>&1; then \
 	  echo "route-check: the M7 strap past the north edge was not caught"; exit 1; \
@@ -269,6 +283,13 @@ signoff-own: $(BUILD)/6_final.def
 	BUILD_DIR=$(BUILD) CLOCK_CORNER=slow CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl
 	BUILD_DIR=$(BUILD) CLOCK_CORNER=fast CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl
 	BUILD_DIR=$(BUILD) openroad -exit -no_splash scripts/cell_shares.tcl
+	@if BUILD_DIR=$(BUILD) SHARES_LIMITS=tests/cases/shares_spare_limit.tcl \
+	    openroad -exit -no_splash scripts/cell_shares.tcl > $(LOGS)/shares_spare_limit.log 2>&1; then \
+	  echo "signoff-own: the spares over a tight limit were not caught"; exit 1; \
+	elif ! grep -q 'of the placed cells and .* of their area, limit under 0.1%' $(LOGS)/shares_spare_limit.log; then \
+	  echo "signoff-own: the spares over a tight limit failed for another reason"; exit 1; \
+	else echo "signoff-own: the spares over a tight limit fail as they must"; fi
+	tests/cases/scan_spare_chained.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
 	$(MAKE) floorplan-check route-check
 
 # Everything from a clean checkout to GDS, then sign-off and the own scripts

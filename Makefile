@@ -305,6 +305,34 @@ $(BUILD)/design.json: $(DESIGN) $(RTL_FILES) scripts/banks_design.py
 bank-paths: $(BUILD)/6_final.def
 	BUILD_DIR=$(BUILD) PATHS_DB=$(BUILD)/6_final.odb PATHS_SPEF=$(BUILD)/6_final.spef $(LAYOUT) scripts/bank_paths.tcl
 
+# Metal-only trial on a copy of the final layout
+# One spare NAND and one spare flop join an existing net with every cell in
+# place. Sign-off's frozen check, from a configuration of the trial's own,
+# then holds the copy's base layers to the final layout. The final layout
+# is left as it is.
+TRIAL := $(BUILD)/spare_trial
+.PHONY: spare-trial
+spare-trial: $(BUILD)/6_final.odb $(BUILD)/6_final.def scripts/spare_trial.tcl
+	rm -rf $(TRIAL)
+	mkdir -p $(TRIAL)
+	@echo "spare-trial: routing the change, log in $(TRIAL)/trial.log"
+	@TRIAL_DIR=$(TRIAL) $(LAYOUT) -log $(TRIAL)/trial.log scripts/spare_trial.tcl > /dev/null \
+	    || { grep -e 'spare_trial:' -e ERROR $(TRIAL)/trial.log; exit 1; }
+	@grep -e '^spare_trial:' $(TRIAL)/trial.log
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(TRIAL)/6_final.def -rd gds_file=$(TRIAL)/6_final.gds \
+	    > $(TRIAL)/gds.log 2>&1 || { tail -n 20 $(TRIAL)/gds.log; exit 1; }
+	cp $(BUILD)/1_synth.v $(TRIAL)/1_synth.v
+	@printf '%s\n' '# Written by make spare-trial; not a configuration of the design' \
+	    'include = ["signoff/atu.toml"]' 'name = "atu-spare-trial"' '' '[frozen]' \
+	    'start = "$(BUILD)/6_final.def"' 'keep = ["base_layers", "pins", "outline"]' \
+	    'reason = "a metal-only change: a spare NAND and a spare flop join an existing net"' > $(TRIAL)/trial.toml
+	signoff run $(TRIAL)/trial.toml -D build=$(TRIAL) --only frozen -v --out $(TRIAL)/frozen
+	@if TRIAL_DIR=$(TRIAL)/moved TRIAL_MOVE=1 $(LAYOUT) -log $(TRIAL)/moved.log scripts/spare_trial.tcl > /dev/null; then \
+	  echo "spare-trial: the moved spare flop was not caught"; exit 1; \
+	elif ! grep -q 'spare_trial: 1 cells moved or changed' $(TRIAL)/moved.log; then \
+	  echo "spare-trial: the moved spare flop failed for another reason"; exit 1; \
+	else echo "spare-trial: the moved spare flop fails as it must"; fi
+
 # The whole sign-off run of a trial, with its time and peak memory by check
 TRIAL_OUT := build/signoff-banks$(BANKS)
 trial-signoff: $(BUILD)/6_final.def $(BUILD)/design.json

@@ -44,6 +44,19 @@ foreach clock {core_clk cfg_clk} {
 }
 report_design_area
 
+# Hold the spares in their clusters
+# Once legalized, the spares keep their places through every later stage.
+# Left free, the legalizations after the clock tree and the routed repairs
+# carried some of them up to 36 um from their cluster points.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $spare_prefix* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+}
+puts "detail_place: $held spares held in place"
+
 set output [stage_file STAGE_OUTPUT 3_place.odb]
 write_db $output
 write_def [file rootname $output].def

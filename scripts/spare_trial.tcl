@@ -59,8 +59,8 @@ if {$nands eq {} || $flops eq {}} {
 
 # Choose the cluster
 # The NAND is taken from the cluster nearest the die's centre, or from the
-# cluster that TRIAL_CLUSTER names, and the flop nearest it is of the same
-# cluster.
+# cluster that TRIAL_CLUSTER names, and the flop is the first of the same
+# cluster by name.
 set die [$block getDieArea]
 set die_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set die_y [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -79,19 +79,17 @@ if {$nand eq ""} {
   fail "no spare NAND in the chosen cluster"
 }
 lassign [centre $nand] nand_x nand_y
+regexp {^spare_([^_]+)_} [$nand getName] match cluster
 set flop ""
 foreach candidate $flops {
-  lassign [centre $candidate] x y
-  set distance [expr {abs($x - $nand_x) + abs($y - $nand_y)}]
-  if {$flop eq "" || $distance < $best} {
+  if {[string match spare_${cluster}_* [$candidate getName]]} {
     set flop $candidate
-    set best $distance
+    break
   }
 }
-if {$best > 10 * $dbu} {
-  fail "the nearest spare flop is [expr {$best / $dbu}] um from the NAND, so it is of another cluster"
+if {$flop eq ""} {
+  fail "cluster $cluster has no spare flop"
 }
-set cluster [$nand getName]
 puts "spare_trial: [$nand getName] ([[$nand getMaster] getName]) and [$flop getName] ([[$flop getMaster] getName])"
 
 # Choose the net

@@ -269,6 +269,13 @@ signoff-own: $(BUILD)/6_final.def
 	scripts/xcheck.sh
 	BUILD_DIR=$(BUILD) CLOCK_CORNER=slow CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl
 	BUILD_DIR=$(BUILD) CLOCK_CORNER=fast CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl
+	@if BUILD_DIR=$(BUILD) CLOCK_CORNER=slow CLOCK_SPEF=$(BUILD)/6_final.spef CLOCK_REPORT=$(BUILD)/clock_spare_gated.txt \
+	    CLOCK_INJECT=tests/cases/clock_spare_gated.tcl openroad -exit -no_splash scripts/clock_report.tcl \
+	    > $(LOGS)/clock_spare_gated.log 2>&1; then \
+	  echo "signoff-own: the spare flop behind a clock gate was not caught"; exit 1; \
+	elif ! grep -q -E 'FAIL: .*spare flop spare_[a-z]+[0-9]+_flop_[01]/CLK is behind a clock gate' $(LOGS)/clock_spare_gated.log; then \
+	  echo "signoff-own: the spare flop behind a clock gate failed for another reason"; exit 1; \
+	else echo "signoff-own: the spare flop behind a clock gate fails as it must"; fi
 	BUILD_DIR=$(BUILD) openroad -exit -no_splash scripts/cell_shares.tcl
 	@if BUILD_DIR=$(BUILD) SHARES_LIMITS=tests/cases/shares_spare_limit.tcl \
 	    openroad -exit -no_splash scripts/cell_shares.tcl > $(LOGS)/shares_spare_limit.log 2>&1; then \

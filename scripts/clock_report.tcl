@@ -1,5 +1,6 @@
 # Clock tree report
-# usage: CLOCK_CORNER=slow|fast [CLOCK_DEF=def] [CLOCK_SPEF=spef] [CLOCK_LIMITS=tcl] openroad -exit scripts/clock_report.tcl
+# usage: CLOCK_CORNER=slow|fast [CLOCK_DEF=def] [CLOCK_SPEF=spef] [CLOCK_LIMITS=tcl] [CLOCK_INJECT=tcl]
+#   openroad -exit scripts/clock_report.tcl
 
 source flow/settings.tcl
 
@@ -53,6 +54,11 @@ foreach file $liberty_files {
 }
 read_libraries
 read_def $def_file
+set inject_file [setting CLOCK_INJECT ""]
+if {$inject_file ne ""} {
+  puts "clock_report: kept fault from $inject_file"
+  source $inject_file
+}
 read_sdc $sdc_file
 if {$spef_file ne ""} {
   read_spef $spef_file

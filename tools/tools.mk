@@ -32,6 +32,7 @@ EQ_DIR = $(shell realpath -m $(BUILD)/eqcheck)
 EQ_JOB_TEMPLATE := tools/eqcheck/atu.yaml
 EQ_NETLIST ?= $(BUILD)/6_final.v
 EQ_DROPPED_PORTS := scan_out
+SPARE_PREFIX := spare_
 
 $(BUILD)/reference.v: $(BUILD)/1_synth.sha1
 	@echo "reference: writing $@"
@@ -54,6 +55,15 @@ equivalence: $(BUILD)/reference.v $(EQ_NETLIST)
 	cp $(BUILD)/reference.v $(BUILD)/reference.v.boxes $(EQ_DIR)/in/
 	cp -rl $(BUILD)/synth_stages $(EQ_DIR)/in/stages
 	tclsh tools/eqcheck/drop_ports.tcl $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v $(EQ_DROPPED_PORTS)
+	@tclsh tools/eqcheck/count_spares.tcl $(EQ_DIR)/in/netlist.v $(SPARE_PREFIX) $(BUILD)/spares_before_cts.txt
+	@awk '!done && /^ *[A-Za-z0-9_]+ $(SPARE_PREFIX)[a-z]+[0-9]+_nand \(/ { skip = 1; done = 1 } !skip { print } skip && /;/ { skip = 0 }' \
+	    $(EQ_DIR)/in/netlist.v > $(BUILD)/spare_lost_netlist.v
+	@if tclsh tools/eqcheck/count_spares.tcl $(BUILD)/spare_lost_netlist.v $(SPARE_PREFIX) $(BUILD)/spares_before_cts.txt \
+	    > $(LOGS)/count_spares_lost.log 2>&1; then \
+	  echo "count_spares: a netlist without one spare NAND was not caught"; exit 1; \
+	elif ! grep -q -E 'holds [0-9]+ spare cells, .* lists [0-9]+' $(LOGS)/count_spares_lost.log; then \
+	  echo "count_spares: a netlist without one spare NAND failed for another reason"; exit 1; \
+	else echo "count_spares: a netlist without one spare NAND fails as it must"; fi
 	@sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" $(EQ_JOB_TEMPLATE) > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml
 	@echo "eqcheck: $(EQ_NETLIST) is equal to the RTL"

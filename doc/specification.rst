@@ -676,8 +676,8 @@ blockage global routing ended 34 tracks over, and with it 5. A limit of
 45% left 3 but cost the walk cache's enable paths, which read the valid
 bits, 32 ps of setup. Padding the valid flops by two sites instead left 46
 tracks over.
-With both blockages the flow ends at +27.2 ps of setup at the slow corner
-and +7.9 ps of hold, by its own timer.
+With both blockages and without the spares the flow ends at +27.2 ps of
+setup at the slow corner and +7.9 ps of hold, by its own timer.
 
 The middle band holds, from west to east, the ports (port 0 at the north),
 the crossbar, the bank control beside each bank, the shootdown engine, and
@@ -730,6 +730,160 @@ The corridor's place follows from the grid. It is centred between the two
 M7 rail straps on either side of the vertical midline (x 140.88 and
 144.272 um), which gives x 141.552 to 143.6 um. On the two-bank outline the
 same rule gave x 117.808 to 119.856 um.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are the reserve for fixes made in metal alone, with the base
+layers of the release frozen. They are the one exception to the rules that
+every cell serves the function and that every flop but the reset
+synchronizers is on a scan chain. Every spare is named with the prefix
+``spare_``, followed by its cluster and its kind (``spare_band12_nand``), so
+that the scan, cell-share and equivalence scripts find them by name. The
+spares stage (``flow/spares.tcl``) creates them after global placement and
+the scan stitch, and before detailed placement and the clock tree, and
+writes their list to ``build/atu/spares.txt``. Synthesized cells are
+unchanged.
+
+A cluster holds a general mix, not one chosen for a known change. Every
+input is tied, to the cluster's own tie cells, at the value that lets the
+gate's other inputs through, so that a fix cuts and connects only the
+inputs that it uses. Every output is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Inputs tied
+   * - tie cells
+     - ``TIEHIx1``, ``TIELOx1``
+     - none, they drive the ties of their cluster
+   * - inverters
+     - ``INVx1``, ``INVx4``
+     - low
+   * - buffers
+     - ``BUFx2``, ``BUFx4``
+     - low
+   * - NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - NAND high, NOR low
+   * - AND-OR, OR-AND
+     - ``AO21x1``, ``OA21x2``
+     - the AND inputs high, the OR inputs low
+   * - XOR, XNOR
+     - ``XOR2x2``, ``XNOR2x2``
+     - low
+   * - flops
+     - two ``SDFHx1``
+     - D, SI and SE low
+
+All cells are RVT, as most of the design's cells are, because a fix in
+metal cannot change a threshold voltage. The flops take the scan flop type
+that most of the design's flops have, found by query. The small inverter
+and buffer serve logic and hold fixes, the large ones a load that a fix
+adds to a net.
+
+The combinational spares, the tie cells and the tie nets are dont-touch, so
+that no repair resizes, buffers or removes them. The flops are not, because
+the tree builder stops on a dont-touch flop. Their pins connect as follows.
+
+- The clock pin joins the ungated ``core_clk`` net, the net of the port,
+  before the tree is built. Every spare flop is therefore a sink of the
+  ungated ``core_clk`` tree, so that a fix that takes one into the logic
+  changes no clock sink, and skew, insertion delay and clock slew are
+  measured with the spare flops in. An ungated flop can serve any register
+  of ``core_clk``, with its enable built from spare gates.
+- ``SDFHx1`` has no reset pin, like every scan flop of the design, whose
+  resets are synchronous through their data logic. A fix that needs a
+  reset takes the domain's synchronized reset into D through a spare
+  AND-OR gate, as the design's own registers do.
+- D, SI and SE are tied low. The flop then loads 0 at every edge in both
+  modes, so its state is known one edge after the clock starts and its
+  output never switches. SE and SI stay off the scan enable tree and the
+  chains, which keeps 74 loads off ``scan_en`` and the 16 chains within one
+  flop of each other over the functional flops. A fix that takes a spare
+  flop into the logic connects D, and joins SE to the nearest ``scan_en``
+  buffer and SI and QN into a chain to keep the flop testable.
+
+The clusters stand where fixes can be reached from every row. Each of the
+ten channels between macro columns holds one cluster on its centre line,
+near its outer end, and the middle band holds a square grid of clusters.
+The channels' rows reach 45.4 um (42.0 um beside the walk cache) from the
+band into the strips. A grid over the whole core would leave one channel
+of each strip without a cluster, since no offset of a 30 um grid falls in
+all three channels east of the keep-out, and their outer ends would lie
+about 44 um from the nearest cluster. No cluster stands in a macro halo,
+the keep-out with its 2.16 um halo, the 12 um ring around it that global
+placement holds to 40% of cells, or the monitor corridor. A cluster whose
+point falls in one of these moves to the nearest free row position. The
+stage finds rows, macros and their halos, the keep-out and the corridor in
+the database.
+
+The grid pitch follows from the distance that a fix may travel. A spare
+that is put into a path adds its own delay and the wire out to it and
+back. By the plan's estimate that is 40 ps at 44 um from a cluster at the
+slow corner, or about 0.9 ps per um, against 31.7 ps of setup slack in
+release 2.0. A
+square grid of pitch P leaves no point between four grid points farther
+than P / sqrt(2) from one of them, 22.6 um at 32 um. The band has rows
+over 283.8 x 85.8 um between the strips' halos, and a pitch of 32 um
+places 9 columns and 3 rows, centred, with the outer rows 10.9 um inside
+the band, so that they also reach the mouths of the channels. A pitch of
+30 um would take 10 columns and place the outer rows 12.9 um inside the
+band, farther from the channel mouths, for three more clusters. Two of the
+27 points fall in blocked areas: the one on the context table moves
+6.4 um east of it, and the one in the keep-out moves 13.7 um north into
+the mouth of the channel of bank 1's west pair, which the ring keeps every
+other point away from.
+
+The channel clusters stand at 0.4 of the channel's length from the outer
+end, 18.2 um in. A channel west of the keep-out is 29.3 um of rows wide,
+so its outer corners lie 23.2 um from its cluster, and the channel's inner
+part is reached from the band's outer grid row. A cluster nearer the outer
+end leaves the middle of the channel farther from both, and one farther in
+leaves the corners farther.
+
+This gives 37 clusters, 10 in channels and 27 in the band, of 14 cells
+each: 518 spares, 74 of them flops, of 66.9 um2. On the final layout of
+release 2.1 that is 0.40% of the 129,871 placed standard cells and 0.32% of
+their area, under the plan's 0.5%. The spares draw 1.1 uW of leakage at
+SS (0.017% of the block's) and 134.5 uW in all (0.053%), most of it in the
+flops' clock pins. These power figures are OpenSTA's at the
+functional clocks with its default input activity, not the workload's
+(``scripts/cell_shares.tcl``).
+
+The floorplan check measures the straight distance from every row, sampled
+every micron, to the nearest cluster centre. It allows 25 um: the 23.2 um
+of a wide channel's corners, and about a micron by which legalization
+moves a cluster's centre. At 0.9 ps per um a fix at that distance costs
+about 23 ps of detour. The placed layout gives 24.2 um, at the north-east
+corner of the channel of bank 0's west pair. The check
+fails with the channel clusters taken out
+(``tests/cases/spares_grid_only.tcl``), where the grid alone leaves a row
+59.4 um from the nearest cluster. It also checks that every cluster holds
+the whole mix, that every channel holds a cluster, that no spare stands in
+a blocked area and that no spare flop is in a chain.
+
+The spares must survive repair, the clock tree, routing, the ECO stage and
+fill. The clock tree stage compares the spares that it reads with the
+spares stage's list and stops on any difference, and it writes the list
+that it found to ``build/atu/spares_before_cts.txt``. The final stage stops
+when a spare of that list is missing or has another master, when a
+combinational spare has lost its dont-touch, or when a spare flop hangs on
+no leaf of the tree. The routed check (``make route-check``) reports both
+counts and fails when they differ, as on the kept case that takes one
+spare NAND out of the final layout (``tests/cases/spare_lost.tcl``).
+
+The spares cost setup margin. With them the flow ends at +2.0 ps of setup
+at SS and +5.5 ps of hold at FF by its own timer, against +27.2 and +7.9 ps
+for the same flow and thread count without them. The worst path runs from
+the walker to the enable of a south walk-cache SRAM through the crowded
+corner north of the context table, which holds a grid cluster, and the next
+worst is at +22.4 ps. Global routing ends 8 tracks over, against 5
+without the spares, and five of the eight edges lie in the walk cache's
+north channel, whose cluster stands 6 to 10 um north of them, and in that
+corner.
 
 Power grid
 ----------
@@ -893,7 +1047,8 @@ Scan
 
 Every flop except the reset synchronizers is swapped to a scan flop after
 the floorplan and stitched by location into 16 chains after the first global
-placement, within one flop of equal length.
+placement, within one flop of equal length. The spare flops, which are
+created after the stitch, stay outside the chains (Spare cells).
 
 Verification
 ------------

@@ -82,13 +82,13 @@ if {$port_nets ne {}} {
 # Repair in rounds
 # A round repairs on the extracted wires, legalizes, frees the wires of every
 # cell that moved or changed, and routes those nets again. It stops once
-# setup and hold are met at both corners.
+# hold is met at both corners and setup with the ECO's margin.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set setup_failures [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1]]
+  set setup_failures [llength [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 1]]
   set hold_failures [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1]]
   set slew_failures [sta::max_slew_violation_count]
   set cap_failures [sta::max_capacitance_violation_count]
-  puts "eco: $setup_failures setup, $hold_failures hold, $slew_failures slew and $cap_failures capacitance failures"
+  puts "eco: $setup_failures setup under the margin, $hold_failures hold, $slew_failures slew and $cap_failures capacitance failures"
   if {$setup_failures == 0 && $hold_failures == 0 && $slew_failures == 0 && $cap_failures == 0} {
     puts "eco: timing met before round $round"
     break
@@ -104,7 +104,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Repair and legalize
   repair_design
   if {$setup_failures > 0} {
-    repair_timing -setup -max_utilization 80
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 80
   }
   if {$hold_failures > 0} {
     repair_timing -hold -hold_margin $hold_margin -max_utilization 82

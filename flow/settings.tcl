@@ -344,7 +344,12 @@ set routing_adjustment 0.25
 set route_slack_limit -40
 
 # ECO
+# The routed repair keeps a setup margin in ps, so that a layout that ends
+# within it gets a round of repair. With the spares in, the flow ended at
+# +3 to +7 ps on the walk cache's SRAM enable paths before the corner north
+# of the context table was kept free of clusters.
 set eco_rounds 2
+set eco_setup_margin 12
 
 # Fill
 # Rows hold cells of three threshold voltages, and each gap is filled with

@@ -85,6 +85,24 @@ foreach box $macro_boxes {
   lappend blocked [grow $box $halo_x $halo_y $halo_x $halo_y]
 }
 
+# The corner north of the context table, which global placement holds to
+# a share of cells, is blocked too. The walk cache's enable paths cross it,
+# and a cluster there pushed them out at legalization.
+set context_box {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match $context_table_pattern [string map {\\ {}} [$inst getName]]]} {
+    set box [$inst getBBox]
+    set context_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {$context_box eq {}} {
+  puts "spares: no context table macro found"
+  exit 1
+}
+set north_strip_south [tcl::mathfunc::min {*}[lmap box [dict get $strips north] {lindex $box 1}]]
+lappend blocked [list [expr {[lindex $context_box 0] - round($valid_corner_margin * $dbu)}] [lindex $context_box 3] \
+  [$core xMax] $north_strip_south]
+
 # Cut the rows into free stretches
 set free {}
 foreach row [$block getRows] {

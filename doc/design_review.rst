@@ -5,14 +5,15 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each row below is a
 fault that the review showed with a failing case, the fix that the
 specification now carries, and the test or run that covers the fix. Rows
-R1 to R9 come from the first review of the plan, rows S1 to S4 from a second
-reading of it, rows M1 onwards from the Murphi models, rows P1 to P8 from
-a review of the power grid of run 05, which replaced the plan's grid, and
-rows L1 to L4 from a reading of the release 1.1 floorplan, grid and
-specification against the kit's rules and the integration notes, and rows G1
-to G3 from a review of the register clock gating and the per-channel way
-compare of release 1.3, and rows F1 to F4 from a review of the move to
-four banks.
+R1 to R9 come from the first review of the plan, rows Q1 to Q4 from a
+second reading of it (named S1 to S4 up to release 2.0), rows M1 onwards
+from the Murphi models, rows P1 to P8 from a review of the power grid of
+run 05, which replaced the plan's grid, rows L1 to L4 from a reading of the
+release 1.1 floorplan, grid and specification against the kit's rules and
+the integration notes, rows G1 to G3 from a review of the register clock
+gating and the per-channel way compare of release 1.3, rows F1 to F4 from
+a review of the move to four banks, and rows S1 to S3 from a review of the
+spare cells and rail-end feeds of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +101,7 @@ four banks.
      - The divider phase is set only while both resets are asserted.
      - bench runs ``test=reset_core`` and ``test=reset_cfg``
        (``cfg_clk_phase`` alternates throughout)
-   * - S1
+   * - Q1
      - A request for page P, accepted after a shootdown of P has ended its
        invalidation, misses at E5 in the cycle in which the old walk for P
        completes. The completion bypass gives it the old translation, and
@@ -109,7 +110,7 @@ four banks.
      - An old walk's completion is excluded from the bypass, and the miss
        starts a new walk.
      - Murphi pipeline model; bench run ``test=shootdown``
-   * - S2
+   * - Q2
      - The synchronizer output falls asynchronously and is sampled as data,
        so across a large reset tree some flops enter reset an edge earlier
        than others, and a context write can land at the wrong index.
@@ -118,14 +119,14 @@ four banks.
        and the minimum reset lengths include them.
      - bench run ``test=reset_crossing`` (reset in each cycle of a context
        write)
-   * - S3
+   * - Q3
      - A host on ``core_clk`` that is reset by the core reset forgets an
        accepted read while the slave keeps ``csr_rvalid`` high.
      - medium
      - The AXI4-Lite host is reset by ``cfg_rst_n`` only, and no AXI4-Lite
        access waits on the core, so a core reset cuts none short.
      - bench run ``test=reset_core`` (AXI4-Lite access across a core reset)
-   * - S4
+   * - Q4
      - The port budgets name no clock reference, so a neighbour can read
        them against the clock pin (no time left after 380 ps of insertion)
        or against a fixed latency (hold hidden at the fast corner).
@@ -342,3 +343,54 @@ four banks.
      - ``make bank-paths``; ``make floorplan-check``, which must fail on a
        four-bank die of 170.64 um (``tests/cases/settings_low_die.tcl``);
        setup at sign-off in runs 15 and 16
+   * - S1
+     - A rail end fed from one side is given a bare via stack at its tip.
+       M8 runs parallel to the rails, with 2.0 um straps at 6.75 um a net.
+       Of the VSS rail ends at the west halo edge of bank 1's east channel
+       (x 199.45 um), about 30% lie under a VSS strap, 30% under a VDD
+       strap, where a stack shorts the nets, and 40% under a gap, where the
+       end stays fed from one side.
+     - high
+     - Every end longer than half its net's strap pitch (3.392 um) gets a
+       feed: a 0.16 um M7 rail strap at the end, with the rail straps' via
+       stack only on rails of its own net and their M7 to M8 via only under
+       M8 straps of its own net (specification, Rail end feeds). The grid
+       stage stops on a feed via that lands on the other net or a feed with
+       no M8 via. The stack option is dropped.
+     - sign-off IR on both rails within the 2.5% share, LVS and the grid
+       check (``runs/r17_spares_and_feeds.rst``, ``runs/r18_release.rst``);
+       the worst points before and after in ``runs/r17_spares_and_feeds.rst``;
+       ``make floorplan-check`` with its two feed cases
+       (``tests/cases/feed_stack_other_net.tcl``,
+       ``tests/cases/feed_no_mesh_via.tcl``)
+   * - S2
+     - A regular 30 um grid of spare clusters leaves one channel of each
+       strip without spares: the usable x ranges of the three channels east
+       of the keep-out, taken modulo 30 um, have no common point. A fix at
+       such a channel's outer end is then about 44 um from a cluster, and a
+       spare put into a path adds about 40 ps, more than the 31.7 ps of
+       setup slack of release 2.0.
+     - medium
+     - One cluster in each of the ten channels at 0.4 of its length from
+       the outer end, and a 32 um grid in the middle band only
+       (specification, Spare cells). The floorplan check reports the
+       largest distance from any row to a cluster and fails over 25 um.
+     - ``make floorplan-check``, which gives the distance and must fail
+       with the channel clusters taken out
+       (``tests/cases/spares_grid_only.tcl``); ``make spare-trial``, which
+       uses a spare NAND and a spare flop in metal alone on a copy of the
+       final layout
+   * - S3
+     - About 518 spare cells with tied inputs and open outputs serve no
+       function, and 74 unstitched scan flops contradict the rule that
+       every flop but the reset synchronizers is stitched. A scan check
+       that finds chain members by cell type counts them missing.
+     - low
+     - The spares are named as the reserve for the metal-only fix and the
+       exception to both rules, with the name prefix ``spare_``, and the
+       scan, cell-share, clock and equivalence scripts find them by that
+       prefix. The scan rule names them.
+     - the scan shift through the 16 chains, which counts the spare flops
+       apart and fails on a chain that holds one; the cell shares with and
+       without the spares; the clock report, which fails unless every spare
+       flop is a sink of the ungated tree; both equivalence proofs

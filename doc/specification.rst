@@ -815,7 +815,8 @@ of each strip without a cluster, since no offset of a 30 um grid falls in
 all three channels east of the keep-out, and their outer ends would lie
 about 44 um from the nearest cluster. No cluster stands in a macro halo,
 the keep-out with its 2.16 um halo, the 12 um ring around it that global
-placement holds to 40% of cells, or the monitor corridor. A cluster whose
+placement holds to 40% of cells, the corner north of the context table
+that it holds to 55%, or the monitor corridor. A cluster whose
 point falls in one of these moves to the nearest free row position. The
 stage finds rows, macros and their halos, the keep-out and the corridor in
 the database.
@@ -831,11 +832,14 @@ over 283.8 x 85.8 um between the strips' halos, and a pitch of 32 um
 places 9 columns and 3 rows, centred, with the outer rows 10.9 um inside
 the band, so that they also reach the mouths of the channels. A pitch of
 30 um would take 10 columns and place the outer rows 12.9 um inside the
-band, farther from the channel mouths, for three more clusters. Two of the
+band, farther from the channel mouths, for three more clusters. Three of the
 27 points fall in blocked areas: the one on the context table moves
-6.4 um east of it, and the one in the keep-out moves 13.7 um north into
-the mouth of the channel of bank 1's west pair, which the ring keeps every
-other point away from.
+6.4 um east of it, the one in the corner north of it moves 12.1 um out of
+the corner, and the one in the keep-out moves 13.7 um north into the mouth
+of the channel of bank 1's west pair, which the ring keeps every other
+point away from. The walk cache's SRAM enable paths cross that corner, and
+with a cluster in it they ended at +2.8 ps of setup in the flow, against
++38.1 ps without.
 
 The channel clusters stand at 0.4 of the channel's length from the outer
 end, 18.2 um in. A channel west of the keep-out is 29.3 um of rows wide,

@@ -166,6 +166,7 @@ foreach net $touched {
 }
 if {[info exists ::env(TRIAL_MOVE)] && $::env(TRIAL_MOVE)} {
   lassign [$flop getLocation] x y
+  $flop setPlacementStatus PLACED
   set site [[lindex [$block getRows] 0] getSite]
   $flop setLocation [expr {$x + [$site getWidth]}] $y
   puts "spare_trial: [$flop getName] moved by one site, as the kept bad case"

@@ -179,7 +179,8 @@ outline-case:
 pictures: $(BUILD)/6_final.def
 	BUILD_DIR=$(BUILD) openroad -no_splash -exit scripts/layout_picture.tcl
 	BUILD_DIR=$(BUILD) PICTURE_DEF=$(BUILD)/6_final.def PICTURE_FILE=$(BUILD)/final.png \
-	    openroad -no_splash -exit scripts/layout_picture.tcl
+	    PICTURE_SPARES=$(BUILD)/final_spares.txt openroad -no_splash -exit scripts/layout_picture.tcl
+	$${PYTHON_EXE:-python3} scripts/mark_spares.py $(BUILD)/final.png $(BUILD)/final_spares.txt
 
 # hand-off views
 # Each corner's timing model and parasitics come from a session of their own,

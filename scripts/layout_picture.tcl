@@ -35,6 +35,42 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
+# List the spare clusters
+# The picture is saved over the die's area alone, and each cluster's box
+# goes to a list beside it, from which scripts/mark_spares.py draws the
+# boxes onto the picture.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+lappend options -area $area
+if {[info exists ::env(PICTURE_SPARES)]} {
+  set clusters {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_([^_]+)_} [$inst getName] match cluster]} continue
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $clusters $cluster]} {
+      lassign [dict get $clusters $cluster] x0 y0 x1 y1
+      set corners [list [expr {min($x0, [lindex $corners 0])}] [expr {min($y0, [lindex $corners 1])}] \
+        [expr {max($x1, [lindex $corners 2])}] [expr {max($y1, [lindex $corners 3])}]]
+    }
+    dict set clusters $cluster $corners
+  }
+  if {[dict size $clusters] == 0} {
+    puts "layout_picture: no spare cells in $def_file"
+    exit 1
+  }
+  set channel [open $::env(PICTURE_SPARES) w]
+  puts $channel "# picture area and spare cluster boxes in um, written by scripts/layout_picture.tcl"
+  puts $channel "area $area"
+  dict for {cluster corners} $clusters {
+    puts $channel "$cluster [lmap value $corners {expr {$value / double($dbu)}}]"
+  }
+  close $channel
+  puts "layout_picture: [dict size $clusters] spare clusters listed in $::env(PICTURE_SPARES)"
+}
 save_image -width 800 {*}$options $image_file
 puts "layout_picture: wrote $image_file"
 

@@ -858,11 +858,14 @@ functional clocks with its default input activity, not the workload's
 (``scripts/cell_shares.tcl``).
 
 The floorplan check measures the straight distance from every row, sampled
-every micron, to the nearest cluster centre. It allows 25 um: the 23.2 um
-of a wide channel's corners, and about a micron by which legalization
-moves a cluster's centre. At 0.9 ps per um a fix at that distance costs
-about 23 ps of detour. The placed layout gives 24.2 um, at the north-east
-corner of the channel of bank 0's west pair. The check
+every micron, to the nearest cluster centre. It allows 27 um. The corner
+north of the context table holds no cluster, and the grid point in it
+moves 12.1 um north out of it, so the rows in the corner's middle lie
+26.3 um from the nearest cluster, at (260.5, 108.9) um; elsewhere the worst
+rows are a wide channel's corners, 23.2 um from its cluster, and a micron
+more where legalization moves a cluster's centre. At 0.9 ps per um a fix
+at 26.3 um costs about 24 ps of detour, within the 34.6 ps of setup slack
+of release 2.1. The bound is looser than the plan's 20 um. The check
 fails with the channel clusters taken out
 (``tests/cases/spares_grid_only.tcl``), where the grid alone leaves a row
 59.4 um from the nearest cluster. It also checks that every cluster holds

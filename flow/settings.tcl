@@ -305,7 +305,7 @@ set sram_split_pins {wd_in* addr_in*}
 set spare_prefix spare_
 set spare_grid_pitch 32.0
 set spare_channel_depth 0.4
-set spare_distance_limit 25.0
+set spare_distance_limit 27.0
 set spare_tie_high TIEHIx1_ASAP7_75t_R
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_cells {

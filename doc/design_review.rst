@@ -374,7 +374,7 @@ spare cells and rail-end feeds of release 2.1.
      - One cluster in each of the ten channels at 0.4 of its length from
        the outer end, and a 32 um grid in the middle band only
        (specification, Spare cells). The floorplan check reports the
-       largest distance from any row to a cluster and fails over 25 um.
+       largest distance from any row to a cluster and fails over 27 um.
      - ``make floorplan-check``, which gives the distance and must fail
        with the channel clusters taken out
        (``tests/cases/spares_grid_only.tcl``); ``make spare-trial``, which

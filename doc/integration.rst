@@ -7,15 +7,16 @@ with four TLB banks and 37 SRAMs. Releases 1.0 to 1.3 were two-bank
 layouts with 21 SRAMs, in release 1.3 on an outline of 237.6 x 149.04 um,
 and each is built from its own commit.
 
-The views described here were built from the final layout of run 15, made
-by the flow of commit 302bc9e. The whole sign-off run on it gave
-``SIGNOFF PASS``, with the die area (51,038.9 um2 against at most 51,039),
-four translations a cycle and the 7-cycle hit of the locked limits met. That
-layout carries the power grid of the specification (Woodchuck-ATU
-specification, Power grid). The sign-off timer gave the slacks below. The
-setup figure of the functional mode is on a path from ``wm_arready`` to a
-walk register of the walker. The hold figure at FF ends at a write-data pin
-of a walk-cache SRAM, so it rests on the typical-only SRAM view and is an
+The views described here were built from the final layout of release 2.1
+(runs 17 and 18), made by the flow of commit 0ab36b4. The whole sign-off
+run on it gave ``SIGNOFF PASS``, with the die area (51,038.9 um2 against at
+most 51,039), four translations a cycle and the 7-cycle hit of the locked
+limits met. That layout carries the power grid of the specification, with
+its rail-end feeds, and 518 spare cells (Woodchuck-ATU specification, Power
+grid and Spare cells). The sign-off timer gave the slacks below. The setup
+figure of the functional mode is on a path from ``wm_arready`` to a walk
+register of the walker. The hold figure at FF ends at a write-data pin of a
+walk-cache SRAM, so it rests on the typical-only SRAM view and is an
 estimate.
 
 .. list-table::
@@ -25,11 +26,11 @@ estimate.
      - Setup slack at SS
      - Hold slack at FF
    * - functional
-     - +31.7 ps
-     - +6.5 ps
+     - +34.6 ps
+     - +4.2 ps
    * - scan shift
-     - +4,617.7 ps
-     - +6.5 ps
+     - +4,620.6 ps
+     - +4.2 ps
 
 Build the views again from the layout that you receive, as described under
 `Views`_.
@@ -194,11 +195,11 @@ macro.
 
 The VSS pads of the column at x = 290 um lie over no VSS strap, so the east
 edge is fed on VSS from the column at x = 236 um. With these bumps the
-layout drops 1.34% on VDD and 2.57% on VSS at the workload's 214.7 mW (run
-15). The limit is 3% per rail, and because the drops of the block and of
-the levels above it add, the block takes 2.5% of it and your grid and bumps
-get the remaining 0.5%. On VSS the block is 0.07 points over its share, at
-one point in the north strip, which leaves 0.43% to your grid and bumps.
+layout drops 0.95% on VDD and 2.05% on VSS at the workload's 214.8 mW
+(release 2.1). The limit is 3% per rail, and because the drops of the block
+and of the levels above it add, the block takes 2.5% of it and your grid
+and bumps get the remaining 0.5%. Both rails keep within the block's share,
+since every rail end fed from one side has its own M7 feed.
 
 Clocks
 ------
@@ -221,7 +222,8 @@ The clock report of each layout is written by ``make handoff`` to
 gives the insertion delay to each of the 37 SRAM clock pins and the skew of
 each clock over flops and SRAM clock pins, and lists every clock gate with
 its fanout and enable slack. The figures below are those of the layout of
-run 15. At two banks (run 12) ``core_clk`` had 34.7 ps of skew and 246.7 ps
+release 2.1 (run 18), with the 74 spare flops among the ``core_clk`` sinks.
+Release 2.0 had 36.9 ps of skew and 269.9 ps of insertion at SS. At two banks (run 12) ``core_clk`` had 34.7 ps of skew and 246.7 ps
 of insertion at SS.
 
 .. list-table::
@@ -233,36 +235,36 @@ of insertion at SS.
      - FF
    * - Skew within ``core_clk``
      - 60 ps
-     - 36.9 ps
-     - 35.2 ps
+     - 31.1 ps
+     - 30.5 ps
    * - Skew within ``cfg_clk``
      - 60 ps
-     - 9.4 ps
-     - 7.5 ps
+     - 10.5 ps
+     - 6.5 ps
    * - Skew between the two clocks
      - 60 ps
-     - 36.9 ps
-     - 35.2 ps
+     - 31.1 ps
+     - 30.5 ps
    * - Insertion delay of ``core_clk``
      - 380 ps at SS
-     - 269.9 ps
-     - 182.5 ps
+     - 266.3 ps
+     - 181.0 ps
    * - Insertion delay of ``cfg_clk``
      - 450 ps at SS
-     - 255.9 ps
-     - 161.9 ps
+     - 251.4 ps
+     - 160.0 ps
    * - Insertion delay at the SRAMs
      - 
-     - 248.0 to 269.9 ps
-     - 160.2 to 182.5 ps
+     - 249.0 to 266.3 ps
+     - 163.3 to 181.0 ps
    * - Worst clock-gate enable slack, setup and hold
      - >= 0
-     - +49.7 ps, +131.2 ps
-     - +377.9 ps, +67.8 ps
+     - +53.4 ps, +106.9 ps
+     - +388.1 ps, +52.0 ps
    * - Worst slew at the flops behind a gate
      - 
-     - 40.7 ps
-     - 25.8 ps
+     - 40.1 ps
+     - 27.3 ps
 
 Latency of your port registers
 ------------------------------
@@ -271,8 +273,9 @@ The port budgets count from the mean clock arrival at the unit's registers,
 not from the ``core_clk`` pin. Clock the registers at the far end of each
 port at the time that the clock reaches the ``core_clk`` pin plus this mean
 latency, at each corner. The range that your port timing must match is
-therefore 146.7 to 223.2 ps on ``core_clk`` and 146.8 to 230.7 ps on
-``cfg_clk``, from FF to SS. These are the figures of run 15.
+therefore 148.3 to 224.4 ps on ``core_clk`` and 144.3 to 224.2 ps on
+``cfg_clk``, from FF to SS. These are the figures of the hand-off clock
+reports of release 2.1 (run 18).
 
 .. list-table::
    :header-rows: 1
@@ -283,20 +286,20 @@ therefore 146.7 to 223.2 ps on ``core_clk`` and 146.8 to 230.7 ps on
      - Unit's port registers
    * - ``core_clk``
      - SS
-     - 223.2 ps
-     - 216.9 to 243.0 ps
+     - 224.4 ps
+     - 218.9 to 242.8 ps
    * - ``core_clk``
      - FF
-     - 146.7 ps
-     - 142.2 to 163.7 ps
+     - 148.3 ps
+     - 141.1 to 163.6 ps
    * - ``cfg_clk``
      - SS
-     - 230.7 ps
-     - 227.0 to 233.9 ps
+     - 224.2 ps
+     - 221.9 to 228.4 ps
    * - ``cfg_clk``
      - FF
-     - 146.8 ps
-     - 145.0 to 149.2 ps
+     - 144.3 ps
+     - 142.5 to 147.3 ps
 
 The mean is taken midway between the early and the late arrival, with the
 SRAMs and clock gates left out. Check hold at the abutting DMA engines over
@@ -410,9 +413,32 @@ shifts.
 
 The stitching step writes the chain list to ``build/atu/scan_chains.txt``,
 one line for each flop with its chain, its position (0 next to ``scan_in``)
-and its instance. The lengths and polarities above are those of run 15.
+and its instance. The lengths and polarities above are those of release 2.1 (run 18), where
+the 74 spare flops stand on no chain.
 Take them from the chain list of the layout that you receive, because each
 layout is stitched anew.
+
+Spare cells
+-----------
+
+The layout holds 518 spare cells in 37 clusters for fixes made in metal
+alone: one cluster in each of the ten channels between SRAM columns and 27
+on a 32 um grid over the middle band, none in a macro halo, the keep-out,
+its ring, the corner north of the context table or the monitor's corridor
+(Woodchuck-ATU specification, Spare cells). Each cluster has two inverters,
+two buffers, a NAND, a NOR, an AND-OR, an OR-AND, an XOR, an XNOR, two scan
+flops and its own tie-high and tie-low cells. Every spare is named
+``spare_<cluster>_<kind>``. Their inputs are tied, their outputs are open,
+and they serve no function, so the netlist that you receive has cells that
+drive nothing; do not sweep them. The two flops of each cluster are sinks
+of the ungated ``core_clk`` tree, with D, SI and SE tied low and on no scan
+chain, so a fix that takes one into the logic changes no clock sink. They
+are counted in the clock figures and their clock pins in the power figure.
+
+A metal-only fix on this layout keeps every cell where it stands: cut a
+spare's input from its tie cell, join the nets that the fix needs, and
+route only those nets. ``make spare-trial`` shows it on a copy of the final
+layout (``runs/r18_release.rst``).
 
 Views
 -----

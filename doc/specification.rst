@@ -850,9 +850,9 @@ leaves the corners farther.
 
 This gives 37 clusters, 10 in channels and 27 in the band, of 14 cells
 each: 518 spares, 74 of them flops, of 66.9 um2. On the final layout of
-release 2.1 that is 0.40% of the 129,871 placed standard cells and 0.32% of
+release 2.1 that is 0.40% of the 129,028 placed standard cells and 0.32% of
 their area, under the plan's 0.5%. The spares draw 1.1 uW of leakage at
-SS (0.017% of the block's) and 134.5 uW in all (0.053%), most of it in the
+SS (0.017% of the block's) and 134.2 uW in all (0.053%), most of it in the
 flops' clock pins. These power figures are OpenSTA's at the
 functional clocks with its default input activity, not the workload's
 (``scripts/cell_shares.tcl``).
@@ -882,15 +882,17 @@ no leaf of the tree. The routed check (``make route-check``) reports both
 counts and fails when they differ, as on the kept case that takes one
 spare NAND out of the final layout (``tests/cases/spare_lost.tcl``).
 
-The spares cost setup margin. With them the flow ends at +2.0 ps of setup
-at SS and +5.5 ps of hold at FF by its own timer, against +27.2 and +7.9 ps
-for the same flow and thread count without them. The worst path runs from
-the walker to the enable of a south walk-cache SRAM through the crowded
-corner north of the context table, which holds a grid cluster, and the next
-worst is at +22.4 ps. Global routing ends 8 tracks over, against 5
-without the spares, and five of the eight edges lie in the walk cache's
-north channel, whose cluster stands 6 to 10 um north of them, and in that
-corner.
+The spares cost setup margin where they stand in the paths' way. Built
+alone, with a grid cluster in the crowded corner north of the context
+table, the flow ended at +2.0 ps of setup at SS and +5.5 ps of hold at FF
+by its own timer, against +27.2 and +7.9 ps without them; the worst path
+ran from the walker to the enable of a south walk-cache SRAM through that
+corner. Left free after detailed placement, clusters were carried up to
+36 um from their points by the later legalizations. With the clusters held
+in place from detailed placement on and none in that corner, and with the
+rail-end feeds, the flow ends at +38.1 ps of setup and +4.6 ps of hold, and
+sign-off gives +34.6 ps and +4.2 ps. Global routing ends 13 tracks over,
+against 5 in release 2.0 (``signoff/pending``).
 
 Power grid
 ----------
@@ -1223,6 +1225,11 @@ share:
 At the two points of release 2.0 the drop is now 1.4 mV (VDD) and 12.5 mV
 (VSS). The worst points with the feeds lie in the middle of spans fed from
 both sides, where the mesh gives most of the drop.
+
+With the spare cells placed as well, on the final layout of release 2.1,
+sign-off gives 0.95% (6.64 mV, at a clock buffer at (200.39, 134.46) um)
+on VDD and 2.05% (14.4 mV, at a clock leaf buffer at (263.09, 176.85) um,
+the same point as above) on VSS, both within the block's 2.5% share.
 
 Scan
 ----

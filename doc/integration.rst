@@ -462,7 +462,7 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
      - ``atu.gds``
      - ``make final`` (merged from the final DEF and the cells' GDS), copied
        by ``make handoff``
-     - sign-off DRC and LVS in run 15, within the scope given under
+     - sign-off DRC and LVS in run 18, within the scope given under
        `What sign-off checked in the layout`_
    * - abstract
      - ``atu.lef``, ``views/atu.lef``
@@ -477,7 +477,7 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
    * - netlist
      - ``atu.v``
      - ``make final``, copied by ``make handoff``
-     - the sign-off's equivalence check in run 15, and ``make equivalence``
+     - the sign-off's equivalence check in run 18, and ``make equivalence``
        against the RTL
    * - parasitics
      - ``atu_slow.spef``, ``atu_fast.spef``
@@ -565,133 +565,74 @@ Read the model as follows.
   clock-to-output arcs do not, so apply your 5% derate to the cell delays of
   the instance and none to its checks.
 
-The models of the four-bank layout (run 15, the layout of run 16) were
-compared with their routed layout at each corner by
-``scripts/compare_model.tcl``, as ``make model-check`` runs it. The routed
-side is the final netlist timed flat in OpenROAD's ``sta``, with the same
-SPEF and with the clocks, derates and loads of the functional SDC. Both
-sides take every port delay as 0 on ``core_clk`` and no clock uncertainty,
-so each figure is the pin's own. The sign-off command's own extraction was
-not used. The table gives, for each interface, the port with the largest
-setup and the latest clock to output at SS, and the port with the largest
-hold and the earliest clock to output at FF.
+The models of release 2.1 (the layout of runs 17 and 18) were compared
+with their routed layout at each corner by ``scripts/compare_model.tcl``,
+as ``make model-check`` runs it. The routed side is the final netlist timed
+flat in OpenROAD's ``sta``, with the same SPEF and with the clocks,
+derates and loads of the functional SDC. Both sides take every port delay
+as 0 on ``core_clk`` and no clock uncertainty, so each figure is the pin's
+own. The sign-off command's own extraction was not used. The report gives,
+for each interface, the port with the largest setup and hold and the
+latest and earliest clock to output, in ps, with the model's pessimism
+over the routed figure. At SS::
 
-.. list-table::
-   :header-rows: 1
+      interface  figure     port                    model   routed  pessimism
+      csr        hold       csr_wvalid              142.6    142.6        0.0
+      csr        output_max csr_wready              425.1    425.0        0.1
+      csr        output_min csr_rdata[28]           321.7    321.8        0.1
+      csr        setup      csr_arvalid             112.6    112.2        0.3
+      other      hold       scan_in[11]             145.4    145.3        0.1
+      other      output_max scan_out[15]            444.7    444.4        0.3
+      other      output_min scan_out[12]            296.3    296.4        0.1
+      other      setup      scan_in[5]               16.1     16.2       -0.1
+      request    hold       rq0_req_data[33]        150.0    150.0        0.1
+      request    output_max rq2_rsp_data[13]        562.1    562.3       -0.2
+      request    output_min rq1_rsp_data[51]        327.6    327.7        0.1
+      request    setup      rq2_rsp_ready           160.5    160.4        0.0
+      shootdown  hold       sd_cmd_data[18]         166.1    157.7        8.4
+      shootdown  output_max sd_ack_valid            490.9    491.4       -0.5
+      shootdown  output_min sd_ack_valid            414.6    415.0        0.5
+      shootdown  setup      sd_cmd_valid             73.1     72.6        0.5
+      walk       hold       wm_arready              163.1    162.8        0.3
+      walk       output_max wm_araddr[13]           502.8    502.7        0.2
+      walk       output_min wm_araddr[24]           341.4    341.6        0.1
+      walk       setup      wm_rid[2]               101.3    101.0        0.4
 
-   * - Interface
-     - Port
-     - Figure
-     - Corner
-     - Model
-     - Routed
-   * - request ports
-     - ``rq1_rsp_ready``
-     - setup
-     - SS
-     - 162.9 ps
-     - 162.1 ps
-   * - request ports
-     - ``rq2_rsp_data[22]``
-     - clock to output, late
-     - SS
-     - 596.9 ps
-     - 596.2 ps
-   * - request ports
-     - ``rq3_rsp_ready``
-     - hold
-     - FF
-     - 106.1 ps
-     - 105.9 ps
-   * - request ports
-     - ``rq0_rsp_data[56]``
-     - clock to output, early
-     - FF
-     - 193.2 ps
-     - 193.1 ps
-   * - walk master
-     - ``wm_rid[0]``
-     - setup
-     - SS
-     - 119.5 ps
-     - 118.6 ps
-   * - walk master
-     - ``wm_araddr[21]``
-     - clock to output, late
-     - SS
-     - 488.7 ps
-     - 488.7 ps
-   * - walk master
-     - ``wm_rvalid``
-     - hold
-     - FF
-     - 111.4 ps
-     - 111.3 ps
-   * - walk master
-     - ``wm_araddr[1]``
-     - clock to output, early
-     - FF
-     - 204.3 ps
-     - 204.5 ps
-   * - shootdown
-     - ``sd_ack_ready``
-     - setup
-     - SS
-     - 69.4 ps
-     - 69.1 ps
-   * - shootdown
-     - ``sd_ack_valid``
-     - clock to output, late
-     - SS
-     - 521.5 ps
-     - 522.1 ps
-   * - shootdown
-     - ``sd_cmd_data[41]``
-     - hold
-     - FF
-     - 114.0 ps
-     - 108.2 ps
-   * - shootdown
-     - ``sd_cmd_ready``
-     - clock to output, early
-     - FF
-     - 252.1 ps
-     - 252.0 ps
-   * - AXI4-Lite
-     - ``csr_awvalid``
-     - setup
-     - SS
-     - 100.8 ps
-     - 100.4 ps
-   * - AXI4-Lite
-     - ``csr_wready``
-     - clock to output, late
-     - SS
-     - 425.5 ps
-     - 425.4 ps
-   * - AXI4-Lite
-     - ``csr_wdata[22]``
-     - hold
-     - FF
-     - 111.7 ps
-     - 111.6 ps
-   * - AXI4-Lite
-     - ``csr_arready``
-     - clock to output, early
-     - FF
-     - 191.2 ps
-     - 191.2 ps
+At FF::
 
-Over all ports, the model is never more than 0.6 ps optimistic. Clock to
-output agrees within 0.7 ps. Setup and hold can be pessimistic by up to
-13.5 and 15.6 ps at SS and 6.9 and 9.2 ps at FF, the largest at the
-shootdown command inputs (``sd_cmd_data[55]``) and ``wm_rid[2]``. In run 04
-the largest of these were traced to ports whose input buffer drives a long
-net, on which the router's timer, which wrote the model, reckons a larger
-wire delay than ``sta``; the ports of the four-bank layout were not traced.
-The check fails on a figure more than 2 ps optimistic or more than 25 ps
-pessimistic, and on the four-bank models it failed as it must with the
-slow model standing in at the fast corner.
+      interface  figure     port                    model   routed  pessimism
+      csr        hold       csr_wdata[19]           109.2    109.2        0.1
+      csr        output_max csr_wready              240.8    240.6        0.1
+      csr        output_min csr_rdata[28]           189.3    189.4        0.1
+      csr        setup      csr_arvalid              17.7     17.5        0.2
+      other      hold       scan_in[14]             112.1    112.0        0.0
+      other      output_max scan_out[15]            261.0    260.7        0.3
+      other      output_min scan_out[12]            178.6    178.6        0.0
+      other      setup      scan_in[1]              -40.2    -40.1       -0.1
+      request    hold       rq1_req_data[47]        111.8    111.7        0.0
+      request    output_max rq2_rsp_data[32]        312.2    311.9        0.3
+      request    output_min rq1_rsp_data[51]        197.7    197.7       -0.0
+      request    setup      rq3_rsp_ready            74.9     72.2        2.8
+      shootdown  hold       sd_cmd_data[38]         118.4    112.5        5.9
+      shootdown  output_max sd_ack_valid            309.9    309.7        0.1
+      shootdown  output_min sd_cmd_ready            248.0    248.0        0.0
+      shootdown  setup      sd_cmd_valid             30.3     30.3        0.1
+      walk       hold       wm_rdata[1]             114.3    114.2        0.0
+      walk       output_max wm_araddr[13]           286.1    285.9        0.2
+      walk       output_min wm_araddr[2]            205.4    205.5        0.0
+      walk       setup      wm_arready               31.8     31.9       -0.1
+
+Over all ports, the model is never more than 0.5 ps optimistic. Clock to
+output agrees within 0.6 ps. Setup and hold can be pessimistic by up to
+14.9 and 18.9 ps at SS and 6.6 and 10.1 ps at FF, the largest at the
+shootdown command inputs (``sd_cmd_data[58]``, ``sd_cmd_data[23]``) and
+``rq1_rsp_ready``. In run 04 the largest of these were traced to ports
+whose input buffer drives a long net, on which the router's timer, which
+wrote the model, reckons a larger wire delay than ``sta``; the ports of
+this layout were not traced. The check fails on a figure more than 2 ps
+optimistic or more than 25 ps pessimistic, and on these models it failed
+as it must with the slow model standing in at the fast corner (1,228
+figures out of bounds).
 
 Estimates
 ---------

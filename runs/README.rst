@@ -192,6 +192,30 @@ fix.
      - 16 at the first route, 5 at the end
      - 0
      - 20,469 um2
+   * - `17 <r17_spares_and_feeds.rst>`_
+     - 8bfd104
+     - 4
+     - GDS: rail-end feeds, 518 spare cells held in place, no cluster in
+       the corner north of the context table; the survivor cases in the
+       testbench
+     - +38.1 ps
+     - 0
+     - +4.6 ps
+     - 20 at the first route, 13 at the end
+     - 0
+     - 20,597 um2
+   * - `18 <r18_release.rst>`_
+     - 0ab36b4
+     - 4
+     - release 2.1: make signoff from a clean checkout, SIGNOFF PASS, and
+       the release run; the layout of run 17. A first attempt on a43ee26
+       passed sign-off and failed the own floorplan check's 25 um bound
+     - +38.1 ps (sign-off +34.6 ps)
+     - 0
+     - +4.6 ps (sign-off +4.2 ps)
+     - 20 at the first route, 13 at the end
+     - 0
+     - 20,597 um2
 
 The commit is the one whose RTL and flow scripts built the run's layout.
 
@@ -208,7 +232,16 @@ same five columns.
 ``signoff.csv`` holds the main figures of the last whole sign-off run, for
 the sign-off command's record check.
 
-CI (``.ci/run``) on commit 0af1459, at four banks, from a fresh checkout
+CI (``.ci/run``) on commit 0ab36b4, the release 2.1 commit, at four banks,
+from a fresh checkout with an empty build folder and an empty HOME, passed
+all 10 steps in 23 min 58 s, within the 30-minute aim, beside a whole
+``make signoff`` and two DRC draws. By step: routed 628 s, the directed
+mutant cases (nine) 433 s, function 387 s, flow 355 s, early 325 s,
+floorplan 104 s, the unqualified-match case 47 s, the equivalence proof
+24 s, and the four-state check and its self-test under 1 s each
+(``runs/r18_release.rst``).
+
+In release 2.0, CI (``.ci/run``) on commit 0af1459, at four banks, from a fresh checkout
 with an empty build folder and an empty HOME, passed all 10 steps in
 20 min 41 s, within the 30-minute aim, with its function lane (six jobs)
 beside its layout lane (eight threads), alone on the machine. By step:

@@ -517,17 +517,17 @@ the exceptions stand in the committed files.
 What sign-off checked in the layout
 -----------------------------------
 
-The sign-off command gave DRC and LVS as passed in run 15. Read those
+The sign-off command gave DRC and LVS as passed in run 18. Read those
 verdicts with their scope.
 
 - The kit has no sign-off DRC deck. The sign-off command runs the flow's
   KLayout deck on a sample of the die: of its 522 windows of 10 x 10 um it
-  checks 105, which it draws anew with each ``--seed``. In run 15 the deck
-  found 87,879 markers in 14 rules that stock blocks of the kit also
+  checks 105, which it draws anew with each ``--seed``. In run 18 the deck
+  found 93,689 markers in 15 rules that stock blocks of the kit also
   break. Those rules are not judged, and no rule outside them had a
-  marker. On the same layout, the default draw and twelve further draws
-  (seeds 21 to 32, runs 15 and 16) checked 382 distinct windows together
-  and found no marker outside the stock rules. The other 140 windows were
+  marker. On the same layout, the default draw and 11 further draws
+  (seeds 21 to 31) checked 378 distinct windows together
+  and found no marker outside the stock rules. The other 144 windows were
   not checked.
 - On the two-bank layout of release 1.2 (run 11), further draws and the
   default draw checked 287 of its 360 windows and found no marker outside

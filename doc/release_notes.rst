@@ -1,6 +1,168 @@
 Woodchuck-ATU release notes
 ===========================
 
+Release 2.1
+-----------
+
+Release 2.1 keeps the RTL, the outline, the macro places, the pins and the
+clock structure of release 2.0 and changes the layout in two places and the
+testbench in one: spare cells for a metal-only fix, a feed at every rail
+end fed from one side, and short directed cases for the four mutants that
+survived at four banks. The next job is a metal-only ECO on this database
+with the base layers frozen. The release commit is 0ab36b4. Its figures
+come from run 18, ``make signoff`` on a clean checkout of that commit with
+an empty build folder (its own scripts run again with ``make signoff-own``
+on the same build after the build disk filled up), and the release run
+(``signoff run --release``) on the same build; both are recorded in ``runs/r18_release.rst``, and the work
+behind them in ``runs/r17_spares_and_feeds.rst``. Releases 1.0 to 2.0 can
+still be built from their commits (8534506, 07f210a, 29b776f, 088d4bb,
+5ece2c5).
+
+Changes since 2.0
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - 518 spare cells in 37 clusters (``spare_*``): one in each of the ten
+       channels between macro columns and 27 on a 32 um grid over the
+       middle band, each with two inverters, two buffers, NAND, NOR,
+       AND-OR, OR-AND, XOR, XNOR, two scan flops and its own tie cells.
+       Inputs tied, outputs open, the combinational spares dont-touch, the
+       flops sinks of the ungated ``core_clk`` tree and on no chain. They
+       are held in place from detailed placement on, and no cluster stands
+       in the thinned corner north of the context table.
+     - A later fix in metal alone needs cells within about 27 um of any
+       row (specification, Spare cells; review rows S2 and S3). Left free,
+       later legalizations carried clusters up to 36 um away, and a cluster
+       in that corner cost the walk cache's enable paths 35 ps of setup in
+       the flow.
+   * - The clock-tree stage, the final stage and the routed check hold the
+       spares to the list of the spares stage; the floorplan check gives
+       the largest distance from a row to a cluster; the scan, clock,
+       cell-share and equivalence scripts count the spares apart by their
+       prefix.
+     - The spares must survive every stage, and they are the one exception
+       to the rules that every cell serves the function and every flop
+       but the reset synchronizers is on a chain.
+   * - Every rail end longer than half its net's strap pitch gets an M7
+       feed with the rail straps' via stack on rails of its own net and
+       their M7 to M8 via under M8 straps of its own net: 15 feeds on VDD
+       and 13 on VSS.
+     - Static drop on VSS was 2.57%, over the block's 2.5% share at a rail
+       end fed from one side (specification, Rail end feeds; review row
+       S1).
+   * - The testbench gains four directed cases, run after the starve run in
+       the sign-off list and alone as ``+test=directed``; the directed
+       mutant script runs them on their mutant copies.
+     - Mutants 0, 19, 26 and 92 survived at four banks.
+   * - The routed repair keeps a 12 ps setup margin.
+     - A layout that ends within the margin gets a round of repair; this
+       one ended above it.
+   * - ``make spare-trial`` joins a spare NAND and a spare flop to a net on
+       a copy of the final layout and holds it to the final layout with
+       sign-off's frozen check.
+     - It shows that the spares serve a metal-only change.
+
+Figures against 2.0
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 2.0 (run 16)
+     - 2.1 (run 18)
+   * - Setup at SS, sign-off
+     - >= 0
+     - +31.7 ps
+     - +34.6 ps
+   * - Hold at FF and SS, sign-off
+     - >= 0
+     - +6.5 ps, +24.9 ps
+     - +4.2 ps, +24.6 ps
+   * - Translations a cycle, hit latency
+     - >= 4.0, <= 7
+     - 4, 7
+     - 4, 7
+   * - Power on the workload, of it SRAM (estimate)
+     -
+     - 214.7 mW, 171.8 mW
+     - 214.8 mW, 171.8 mW
+   * - Static IR drop, VDD and VSS
+     - 3% (block's share 2.5%)
+     - 1.34%, 2.57%
+     - 0.95%, 2.05%
+   * - Skew and insertion of ``core_clk`` at SS
+     - 60 ps, 380 ps
+     - 36.9 ps, 269.9 ps
+     - 31.1 ps, 266.3 ps
+   * - Hold buffers, SLVT cells
+     - < 7%, <= 25%
+     - 2.87%, 6.87%
+     - 2.84%, 7.41%
+   * - Placed cells, cell area after the ECO
+     -
+     - 128,341, 20,468.7 um2
+     - 129,028, 20,596.7 um2 (spares 518, 66.9 um2)
+   * - Global-route overflow, first and last route
+     - 0
+     - 16, 5 tracks
+     - 20, 13 tracks
+   * - Mutants, all and control
+     - 85%, 70%
+     - 26 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+   * - Largest distance from a row to a spare cluster
+     - 27 um
+     - no spares
+     - 26.3 um (bound 27 um)
+
+What sign-off did not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- DRC ran the flow's KLayout deck on 105 of the die's 522 windows in each
+  draw. The default draw and the draws with seeds 21 to 31 on the final layout checked 378 distinct windows (72.4%, against release 2.0's 382), with no marker outside the 14 to 16 stock rules that are not judged (``runs/r18_release.rst``). The other 144 windows were not checked. That is 4 windows short of release 2.0's 382; the draws still running when the release was declared were not counted.
+- LVS traced the GDS's metal and vias to every cell pin, with no device
+  extracted, since the kit has no LVS deck.
+- Both SRAM kinds are black boxes, taken as their LEF pins.
+- The spare cells' share of power comes from the timer's default activity,
+  not the workload; sign-off's power figure holds them with the rest.
+
+Known limits
+~~~~~~~~~~~~
+
+- Global routing ends 13 tracks over, one track on each edge with free
+  tracks, and the router ends with no violation (``signoff/pending``).
+  That is 8 more than in release 2.0.
+- Hold at FF is +4.2 ps, 2.3 ps less than in release 2.0, at a write-data
+  pin of a walk-cache SRAM, so it rests on the typical-only SRAM view.
+- The testbench catches 29 of 30 drawn mutants and 19 of 20 in control
+  logic. Survivors 12 and 97 keep their explanations. The sign-off command
+  takes at most twelve bench runs, so the four directed cases run after
+  the starve run rather than as a run of the list of their own.
+- The distance bound for spares is 27 um, not the plan's 20 um. The wide
+  channels west of the keep-out hold one cluster each (23.2 um to their
+  corners), and the corner north of the context table holds none, so its
+  middle rows lie 26.3 um from a cluster. It is a straight-line distance.
+- Thirty-three M8 straps are lengthened to a feed, so the mesh is not
+  exactly the plan's in those places; the M9 supply pins are unchanged.
+- The SRAM views are typical-only and derated by 10% at both corners, and
+  state no internal clock delay, so every timing and clock figure through
+  an SRAM is an estimate. The static IR figure rests on an assumed bump
+  array and assumed SRAM power.
+- The grid's M7 straps with via stacks on M3 to M6, and the missing overlap
+  layer for the keep-out, stand as in release 1.2.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds the global-route overflow, a row of the project's
+own that is not a sign-off check.
+
 Release 2.0
 -----------
 

@@ -525,9 +525,9 @@ verdicts with their scope.
   checks 105, which it draws anew with each ``--seed``. In run 18 the deck
   found 93,689 markers in 15 rules that stock blocks of the kit also
   break. Those rules are not judged, and no rule outside them had a
-  marker. On the same layout, the default draw and 11 further draws
-  (seeds 21 to 31) checked 378 distinct windows together
-  and found no marker outside the stock rules. The other 144 windows were
+  marker. On the same layout, the default draw and 13 further draws
+  (seeds 21 to 33) checked 390 distinct windows together
+  and found no marker outside the stock rules. The other 132 windows were
   not checked.
 - On the two-bank layout of release 1.2 (run 11), further draws and the
   default draw checked 287 of its 360 windows and found no marker outside

@@ -244,13 +244,14 @@ DRC draws
 ---------
 
 Each draw runs the deck on 105 of the die's 522 windows. On this GDS (SHA-256 ae79ee5b, the same in both
-attempts) the default draw of the first attempt and the draws with seeds 21 to 31
+attempts) the default draw of the first attempt and the draws with seeds 21 to 33
 (``signoff run signoff/atu.toml --only drc --seed N -j 2``, each with its own
-``--out``, two or three at a time beside the other runs, 29 to 36 minutes a draw) all passed,
+``--out``, two or three at a time beside the other runs, 29 to 36 minutes a draw, and
+seeds 32 and 33 alone with 6 and 12 jobs, 12 and 8 minutes) all passed,
 with no marker outside the 14 to 16 rules that stock blocks also break (88,676 to 96,241
-such markers a draw, not judged). Together they checked 378 distinct windows
-(``scripts/drc_windows.py``), 72.4% of the die, against release 2.0's 382. The other 144 windows
-were not checked. That is 4 windows short of release 2.0's 382; the draws still running when the release was declared were not counted.
+such markers a draw, not judged). Together they checked 390 distinct windows
+(``scripts/drc_windows.py``), 74.7% of the die, against release 2.0's 382. The other 132 windows
+were not checked.
 
 CI
 --

@@ -50,7 +50,7 @@ checkout, and from the project's own scripts on the same layout.
 | Translations a cycle, conflict-free hits | 4.0 | 4 |
 | Hit latency | 7 cycles | 7 |
 | Router violations | 0 | 0 |
-| DRC | pass | pass on the 105 of 522 windows of about 10 um that sign-off draws, and on 378 distinct windows (72.4%) with the 11 further draws of seeds 21 to 31; markers in 14 to 16 rules that stock blocks also break are not judged |
+| DRC | pass | pass on the 105 of 522 windows of about 10 um that sign-off draws, and on 390 distinct windows (74.7%) with the 13 further draws of seeds 21 to 33; markers in 14 to 16 rules that stock blocks also break are not judged |
 | LVS | pass | pass; metal and vias traced to every cell pin, no device extracted (the kit has no LVS deck); both SRAMs black boxes taken as their LEF pins |
 | Shapes past the outline | none | none |
 | Monitor corridor, tracks on M5 / M7 | 16 each | 39 / 30 usable |
@@ -92,8 +92,7 @@ The sign-off command runs at most twelve bench runs, so the four directed
 cases run after the starve run, not as a run of the list of their own. The
 spare distance bound is 27 um, not the plan's 20 um, because the
 corner north of the context table holds no cluster. DRC checked a sample
-of the die, as the table says: 378 of 522 windows, 4 short of the 382 that
-release 2.0's draws reached.
+of the die, as the table says: 390 of 522 windows.
 
 [doc/release_notes.rst](doc/release_notes.rst) lists the views handed over
 and every known limit.

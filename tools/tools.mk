@@ -17,6 +17,11 @@ MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version)
 SYNTHESIZE = RTL_FILES="$(RTL_FILES)" gatesyn $(SYNTH_SCRIPT)
+SYNTHESIZE_ECO = BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" gatesyn $(SYNTH_SCRIPT)
+
+# spare logic of the ECO, mapped onto the spare types alone
+SPARE_MAP_SCRIPT := tools/spare_map.tcl
+SPARE_MAP = ECO_DIR=$(ECO_DIR) gatesyn $(SPARE_MAP_SCRIPT)
 
 # layout
 LAYOUT_VERSION := $(shell laypnr --version)

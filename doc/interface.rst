@@ -7,8 +7,10 @@ document specifies what you see at the ports and registers of the top level
 ``atu``. It is written so that you can verify the unit from it alone.
 
 Every input is sampled and every output is launched on the rising edge of
-``core_clk``, except the AXI4-Lite port, which is timed on ``cfg_clk``. All
-outputs are driven from registers, and every ready is a register.
+``core_clk``, except the AXI4-Lite port, which is timed on ``cfg_clk``. Every
+output is driven from a register except ``csr_rresp[1]`` and ``csr_bresp[1]``,
+which are decoded from the held read and write addresses (see `Responses`_).
+Every ready is a register.
 
 Ports
 -----
@@ -335,10 +337,10 @@ Registers
 ---------
 
 The AXI4-Lite slave decodes a 12-bit byte address. It takes one write and one
-read at a time, and a write takes AW and W together. An unmapped address
-reads 0, and a write to it is ignored. Every response is OKAY. A write with
-``csr_wstrb`` of 0 changes nothing, and any other strobe writes the whole
-register.
+read at a time, and a write takes AW and W together. Bits 1 and 0 of the
+address are ignored, so the slave sees 1024 word addresses, of which the
+table below holds 14. A write with ``csr_wstrb`` of 0 changes nothing, and
+any other strobe writes the whole register.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +352,8 @@ register.
    * - 0x000
      - ID
      - RO
-     - [31:16] 0x4154, [15:8] ``BANKS`` (4), [7:0] version 0
+     - [31:16] 0x4154, [15:8] ``BANKS`` (4), [7:0] version 1, so the
+       word reads 0x4154_0401
    * - 0x004
      - CTRL
      - RW
@@ -407,6 +410,44 @@ at once.
 The fault log holds the first fault since it was last cleared and counts
 every walk that ended in a fault, old walks included. A miss answered while
 the walk enable is 0 is not logged.
+
+Responses
+~~~~~~~~~
+
+Every access is answered by the word address alone, whatever its data and
+strobes. The response code is ``csr_rresp`` with ``csr_rvalid`` and
+``csr_bresp`` with ``csr_bvalid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Response
+     - Effect
+   * - Read of a register in the table (CTX_CMD included)
+     - OKAY (2'b00)
+     - the register's value, 0 for CTX_CMD
+   * - Write to a RW or W1C register, or to CTX_CMD
+     - OKAY (2'b00)
+     - as the table gives, none for a strobe of 0
+   * - Write to a RO register (ID, STATUS, CTX_VALID0 to CTX_VALID3,
+       FAULT_VA_LO, FAULT_VA_HI)
+     - OKAY (2'b00)
+     - none
+   * - Read of a word address that the table does not hold
+     - SLVERR (2'b10)
+     - ``csr_rdata`` is 0
+   * - Write to a word address that the table does not hold
+     - SLVERR (2'b10)
+     - none, whatever the strobes
+
+Bit 0 of either response is always 0, so EXOKAY and DECERR never occur. The
+unmapped word addresses are 0x003, 0x00C to 0x00F and 0x013 to 0x3FF, that
+is byte addresses 0x00C, 0x030 to 0x03C and 0x04C to 0xFFC.
+
+Release 2.1 answered every access OKAY, and its ID read version 0
+(0x4154_0400). Release 2.2 changes only the two response codes of unmapped
+addresses and the version. Its AXI4-Lite slave is otherwise unchanged.
 
 Where requests meet
 -------------------

@@ -33,7 +33,7 @@ final: $(BUILD)/6_final.gds
 # stage reruns on a change of content and never on a newer date alone.
 define stage_inputs
 $(BUILD)/$(1).sha1: $(2) FORCE
-	@mkdir -p $(LOGS)
+	@mkdir -p $(LOGS) $$(dir $$@)
 	@{ sha1sum $(2); echo "settings $(3)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
@@ -345,6 +345,89 @@ spare-trial: $(BUILD)/6_final.odb $(BUILD)/6_final.def scripts/spare_trial.tcl
 TRIAL_OUT := build/signoff-banks$(BANKS)
 trial-signoff: $(BUILD)/6_final.def $(BUILD)/design.json
 	scripts/memory_by_check.py $(TRIAL_OUT) -- /usr/bin/time -v -o $(TRIAL_OUT).time $(SIGNOFF) --out $(TRIAL_OUT)
+
+# Metal-only ECO of release 2.2
+# The patches in eco/ apply to a copy of the RTL, the model and the
+# testbench under the build folder. A patch applies only exactly, with no
+# fuzz and no offset, so that a change of the base fails here.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES ?= eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_SOURCES := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/models/*.sv)
+$(eval $(call stage_inputs,eco/0_src,$(ECO_PATCHES) $(DESIGN) $(ECO_SOURCES) scripts/eco_design.py,))
+
+.PHONY: eco eco-src
+eco-src: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/0_src.sha1
+	@echo "eco: applying $(ECO_PATCHES) to a copy in $(ECO_SRC)"
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb/models
+	@for file in $(ECO_SOURCES); do cp $$file $(ECO_SRC)/$$file; done
+	@for patch in $(ECO_PATCHES); do \
+	  if ! (cd $(ECO_SRC) && patch -p1 -F0 -N --no-backup-if-mismatch -r - --quiet) < $$patch > $(LOGS)/eco_patch.log 2>&1 \
+	      || grep -q -i -e offset -e fuzz $(LOGS)/eco_patch.log; then \
+	    cat $(LOGS)/eco_patch.log; echo "eco: $$patch does not apply cleanly"; exit 1; \
+	  fi; \
+	done
+	@python3 scripts/eco_design.py $(DESIGN) $(ECO_SRC) > $@.new && mv $@.new $@
+
+# Synthesize the patched copy
+# The netlist is the reference of the ECO's equivalence checks.
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+$(eval $(call stage_inputs,eco/1_synth,$(ECO_DIR)/0_src.sha1 $(FUNC_SDC) $(SYNTH_SCRIPT),BANKS=$(BANKS) VT_FLAVOURS=$(VT_FLAVOURS) $(SYNTH_VERSION)))
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.sha1 $(ECO_DIR)/design.json
+	@echo "eco: synthesizing the patched copy, log in $(LOGS)/eco_synth.log"
+	@$(SYNTHESIZE_ECO) > $(LOGS)/eco_synth.log 2>&1 || { tail -n 20 $(LOGS)/eco_synth.log; exit 1; }
+	@grep -h -e '^synthesis:' $(LOGS)/eco_synth.log
+
+# Map the spare logic
+# The logic is written from the patched slave and mapped onto the spare types.
+ECO_SETTINGS := $(LAYOUT_SETTINGS) flow/eco_settings.tcl
+$(eval $(call stage_inputs,eco/2_spare_logic,$(ECO_DIR)/0_src.sha1 scripts/spare_logic.py $(SPARE_MAP_SCRIPT) $(ECO_SETTINGS),$(SYNTH_VERSION)))
+
+$(ECO_DIR)/spare_logic.v: $(ECO_DIR)/2_spare_logic.sha1 $(ECO_DIR)/design.json
+	@python3 scripts/spare_logic.py $(ECO_SRC)/rtl/atu_cfg.sv $(ECO_DIR)/spare_logic.sv
+	@$(SPARE_MAP) > $(LOGS)/eco_spare_map.log 2>&1 || { tail -n 20 $(LOGS)/eco_spare_map.log; exit 1; }
+	@grep -h -e '^spare_map:' $(LOGS)/eco_spare_map.log
+
+# Join the spares
+# The stage reads the release 2.1 database and writes its own, never the base.
+$(eval $(call stage_inputs,eco/3_edit,$(BUILD)/6_final.odb $(ECO_DIR)/spare_logic.v flow/spare_eco.tcl $(ECO_SETTINGS),THREADS=$(THREADS) $(LAYOUT_VERSION)))
+
+$(ECO_DIR)/1_edit.def: $(ECO_DIR)/3_edit.sha1
+	@echo "eco: joining the spares, log in $(LOGS)/eco_edit.log"
+	@ECO_DIR=$(ECO_DIR) ECO_BASE=$(BUILD)/6_final.odb $(LAYOUT) -log $(LOGS)/eco_edit.log flow/spare_eco.tcl \
+	    > /dev/null || { grep -e 'spare_eco:' -e ERROR $(LOGS)/eco_edit.log; exit 1; }
+	@grep -e '^spare_eco:' $(LOGS)/eco_edit.log
+
+# Route the changed nets alone
+$(eval $(call stage_inputs,eco/4_route,$(ECO_DIR)/1_edit.def $(ECO_DIR)/changed_nets.txt flow/spare_route.tcl scripts/splice_nets.py $(ECO_SETTINGS),THREADS=$(THREADS) $(LAYOUT_VERSION)))
+
+$(ECO_DIR)/2_route.def: $(ECO_DIR)/4_route.sha1
+	@echo "eco: routing the changed nets, log in $(LOGS)/eco_route.log"
+	@ROUTE_EDITED_DEF=$(ECO_DIR)/1_edit.def ROUTE_NETS=$(ECO_DIR)/changed_nets.txt ROUTE_DIR=$(ECO_DIR)/route \
+	    $(LAYOUT) -log $(LOGS)/eco_route.log flow/spare_route.tcl > /dev/null \
+	    || { grep -e 'spare_route:' -e ERROR $(LOGS)/eco_route.log; exit 1; }
+	@cp $(ECO_DIR)/route/routed.def $@
+	@grep -e '^spare_route:' $(LOGS)/eco_route.log
+
+# Write the ECO layout
+$(eval $(call stage_inputs,eco/5_final,$(ECO_DIR)/2_route.def flow/spare_final.tcl $(ECO_SETTINGS) $(FUNC_SDC),THREADS=$(THREADS) $(LAYOUT_VERSION)))
+
+$(ECO_DIR)/6_final.def: $(ECO_DIR)/5_final.sha1
+	@echo "eco: writing the ECO layout, log in $(LOGS)/eco_final.log"
+	@ECO_DIR=$(ECO_DIR) $(LAYOUT) -log $(LOGS)/eco_final.log flow/spare_final.tcl > /dev/null \
+	    || { grep -e 'spare_final:' -e ERROR $(LOGS)/eco_final.log; exit 1; }
+	@grep -e '^spare_final:' $(LOGS)/eco_final.log
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def scripts/merge_gds.py
+	@echo "gds: $< to $@, log in $(LOGS)/eco_gds.log"
+	@klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd gds_file=$@ \
+	    > $(LOGS)/eco_gds.log 2>&1 || { tail -n 20 $(LOGS)/eco_gds.log; exit 1; }
+
+eco: $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.gds
 
 # protocol models
 ifneq ($(wildcard mk/model.mk),)

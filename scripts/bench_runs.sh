@@ -1,6 +1,6 @@
 #!/bin/sh
 # Testbench runs
-# usage: [RTL_DIR=DIR] [RUNS_WORK=DIR] [BANKS=N] [OPT=-O1] [PLUSARGS=...] scripts/bench_runs.sh [RUN ...]
+# usage: [DESIGN=FILE] [RTL_DIR=DIR] [RUNS_WORK=DIR] [BANKS=N] [OPT=-O1] [PLUSARGS=...] scripts/bench_runs.sh [RUN ...]
 set -e
 cd "$(dirname "$0")/.."
 
@@ -22,12 +22,13 @@ fi
 banks=$(sed -n 's/^ *parameter int BANKS = \([0-9]*\)$/\1/p' "$rtl/atu.sv")
 
 # List the design's files, then the models and the testbench
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed "s|^rtl/|$rtl/|" > "$work/files.f"
+design=${DESIGN:-design.json}
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" | sed "s|^rtl/|$rtl/|" > "$work/files.f"
 ls tb/models/*.sv >> "$work/files.f"
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' >> "$work/files.f"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design" >> "$work/files.f"
 
 # List the runs, each named by its +test value
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > "$work/plusargs"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design" > "$work/plusargs"
 runs=${*:-$(sed 's/^+test=\([a-z0-9_]*\).*/\1/' "$work/plusargs")}
 
 # Build with the simulator

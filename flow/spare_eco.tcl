@@ -24,25 +24,6 @@ proc um {value} {
   format %.1f [expr {$value / double($::dbu)}]
 }
 
-# Read the mapped spare logic
-# Each gate of the netlist is a spare type, with its pins on the logic's
-# ports or on its own wires.
-set channel [open $eco_dir/spare_logic.v]
-set text [read $channel]
-close $channel
-set gates {}
-foreach {match master name body} [regexp -all -inline {\n\s*(\w+_ASAP7_75t_R)\s+(\S+)\s*\(([^;]*)\);} $text] {
-  set pins {}
-  foreach {pin_match pin net} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $body] {
-    dict set pins $pin [string trim $net]
-  }
-  lappend gates [list $name $master $pins]
-}
-puts "spare_eco: [llength $gates] gates in $eco_dir/spare_logic.v"
-if {[llength $gates] == 0} {
-  fail "the mapped spare logic has no gates"
-}
-
 # Find the registers that the logic taps
 # Each logic port names a layout net. The held addresses and the late reset
 # give their inverted outputs, and the read data register its D input.
@@ -90,8 +71,9 @@ dict set sources read_data_0_old $read_data
 puts "spare_eco: [$read_data getName]/D is on [[$data_iterm getNet] getName]"
 
 # Find the response ports
-# In release 2.1 each response bit is a port buffer on a tie net, so the
-# buffer's input is what the ECO drives.
+# In release 2.1 each response bit is driven by a port buffer on a tie net.
+# The ECO moves the port to a spare buffer and leaves the old one with its
+# input tied and its output open.
 set tie_masters [list $spare_tie_high $spare_tie_low]
 proc tie_net {net} {
   foreach iterm [$net getITerms] {
@@ -102,7 +84,7 @@ proc tie_net {net} {
   return 0
 }
 
-set port_inputs {}
+set port_drivers {}
 foreach {port pin} $eco_ports {
   set bterm [$block findBTerm $pin]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -111,36 +93,31 @@ foreach {port pin} $eco_ports {
   set driver ""
   foreach iterm [[$bterm getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+      set driver $iterm
     }
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     fail "port $pin is not driven by a buffer"
   }
-  set input [$driver findITerm A]
+  set input [[$driver getInst] findITerm A]
   if {[$input getNet] eq "NULL" || ![tie_net [$input getNet]]} {
-    fail "the buffer [$driver getName] of $pin is not on a tie net, so $pin is not constant"
+    fail "the buffer [[$driver getInst] getName] of $pin is not on a tie net, so $pin is not constant"
   }
-  dict set port_inputs $port $input
-  puts "spare_eco: $pin is driven by [$driver getName] from tie net [[$input getNet] getName]"
+  dict set port_drivers $port $driver
+  puts "spare_eco: $pin is driven by [[$driver getInst] getName] from tie net [[$input getNet] getName]"
 }
 
-# Find the free spares by type
+# Find the free spares by kind
 # A spare is free while every input is on a tie net and its output is open.
-set kinds {}
-foreach {kind master pins} $spare_cells {
-  if {$kind in $eco_spare_kinds} {
-    dict set kinds $master $kind
-  }
-}
+# Its kind is the part of its name after the cluster.
 set free {}
 set free_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match $spare_prefix* $name]} continue
-  set master [[$inst getMaster] getName]
-  if {![dict exists $kinds $master]} continue
+  if {![regexp "^${spare_prefix}\[^_\]+_(.+)\$" $name match kind]} continue
+  if {[[$inst getMaster] getType] ne "CORE" || [$inst findITerm CLK] ne "NULL"} continue
   set open 1
+  set inputs 0
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
     set net [$iterm getNet]
@@ -150,117 +127,421 @@ foreach inst [$block getInsts] {
       }
     } elseif {$net eq "NULL" || ![tie_net $net]} {
       set open 0
+    } else {
+      incr inputs
     }
   }
-  if {$open} {
-    dict lappend free $master $inst
+  if {$open && $inputs > 0} {
+    dict lappend free $kind $inst
     incr free_count
   }
 }
-puts "spare_eco: $free_count free combinational spares of [dict size $free] types"
+puts "spare_eco: $free_count free combinational spares of [dict size $free] kinds"
 
-# Choose the spares
-# The gates are taken in order of their inputs, and each takes the free spare
-# of its master nearest to the mean place of the cells that drive it. Each
-# port's buffer is the free spare nearest to the port buffer at its pin.
-proc take {master x y} {
+# Procedures of the planning
+proc depth_to_port {name} {
+  if {[dict exists $::depths $name]} {
+    return [dict get $::depths $name]
+  }
+  set depth -1
+  set net [dict get [lindex [lsearch -inline -index 0 $::gates $name] 2] Y]
+  if {[dict exists $::eco_ports $net]} {
+    set depth 1
+  }
+  if {[dict exists $::loads $net]} {
+    foreach load [dict get $::loads $net] {
+      set below [depth_to_port $load]
+      if {$below >= 0} {
+        set depth [expr {max($depth, $below + 1)}]
+      }
+    }
+  }
+  dict set ::depths $name $depth
+  return $depth
+}
+
+proc depth_from_inputs {name} {
+  set depth 1
+  dict for {pin net} [lindex [lsearch -inline -index 0 $::gates $name] 2] {
+    if {$pin ne "Y" && [dict exists $::outputs $net]} {
+      set depth [expr {max($depth, [depth_from_inputs [dict get $::outputs $net]] + 1)}]
+    }
+  }
+  return $depth
+}
+
+proc take {options x y} {
   set best ""
-  set best_distance 0
-  foreach inst [dict get $::free $master] {
-    lassign [centre $inst] spare_x spare_y
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+  foreach {kind pin_map} $options {
+    if {![dict exists $::free $kind]} continue
+    set rank [expr {$best eq "" ? 0 : 1}]
+    foreach inst [dict get $::free $kind] {
+      lassign [centre $inst] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y) + $rank * $::dbu}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_kind $kind
+        set best_map $pin_map
+        set best_distance $distance
+      }
     }
   }
   if {$best eq ""} {
-    fail "no free spare of $master is left"
+    fail "no free spare of the kinds [dict keys $options] is left"
   }
-  dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $best]
-  list $best $best_distance
+  dict set ::free $best_kind [lsearch -all -inline -not -exact [dict get $::free $best_kind] $best]
+  list $best $best_kind $best_map
 }
 
-foreach {kind master pins} $spare_cells {
-  if {$kind eq $eco_port_buffer_kind} {
-    set port_buffer_master $master
-  }
+proc node_place {node} {
+  centre [lindex [dict get $::assigned $node] 0]
 }
-set outputs {}
-foreach gate $gates {
-  lassign $gate name master pins
-  dict for {pin net} $pins {
-    if {$pin eq "Y"} {
-      dict set outputs $net $name
+
+proc wire_length {wire} {
+  set points {}
+  if {[dict exists $::wire_driver $wire]} {
+    lappend points [node_place [dict get $::wire_driver $wire]]
+  }
+  if {[dict exists $::wire_loads $wire]} {
+    foreach load [dict get $::wire_loads $wire] {
+      lappend points [node_place $load]
     }
   }
+  if {[dict exists $::fixed_places $wire]} {
+    lappend points [dict get $::fixed_places $wire]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}
 }
-set chosen {}
-set remaining $gates
-while {[llength $remaining] > 0} {
-  set progress 0
-  set later {}
-  foreach gate $remaining {
+
+proc stage_delay {node wire} {
+  set master [[lindex [dict get $::assigned $node] 0] getMaster]
+  set weak [string match *x1_* [$master getName]]
+  lassign [expr {$weak ? {45 2.0} : {40 1.0}}] fixed per_um
+  expr {$fixed + $per_um * [wire_length $wire]}
+}
+
+proc arrival {wire} {
+  if {[dict exists $::arrivals $wire]} {
+    return [dict get $::arrivals $wire]
+  }
+  if {![dict exists $::wire_driver $wire]} {
+    set time [expr {100 + 2.0 * [wire_length $wire]}]
+  } else {
+    set node [dict get $::wire_driver $wire]
+    set time 0
+    foreach input [dict get $::node_inputs $node] {
+      set time [expr {max($time, [arrival $input])}]
+    }
+    set time [expr {$time + [stage_delay $node $wire]}]
+  }
+  dict set ::arrivals $wire $time
+  return $time
+}
+
+proc weak_driver {wire} {
+  if {![dict exists $::wire_driver $wire]} {
+    return 1
+  }
+  set master [[lindex [dict get $::assigned [dict get $::wire_driver $wire]] 0] getMaster]
+  string match *x1_* [$master getName]
+}
+proc cost {} {
+  set ::arrivals {}
+  set worst 0
+  foreach {port pin} $::eco_ports {
+    set worst [expr {max($worst, [arrival ${port}_buffered])}]
+  }
+  foreach wire [dict keys $::wire_loads] {
+    set slew [expr {[wire_length $wire] * ([weak_driver $wire] ? 3.0 : 1.5)}]
+    if {$slew > $::eco_slew_limit} {
+      set worst [expr {$worst + 20 * ($slew - $::eco_slew_limit)}]
+    }
+  }
+  set data [arrival read_data_0]
+  set length 0
+  dict for {wire driver} $::wire_driver {
+    set length [expr {$length + [wire_length $wire]}]
+  }
+  list [expr {$worst + max(0, $data - 2 * $worst)}] $length
+}
+
+# Plan each mapping
+# The logic is mapped with several sets of functions, since a mapping that
+# leans on one type spreads over as many clusters. Each is planned in full,
+# and the one with the earliest estimated arrival at the ports is joined.
+set free_start $free
+set variant_files [lsort [glob -nocomplain $eco_dir/spare_logic_*.v]]
+if {[llength $variant_files] == 0} {
+  fail "no mapped spare logic in $eco_dir"
+}
+set best_plan ""
+foreach variant_file $variant_files {
+  set free $free_start
+  # Read the mapped logic
+  # Each gate of the netlist is a function that some spares stand in for, with
+  # its pins on the logic's ports or on its own wires.
+  set channel [open $variant_file]
+  set text [read $channel]
+  close $channel
+  set gates {}
+  foreach {match master name body} [regexp -all -inline {\n\s*(\w+_ASAP7_75t_R)\s+(\S+)\s*\(([^;]*)\);} $text] {
+    set pins {}
+    foreach {pin_match pin net} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $body] {
+      dict set pins $pin [string trim $net]
+    }
+    lappend gates [list $name $master $pins]
+  }
+  puts "spare_eco: [llength $gates] gates in $variant_file"
+  if {[llength $gates] == 0} {
+    fail "the mapped spare logic has no gates"
+  }
+
+  # Order the gates
+  # The gates on the response paths come first, those of the longest path
+  # ahead, and the read data gates last, as that path has a whole cycle.
+  set outputs {}
+  set loads {}
+  foreach gate $gates {
     lassign $gate name master pins
-    set points {}
-    set ready 1
     dict for {pin net} $pins {
-      if {$pin eq "Y"} continue
-      if {[dict exists $sources $net]} {
-        lappend points [centre [dict get $sources $net]]
-      } elseif {[dict exists $outputs $net] && [dict exists $chosen [dict get $outputs $net]]} {
-        lappend points [centre [lindex [dict get $chosen [dict get $outputs $net]] 0]]
+      if {$pin eq "Y"} {
+        dict set outputs $net $name
       } else {
-        set ready 0
+        dict lappend loads $net $name
       }
     }
-    if {!$ready} {
-      lappend later $gate
-      continue
-    }
-    set x 0
-    set y 0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0] / double([llength $points])}]
-      set y [expr {$y + [lindex $point 1] / double([llength $points])}]
-    }
-    lassign [take $master $x $y] inst distance
-    dict set chosen $name [list $inst $distance $pins]
-    incr progress
   }
-  if {!$progress} {
-    fail "the spare logic has a loop or an undriven wire"
+  set depths {}
+  set order {}
+  foreach gate $gates {
+    set name [lindex $gate 0]
+    set to_port [depth_to_port $name]
+    set length [expr {$to_port < 0 ? -1 : $to_port + [depth_from_inputs $name] - 1}]
+    lappend order [list $name $length [depth_from_inputs $name]]
   }
-  set remaining $later
+  set order [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $order]]
+
+  # Choose the spares
+  # Every gate first takes the free spare nearest to the slave, the mean place
+  # of the held addresses and the two port buffers, that can stand in for it,
+  # its own type first where a cluster offers both. Each port's buffer is the
+  # free buffer nearest to the port buffer at its pin.
+  set x 0
+  set y 0
+  set places [concat [dict values $sources] [lmap driver [dict values $port_drivers] {$driver getInst}]]
+  foreach inst $places {
+    lassign [centre $inst] inst_x inst_y
+    set x [expr {$x + $inst_x / double([llength $places])}]
+    set y [expr {$y + $inst_y / double([llength $places])}]
+  }
+  set slave [list $x $y]
+  puts "spare_eco: spares taken nearest to ([um $x], [um $y]) um"
+
+  set buffer_options {}
+  foreach kind $eco_port_buffer_kinds {
+    lappend buffer_options $kind {A A}
+  }
+  set options {}
+  set assigned {}
+  foreach entry $order {
+    set name [lindex $entry 0]
+    set master [lindex [lsearch -inline -index 0 $gates $name] 1]
+    if {![dict exists $eco_functions $master]} {
+      fail "gate $name is a $master, which no spare stands in for"
+    }
+    dict set options $name [dict get $eco_functions $master]
+    dict set assigned $name [take [dict get $options $name] {*}$slave]
+  }
+  foreach {port pin} $eco_ports {
+    dict set options $port $buffer_options
+    lassign [centre [[dict get $port_drivers $port] getInst]] x y
+    dict set assigned $port [take $buffer_options $x $y]
+  }
+
+  # Estimate the delays
+  # Each stage costs a fixed delay and a share of the half perimeter of the
+  # wire that it drives, the more for a spare of the smallest drive, and a
+  # wire whose estimated slew passes the bound costs the more. The
+  # registers launch the held addresses, and the ports and the read data
+  # register's D input end the paths.
+  set wire_driver {}
+  set wire_loads {}
+  foreach gate $gates {
+    lassign $gate name master pins
+    dict for {pin wire} $pins {
+      if {$pin eq "Y"} {
+        dict set wire_driver $wire $name
+      } else {
+        dict lappend wire_loads $wire $name
+      }
+    }
+  }
+  foreach {port pin} $eco_ports {
+    dict lappend wire_loads $port $port
+    dict set wire_driver ${port}_buffered $port
+  }
+  set fixed_places {}
+  dict for {wire inst} $sources {
+    dict set fixed_places $wire [centre $inst]
+  }
+  dict set fixed_places read_data_0 [centre $read_data]
+  foreach {port pin} $eco_ports {
+    dict set fixed_places ${port}_buffered [centre [[dict get $port_drivers $port] getInst]]
+  }
+  set node_wire {}
+  dict for {wire driver} $wire_driver {
+    dict set node_wire $driver $wire
+  }
+  set node_inputs {}
+  dict for {wire loads} $wire_loads {
+    foreach load $loads {
+      dict lappend node_inputs $load $wire
+    }
+  }
+
+  # Improve the choice
+  # Each gate in turn moves to the free spare, among those that can stand in
+  # for it, that lowers the estimated arrival at the ports the most, or else
+  # the wire length, and then pairs of gates trade spares where that helps.
+  # The port buffers stay in the cluster nearest their pins. The rounds stop
+  # when no move helps.
+  lassign [cost] worst length
+  puts [format "spare_eco: nearest choice, %.0f ps estimated to the ports, %.0f um of wire" $worst $length]
+  for {set round 1} {$round <= 20} {incr round} {
+    set moves 0
+    foreach node [dict keys $assigned] {
+      if {[dict exists $eco_ports $node]} continue
+      lassign [dict get $assigned $node] old_inst old_kind old_map
+      set best [list $old_inst $old_kind $old_map]
+      set best_cost [list $worst $length]
+      foreach {kind pin_map} [dict get $options $node] {
+        if {![dict exists $free $kind]} continue
+        foreach inst [dict get $free $kind] {
+          dict set assigned $node [list $inst $kind $pin_map]
+          lassign [cost] new_worst new_length
+          lassign $best_cost best_worst best_length
+          if {$new_worst < $best_worst - 0.5 || ($new_worst < $best_worst + 0.5 && $new_length < $best_length - 0.5)} {
+            set best [list $inst $kind $pin_map]
+            set best_cost [list $new_worst $new_length]
+          }
+        }
+      }
+      dict set assigned $node $best
+      if {[lindex $best 0] ne $old_inst} {
+        dict lappend free $old_kind $old_inst
+        set new_kind [lindex $best 1]
+        dict set free $new_kind [lsearch -all -inline -not -exact [dict get $free $new_kind] [lindex $best 0]]
+        lassign $best_cost worst length
+        incr moves
+      }
+    }
+    # swap two gates whose spares can stand in for each other
+    set nodes [lmap node [dict keys $assigned] {expr {[dict exists $eco_ports $node] ? [continue] : $node}}]
+    foreach first $nodes {
+      foreach second $nodes {
+        if {$first >= $second} continue
+        lassign [dict get $assigned $first] first_inst first_kind
+        lassign [dict get $assigned $second] second_inst second_kind
+        if {![dict exists [dict get $options $first] $second_kind] || ![dict exists [dict get $options $second] $first_kind]} continue
+        set before [list [dict get $assigned $first] [dict get $assigned $second]]
+        dict set assigned $first [list $second_inst $second_kind [dict get [dict get $options $first] $second_kind]]
+        dict set assigned $second [list $first_inst $first_kind [dict get [dict get $options $second] $first_kind]]
+        lassign [cost] new_worst new_length
+        if {$new_worst < $worst - 0.5 || ($new_worst < $worst + 0.5 && $new_length < $length - 0.5)} {
+          set worst $new_worst
+          set length $new_length
+          incr moves
+        } else {
+          dict set assigned $first [lindex $before 0]
+          dict set assigned $second [lindex $before 1]
+        }
+      }
+    }
+    puts [format "spare_eco: round %d, %d moves, %.0f ps estimated to the ports, %.0f um of wire" $round $moves $worst $length]
+    if {$moves == 0} break
+  }
+
+  lassign [cost] worst length
+  puts [format "spare_eco: %s, %d gates, %.0f ps estimated to the ports, %.0f um of wire" \
+    [file tail $variant_file] [llength $gates] $worst $length]
+  if {$best_plan eq "" || $worst < [lindex $best_plan 0]} {
+    set best_plan [list $worst $length $variant_file $gates $assigned $free]
+  }
+}
+lassign $best_plan worst length variant_file gates assigned free
+puts [format "spare_eco: joining %s, %.0f ps estimated to the ports, %.0f um of wire" [file tail $variant_file] $worst $length]
+file copy -force $variant_file $eco_dir/spare_logic.v
+
+set chosen {}
+foreach gate $gates {
+  lassign $gate name master pins
+  lassign [dict get $assigned $name] inst kind pin_map
+  set spare_pins [dict create Y [dict get $pins Y]]
+  foreach {pin spare_pin} $pin_map {
+    dict set spare_pins $spare_pin [dict get $pins $pin]
+  }
+  dict set chosen $name [list $inst $spare_pins]
 }
 set buffers {}
-dict for {port input} $port_inputs {
-  lassign [centre [$input getInst]] x y
-  lassign [take $port_buffer_master $x $y] inst distance
-  dict set buffers $port [list $inst $distance]
+foreach {port pin} $eco_ports {
+  dict set buffers $port [lindex [dict get $assigned $port] 0]
 }
 
 # Report each spare used
-set report [open $eco_dir/spares_used.txt w]
-puts $report "# gate spare master cluster x y distance (um from the mean place of its drivers, or from the port buffer)"
-set used {}
-dict for {name choice} $chosen {
-  lassign $choice inst distance
-  regexp "^${spare_prefix}(\[^_\]+)_" [$inst getName] match cluster
-  lassign [centre $inst] x y
-  puts $report "$name [$inst getName] [[$inst getMaster] getName] $cluster [um $x] [um $y] [um $distance]"
-  lappend used $inst
+# The distance is from the spare to the mean place of the cells that it
+# joins, its drivers and its loads.
+proc place_of {net} {
+  if {[dict exists $::sources $net]} {
+    return [list [centre [dict get $::sources $net]]]
+  }
+  set found {}
+  dict for {name choice} $::chosen {
+    lassign $choice inst pins
+    dict for {pin wire} $pins {
+      if {$wire eq $net} {
+        lappend found [centre $inst]
+      }
+    }
+  }
+  return $found
 }
-dict for {port choice} $buffers {
-  lassign $choice inst distance
+set report [open $eco_dir/spares_used.txt w]
+puts $report "# gate spare master cluster x y distance (um from the mean place of the cells that it joins)"
+set used {}
+set distances {}
+dict for {name choice} $chosen {
+  lassign $choice inst pins
+  set points {}
+  dict for {pin wire} $pins {
+    foreach point [place_of $wire] {
+      if {$point ne [centre $inst]} {
+        lappend points $point
+      }
+    }
+  }
+  lassign [centre $inst] spare_x spare_y
+  set mean_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double(max(1, [llength $points]))}]
+  set mean_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double(max(1, [llength $points]))}]
+  set distance [expr {abs($spare_x - $mean_x) + abs($spare_y - $mean_y)}]
   regexp "^${spare_prefix}(\[^_\]+)_" [$inst getName] match cluster
-  lassign [centre $inst] x y
-  puts $report "$port [$inst getName] [[$inst getMaster] getName] $cluster [um $x] [um $y] [um $distance]"
+  puts $report "$name [$inst getName] [[$inst getMaster] getName] $cluster [um $spare_x] [um $spare_y] [um $distance]"
   lappend used $inst
+  lappend distances $distance
+}
+dict for {port inst} $buffers {
+  lassign [centre $inst] spare_x spare_y
+  lassign [centre [[dict get $port_drivers $port] getInst]] x y
+  set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+  regexp "^${spare_prefix}(\[^_\]+)_" [$inst getName] match cluster
+  puts $report "$port [$inst getName] [[$inst getMaster] getName] $cluster [um $spare_x] [um $spare_y] [um $distance]"
+  lappend used $inst
+  lappend distances $distance
 }
 close $report
 set clusters [lsort -unique [lmap inst $used {regexp -inline "^${spare_prefix}\[^_\]+" [$inst getName]}]]
-puts "spare_eco: [llength $used] spares used from [llength $clusters] clusters, listed in $eco_dir/spares_used.txt"
+puts "spare_eco: [llength $used] spares used from [llength $clusters] clusters ([join $clusters {, }]), at most [um [tcl::mathfunc::max {*}$distances]] um from the cells that each joins, listed in $eco_dir/spares_used.txt"
 
 # Note the nets before the change
 # A net changes when it is new or when its pins change, and only those are
@@ -286,6 +567,7 @@ proc touch {net} {
 # Only the spares taken and the tie nets that they leave lose dont-touch,
 # and both get it back once the logic is joined.
 set freed_nets {}
+set freed_others {}
 foreach inst $used {
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
@@ -296,11 +578,13 @@ foreach inst $used {
     }
   }
 }
-foreach input [dict values $port_inputs] {
-  set net [$input getNet]
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    lappend freed_nets $net
+
+foreach driver [dict values $port_drivers] {
+  foreach object [list [$driver getInst] [$driver getNet]] {
+    if {[$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend freed_others $object
+    }
   }
 }
 
@@ -333,30 +617,31 @@ proc join_pin {iterm net} {
 }
 
 dict for {name choice} $chosen {
-  lassign $choice inst distance pins
+  lassign $choice inst pins
   dict for {pin wire} $pins {
-    set net [net_for $wire]
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
       fail "[$inst getName] has no pin $pin"
     }
-    join_pin $iterm $net
+    join_pin $iterm [net_for $wire]
   }
 }
 join_pin $data_iterm [net_for read_data_0]
-dict for {port choice} $buffers {
-  set inst [lindex $choice 0]
+dict for {port inst} $buffers {
+  set driver [dict get $port_drivers $port]
+  set port_net [$driver getNet]
   join_pin [$inst findITerm A] [net_for $port]
-  join_pin [$inst findITerm Y] [net_for ${port}_buffered]
-  join_pin [dict get $port_inputs $port] [net_for ${port}_buffered]
+  touch $port_net
+  $driver disconnect
+  join_pin [$inst findITerm Y] $port_net
 }
 
 # Restore dont-touch
 foreach inst $used {
   $inst setDoNotTouch 1
 }
-foreach net $freed_nets {
-  $net setDoNotTouch 1
+foreach object [concat $freed_nets $freed_others] {
+  $object setDoNotTouch 1
 }
 
 # List the changed nets

@@ -33,17 +33,30 @@ SIMULATE = poppy sim
 # equivalence
 # eqcheck refuses inputs reached through a link and inputs in its own folder,
 # so the job runs in the real build folder with its inputs one level down.
-EQ_DIR = $(shell realpath -m $(BUILD)/eqcheck)
+# The reference, its boxes and the synthesis stages come from EQ_SOURCE,
+# which equivalence-eco sets to the ECO folder.
+EQ_SOURCE = $(BUILD)
+EQ_DIR = $(shell realpath -m $(EQ_SOURCE)/eqcheck)
 EQ_JOB_TEMPLATE := tools/eqcheck/atu.yaml
 EQ_NETLIST ?= $(BUILD)/6_final.v
+EQ_ECO_NETLIST ?= $(ECO_DIR)/6_final.v
+EQ_SPARES_USED =
+EQ_CASE_LOG = $(LOGS)/count_spares_lost.log
 EQ_DROPPED_PORTS := scan_out
 SPARE_PREFIX := spare_
+WRITE_REFERENCE = gatesyn ref --top atu $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) -G BANKS=$(BANKS) \
+    $(addprefix --remove-port ,$(EQ_DROPPED_PORTS)) --findings $@.findings -o $@
 
 $(BUILD)/reference.v: $(BUILD)/1_synth.sha1
 	@echo "reference: writing $@"
-	@gatesyn ref --top atu $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) -G BANKS=$(BANKS) \
-	    $(addprefix --remove-port ,$(EQ_DROPPED_PORTS)) --findings $@.findings -o $@ $(RTL_FILES) \
+	@$(WRITE_REFERENCE) $(RTL_FILES) \
 	    > $(LOGS)/reference.log 2>&1 || { tail -n 20 $(LOGS)/reference.log; exit 1; }
+
+# The ECO's reference is the patched copy's RTL.
+$(ECO_DIR)/reference.v: $(ECO_DIR)/1_synth.sha1
+	@echo "reference: writing $@"
+	@$(WRITE_REFERENCE) $(ECO_RTL_FILES) \
+	    > $(LOGS)/eco_reference.log 2>&1 || { tail -n 20 $(LOGS)/eco_reference.log; exit 1; }
 
 $(BUILD)/%.v: $(BUILD)/%.odb
 	@echo "netlist: writing $@ from $<"
@@ -53,22 +66,37 @@ $(BUILD)/%.v: $(BUILD)/%.odb
 comma := ,
 EQ_LIBERTY := $(subst ' ','$(comma) ',$(strip $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(lib)')))
 
+define EQ_PROVE
+@echo "eqcheck: proving $(EQ_NETLIST) against the RTL of $(EQ_SOURCE)/reference.v"
+rm -rf $(EQ_DIR)
+mkdir -p $(EQ_DIR)/in
+cp $(EQ_SOURCE)/reference.v $(EQ_SOURCE)/reference.v.boxes $(EQ_DIR)/in/
+cp -rl $(EQ_SOURCE)/synth_stages $(EQ_DIR)/in/stages
+tclsh tools/eqcheck/drop_ports.tcl $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v $(EQ_DROPPED_PORTS)
+@tclsh tools/eqcheck/count_spares.tcl $(EQ_DIR)/in/netlist.v $(SPARE_PREFIX) $(BUILD)/spares_before_cts.txt $(EQ_SPARES_USED)
+@awk '!done && /^ *[A-Za-z0-9_]+ $(SPARE_PREFIX)[a-z]+[0-9]+_nand \(/ { skip = 1; done = 1 } !skip { print } skip && /;/ { skip = 0 }' \
+    $(EQ_DIR)/in/netlist.v > $(EQ_SOURCE)/spare_lost_netlist.v
+@if tclsh tools/eqcheck/count_spares.tcl $(EQ_SOURCE)/spare_lost_netlist.v $(SPARE_PREFIX) $(BUILD)/spares_before_cts.txt \
+    > $(EQ_CASE_LOG) 2>&1; then \
+  echo "count_spares: a netlist without one spare NAND was not caught"; exit 1; \
+elif ! grep -q -E 'holds [0-9]+ spare cells, .* lists [0-9]+' $(EQ_CASE_LOG); then \
+  echo "count_spares: a netlist without one spare NAND failed for another reason"; exit 1; \
+else echo "count_spares: a netlist without one spare NAND fails as it must"; fi
+@sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" $(EQ_JOB_TEMPLATE) > $(EQ_DIR)/job.yaml
+cd $(EQ_DIR) && eqcheck --config job.yaml
+@echo "eqcheck: $(EQ_NETLIST) is equal to the RTL of $(EQ_SOURCE)/reference.v"
+endef
+
 equivalence: $(BUILD)/reference.v $(EQ_NETLIST)
-	@echo "eqcheck: proving $(EQ_NETLIST) against the RTL"
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
-	cp $(BUILD)/reference.v $(BUILD)/reference.v.boxes $(EQ_DIR)/in/
-	cp -rl $(BUILD)/synth_stages $(EQ_DIR)/in/stages
-	tclsh tools/eqcheck/drop_ports.tcl $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v $(EQ_DROPPED_PORTS)
-	@tclsh tools/eqcheck/count_spares.tcl $(EQ_DIR)/in/netlist.v $(SPARE_PREFIX) $(BUILD)/spares_before_cts.txt
-	@awk '!done && /^ *[A-Za-z0-9_]+ $(SPARE_PREFIX)[a-z]+[0-9]+_nand \(/ { skip = 1; done = 1 } !skip { print } skip && /;/ { skip = 0 }' \
-	    $(EQ_DIR)/in/netlist.v > $(BUILD)/spare_lost_netlist.v
-	@if tclsh tools/eqcheck/count_spares.tcl $(BUILD)/spare_lost_netlist.v $(SPARE_PREFIX) $(BUILD)/spares_before_cts.txt \
-	    > $(LOGS)/count_spares_lost.log 2>&1; then \
-	  echo "count_spares: a netlist without one spare NAND was not caught"; exit 1; \
-	elif ! grep -q -E 'holds [0-9]+ spare cells, .* lists [0-9]+' $(LOGS)/count_spares_lost.log; then \
-	  echo "count_spares: a netlist without one spare NAND failed for another reason"; exit 1; \
-	else echo "count_spares: a netlist without one spare NAND fails as it must"; fi
-	@sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" $(EQ_JOB_TEMPLATE) > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && eqcheck --config job.yaml
-	@echo "eqcheck: $(EQ_NETLIST) is equal to the RTL"
+	$(EQ_PROVE)
+
+# The ECO's netlist is proved against the patched copy with the stages of
+# its synthesis. The used spares keep their names in the netlist, so each
+# must be there and is proved with the rest.
+.PHONY: equivalence-eco
+equivalence-eco: EQ_SOURCE = $(ECO_DIR)
+equivalence-eco: EQ_NETLIST = $(EQ_ECO_NETLIST)
+equivalence-eco: EQ_SPARES_USED = $(ECO_DIR)/spares_used.txt
+equivalence-eco: EQ_CASE_LOG = $(LOGS)/eco_count_spares_lost.log
+equivalence-eco: $(ECO_DIR)/reference.v $(ECO_DIR)/1_synth.v $(EQ_ECO_NETLIST)
+	$(EQ_PROVE)

@@ -1,7 +1,7 @@
 # Spare cells of a netlist
-# usage: tclsh count_spares.tcl NETLIST PREFIX [LIST]
+# usage: tclsh count_spares.tcl NETLIST PREFIX [LIST [USED_LIST]]
 
-lassign $argv netlist prefix list_file
+lassign $argv netlist prefix list_file used_file
 
 set file [open $netlist r]
 set text [read $file]
@@ -36,3 +36,25 @@ if {$list_file ne "" && [file exists $list_file] && [dict size $found] > 0} {
 }
 set flops [llength [lmap {name master} $found {expr {[string match SDF* $master] ? $name : [continue]}}]]
 puts "count_spares: $netlist holds [dict size $found] spare cells ($prefix*), $flops of them flops, proved with the rest"
+
+# sort out the used spares
+# An ECO names the spares that it took into the logic in the second column
+# of its list. They keep their names, so each must be in the netlist.
+if {$used_file ne ""} {
+    set used {}
+    set file [open $used_file r]
+    foreach line [split [read $file] \n] {
+        if {[llength $line] < 2 || [string match #* $line]} continue
+        dict set used [lindex $line 1] 1
+    }
+    close $file
+    set absent [lmap name [dict keys $used] {
+        if {[dict exists $found $name]} continue
+        set name
+    }]
+    if {[llength $absent] > 0} {
+        puts stderr "count_spares: $netlist lacks [llength $absent] of the [dict size $used] used spares of $used_file, such as [lindex $absent 0]"
+        exit 1
+    }
+    puts "count_spares: [dict size $used] of them used by the ECO, [expr {[dict size $found] - [dict size $used]}] free"
+}

@@ -354,3 +354,33 @@
    endtask
  
    // resets in traffic
+--- a/tb/atu_xcheck_tb.sv
++++ b/tb/atu_xcheck_tb.sv
+@@ -420,6 +420,27 @@
+     // Read the fault log
+     csr_read(12'h040, data);
+     $display("[%0d] xcheck: FAULT_STATUS reads %08h", cycle, data);
++
++    // Apply the cfg reset alone, then answer an unmapped read and write
++    cfg_rst_n = 1'b0;
++    wait_cycles(12);
++    cfg_rst_n = 1'b1;
++    $display("[%0d] xcheck: cfg reset alone released", cycle);
++    wait_cycles(SETTLE_CYCLES + 4);
++    csr_read(12'h00C, data);
++    csr_write(12'h03C, 32'd3);
++    $display("[%0d] xcheck: unmapped read and write answered after the cfg reset", cycle);
++
++    // Apply the core reset alone, then answer an unmapped read and write
++    core_rst_n = 1'b0;
++    wait_cycles(12);
++    core_rst_n = 1'b1;
++    $display("[%0d] xcheck: core reset alone released", cycle);
++    wait_cycles(SETTLE_CYCLES + 4);
++    csr_read(12'h3FC, data);
++    csr_write(12'h04C, 32'd3);
++    csr_read(12'h000, data);
++    $display("[%0d] xcheck: ID reads %08h after the core reset", cycle, data);
+     wait_cycles(40);
+     finish();
+   end

@@ -1,5 +1,5 @@
 # Cell share check
-# usage: [SHARES_DEF=def] [SHARES_LIMITS=tcl] openroad -exit scripts/cell_shares.tcl
+# usage: [SHARES_DEF=def] [SHARES_LIMITS=tcl] [SPARES_USED=list] openroad -exit scripts/cell_shares.tcl
 
 source flow/settings.tcl
 
@@ -27,6 +27,24 @@ set spare_limit 0.5
 if {[info exists ::env(SHARES_LIMITS)] && $::env(SHARES_LIMITS) ne ""} {
   puts "cell_shares: limits from $::env(SHARES_LIMITS)"
   source $::env(SHARES_LIMITS)
+}
+
+# Read the list of used spares
+# A spare that an ECO took into the logic serves the function, so it counts
+# with the design's cells and not with the reserve. The list names it in
+# its second column.
+set used_spares {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  if {![file exists $::env(SPARES_USED)]} {
+    fail "missing $::env(SPARES_USED)"
+  }
+  set channel [open $::env(SPARES_USED)]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] < 2 || [string match #* $line]} continue
+    dict set used_spares [lindex $line 1] 0
+  }
+  close $channel
+  puts "cell_shares: [dict size $used_spares] used spares from $::env(SPARES_USED)"
 }
 
 # Read the layout at the slow corner
@@ -86,7 +104,9 @@ foreach inst [$block getInsts] {
   if {![string match *_ASAP7_75t_* $name]} {
     fail "instance [$inst getName] has an unknown master $name"
   }
-  if {[string match $spare_prefix* [$inst getName]]} {
+  if {[dict exists $used_spares [$inst getName]]} {
+    dict set used_spares [$inst getName] 1
+  } elseif {[string match $spare_prefix* [$inst getName]]} {
     incr spare_count
     set spare_area [expr {$spare_area + $area}]
     lappend spares [$inst getName]
@@ -113,6 +133,10 @@ if {$logic_count == 0} {
 
 if {$spare_count == 0} {
   fail "no spares named $spare_prefix* in $def_file"
+}
+set absent [dict keys [dict filter $used_spares value 0]]
+if {[llength $absent] > 0} {
+  fail "[llength $absent] used spares are not in $def_file, such as [lindex $absent 0]"
 }
 
 # Add up the power of the spares and of the whole layout
@@ -150,6 +174,9 @@ puts [format "cell_shares: %d placed standard cells with the spares, %d without,
 puts [format "cell_shares: %d spares of %.1f um2, %.3f uW leakage and %.1f uW in all, of %.1f uW leakage and %.1f mW in all" \
   $spare_count $spare_area [expr {$spare_leakage * 1e6}] [expr {$spare_power * 1e6}] \
   [expr {$design_leakage * 1e6}] [expr {$design_power * 1e3}]]
+if {[dict size $used_spares] > 0} {
+  puts "cell_shares: the [dict size $used_spares] used spares count with the design's cells"
+}
 puts [format "cell_shares: without the spares, %d hold cells (%d resized) and %d SLVT cells" \
   $hold_count $resized_count $slvt_count]
 puts [format "cell_shares: core %.1f um2, macros %.1f um2, taps %.1f um2, fillers and decaps %.1f um2" \
@@ -157,6 +184,9 @@ puts [format "cell_shares: core %.1f um2, macros %.1f um2, taps %.1f um2, filler
 puts [format "FIGURE placed_cells %d" $placed_count]
 puts [format "FIGURE placed_cells_without_spares %d" $logic_count]
 puts [format "FIGURE spare_cells %d" $spare_count]
+if {[dict size $used_spares] > 0} {
+  puts [format "FIGURE spare_cells_used %d" [dict size $used_spares]]
+}
 puts [format "FIGURE spare_cell_share_pct %.3f" $spare_count_share]
 puts [format "FIGURE spare_area_share_pct %.3f" $spare_area_share]
 puts [format "FIGURE spare_leakage_share_pct %.3f" $spare_leakage_share]

@@ -10,6 +10,10 @@ set pending_file signoff/pending
 if {[info exists ::env(ROUTED_PENDING)]} {
   set pending_file $::env(ROUTED_PENDING)
 }
+set configuration atu
+if {[info exists ::env(ROUTED_CONFIG)]} {
+  set configuration $::env(ROUTED_CONFIG)
+}
 set failures {}
 
 # Read the rows of the pending list
@@ -41,9 +45,16 @@ foreach name {5_3_eco_drc.rpt 5_2_route_drc.rpt} {
     break
   }
 }
-if {$drc_report eq ""} {
+if {[info exists ::env(ROUTED_DRC_REPORT)]} {
+  set drc_report $::env(ROUTED_DRC_REPORT)
+  if {![file exists $drc_report]} {
+    lappend failures "no router violation report $drc_report"
+    set drc_report ""
+  }
+} elseif {$drc_report eq ""} {
   lappend failures "no router violation report in $build_dir/reports"
-} else {
+}
+if {$drc_report ne ""} {
   set violations 0
   set channel [open $drc_report]
   foreach line [split [read $channel] \n] {
@@ -53,7 +64,7 @@ if {$drc_report eq ""} {
   }
   close $channel
   puts "FIGURE router_violations $violations ($drc_report)"
-  if {$violations > 0 && ![listed atu:routing:rules/*]} {
+  if {$violations > 0 && ![listed $configuration:routing:rules/*]} {
     lappend failures "$violations router violations"
   }
 }
@@ -61,14 +72,17 @@ if {$drc_report eq ""} {
 # Read the overflow of global routing
 # The stage routes once in full and again after each repair. Each route that
 # ends over the capacity left for detailed routing prints how far, and a
-# route that ends within it prints nothing.
-set route_log $build_dir/logs/5_1_grt.log
+# route that ends within it prints nothing. A layout routed in steps, such
+# as an ECO on a routed base, gives the log of each step.
+set route_logs [list $build_dir/logs/5_1_grt.log]
 if {[info exists ::env(ROUTED_GRT_LOG)]} {
-  set route_log $::env(ROUTED_GRT_LOG)
+  set route_logs $::env(ROUTED_GRT_LOG)
 }
-if {![file exists $route_log]} {
-  lappend failures "no global route log $route_log"
-} else {
+foreach route_log $route_logs {
+  if {![file exists $route_log]} {
+    lappend failures "no global route log $route_log"
+    continue
+  }
   set channel [open $route_log]
   set routes 0
   set overflows {}
@@ -87,13 +101,14 @@ if {![file exists $route_log]} {
   close $channel
   if {$routes == 0} {
     lappend failures "no finished global route in $route_log"
-  } else {
-    set first [expr {[llength $overflows] > 0 ? [lindex $overflows 0] : 0}]
-    set last [expr {[llength $overflows] > 0 ? [lindex $overflows end] : 0}]
-    puts "FIGURE global_route_overflow $first (first route), $last (last of [llength $overflows] routes over capacity)"
-    if {$first > 0 && ![listed global-route-overflow]} {
-      lappend failures "global routing ends with $first tracks of overflow"
-    }
+    continue
+  }
+  set first [expr {[llength $overflows] > 0 ? [lindex $overflows 0] : 0}]
+  set last [expr {[llength $overflows] > 0 ? [lindex $overflows end] : 0}]
+  set source [expr {[llength $route_logs] > 1 ? " ($route_log)" : ""}]
+  puts "FIGURE global_route_overflow $first (first route), $last (last of [llength $overflows] routes over capacity)$source"
+  if {$first > 0 && ![listed global-route-overflow]} {
+    lappend failures "global routing ends with $first tracks of overflow"
   }
 }
 
@@ -170,6 +185,81 @@ if {[dict size $before] == 0 || [llength $spare_changes] > 0} {
     ([join [lrange $spare_changes 0 2] {; }])"
 }
 
+# Sort the spares into used and free
+# An ECO that takes spares into the logic names them in a used list, whose
+# second column is the instance. Every other spare must still be in its
+# reserve state: each input of the spare settings on its cluster's tie net,
+# every other output open.
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set used_file $::env(SPARES_USED)
+  set used {}
+  if {![file exists $used_file]} {
+    lappend failures "no used spare list $used_file"
+  } else {
+    set channel [open $used_file]
+    foreach line [split [read $channel] \n] {
+      if {[llength $line] < 2 || [string match #* $line]} continue
+      dict set used [lindex $line 1] 1
+    }
+    close $channel
+  }
+  set reserve_pins [dict create tie_high {H high} tie_low {L low}]
+  foreach {kind master pins} $spare_cells {
+    dict set reserve_pins $kind $pins
+  }
+  set used_count 0
+  set free_count 0
+  set spare_faults {}
+  dict for {name master} $before {
+    if {![dict exists $final_spares $name]} continue
+    set inst [[ord::get_db_block] findInst $name]
+    set reserve [regexp "^${spare_prefix}(\[a-z\]+\[0-9\]+)_(.+)\$" $name -> cluster kind]
+    if {$reserve && [dict exists $reserve_pins $kind]} {
+      set pins [dict get $reserve_pins $kind]
+      foreach {pin value} $pins {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [$net getName] ne "${spare_prefix}${cluster}_$value"} {
+          set reserve 0
+        }
+      }
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [dict exists $pins [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          set reserve 0
+        }
+      }
+    } else {
+      set reserve 0
+    }
+    if {[dict exists $used $name]} {
+      incr used_count
+      if {$reserve} {
+        lappend spare_faults "$name is listed as used but still in its reserve state"
+      }
+    } elseif {$reserve} {
+      incr free_count
+    } else {
+      lappend spare_faults "$name is not in its reserve state and not in $used_file"
+    }
+  }
+  foreach name [dict keys $used] {
+    if {![dict exists $before $name]} {
+      lappend spare_faults "$name of $used_file is no spare"
+    }
+  }
+  puts "spares: $used_count used, $free_count free, [dict size $before] before the clock tree"
+  if {[dict size $used] > 0} {
+    puts "spares: used [join [lsort [dict keys $used]] {, }]"
+  }
+  puts "FIGURE spares_used $used_count"
+  puts "FIGURE spares_free $free_count"
+  if {$used_count + $free_count != [dict size $before] || [llength $spare_faults] > 0} {
+    set detail [expr {[llength $spare_faults] > 0 ? " ([join [lrange $spare_faults 0 2] {; }])" : ""}]
+    lappend failures "spares: $used_count used and $free_count free of [dict size $before]$detail"
+  }
+}
+
 # Count signal nets without wires
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
@@ -201,10 +291,10 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "FIGURE setup_slack_%s_ps %.1f" $corner $setup]
 puts [format "FIGURE hold_slack_%s_ps %.1f" $corner $hold]
-if {$setup < 0 && ![listed atu:slack:setup/*]} {
+if {$setup < 0 && ![listed $configuration:slack:setup/*]} {
   lappend failures [format "setup slack %.1f ps at the %s corner" $setup $corner]
 }
-if {$hold < 0 && ![listed atu:slack:*hold*]} {
+if {$hold < 0 && ![listed $configuration:slack:*hold*]} {
   lappend failures [format "hold slack %.1f ps at the %s corner" $hold $corner]
 }
 

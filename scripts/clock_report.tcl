@@ -1,5 +1,5 @@
 # Clock tree report
-# usage: CLOCK_CORNER=slow|fast [CLOCK_DEF=def] [CLOCK_SPEF=spef] [CLOCK_LIMITS=tcl] [CLOCK_INJECT=tcl]
+# usage: CLOCK_CORNER=slow|fast [CLOCK_DEF=def] [CLOCK_SPEF=spef] [CLOCK_LIMITS=tcl] [CLOCK_INJECT=tcl] [SPARES_USED=list]
 #   openroad -exit scripts/clock_report.tcl
 
 source flow/settings.tcl
@@ -344,10 +344,27 @@ dict for {pin_name clock} $gated_sinks {
 
 # Find the spare flops among the sinks
 # Every spare flop must be a sink of the ungated core_clk tree, so that a
-# fix that takes one into the logic changes no clock sink.
+# fix that takes one into the logic changes no clock sink. A spare that an
+# ECO took into the logic, named in the second column of the used list,
+# counts with the design's flops.
+set used_spares {}
+set used_file [setting SPARES_USED ""]
+if {$used_file ne ""} {
+  if {![file exists $used_file]} {
+    fail "missing $used_file"
+  }
+  set channel [open $used_file]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] < 2 || [string match #* $line]} continue
+    dict set used_spares [lindex $line 1] 1
+  }
+  close $channel
+  puts "clock_report: [dict size $used_spares] used spares from $used_file"
+}
 set spare_layout 0
 foreach inst [$block getInsts] {
-  if {[string match $spare_prefix* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+  if {[string match $spare_prefix* [$inst getName]] && [$inst findITerm CLK] ne "NULL"
+      && ![dict exists $used_spares [$inst getName]]} {
     incr spare_layout
   }
 }
@@ -356,6 +373,7 @@ set spare_faults {}
 foreach sink $sinks {
   lassign $sink pin name kind clock
   if {$kind ne "flop" || ![string match $spare_prefix* $name]} continue
+  if {[dict exists $used_spares [file dirname $name]]} continue
   incr spare_sinks
   set latency [dict get $sink_latency $name]
   if {$spare_sinks == 1 || $latency < $spare_low} {

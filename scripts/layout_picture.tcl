@@ -68,6 +68,24 @@ if {[info exists ::env(PICTURE_SPARES)]} {
   dict for {cluster corners} $clusters {
     puts $channel "$cluster [lmap value $corners {expr {$value / double($dbu)}}]"
   }
+  # list the spares that an ECO uses, by the ECO stage's report
+  if {[info exists ::env(PICTURE_USED)]} {
+    set report [open $::env(PICTURE_USED)]
+    set used_count 0
+    foreach line [split [read $report] \n] {
+      if {$line eq "" || [string match #* $line]} continue
+      set inst [$block findInst [lindex $line 1]]
+      if {$inst eq "NULL"} {
+        puts "layout_picture: used spare [lindex $line 1] is not in $def_file"
+        exit 1
+      }
+      set box [$inst getBBox]
+      puts $channel "used [$inst getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]"
+      incr used_count
+    }
+    close $report
+    puts "layout_picture: $used_count used spares listed"
+  }
   close $channel
   puts "layout_picture: [dict size $clusters] spare clusters listed in $::env(PICTURE_SPARES)"
 }

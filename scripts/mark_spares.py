@@ -5,13 +5,16 @@ usage: python3 scripts/mark_spares.py PICTURE.png CLUSTERS.txt
 CLUSTERS.txt is the list that scripts/layout_picture.tcl writes beside a
 picture saved over the die's area: the area, then one box in um a cluster.
 Each box is drawn as a white frame around the cluster, grown to at least
-a few pixels so that it shows at the picture's scale.
+a few pixels so that it shows at the picture's scale. A line that begins
+with "used" names a spare that an ECO uses, which is drawn as a red dot.
 """
 import sys
 
 import klayout.lay as lay
 
 FRAME = 0xFFFFFFFF
+USED = 0xFFFF2020
+USED_HALF = 2
 EDGE = 0xFF000000
 MIN_HALF = 5
 WIDTH = 2
@@ -20,6 +23,7 @@ WIDTH = 2
 def main(picture, clusters):
     area = None
     boxes = []
+    used = []
     with open(clusters) as listing:
         for line in listing:
             fields = line.split()
@@ -27,6 +31,8 @@ def main(picture, clusters):
                 continue
             if fields[0] == "area":
                 area = [float(value) for value in fields[1:5]]
+            elif fields[0] == "used" and len(fields) == 6:
+                used.append((fields[1], [float(value) for value in fields[2:6]]))
             elif len(fields) == 5:
                 boxes.append((fields[0], [float(value) for value in fields[1:5]]))
             else:
@@ -54,8 +60,16 @@ def main(picture, clusters):
                                     top - ring + WIDTH <= py <= bottom + ring - WIDTH)
                     if inside and on_frame and 0 <= px < width and 0 <= py < height:
                         image.set_pixel(px, py, colour)
+    # mark the used spares
+    for name, (x0, y0, x1, y1) in used:
+        (left, top), (right, bottom) = pixel(x0, y1), pixel(x1, y0)
+        centre_x, centre_y = (left + right) // 2, (top + bottom) // 2
+        for px in range(centre_x - USED_HALF, centre_x + USED_HALF + 1):
+            for py in range(centre_y - USED_HALF, centre_y + USED_HALF + 1):
+                if 0 <= px < width and 0 <= py < height:
+                    image.set_pixel(px, py, USED)
     image.write_png(picture)
-    print(f"mark_spares: {len(boxes)} clusters drawn on {picture}")
+    print(f"mark_spares: {len(boxes)} clusters and {len(used)} used spares drawn on {picture}")
 
 
 if __name__ == "__main__":

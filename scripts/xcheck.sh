@@ -1,8 +1,10 @@
 #!/bin/bash
 # Four-state control output check
-# usage: scripts/xcheck.sh [--selftest]
+# usage: [XCHECK_DESIGN=design.json] [XCHECK_TB=tb/atu_xcheck_tb.sv] scripts/xcheck.sh [--selftest]
 
 work=${XCHECK_WORK:-build/atu/xcheck}
+design=${XCHECK_DESIGN:-design.json}
+bench=${XCHECK_TB:-tb/atu_xcheck_tb.sv}
 
 fail() {
   echo "FAIL: $*"
@@ -11,12 +13,12 @@ fail() {
 
 # List the sources
 files() {
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
-    || fail "cannot read the RTL list from design.json"
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" \
+    || fail "cannot read the RTL list from $design"
   echo tb/models/ICGx1_ASAP7_75t_R.sv
   echo tb/models/fakeram7_128x64.sv
   echo tb/models/fakeram_256x64.sv
-  echo tb/atu_xcheck_tb.sv
+  echo "$bench"
 }
 
 # Simulate one top and return its verdict
@@ -42,7 +44,7 @@ simulate() {
 }
 
 mkdir -p "$work" || fail "cannot make $work"
-for file in design.json tb/atu_xcheck_tb.sv tests/cases/xcheck_x_input.sv tb/models/ICGx1_ASAP7_75t_R.sv; do
+for file in "$design" "$bench" tests/cases/xcheck_x_input.sv tb/models/ICGx1_ASAP7_75t_R.sv; do
   [ -f "$file" ] || fail "missing $file"
 done
 
@@ -60,6 +62,7 @@ if [ "$1" = "--selftest" ]; then
 fi
 
 # Check the design
+echo "xcheck: RTL from $design"
 simulate atu_xcheck_tb
 status=$?
 [ $status -eq 2 ] && fail "the run did not finish, see $work/atu_xcheck_tb.log"

@@ -12,8 +12,9 @@ run 05, which replaced the plan's grid, rows L1 to L4 from a reading of the
 release 1.1 floorplan, grid and specification against the kit's rules and
 the integration notes, rows G1 to G3 from a review of the register clock
 gating and the per-channel way compare of release 1.3, rows F1 to F4 from
-a review of the move to four banks, and rows S1 to S3 from a review of the
-spare cells and rail-end feeds of release 2.1.
+a review of the move to four banks, rows S1 to S3 from a review of the
+spare cells and rail-end feeds of release 2.1, and rows E1 to E5 from a
+review of the metal-only ECO of release 2.2 (below).
 
 .. list-table::
    :header-rows: 1
@@ -394,3 +395,88 @@ spare cells and rail-end feeds of release 2.1.
        apart and fails on a chain that holds one; the cell shares with and
        without the spares; the clock report, which fails unless every spare
        flop is a sink of the ungated tree; both equivalence proofs
+
+Metal-only ECO of release 2.2
+-----------------------------
+
+The plan of release 2.2 was reviewed in the same way before the ECO was
+built. The cases worked through it included back-to-back reads and writes,
+strobes of 0, and a cfg or core reset in mid-transfer with the first access
+after it, and in each of them the held read and write addresses stayed
+stable for the whole response. No hold risk and no new clock sink were
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A cfg reset clears the held read address to 0, so the address-0
+       decode is 1 while the slave is in reset. ORed straight onto the D
+       input of ``csr_rdata[0]``, whose clock gate the reset holds open, it
+       leaves the register at 1 after the reset, where the patched RTL reads
+       0, and both equivalence proofs fail on that state.
+     - high
+     - The decode joins the D input behind the reset term, as (address 0
+       and not in reset) or the old D, on an AND-OR spare (specification,
+       Metal-only ECO of release 2.2).
+     - sign-off's equivalence check and ``make equivalence-eco`` on the ECO
+       netlist; the patched testbench's check that ``csr_rdata`` is 0 in the
+       first cycle after a cfg reset (register run ``+test=csr``, which
+       ``make eco-bench`` runs in CI)
+   * - E2
+     - Once the two response bits switch, the last gate of each decoder
+       drives its pin from a spare cluster with no port buffer, and
+       sign-off's electrical check wants a buffer at every switching port.
+     - medium
+     - Each decoder ends in a spare buffer from the cluster nearest its pin,
+       counted in the gate total, the delay estimate and the netlist
+       difference. The review took the constant bits to sit on tie cells
+       without a buffer. In the release 2.1 layout each already had a
+       BUFx2 port buffer fed from a tie cell, so the ECO moves each port net
+       to the spare buffer and leaves the old buffer with its input tied and
+       its output open, and no cell is removed.
+     - sign-off timing's slew, capacitance and fanout items on the ECO
+       layout; the port slack of ``csr_rresp[1]`` and ``csr_bresp[1]``
+   * - E3
+     - The spares, their tie cells and their tie nets are dont-touch, so
+       the first cut of a spare input from its tie is refused. Clearing the
+       flag on every spare instead breaks the flow's rule that each
+       combinational spare keeps it.
+     - medium
+     - The ECO stage clears dont-touch only on the chosen spares, the tie
+       nets that they leave and the port nets, and sets it again before the
+       database is written. The ECO's final step sets it again on the routed
+       layout and sorts every spare into used and free.
+     - the ECO stage's log; the spare count (used plus free equals 518) in
+       the ECO's final step (``flow/spare_final.tcl``) and in the routed
+       check on the ECO layout
+   * - E4
+     - A global and detailed route after the edit also reroutes nets beside
+       the changed ones and the clock trunks, so the rerouted-net count
+       passes the derived bound, and ``core_clk`` wiring changes although
+       nothing on that clock should.
+     - medium
+     - Only the changed nets are routed, with every other net held as
+       special wiring in the routing session, and the result is compared
+       with the edited layout net by net. The count derived from the
+       netlist difference (69) is a goal of the ECO's own sign-off
+       configuration.
+     - the frozen check's ``nets_rerouted`` against the ECO goal of 69; the
+       net-by-net comparison in the route step, which must find no other
+       net changed; the clock report on the ECO layout
+   * - E5
+     - The sign-off command takes a configuration's limits from the locked
+       limits file of its own name. An ECO configuration that includes the
+       base's limits fails the lock check, and one that takes the base's
+       name has each run empty the other's output folder.
+     - low
+     - The same limits are locked as ``signoff/atu_eco.limits.toml``, which
+       the ECO configuration includes, and its pending rows, if any, are
+       keyed ``atu_eco:``.
+     - ``signoff run signoff/atu_eco.toml --only lock`` in CI

@@ -384,6 +384,39 @@ and your AXI4-Lite host with ``cfg_rst_n`` only. The interface document
 (Woodchuck-ATU interface, section Resets) gives what each reset keeps and how
 a context command meets a reset.
 
+Register responses
+------------------
+
+Release 2.2 answers an access to a word address that the register table
+does not hold with SLVERR (2'b10 on ``csr_rresp`` or ``csr_bresp``). Such a
+read returns 0, and such a write is ignored, whatever its strobes. Every
+register in the table still answers OKAY, a write to a read-only register
+(ignored) and a read of CTX_CMD (0) included. Release 2.1 answered every
+access OKAY. The interface document lists the unmapped addresses
+(Woodchuck-ATU interface, Responses).
+
+Read ID at address 0x000 to tell the two releases apart. Its low byte is
+the version.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ID
+     - Version
+     - Access to an unmapped address
+   * - 2.1
+     - 0x4154_0400
+     - 0
+     - OKAY
+   * - 2.2
+     - 0x4154_0401
+     - 1
+     - SLVERR
+
+If your software reads or writes outside the table, for example to probe
+for registers, it must accept SLVERR from release 2.2 on.
+
 Scan
 ----
 

@@ -1,6 +1,131 @@
 Woodchuck-ATU release notes
 ===========================
 
+Release 2.2
+-----------
+
+Release 2.2 is a metal-only ECO on the final layout of release 2.1 (commit
+0ab36b4). An access to a word address that the register table does not
+hold is answered SLVERR, and ID reads version 1 (0x4154_0401), as the
+interface document gives (Woodchuck-ATU interface, Responses). Every
+register still answers OKAY. The change is made with 30 spare cells from
+nine clusters and new wiring on M1 to M7, and the committed RTL, model,
+testbench, constraints and stage scripts of release 2.1 are unchanged, so
+the flow still builds the release 2.1 layout. The specification describes
+the ECO (Woodchuck-ATU specification, Metal-only ECO of release 2.2).
+
+Against release 2.1 the base layers, every cell with its master and place,
+the clock tree, the ports and the pins of the abstract stay as they are.
+V7, M8, V8 and M9, which carry only the supply mesh and its pins, are
+unchanged too. The hand-off views are now built from the ECO layout.
+
+Changes since 2.1
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - ``csr_rresp[1]`` and ``csr_bresp[1]`` are decoded from the held read
+       and write word addresses, and the version bit joins the D input of
+       ``csr_rdata[0]`` behind its reset term.
+     - Software gets a bus error on a stray address and can tell the
+       releases apart by ID. Both are functions of registers that already
+       hold the address for the whole response, so no flop is needed, and
+       the reset term keeps ``csr_rdata[0]`` clear through a cfg reset
+       (review row E1).
+   * - Each response bit is driven by a spare buffer from the cluster
+       nearest its pin. The old port buffer keeps its tied input with its
+       output open.
+     - A switching port needs a buffer, and removing the old one would
+       change a cell (review row E2).
+   * - The patches in ``eco/`` apply to a copy of the RTL, model and
+       testbench in the build folder, which is synthesized as the
+       reference of the equivalence checks. ``make eco-bench`` runs the
+       patched register run in CI.
+     - The frozen design's sources stay as they are, so that the locked
+       files still match and the base still builds.
+   * - The ECO stage chooses the spares by query and an estimate of the
+       port arrival, clears dont-touch only where it joins them, and routes
+       only the 69 changed nets with every other net held.
+     - A dont-touch spare refuses a new connection, and an ordinary route
+       after the edit moves neighbours and clock trunks (review rows E3 and
+       E4).
+   * - The ECO has its own sign-off configuration with the locked limits
+       under its own name, a frozen table that holds it to the release 2.1
+       layout, and its own goals of no cell added, removed, moved or
+       resized and at most 69 nets rerouted.
+     - The ECO is signed off against the same limits as the base (review
+       row E5).
+   * - ``make handoff`` builds the views from the ECO layout, and ``make
+       signoff`` builds and signs off both layouts.
+     - Release 2.2 hands over the ECO layout.
+
+Figures
+~~~~~~~
+
+The flow's figures are those of the ECO layout at the slow corner, with
+hold at the fast corner. The worst setup slack of the ECO session is within
+0.1 ps of the base's own flow figure (+38.1 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Flow
+     - Sign-off
+   * - Setup at SS
+     - >= 0
+     - +38.2 ps
+     - 
+   * - Hold at FF
+     - >= 0
+     - +4.6 ps
+     - 
+   * - ``csr_rresp[1]`` slack
+     - >= 0
+     - +99.1 ps
+     - 
+   * - ``csr_bresp[1]`` slack
+     - >= 0
+     - +135.1 ps
+     - 
+   * - ``csr_rdata[0]`` D slack
+     - >= 0
+     - +250.8 ps
+     - 
+   * - Nets rerouted
+     - <= 69
+     - 67 routed of the 69 that the netlist difference names
+     - 
+   * - Router violations, unrouted nets
+     - 0
+     - 0, 0
+     - 
+   * - Static IR drop, VDD and VSS
+     - 3% (block's share 2.5%)
+     - 
+     - 
+   * - Power on the workload (estimate)
+     - 
+     - 
+     - 
+   * - DRC windows checked
+     - 
+     - 
+     - 
+
+Known limits
+~~~~~~~~~~~~
+
+- ``csr_rresp[1]`` and ``csr_bresp[1]`` are the only outputs that are not
+  driven straight from a register, because no spare flop is on
+  ``cfg_clk``.
+- The ECO takes 30 of the 370 combinational spares, so 488 of the 518
+  spares remain for later fixes.
+
 Release 2.1
 -----------
 

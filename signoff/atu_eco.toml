@@ -36,7 +36,7 @@ reason = "a metal-only ECO with spare cells on the release 2.1 layout: every cel
 
 # The ECO's own bounds
 # The rerouted nets are bounded by the netlist difference of the ECO stage
-# (29 new nets and 42 with other pins), derived in the specification.
+# (28 new nets and 41 with other pins), derived in the specification.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -55,4 +55,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 71
+max = 69

@@ -533,6 +533,11 @@ eco: $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.gds
 eco-bench: $(ECO_DIR)/design.json
 	DESIGN=$(ECO_DIR)/design.json RTL_DIR=$(ECO_SRC)/rtl RUNS_WORK=$(ECO_DIR)/bench scripts/bench_runs.sh csr
 
+# Require each hand mutant of the patched register block to fail the register run
+.PHONY: eco-mutants
+eco-mutants:
+	tests/cases/eco_mutants.sh
+
 # protocol models
 ifneq ($(wildcard mk/model.mk),)
 include mk/model.mk

@@ -515,6 +515,7 @@ $(ECO_DIR)/6_final.def: $(ECO_DIR)/5_final.sha1
 	@echo "eco: writing the ECO layout, log in $(LOGS)/eco_final.log"
 	@ECO_DIR=$(ECO_DIR) $(LAYOUT) -log $(LOGS)/eco_final.log flow/spare_final.tcl > /dev/null \
 	    || { grep -e 'spare_final:' -e ERROR $(LOGS)/eco_final.log; exit 1; }
+	@touch $@
 	@grep -e '^spare_final:' $(LOGS)/eco_final.log
 
 # The stage writes its database and netlist beside the DEF.

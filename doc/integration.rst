@@ -7,17 +7,22 @@ with four TLB banks and 37 SRAMs. Releases 1.0 to 1.3 were two-bank
 layouts with 21 SRAMs, in release 1.3 on an outline of 237.6 x 149.04 um,
 and each is built from its own commit.
 
-The views described here were built from the final layout of release 2.1
-(runs 17 and 18), made by the flow of commit 0ab36b4. The whole sign-off
-run on it gave ``SIGNOFF PASS``, with the die area (51,038.9 um2 against at
-most 51,039), four translations a cycle and the 7-cycle hit of the locked
-limits met. That layout carries the power grid of the specification, with
-its rail-end feeds, and 518 spare cells (Woodchuck-ATU specification, Power
-grid and Spare cells). The sign-off timer gave the slacks below. The setup
-figure of the functional mode is on a path from ``wm_arready`` to a walk
-register of the walker. The hold figure at FF ends at a write-data pin of a
-walk-cache SRAM, so it rests on the typical-only SRAM view and is an
-estimate.
+The views described here were built from the ECO layout of release 2.2
+(run 20), made on commit e1b8ddd. It is the final layout of release 2.1
+(commit 0ab36b4) with 30 of its spare cells joined in metal, so that an
+access to an unmapped register address is answered SLVERR and ID reads
+version 1 (`Register responses`_). Every cell, the clock tree, the pins and
+the supply mesh are those of release 2.1, and the abstract is release
+2.1's, line for line. The whole sign-off run on the ECO layout gave
+``SIGNOFF PASS``, with the die area (51,038.9 um2 against at most 51,039),
+four translations a cycle and the 7-cycle hit of the locked limits met. The
+sign-off timer gave the slacks below. The setup figure of the functional
+mode is on a path from ``wm_arready`` to a walk register of the walker. The
+hold figure at FF ends at a write-data pin of a walk-cache SRAM, so it rests
+on the typical-only SRAM view and is an estimate. ``csr_rresp[1]`` and
+``csr_bresp[1]`` are now decoded from the held addresses, not driven
+straight from a register, and leave +134.3 and +155.6 ps of the AXI4-Lite
+budget at SS.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +31,10 @@ estimate.
      - Setup slack at SS
      - Hold slack at FF
    * - functional
-     - +34.6 ps
+     - +37.6 ps
      - +4.2 ps
    * - scan shift
-     - +4,620.6 ps
+     - +4,326.5 ps
      - +4.2 ps
 
 Build the views again from the layout that you receive, as described under
@@ -196,7 +201,7 @@ macro.
 The VSS pads of the column at x = 290 um lie over no VSS strap, so the east
 edge is fed on VSS from the column at x = 236 um. With these bumps the
 layout drops 0.95% on VDD and 2.05% on VSS at the workload's 214.8 mW
-(release 2.1). The limit is 3% per rail, and because the drops of the block
+(release 2.2, as release 2.1). The limit is 3% per rail, and because the drops of the block
 and of the levels above it add, the block takes 2.5% of it and your grid
 and bumps get the remaining 0.5%. Both rails keep within the block's share,
 since every rail end fed from one side has its own M7 feed.
@@ -221,8 +226,10 @@ The clock report of each layout is written by ``make handoff`` to
 ``build/atu/handoff/clock_report_slow.txt`` and ``clock_report_fast.txt``. It
 gives the insertion delay to each of the 37 SRAM clock pins and the skew of
 each clock over flops and SRAM clock pins, and lists every clock gate with
-its fanout and enable slack. The figures below are those of the layout of
-release 2.1 (run 18), with the 74 spare flops among the ``core_clk`` sinks.
+its fanout and enable slack. The figures below are those of the ECO layout
+of release 2.2 (run 20), with the 74 spare flops among the ``core_clk``
+sinks. Its sinks are those of release 2.1, whose ``cfg_clk`` figures were
+0.1 to 0.2 ps lower.
 Release 2.0 had 36.9 ps of skew and 269.9 ps of insertion at SS. At two banks (run 12) ``core_clk`` had 34.7 ps of skew and 246.7 ps
 of insertion at SS.
 
@@ -239,8 +246,8 @@ of insertion at SS.
      - 30.5 ps
    * - Skew within ``cfg_clk``
      - 60 ps
-     - 10.5 ps
-     - 6.5 ps
+     - 10.6 ps
+     - 6.6 ps
    * - Skew between the two clocks
      - 60 ps
      - 31.1 ps
@@ -251,11 +258,11 @@ of insertion at SS.
      - 181.0 ps
    * - Insertion delay of ``cfg_clk``
      - 450 ps at SS
-     - 251.4 ps
-     - 160.0 ps
+     - 251.6 ps
+     - 160.1 ps
    * - Insertion delay at the SRAMs
      - 
-     - 249.0 to 266.3 ps
+     - 249.1 to 266.3 ps
      - 163.3 to 181.0 ps
    * - Worst clock-gate enable slack, setup and hold
      - >= 0
@@ -273,9 +280,9 @@ The port budgets count from the mean clock arrival at the unit's registers,
 not from the ``core_clk`` pin. Clock the registers at the far end of each
 port at the time that the clock reaches the ``core_clk`` pin plus this mean
 latency, at each corner. The range that your port timing must match is
-therefore 148.3 to 224.4 ps on ``core_clk`` and 144.3 to 224.2 ps on
+therefore 148.3 to 224.4 ps on ``core_clk`` and 144.5 to 224.4 ps on
 ``cfg_clk``, from FF to SS. These are the figures of the hand-off clock
-reports of release 2.1 (run 18).
+reports of release 2.2 (run 20).
 
 .. list-table::
    :header-rows: 1
@@ -287,19 +294,19 @@ reports of release 2.1 (run 18).
    * - ``core_clk``
      - SS
      - 224.4 ps
-     - 218.9 to 242.8 ps
+     - 219.0 to 242.8 ps
    * - ``core_clk``
      - FF
      - 148.3 ps
      - 141.1 to 163.6 ps
    * - ``cfg_clk``
      - SS
-     - 224.2 ps
-     - 221.9 to 228.4 ps
+     - 224.4 ps
+     - 222.1 to 228.7 ps
    * - ``cfg_clk``
      - FF
-     - 144.3 ps
-     - 142.5 to 147.3 ps
+     - 144.5 ps
+     - 142.6 to 147.4 ps
 
 The mean is taken midway between the early and the late arrival, with the
 SRAMs and clock gates left out. Check hold at the abutting DMA engines over
@@ -446,7 +453,8 @@ shifts.
 
 The stitching step writes the chain list to ``build/atu/scan_chains.txt``,
 one line for each flop with its chain, its position (0 next to ``scan_in``)
-and its instance. The lengths and polarities above are those of release 2.1 (run 18), where
+and its instance. The lengths and polarities above are those of release 2.1 (run 18), which
+the ECO of release 2.2 keeps, and where
 the 74 spare flops stand on no chain.
 Take them from the chain list of the layout that you receive, because each
 layout is stitched anew.
@@ -493,9 +501,9 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
      - Checked against
    * - layout
      - ``atu.gds``
-     - ``make final`` (merged from the final DEF and the cells' GDS), copied
+     - ``make eco`` (merged from the ECO's DEF and the cells' GDS), copied
        by ``make handoff``
-     - sign-off DRC and LVS in run 18, within the scope given under
+     - sign-off DRC and LVS in run 20, within the scope given under
        `What sign-off checked in the layout`_
    * - abstract
      - ``atu.lef``, ``views/atu.lef``
@@ -509,9 +517,9 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
        `Timing model`_
    * - netlist
      - ``atu.v``
-     - ``make final``, copied by ``make handoff``
-     - the sign-off's equivalence check in run 18, and ``make equivalence``
-       against the RTL
+     - ``make eco``, copied by ``make handoff``
+     - the sign-off's equivalence check in run 20, and ``make
+       equivalence-eco`` against the patched RTL
    * - parasitics
      - ``atu_slow.spef``, ``atu_fast.spef``
      - ``make handoff``
@@ -550,18 +558,19 @@ the exceptions stand in the committed files.
 What sign-off checked in the layout
 -----------------------------------
 
-The sign-off command gave DRC and LVS as passed in run 18. Read those
+The sign-off command gave DRC and LVS as passed in run 20. Read those
 verdicts with their scope.
 
 - The kit has no sign-off DRC deck. The sign-off command runs the flow's
   KLayout deck on a sample of the die: of its 522 windows of 10 x 10 um it
-  checks 105, which it draws anew with each ``--seed``. In run 18 the deck
-  found 93,689 markers in 15 rules that stock blocks of the kit also
+  checks 105, which it draws anew with each ``--seed``. In run 20 the deck
+  found 93,771 markers in 15 rules that stock blocks of the kit also
   break. Those rules are not judged, and no rule outside them had a
   marker. On the same layout, the default draw and 13 further draws
   (seeds 21 to 33) checked 390 distinct windows together
   and found no marker outside the stock rules. The other 132 windows were
-  not checked.
+  not checked, among them 18 of the 73 windows that the ECO's rerouted
+  nets cross, at the south edge between x 170 and 280 um.
 - On the two-bank layout of release 1.2 (run 11), further draws and the
   default draw checked 287 of its 360 windows and found no marker outside
   the stock rules.
@@ -598,7 +607,7 @@ Read the model as follows.
   clock-to-output arcs do not, so apply your 5% derate to the cell delays of
   the instance and none to its checks.
 
-The models of release 2.1 (the layout of runs 17 and 18) were compared
+The models of release 2.2 (the ECO layout of run 20) were compared
 with their routed layout at each corner by ``scripts/compare_model.tcl``,
 as ``make model-check`` runs it. The routed side is the final netlist timed
 flat in OpenROAD's ``sta``, with the same SPEF and with the clocks,
@@ -610,62 +619,62 @@ latest and earliest clock to output, in ps, with the model's pessimism
 over the routed figure. At SS::
 
       interface  figure     port                    model   routed  pessimism
-      csr        hold       csr_wvalid              142.6    142.6        0.0
-      csr        output_max csr_wready              425.1    425.0        0.1
-      csr        output_min csr_rdata[28]           321.7    321.8        0.1
-      csr        setup      csr_arvalid             112.6    112.2        0.3
+      csr        hold       csr_bready              141.9    141.5        0.4
+      csr        output_max csr_rresp[1]            902.6    902.0        0.6
+      csr        output_min csr_rdata[28]           322.0    322.1        0.1
+      csr        setup      csr_arvalid             112.1    111.7        0.4
       other      hold       scan_in[11]             145.4    145.3        0.1
-      other      output_max scan_out[15]            444.7    444.4        0.3
-      other      output_min scan_out[12]            296.3    296.4        0.1
+      other      output_max scan_out[15]            444.8    444.5        0.3
+      other      output_min scan_out[12]            296.6    296.8        0.1
       other      setup      scan_in[5]               16.1     16.2       -0.1
-      request    hold       rq0_req_data[33]        150.0    150.0        0.1
+      request    hold       rq0_req_data[33]        150.0    150.0        0.0
       request    output_max rq2_rsp_data[13]        562.1    562.3       -0.2
       request    output_min rq1_rsp_data[51]        327.6    327.7        0.1
       request    setup      rq2_rsp_ready           160.5    160.4        0.0
-      shootdown  hold       sd_cmd_data[18]         166.1    157.7        8.4
+      shootdown  hold       sd_cmd_data[18]         166.1    157.8        8.4
       shootdown  output_max sd_ack_valid            490.9    491.4       -0.5
-      shootdown  output_min sd_ack_valid            414.6    415.0        0.5
-      shootdown  setup      sd_cmd_valid             73.1     72.6        0.5
-      walk       hold       wm_arready              163.1    162.8        0.3
-      walk       output_max wm_araddr[13]           502.8    502.7        0.2
-      walk       output_min wm_araddr[24]           341.4    341.6        0.1
-      walk       setup      wm_rid[2]               101.3    101.0        0.4
+      shootdown  output_min sd_ack_valid            414.6    415.1        0.5
+      shootdown  setup      sd_cmd_valid             73.1     72.5        0.5
+      walk       hold       wm_arready              163.2    162.9        0.3
+      walk       output_max wm_araddr[13]           503.0    502.8        0.2
+      walk       output_min wm_araddr[24]           341.5    341.6        0.1
+      walk       setup      wm_rid[2]               101.3    100.9        0.4
 
 At FF::
 
       interface  figure     port                    model   routed  pessimism
-      csr        hold       csr_wdata[19]           109.2    109.2        0.1
-      csr        output_max csr_wready              240.8    240.6        0.1
-      csr        output_min csr_rdata[28]           189.3    189.4        0.1
-      csr        setup      csr_arvalid              17.7     17.5        0.2
-      other      hold       scan_in[14]             112.1    112.0        0.0
+      csr        hold       csr_wdata[19]           109.4    109.3        0.1
+      csr        output_max csr_rresp[1]            468.4    468.2        0.2
+      csr        output_min csr_rdata[28]           189.5    189.6        0.1
+      csr        setup      csr_arvalid              17.6     17.4        0.2
+      other      hold       scan_in[14]             112.1    112.1        0.0
       other      output_max scan_out[15]            261.0    260.7        0.3
-      other      output_min scan_out[12]            178.6    178.6        0.0
+      other      output_min scan_out[12]            178.8    178.8       -0.0
       other      setup      scan_in[1]              -40.2    -40.1       -0.1
       request    hold       rq1_req_data[47]        111.8    111.7        0.0
       request    output_max rq2_rsp_data[32]        312.2    311.9        0.3
       request    output_min rq1_rsp_data[51]        197.7    197.7       -0.0
       request    setup      rq3_rsp_ready            74.9     72.2        2.8
       shootdown  hold       sd_cmd_data[38]         118.4    112.5        5.9
-      shootdown  output_max sd_ack_valid            309.9    309.7        0.1
-      shootdown  output_min sd_cmd_ready            248.0    248.0        0.0
+      shootdown  output_max sd_ack_valid            309.9    309.8        0.1
+      shootdown  output_min sd_cmd_ready            248.0    248.1        0.0
       shootdown  setup      sd_cmd_valid             30.3     30.3        0.1
-      walk       hold       wm_rdata[1]             114.3    114.2        0.0
-      walk       output_max wm_araddr[13]           286.1    285.9        0.2
-      walk       output_min wm_araddr[2]            205.4    205.5        0.0
+      walk       hold       wm_rdata[1]             114.3    114.3        0.0
+      walk       output_max wm_araddr[13]           286.2    285.9        0.2
+      walk       output_min wm_araddr[2]            205.4    205.5        0.1
       walk       setup      wm_arready               31.8     31.9       -0.1
 
-Over all ports, the model is never more than 0.5 ps optimistic. Clock to
-output agrees within 0.6 ps. Setup and hold can be pessimistic by up to
-14.9 and 18.9 ps at SS and 6.6 and 10.1 ps at FF, the largest at the
-shootdown command inputs (``sd_cmd_data[58]``, ``sd_cmd_data[23]``) and
-``rq1_rsp_ready``. In run 04 the largest of these were traced to ports
-whose input buffer drives a long net, on which the router's timer, which
-wrote the model, reckons a larger wire delay than ``sta``; the ports of
-this layout were not traced. The check fails on a figure more than 2 ps
-optimistic or more than 25 ps pessimistic, and on these models it failed
-as it must with the slow model standing in at the fast corner (1,228
-figures out of bounds).
+Over all ports, the model is never more than 0.6 ps optimistic. Clock to
+output agrees within 0.7 ps, ``csr_rresp[1]`` and ``csr_bresp[1]``
+included. Setup and hold can be pessimistic by up to 14.9 and 18.9 ps at SS
+and 6.6 and 10.1 ps at FF, the largest at the shootdown command inputs
+(``sd_cmd_data[58]``, ``sd_cmd_data[23]``) and ``rq1_rsp_ready``. In run 04
+the largest of these were traced to ports whose input buffer drives a long
+net, on which the router's timer, which wrote the model, reckons a larger
+wire delay than ``sta``; the ports of this layout were not traced. The
+check fails on a figure more than 2 ps optimistic or more than 25 ps
+pessimistic, and on these models it failed as it must with the slow model
+standing in at the fast corner (1,231 figures out of bounds).
 
 Estimates
 ---------

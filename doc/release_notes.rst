@@ -65,9 +65,10 @@ Changes since 2.1
 Figures
 ~~~~~~~
 
-The flow's figures are those of the ECO layout at the slow corner, with
-hold at the fast corner. The worst setup slack of the ECO session is within
-0.1 ps of the base's own flow figure (+38.1 ps).
+The flow's figures are those of the ECO stage's own timing of the ECO
+layout at the slow corner, with hold at the fast corner. The sign-off
+figures are those of run 20 (Woodchuck-ATU runs, run 20), on commit
+e1b8ddd.
 
 .. list-table::
    :header-rows: 1
@@ -79,43 +80,47 @@ hold at the fast corner. The worst setup slack of the ECO session is within
    * - Setup at SS
      - >= 0
      - +38.2 ps
-     - 
+     - +37.6 ps
    * - Hold at FF
      - >= 0
      - +4.6 ps
-     - 
-   * - ``csr_rresp[1]`` slack
+     - +4.2 ps, as in release 2.1
+   * - ``csr_rresp[1]`` slack at SS
      - >= 0
      - +99.1 ps
-     - 
-   * - ``csr_bresp[1]`` slack
+     - +134.3 ps
+   * - ``csr_bresp[1]`` slack at SS
      - >= 0
      - +135.1 ps
-     - 
-   * - ``csr_rdata[0]`` D slack
+     - +155.6 ps
+   * - ``csr_rdata[0]`` D slack at SS
      - >= 0
      - +250.8 ps
-     - 
+     - +270.2 ps
    * - Nets rerouted
      - <= 69
      - 67 routed of the 69 that the netlist difference names
-     - 
-   * - Router violations, unrouted nets
+     - 69
+   * - Cells added, removed, moved, resized
      - 0
-     - 0, 0
-     - 
+     - 0
+     - 0
+   * - Router violations
+     - 0
+     - 0
+     - 0
    * - Static IR drop, VDD and VSS
      - 3% (block's share 2.5%)
      - 
-     - 
+     - 0.95% and 2.05%, as in release 2.1
    * - Power on the workload (estimate)
      - 
      - 
-     - 
-   * - DRC windows checked
-     - 
-     - 
-     - 
+     - 214.8 mW, as in release 2.1
+
+DRC passed on every window that the sign-off draws checked on the ECO's
+GDS. The record of run 20 gives how many of the 522 windows these were and
+whether they hold every window that the ECO's new wires cross.
 
 Known limits
 ~~~~~~~~~~~~

@@ -216,6 +216,29 @@ fix.
      - 20 at the first route, 13 at the end
      - 0
      - 20,597 um2
+   * - `19 <r19_metal_eco.rst>`_
+     - d708738
+     - 4
+     - ECO on the release 2.1 layout: 30 spares joined, 69 nets rerouted
+       with every other net held; six choices of spares, from -391.9 ps to
+       +99.1 ps at the response ports
+     - +38.2 ps (the response ports +99.1 ps)
+     - 0
+     - +4.6 ps
+     - the base's; 0 in the ECO's route
+     - 0
+     - 20,597 um2
+   * - `20 <r20_release.rst>`_
+     - e1b8ddd
+     - 4
+     - release 2.2: make signoff of both layouts from a clean checkout,
+       SIGNOFF PASS on both configurations, and the ECO's release run
+     - +38.2 ps (sign-off +37.6 ps, the response ports +134.3 ps)
+     - 0
+     - +4.6 ps (sign-off +4.2 ps)
+     - the base's; 0 in the ECO's route
+     - 0
+     - 20,597 um2
 
 The commit is the one whose RTL and flow scripts built the run's layout.
 

@@ -252,8 +252,22 @@ Both worst points sit at the SRAM in the south-west corner, the farthest
 from a pad of the first bump array. Run 04 uses pads of both nets on the
 same five columns.
 
-``signoff.csv`` holds the main figures of the last whole sign-off run, for
-the sign-off command's record check.
+``signoff.csv`` holds the main figures of the last whole sign-off run of
+each configuration, ``atu`` and ``atu_eco``, for the sign-off command's
+record check.
+
+CI (``.ci/run``) on commit a4d8642, after the release 2.2 commit, at four
+banks, from a fresh checkout with an empty build folder and an empty HOME,
+passed all 13 steps in 21 min 33 s, within the 30-minute aim, beside the
+ECO's release run. By step: routed 598 s, the directed mutant cases 409 s,
+function 344 s, the ECO's hand mutants 317 s, early 306 s, flow 264 s,
+floorplan 103 s, the patched register run 54 s, the unqualified-match case
+43 s, the equivalence proof 22 s, the ECO's lock and design check 5 s, and
+the four-state check and its self-test under 1 s each. On the release
+commit e1b8ddd, CI had failed one of its 12 steps: the ECO's lock check ran
+alone, and in a checkout with no locked files beside it the command
+compares nothing, judges nothing and fails. Commit a4d8642 runs it with the design check,
+after the patched copy is built (``runs/r20_release.rst``).
 
 CI (``.ci/run``) on commit 0ab36b4, the release 2.1 commit, at four banks,
 from a fresh checkout with an empty build folder and an empty HOME, passed

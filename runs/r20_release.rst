@@ -212,3 +212,41 @@ edge beside the slave between x 170 and 280 um, were not checked::
     (23, 1) (23, 2) (23, 3) (23, 4) (24, 0) (24, 1) (24, 2) (24, 3) (27, 1) (27, 3)
 
 The count fails on a net list that names a net the DEF lacks.
+
+Release run
+-----------
+
+``signoff run signoff/atu_eco.toml --release -j 8 --out
+build/signoff-eco-release`` on the same build, at commit e1b8ddd, took
+31 min 53 s (03:32 to 04:04 by the clock, peak 15.0 GB for one process),
+beside a CI run, and gave::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  frozen       11 of 11 items passed, 314 s
+    PASS  slack        42 of 42 items passed, 637 s
+    PASS  drc          3 of 3 items passed, 1709 s
+    PASS  mutants      2 of 2 items passed, 1866 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS atu_eco: 31 passed; not applicable: antenna, levels, faults
+
+with the same mutation lines as above (29 of 30, 19 of 20, survivors 12 and
+97) and figures equal to the recorded ones.
+
+CI and a make fault
+-------------------
+
+CI on e1b8ddd, beside the own scripts above, passed 11 of its 12 steps in
+22 min 38 s and failed the ECO's lock check, which ran alone: in a
+checkout with no locked files beside it the command compares nothing and
+fails a run that judges nothing. Commit a4d8642 runs the check with the
+design check, after the patched copy is built, and CI on it passed all 13
+steps in 21 min 33 s beside the release run (``runs/README.rst``).
+
+The ECO's last stage copies the routed DEF, and the copy kept the routed
+DEF's date, which is older than the stage's input record. Every later make
+call that needed the ECO layout, such as ``make signoff-own-eco`` within
+``make signoff``, therefore ran the stage again. The stage wrote the same
+DEF and database each time, so the figures above stand. Commit 7d80bea
+touches the DEF after the stage.

@@ -428,7 +428,8 @@ found.
      - sign-off's equivalence check and ``make equivalence-eco`` on the ECO
        netlist; the patched testbench's check that ``csr_rdata`` is 0 in the
        first cycle after a cfg reset (register run ``+test=csr``, which
-       ``make eco-bench`` runs in CI)
+       ``make eco-bench`` runs in CI), which fails on a mutant that loads
+       the version bit through the reset (``make eco-mutants``)
    * - E2
      - Once the two response bits switch, the last gate of each decoder
        drives its pin from a spare cluster with no port buffer, and

@@ -65,6 +65,18 @@ whole run takes under 3 s.
        reset, an unmapped read and write from the first ``cfg_clk`` edge
        on answer SLVERR, and ID reads 0x4154_0401 at four banks
 
+The patch also adds to the four-state testbench (``tb/atu_xcheck_tb.sv``)
+the cfg reset alone and the core reset alone, each followed by an unmapped
+read and write, so that ``csr_rresp`` and ``csr_bresp`` are seen known after
+each reset. ``make signoff-own-eco`` runs it on the patched copy.
+
+``tests/cases/eco_mutants.sh`` (``make eco-mutants``, in CI) keeps five
+hand mutants of the patched slave, each of which must fail the register
+run with its own message: a hole of the table decoded as mapped, bit 0 of
+a response set, the version bit loaded through the cfg reset (review row
+E1), the write response decoded from the read address, and a decode by
+range that answers the holes OKAY.
+
 Data 3 is chosen because a write of it to any writable register is seen: it
 sets the walk enable (cleared for the test), changes CTX_INDEX and both halves
 of CTX_BASE, starts a read command that loads another base, and clears the

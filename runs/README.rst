@@ -267,7 +267,9 @@ the four-state check and its self-test under 1 s each. On the release
 commit e1b8ddd, CI had failed one of its 12 steps: the ECO's lock check ran
 alone, and in a checkout with no locked files beside it the command
 compares nothing, judges nothing and fails. Commit a4d8642 runs it with the design check,
-after the patched copy is built (``runs/r20_release.rst``).
+after the patched copy is built (``runs/r20_release.rst``). CI on commit
+dc2ba8a, which holds the records of run 20, passed all 13 steps again in
+21 min 16 s, alone on the machine.
 
 CI (``.ci/run``) on commit 0ab36b4, the release 2.1 commit, at four banks,
 from a fresh checkout with an empty build folder and an empty HOME, passed

@@ -17,11 +17,6 @@ MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version)
 SYNTHESIZE = RTL_FILES="$(RTL_FILES)" gatesyn $(SYNTH_SCRIPT)
-SYNTHESIZE_ECO = BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" gatesyn $(SYNTH_SCRIPT)
-
-# spare logic of the ECO, mapped onto the spare types alone
-SPARE_MAP_SCRIPT := tools/spare_map.tcl
-SPARE_MAP = ECO_DIR=$(ECO_DIR) gatesyn $(SPARE_MAP_SCRIPT)
 
 # layout
 LAYOUT_VERSION := $(shell laypnr --version)
@@ -33,13 +28,11 @@ SIMULATE = poppy sim
 # equivalence
 # eqcheck refuses inputs reached through a link and inputs in its own folder,
 # so the job runs in the real build folder with its inputs one level down.
-# The reference, its boxes and the synthesis stages come from EQ_SOURCE,
-# which equivalence-eco sets to the ECO folder.
+# The reference, its boxes and the synthesis stages come from EQ_SOURCE.
 EQ_SOURCE = $(BUILD)
 EQ_DIR = $(shell realpath -m $(EQ_SOURCE)/eqcheck)
 EQ_JOB_TEMPLATE := tools/eqcheck/atu.yaml
 EQ_NETLIST ?= $(BUILD)/6_final.v
-EQ_ECO_NETLIST ?= $(ECO_DIR)/6_final.v
 EQ_SPARES_USED =
 EQ_CASE_LOG = $(LOGS)/count_spares_lost.log
 EQ_DROPPED_PORTS := scan_out
@@ -51,12 +44,6 @@ $(BUILD)/reference.v: $(BUILD)/1_synth.sha1
 	@echo "reference: writing $@"
 	@$(WRITE_REFERENCE) $(RTL_FILES) \
 	    > $(LOGS)/reference.log 2>&1 || { tail -n 20 $(LOGS)/reference.log; exit 1; }
-
-# The ECO's reference is the patched copy's RTL.
-$(ECO_DIR)/reference.v: $(ECO_DIR)/1_synth.sha1
-	@echo "reference: writing $@"
-	@$(WRITE_REFERENCE) $(ECO_RTL_FILES) \
-	    > $(LOGS)/eco_reference.log 2>&1 || { tail -n 20 $(LOGS)/eco_reference.log; exit 1; }
 
 $(BUILD)/%.v: $(BUILD)/%.odb
 	@echo "netlist: writing $@ from $<"
@@ -88,15 +75,4 @@ cd $(EQ_DIR) && eqcheck --config job.yaml
 endef
 
 equivalence: $(BUILD)/reference.v $(EQ_NETLIST)
-	$(EQ_PROVE)
-
-# The ECO's netlist is proved against the patched copy with the stages of
-# its synthesis. The used spares keep their names in the netlist, so each
-# must be there and is proved with the rest.
-.PHONY: equivalence-eco
-equivalence-eco: EQ_SOURCE = $(ECO_DIR)
-equivalence-eco: EQ_NETLIST = $(EQ_ECO_NETLIST)
-equivalence-eco: EQ_SPARES_USED = $(ECO_DIR)/spares_used.txt
-equivalence-eco: EQ_CASE_LOG = $(LOGS)/eco_count_spares_lost.log
-equivalence-eco: $(ECO_DIR)/reference.v $(ECO_DIR)/1_synth.v $(EQ_ECO_NETLIST)
 	$(EQ_PROVE)

@@ -5,7 +5,6 @@ BANKS ?= 4
 THREADS ?= 8
 BUILD ?= $(if $(filter 4,$(BANKS)),build/atu,build/atu$(BANKS))
 LOGS := $(BUILD)/logs
-ECO_DIR := $(BUILD)/eco
 export BANKS THREADS
 export BUILD_DIR := $(BUILD)
 
@@ -183,21 +182,11 @@ pictures: $(BUILD)/6_final.def
 	    PICTURE_SPARES=$(BUILD)/final_spares.txt openroad -no_splash -exit scripts/layout_picture.tcl
 	$${PYTHON_EXE:-python3} scripts/mark_spares.py $(BUILD)/final.png $(BUILD)/final_spares.txt
 
-# The ECO layout's picture marks the spares that it uses.
-.PHONY: eco-picture
-eco-picture: $(ECO_DIR)/6_final.def
-	BUILD_DIR=$(BUILD) PICTURE_DEF=$(ECO_DIR)/6_final.def PICTURE_FILE=$(ECO_DIR)/final.png \
-	    PICTURE_SPARES=$(ECO_DIR)/final_spares.txt PICTURE_USED=$(ECO_DIR)/spares_used.txt \
-	    openroad -no_splash -exit scripts/layout_picture.tcl
-	$${PYTHON_EXE:-python3} scripts/mark_spares.py $(ECO_DIR)/final.png $(ECO_DIR)/final_spares.txt
-
 # hand-off views
 # Each corner's timing model and parasitics come from a session of their own,
 # and the abstract from the slow one. The constraints of each mode are written
-# on the routed layout, so that they stand without the sign-off helper. The
-# views are those of the release 2.2 ECO layout unless VIEW_DIR names another
-# layout's folder, such as the base's.
-VIEW_DIR ?= $(ECO_DIR)
+# on the routed layout, so that they stand without the sign-off helper.
+VIEW_DIR ?= $(BUILD)
 VIEW_LOGS := $(VIEW_DIR)/logs
 HANDOFF := $(VIEW_DIR)/handoff
 HANDOFF_INPUTS := $(VIEW_DIR)/6_final.odb flow/handoff.tcl $(LAYOUT_SETTINGS)
@@ -294,6 +283,7 @@ bench:
 signoff-own: $(BUILD)/6_final.def
 	scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
 	scripts/xcheck.sh
+	$(MAKE) xcheck-resets
 	BUILD_DIR=$(BUILD) CLOCK_CORNER=slow CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl
 	BUILD_DIR=$(BUILD) CLOCK_CORNER=fast CLOCK_SPEF=$(BUILD)/6_final.spef openroad -exit -no_splash scripts/clock_report.tcl
 	@if BUILD_DIR=$(BUILD) CLOCK_CORNER=slow CLOCK_SPEF=$(BUILD)/6_final.spef CLOCK_REPORT=$(BUILD)/clock_spare_gated.txt \
@@ -313,69 +303,13 @@ signoff-own: $(BUILD)/6_final.def
 	tests/cases/scan_spare_chained.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
 	$(MAKE) floorplan-check route-check
 
-# The project's own scripts on the release 2.2 ECO layout
-# The ECO moves no cell and adds no flop, so the scripts take the base's
-# chain file, spare list and synthesized area with the ECO's netlist, DEF,
-# parasitics, router report and route log. The floorplan check reads the
-# ECO's DEF, whose placement is the base's. The ECO's global route covers
-# the changed nets alone and the other wires are the base's, so the routed
-# check reads both route logs. The used spares count as used, and every
-# other spare must still be in reserve.
-ECO_LOGS := $(ECO_DIR)/logs
-ECO_SPARES_USED := $(ECO_DIR)/spares_used.txt
-ECO_ROUTE_LOG ?= $(LOGS)/eco_route.log
-ECO_ROUTED = BUILD_DIR=$(BUILD) ROUTED_DEF=$(ECO_DIR)/6_final.def ROUTED_DRC_REPORT=$(ECO_DIR)/route/route_drc.rpt \
-    ROUTED_GRT_LOG="$(ECO_ROUTE_LOG) $(LOGS)/5_1_grt.log" ROUTED_CONFIG=atu_eco
-CLOCK_SINKS := awk 'NF == 0 { section = "" } /^Skew by domain$$/ { section = "Skew" } /^Gated endpoints$$/ { section = "Gated" } \
-    /^Spare flops$$/ { section = "Spare" } section != "" && /^  (core_clk|cfg_clk|between) / { print section, $$1, $$2, (section == "Skew" ? $$3 : "-") }'
-ECO_OUTLINE_CHECK := klayout -zz -r scripts/check_outline.py -rd gds_file=$(ECO_DIR)/6_final.gds -rd def_file=$(ECO_DIR)/6_final.def
-
-.PHONY: signoff-own-eco
-signoff-own-eco: $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds
-	@mkdir -p $(ECO_LOGS)
-	SCAN_WORK=$(ECO_DIR)/scan_shift scripts/scan_shift.sh $(ECO_DIR)/6_final.v $(BUILD)/scan_chains.txt
-	SCAN_WORK=$(ECO_DIR)/scan_spare_chained tests/cases/scan_spare_chained.sh $(ECO_DIR)/6_final.v $(BUILD)/scan_chains.txt
-	XCHECK_WORK=$(ECO_DIR)/xcheck XCHECK_DESIGN=$(ECO_DIR)/design.json XCHECK_TB=$(ECO_SRC)/tb/atu_xcheck_tb.sv scripts/xcheck.sh
-	BUILD_DIR=$(ECO_DIR) CLOCK_CORNER=slow CLOCK_SPEF=$(ECO_DIR)/6_final.spef SPARES_USED=$(ECO_SPARES_USED) \
-	    openroad -exit -no_splash scripts/clock_report.tcl
-	BUILD_DIR=$(ECO_DIR) CLOCK_CORNER=fast CLOCK_SPEF=$(ECO_DIR)/6_final.spef SPARES_USED=$(ECO_SPARES_USED) \
-	    openroad -exit -no_splash scripts/clock_report.tcl
-	@for corner in slow fast; do \
-	  if [ ! -f $(BUILD)/clock_report_$$corner.txt ]; then \
-	    echo "signoff-own-eco: no base clock report $(BUILD)/clock_report_$$corner.txt to hold the sinks to (make signoff-own)"; exit 1; \
-	  fi; \
-	  base=$$($(CLOCK_SINKS) $(BUILD)/clock_report_$$corner.txt); \
-	  eco=$$($(CLOCK_SINKS) $(ECO_DIR)/clock_report_$$corner.txt); \
-	  if [ -z "$$eco" ] || [ "$$base" != "$$eco" ]; then \
-	    echo "signoff-own-eco: the $$corner clock sinks differ from the base's"; echo "base:"; echo "$$base"; echo "ECO:"; echo "$$eco"; exit 1; \
-	  fi; \
-	  echo "signoff-own-eco: $$corner clock sinks as in the base, $$(echo "$$eco" | awk '$$1 == "Skew" && $$2 != "between" { printf "%s %s flops and %s SRAMs, ", $$2, $$3, $$4 } $$1 == "Spare" { printf "%s spare flops", $$3 }')"; \
-	done
-	BUILD_DIR=$(ECO_DIR) SPARES_USED=$(ECO_SPARES_USED) openroad -exit -no_splash scripts/cell_shares.tcl
-	BUILD_DIR=$(BUILD) CHECK_DEF=$(ECO_DIR)/6_final.def openroad -no_splash -exit scripts/check_floorplan.tcl
-	$(ECO_ROUTED) SPARES_USED=$(ECO_SPARES_USED) ROUTED_CORNER=slow openroad -no_splash -exit scripts/check_routed.tcl
-	$(ECO_ROUTED) SPARES_USED=$(ECO_SPARES_USED) ROUTED_CORNER=fast openroad -no_splash -exit scripts/check_routed.tcl
-	@awk '/^#/ { print; next } !dropped { dropped = 1; next } { print }' $(ECO_SPARES_USED) > $(ECO_DIR)/spares_used_short.txt
-	@if $(ECO_ROUTED) SPARES_USED=$(ECO_DIR)/spares_used_short.txt \
-	    openroad -no_splash -exit scripts/check_routed.tcl > $(ECO_LOGS)/routed_used_short.log 2>&1; then \
-	  echo "signoff-own-eco: the used list without one spare was not caught"; exit 1; \
-	elif ! grep -q -E 'spares: [0-9]+ used and [0-9]+ free of [0-9]+ \(spare_[a-z]+[0-9]+_[a-z_]+ is not in its reserve state' \
-	    $(ECO_LOGS)/routed_used_short.log; then \
-	  echo "signoff-own-eco: the used list without one spare failed for another reason"; exit 1; \
-	else echo "signoff-own-eco: the used list without one spare fails as it must"; fi
-	$(ECO_OUTLINE_CHECK)
-	$(MAKE) equivalence-eco
-
 # Everything from a clean checkout to GDS, then sign-off and the own scripts
-# Both layouts are built, the release 2.1 base and the release 2.2 ECO on it,
-# and each is signed off under its own configuration and held to the own
-# scripts. The run's main figures are written to runs/signoff.csv. It stops
-# at its start when the build disk has too little room for both layouts and
-# two sign-off runs.
-SIGNOFF_ECO := signoff run signoff/atu_eco.toml -j $(THREADS)
-SIGNOFF_FREE_GB ?= 40
+# The run's main figures are written to runs/signoff.csv. It stops at its
+# start when the build disk has too little room for the layout and a
+# sign-off run.
+SIGNOFF_FREE_GB ?= 30
 
-.PHONY: disk-check signoff-eco
+.PHONY: disk-check
 disk-check:
 	@mkdir -p build
 	@free=$$(df -P -BG $$(realpath build) | awk 'NR == 2 {print int($$4)}'); \
@@ -384,14 +318,9 @@ disk-check:
 	else echo "signoff: $$free GB free on the build disk"; fi
 
 signoff: disk-check
-	$(MAKE) final eco handoff
+	$(MAKE) final handoff
 	$(SIGNOFF) --record --out build/signoff
-	$(SIGNOFF_ECO) --record --out build/signoff-eco
 	$(MAKE) signoff-own
-	$(MAKE) signoff-own-eco
-
-signoff-eco: eco handoff
-	$(SIGNOFF_ECO) --out build/signoff-eco
 
 # Trial at another bank count
 $(BUILD)/design.json: $(DESIGN) $(RTL_FILES) scripts/banks_design.py
@@ -433,111 +362,22 @@ TRIAL_OUT := build/signoff-banks$(BANKS)
 trial-signoff: $(BUILD)/6_final.def $(BUILD)/design.json
 	scripts/memory_by_check.py $(TRIAL_OUT) -- /usr/bin/time -v -o $(TRIAL_OUT).time $(SIGNOFF) --out $(TRIAL_OUT)
 
-# Metal-only ECO of release 2.2
-# The patches in eco/ apply to a copy of the RTL, the model and the
-# testbench under the build folder. A patch applies only exactly, with no
-# fuzz and no offset, so that a change of the base fails here.
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES ?= eco/rtl.patch eco/model.patch eco/tb.patch
-ECO_SOURCES := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/models/*.sv)
-$(eval $(call stage_inputs,eco/0_src,$(ECO_PATCHES) $(DESIGN) $(ECO_SOURCES) scripts/eco_design.py,))
+# The four-state check with each reset alone
+# The cases are a patch to a copy of the four-state testbench: each reset
+# alone, then an unmapped read and write, so that the response codes are
+# seen known after each reset.
+XCHECK_RESETS := $(BUILD)/xcheck_resets
+.PHONY: xcheck-resets
+xcheck-resets:
+	@rm -rf $(XCHECK_RESETS)
+	@mkdir -p $(XCHECK_RESETS)
+	patch -F0 --quiet -o "$$(realpath $(XCHECK_RESETS))/atu_xcheck_tb.sv" tb/atu_xcheck_tb.sv tests/cases/xcheck_resets.patch
+	XCHECK_WORK=$(XCHECK_RESETS) XCHECK_TB=$(XCHECK_RESETS)/atu_xcheck_tb.sv scripts/xcheck.sh
 
-.PHONY: eco eco-src
-eco-src: $(ECO_DIR)/design.json
-
-$(ECO_DIR)/design.json: $(ECO_DIR)/0_src.sha1
-	@echo "eco: applying $(ECO_PATCHES) to a copy in $(ECO_SRC)"
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb/models
-	@for file in $(ECO_SOURCES); do cp $$file $(ECO_SRC)/$$file; done
-	@for patch in $(ECO_PATCHES); do \
-	  if ! (cd $(ECO_SRC) && patch -p1 -F0 -N --no-backup-if-mismatch -r - --quiet) < $$patch > $(LOGS)/eco_patch.log 2>&1 \
-	      || grep -q -i -e offset -e fuzz $(LOGS)/eco_patch.log; then \
-	    cat $(LOGS)/eco_patch.log; echo "eco: $$patch does not apply cleanly"; exit 1; \
-	  fi; \
-	done
-	@python3 scripts/eco_design.py $(DESIGN) $(ECO_SRC) > $@.new && mv $@.new $@
-
-# Synthesize the patched copy
-# The netlist is the reference of the ECO's equivalence checks.
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-$(eval $(call stage_inputs,eco/1_synth,$(ECO_DIR)/0_src.sha1 $(FUNC_SDC) $(SYNTH_SCRIPT),BANKS=$(BANKS) VT_FLAVOURS=$(VT_FLAVOURS) $(SYNTH_VERSION)))
-
-$(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.sha1 $(ECO_DIR)/design.json
-	@echo "eco: synthesizing the patched copy, log in $(LOGS)/eco_synth.log"
-	@$(SYNTHESIZE_ECO) > $(LOGS)/eco_synth.log 2>&1 || { tail -n 20 $(LOGS)/eco_synth.log; exit 1; }
-	@grep -h -e '^synthesis:' $(LOGS)/eco_synth.log
-
-# Map the spare logic
-# The logic is written from the patched slave and mapped onto the spare types.
-ECO_SETTINGS := $(LAYOUT_SETTINGS) flow/eco_settings.tcl
-$(eval $(call stage_inputs,eco/2_spare_logic,$(ECO_DIR)/0_src.sha1 scripts/spare_logic.py $(SPARE_MAP_SCRIPT) $(ECO_SETTINGS),$(SYNTH_VERSION)))
-
-$(ECO_DIR)/spare_logic.sv: $(ECO_DIR)/2_spare_logic.sha1 $(ECO_DIR)/design.json
-	@python3 scripts/spare_logic.py $(ECO_SRC)/rtl/atu_cfg.sv $@.new && mv $@.new $@
-	@rm -f $(ECO_DIR)/spare_logic_*.v
-	@for mapping in $$(echo 'source flow/eco_settings.tcl; puts [dict keys $$eco_mappings]' | tclsh); do \
-	  SPARE_MAPPING=$$mapping $(SPARE_MAP) > $(LOGS)/eco_spare_map_$$mapping.log 2>&1 \
-	      || { tail -n 20 $(LOGS)/eco_spare_map_$$mapping.log; exit 1; }; \
-	  grep -h -e '^spare_map: wrote' $(LOGS)/eco_spare_map_$$mapping.log; \
-	done
-
-# Join the spares
-# The stage reads the release 2.1 database and writes its own, never the base.
-$(eval $(call stage_inputs,eco/3_edit,$(BUILD)/6_final.odb $(ECO_DIR)/spare_logic.sv flow/spare_eco.tcl $(ECO_SETTINGS),THREADS=$(THREADS) $(LAYOUT_VERSION)))
-
-$(ECO_DIR)/1_edit.def: $(ECO_DIR)/3_edit.sha1
-	@echo "eco: joining the spares, log in $(LOGS)/eco_edit.log"
-	@ECO_DIR=$(ECO_DIR) ECO_BASE=$(BUILD)/6_final.odb $(LAYOUT) -log $(LOGS)/eco_edit.log flow/spare_eco.tcl \
-	    > /dev/null || { grep -e 'spare_eco:' -e ERROR $(LOGS)/eco_edit.log; exit 1; }
-	@grep -e '^spare_eco:' $(LOGS)/eco_edit.log | grep -v -e ' round ' -e 'nearest choice'
-	@python3 scripts/netlist_diff.py $(BUILD)/6_final.v $(ECO_DIR)/1_edit.v > $(ECO_DIR)/netlist_diff.txt
-	@grep -e '^netlist_diff:' $(ECO_DIR)/netlist_diff.txt
-	@nets=$$(sed -n 's/^FIGURE netlist_diff_nets //p' $(ECO_DIR)/netlist_diff.txt); \
-	if [ "$$nets" != "$$(wc -l < $(ECO_DIR)/changed_nets.txt)" ]; then \
-	  echo "eco: the netlist difference names $$nets nets, the stage changed $$(wc -l < $(ECO_DIR)/changed_nets.txt)"; exit 1; fi
-
-# Route the changed nets alone
-$(eval $(call stage_inputs,eco/4_route,$(ECO_DIR)/1_edit.def $(ECO_DIR)/changed_nets.txt flow/spare_route.tcl scripts/splice_nets.py scripts/compare_def_nets.py $(ECO_SETTINGS),THREADS=$(THREADS) $(LAYOUT_VERSION)))
-
-$(ECO_DIR)/2_route.def: $(ECO_DIR)/4_route.sha1
-	@echo "eco: routing the changed nets, log in $(LOGS)/eco_route.log"
-	@ROUTE_EDITED_DEF=$(ECO_DIR)/1_edit.def ROUTE_NETS=$(ECO_DIR)/changed_nets.txt ROUTE_DIR=$(ECO_DIR)/route \
-	    $(LAYOUT) -log $(LOGS)/eco_route.log flow/spare_route.tcl > /dev/null \
-	    || { grep -e 'spare_route:' -e ERROR $(LOGS)/eco_route.log; exit 1; }
-	@cp $(ECO_DIR)/route/routed.def $@
-	@grep -e '^spare_route:' $(LOGS)/eco_route.log
-
-# Write the ECO layout
-$(eval $(call stage_inputs,eco/5_final,$(ECO_DIR)/2_route.def flow/spare_final.tcl $(ECO_SETTINGS) $(FUNC_SDC),THREADS=$(THREADS) $(LAYOUT_VERSION)))
-
-$(ECO_DIR)/6_final.def: $(ECO_DIR)/5_final.sha1
-	@echo "eco: writing the ECO layout, log in $(LOGS)/eco_final.log"
-	@ECO_DIR=$(ECO_DIR) $(LAYOUT) -log $(LOGS)/eco_final.log flow/spare_final.tcl > /dev/null \
-	    || { grep -e 'spare_final:' -e ERROR $(LOGS)/eco_final.log; exit 1; }
-	@touch $@
-	@grep -e '^spare_final:' $(LOGS)/eco_final.log
-
-# The stage writes its database and netlist beside the DEF.
-$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.def
-	@test -f $@ || { echo "eco: $@ was not written"; exit 1; }
-
-$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def scripts/merge_gds.py
-	@echo "gds: $< to $@, log in $(LOGS)/eco_gds.log"
-	@klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd gds_file=$@ \
-	    > $(LOGS)/eco_gds.log 2>&1 || { tail -n 20 $(LOGS)/eco_gds.log; exit 1; }
-
-eco: $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.gds
-
-# Run the patched testbench's register run on the patched RTL
-.PHONY: eco-bench
-eco-bench: $(ECO_DIR)/design.json
-	DESIGN=$(ECO_DIR)/design.json RTL_DIR=$(ECO_SRC)/rtl RUNS_WORK=$(ECO_DIR)/bench scripts/bench_runs.sh csr
-
-# Require each hand mutant of the patched register block to fail the register run
-.PHONY: eco-mutants
-eco-mutants:
-	tests/cases/eco_mutants.sh
+# Require each hand mutant of the register block to fail the register run
+.PHONY: register-mutants
+register-mutants:
+	tests/cases/register_mutants.sh
 
 # protocol models
 ifneq ($(wildcard mk/model.mk),)

@@ -13,9 +13,17 @@ synth = "$build/1_synth.v"
 def = "$build/6_final.def"
 gds = "$build/6_final.gds"
 
-# Release 2.1 answers every access with OKAY. The hand-off views in views/
-# are those of the release 2.2 ECO layout, so signoff/atu_eco.toml holds them.
+# Hand-off views, copied to views/ by make views from what make handoff built
+[[rebuilt]]
+committed = "views/atu.lef"
+built = "$build/handoff/atu.lef"
+
+[[rebuilt]]
+committed = "views/atu_*.lib"
+built = "$build/handoff/atu_*.lib"
+
+# Bit 0 of each response stays constant, as SLVERR and OKAY differ in bit 1
 [[allow]]
 what = "constant_output"
-names = ["csr_bresp", "csr_rresp"]
-reason = "the AXI4-Lite slave of release 2.1 answers every access with OKAY, unmapped addresses included"
+names = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR, which differ only in bit 1, so bit 0 of each response is always 0"

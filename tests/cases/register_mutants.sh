@@ -1,13 +1,10 @@
 #!/usr/bin/env bash
-# Register run against mutants of the patched register block
-# usage: tests/cases/eco_mutants.sh [MUTANT ...]
+# Register run against mutants of the register block
+# usage: tests/cases/register_mutants.sh [MUTANT ...]
 set -u
 cd "$(dirname "$0")/../.."
-source=build/atu/eco/src
-work=build/atu/eco/mutants
 
-# Build the patched copy
-make eco-src || { echo "eco_mutants: make eco-src failed"; exit 1; }
+work=build/atu/register_mutants
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -16,15 +13,15 @@ edit() {
   local file=$1 from=$2 to=$3 count
   count=$(FROM="$from" perl -0777 -ne '$n = () = /\Q$ENV{FROM}\E/g; print $n' "$file")
   if [ "$count" != 1 ]; then
-    echo "eco_mutants: cannot apply $mutant: '$from' found $count times in $(basename "$file"), expected once"
-    echo "eco_mutants: the patched RTL has changed, so update the edit"
+    echo "register_mutants: cannot apply $mutant: '$from' found $count times in $(basename "$file"), expected once"
+    echo "register_mutants: the RTL has changed, so update the edit"
     exit 1
   fi
   FROM="$from" TO="$to" perl -0777 -i -pe 's/\Q$ENV{FROM}\E/$ENV{TO}/' "$file"
   echo "  $(basename "$file"): $(printf '%s' "${to:-removed $from}" | sed 's/^ *//' | paste -sd ' ')"
 }
 
-# Apply a mutant to its copy of the patched RTL
+# Apply a mutant to its copy of the RTL
 apply() {
   local rtl=$1
   case $mutant in
@@ -70,22 +67,22 @@ declare -A failure_of=(
 )
 mutants=${*:-m1 m2 m3 m4 m5}
 
-# Copy the patched RTL and point a design description at the copy
-# Every RTL file must move, because a file left in the patched copy would hide its mutant.
+# Copy the RTL and point a design description at the copy
+# Every RTL file must move, because a file left in rtl/ would hide its mutant.
 prepare() {
   local copy=$1
   mkdir -p "$copy"
-  cp -r "$source/rtl" "$copy/rtl"
+  cp -r rtl "$copy/rtl"
   python3 -c '
 import json, sys
 design = json.load(open(sys.argv[1]))
 old, new = sys.argv[2] + "/", sys.argv[3] + "/"
 left = [path for path in design["files"] if not path.startswith(old)]
 if left:
-    sys.exit("eco_mutants: %s is not in %s" % (left[0], old))
+    sys.exit("register_mutants: %s is not in %s" % (left[0], old))
 design["files"] = [new + path[len(old):] for path in design["files"]]
 json.dump(design, open(sys.argv[4], "w"), indent=2)
-' build/atu/eco/design.json "$source/rtl" "$copy/rtl" "$copy/design.json" || exit 1
+' design.json rtl "$copy/rtl" "$copy/design.json" || exit 1
 }
 
 # Make every copy before the first build, so that a stale edit stops the test at once
@@ -93,7 +90,7 @@ mutant=clean
 prepare "$work/clean"
 for mutant in $mutants; do
   if [ -z "${place_of[$mutant]:-}" ]; then
-    echo "eco_mutants: no mutant $mutant"
+    echo "register_mutants: no mutant $mutant"
     exit 1
   fi
   echo "mutant $mutant: ${place_of[$mutant]}"
@@ -112,7 +109,7 @@ run_csr() {
 }
 
 # Run the unmutated copy, which must pass
-echo "clean copy: the patched RTL as it is"
+echo "clean copy: the RTL as it is"
 start=$SECONDS
 run_csr "$work/clean"
 status=$?
@@ -150,14 +147,14 @@ done
 
 # summary
 missed=0
-echo "eco_mutants:"
+echo "register_mutants:"
 printf '  %-6s %s\n' clean "$clean"
 for mutant in $mutants; do
   printf '  %-6s %-55s %s\n' "$mutant" "${place_of[$mutant]}" "${verdict[$mutant]}"
   [ "${verdict[$mutant]}" = caught ] || missed=$((missed + 1))
 done
 if [ "$clean" != passed ] || [ $missed -gt 0 ]; then
-  echo "eco_mutants: $missed missed, clean copy $clean"
+  echo "register_mutants: $missed missed, clean copy $clean"
   exit 1
 fi
-echo "eco_mutants: all caught, clean copy passed"
+echo "register_mutants: all caught, clean copy passed"

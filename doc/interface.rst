@@ -172,7 +172,12 @@ translations a cycle. A hit in a port's large-page cache uses no bank and
 meets no other port. A build with ``BANKS`` = 2 serves at most two bank
 hits a cycle. Contention that delays a hit is a lost round-robin
 arbitration at a bank, a bank stall, or older responses waiting on the same
-port.
+port. A bank stalls in a cycle in which it writes a refill or reads a set
+for a shootdown. It also stalls while its free miss-queue entries could not
+take a miss from each request in its pipeline and from the one that it would
+take next. A bank with at most three misses outstanding therefore never
+stalls for its miss queue, one with four to seven takes fewer requests, and
+one with eight takes none until a walk ends.
 
 Each port holds 16 response slots. A request takes a slot when it is
 accepted and frees it at its response handshake, so ``req_ready`` stays low
@@ -235,8 +240,11 @@ PA = {descriptor[39:16], VA[15:0]}. An RRESP other than OKAY gives a bus error
 at any level.
 
 The context table has one entry for each of the 128 contexts: a valid bit
-and the level-1 table base [47:16]. A request on a context whose valid bit is
-0 is answered with a translation fault, and no read is made.
+and the level-1 table base [47:16]. A miss on a context whose valid bit is 0
+is answered with a translation fault, and no read is made. Translations of
+that context that are already cached still hit until a shootdown that
+covers them is acknowledged, so to retire a context you clear its entry and
+then send a context shootdown.
 
 Walk master
 -----------
@@ -357,12 +365,17 @@ any other strobe writes the whole register.
    * - 0x004
      - CTRL
      - RW
-     - [0] walk enable, reset 0. While it is 0 a miss is answered with a
-       translation fault and starts no walk. Cached translations still hit.
+     - [0] walk enable, reset 0. While it is 0 no walk issues its first
+       read, and a miss is answered with a translation fault, also one that
+       was waiting for a walk when the bit fell. A walk whose first read was
+       issued before goes on and answers its waiters. Cached translations
+       still hit.
    * - 0x008
      - STATUS
      - RO
-     - [0] context command busy, [1] core in reset
+     - [0] context command busy, [1] core in reset: 1 from the second
+       ``core_clk`` edge after ``core_rst_n`` falls until the fourth edge
+       after it rises
    * - 0x010
      - CTX_INDEX
      - RW
@@ -378,9 +391,11 @@ any other strobe writes the whole register.
    * - 0x01C
      - CTX_CMD
      - WO
-     - 1: write entry CTX_INDEX with CTX_BASE and set its valid bit;
-       2: clear its valid bit; 3: read the entry into CTX_BASE_LO and
-       CTX_BASE_HI. Other values, and any command while busy, are ignored.
+     - The whole written word is the command. 1: write entry CTX_INDEX
+       with CTX_BASE and set its valid bit; 2: clear its valid bit; 3: read
+       the entry into CTX_BASE_LO and CTX_BASE_HI. Other values (0x101, for
+       example), and any command while busy, are ignored. A command uses
+       CTX_INDEX and CTX_BASE as they are when CTX_CMD is written.
    * - 0x020 to 0x02C
      - CTX_VALID0 to CTX_VALID3
      - RO
@@ -400,16 +415,17 @@ any other strobe writes the whole register.
      - RO
      - [15:0] VA[47:32]
 
-All registers reset to 0 except ID. A write, read or clear command sets
+Bits that the table does not name read as 0, and writing them has no
+effect. All registers reset to 0 except ID. A write, read or clear command sets
 STATUS[0] until it is done, which takes a few core cycles, or longer while
 the core is in reset. Poll STATUS[0] before the next command. A write
 command sets the valid bit only after the table holds the new base, so no
 walk can read a valid entry with an old base. A clear command takes effect
-at once.
+at once for walks.
 
 The fault log holds the first fault since it was last cleared and counts
 every walk that ended in a fault, old walks included. A miss answered while
-the walk enable is 0 is not logged.
+the walk enable is 0 is not logged, and neither is a permission fault.
 
 Responses
 ~~~~~~~~~
@@ -445,10 +461,6 @@ Bit 0 of either response is always 0, so EXOKAY and DECERR never occur. The
 unmapped word addresses are 0x003, 0x00C to 0x00F and 0x013 to 0x3FF, that
 is byte addresses 0x00C, 0x030 to 0x03C and 0x04C to 0xFFC.
 
-Release 2.1 answered every access OKAY, and its ID read version 0
-(0x4154_0400). Release 2.2 changes only the two response codes of unmapped
-addresses and the version. Its AXI4-Lite slave is otherwise unchanged.
-
 Where requests meet
 -------------------
 
@@ -464,8 +476,9 @@ Where requests meet
    * - Several ports request one bank in one cycle (for example pages
        0x0_0000, 0x4_0000, 0x8_0000 and 0xC_0000)
      - The bank's round robin grants one a cycle, starting from its pointer.
-       The others wait in their ports, and their ``req_ready`` falls once
-       the two-entry skid is full. Every request is answered.
+       The others wait in their ports. Each waiting port takes three
+       requests, the one in arbitration and two in its skid, and then its
+       ``req_ready`` falls. Every request is answered.
    * - Several requests miss on one 64 KB page
      - They share one walk and all get its translation, in any order.
    * - A hit and a refill on one set
@@ -483,6 +496,12 @@ Where requests meet
    * - A shootdown and a request that already hit an entry it removes
      - The request may return the old translation, and the acknowledge
        waits for its response.
+   * - CTRL[0] cleared, by a write or a cfg reset, while misses wait for
+       walks (for example twelve misses on different pages, eight of them
+       walking)
+     - A walk whose first read was issued goes on and answers its waiters
+       with its translation. Every other waiting miss is answered with a
+       translation fault and is not logged.
    * - A context command and a walk reading the same context
      - The walk reads the entry before or after the command, and the order
        is free. A walk that reads a valid bit of 1 always gets the base that

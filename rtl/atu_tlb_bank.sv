@@ -314,9 +314,10 @@ module atu_tlb_bank
   // refill is written between a scan's read and its clear.
   assign want_scan = scan_active && !want_write && !claim_write;
 
-  // Keep room for every request that may still miss after this edge, plus the next grant.
+  // Keep room for every request that may still miss after this edge, plus the grant of this cycle, which only a
+  // high ready allows.
   assign in_flight = 2'(request_valid) + 2'(stage3_valid) + 2'(stage4_valid);
-  assign room = free_count > 4'(in_flight) + 4'd1;
+  assign room = free_count > 4'(in_flight) + 4'(ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -322,6 +322,7 @@ module atu
     .fault_level      (fault_level),
     .fault_ctx        (fault_ctx),
     .fault_vpn        (fault_vpn),
+    .walk_enable      (walk_enable),
     .sd_mark_old      (sd_mark_old),
     .old_walks        (old_walks)
   );

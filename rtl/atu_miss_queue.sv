@@ -232,6 +232,20 @@ module atu_miss_queue
     end
   end
 
+  // drop walks not taken by the walker while the walk enable is 0
+  logic [ENTRIES-1:0] refused;
+  logic [ENTRIES-1:0] dropped;
+
+  // A request that the walker takes at this edge is answered by the walker instead.
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      refused[index] = !walk_enable && primary[index] && waiting[index] && !issued[index] && !(walk_handshake && walk_request.entry == 3'(index));
+    end
+    for (int index = 0; index < ENTRIES; index++) begin
+      dropped[index] = waiting[index] && refused[link[index]];
+    end
+  end
+
   // pick the next answer, round robin
   logic [ENTRIES-1:0] answer_after;
   logic [ENTRIES-1:0] answer_upper;
@@ -288,8 +302,8 @@ module atu_miss_queue
           issued[index] <= 1'b0;
           old[index] <= 1'b0;
           large_refill[index] <= 1'b0;
-          waiting[index] <= join_found || walk_enable;
-          answering[index] <= !join_found && !walk_enable;
+          waiting[index] <= walk_enable;
+          answering[index] <= !walk_enable;
         end
 
         // track the walk request
@@ -303,6 +317,12 @@ module atu_miss_queue
         // Mark a walk old also when its request is taken at this edge, because the walker may not count it.
         if (sd_mark_old && primary[index] && waiting[index] && (issued[index] || (walk_handshake && walk_request.entry == 3'(index)))) begin
           old[index] <= 1'b1;
+        end
+
+        // answer a dropped walk with the translation fault loaded at allocation
+        if (dropped[index]) begin
+          waiting[index] <= 1'b0;
+          answering[index] <= 1'b1;
         end
 
         // capture the walk result
@@ -387,6 +407,8 @@ module atu_miss_queue
   // walk request register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      walk_valid <= 1'b0;
+    end else if (!walk_enable) begin
       walk_valid <= 1'b0;
     end else if (walk_take) begin
       walk_valid <= |need_walk;

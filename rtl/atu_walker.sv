@@ -43,6 +43,7 @@ module atu_walker
   output logic [1:0] fault_level,
   output logic [6:0] fault_ctx,
   output logic [47:16] fault_vpn,
+  input  logic walk_enable,
   input  logic sd_mark_old,
   output logic old_walks
 );
@@ -68,6 +69,8 @@ module atu_walker
   typedef struct packed {
     walk_state_t state;
     logic old;
+    logic read_sent;
+    logic refused;
     logic [1:0] level;
     logic [2:0] leader;
     logic [1:0] status;
@@ -150,6 +153,7 @@ module atu_walker
   logic [WALKS-1:0] address_requests;
   logic [WALKS-1:0] result_requests;
   logic [WALKS-1:0] old_active;
+  logic [WALKS-1:0] refuse;
   logic [WALKS-1:0] starting;
   logic [WALKS-1:0] following;
   logic [WALKS-1:0] base_load;
@@ -325,12 +329,28 @@ module atu_walker
   assign beat_leaf = beat_valid && beat_resp == 2'd0 && beat_descriptor.valid && !beat_descriptor.table_pointer && walk[beat_id].level != 2'd1;
 
   // request lists
+  // While the walk enable is 0, only a walk that has sent a read asks for the read address channel.
   always_comb begin
     for (int slot = 0; slot < WALKS; slot++) begin
       context_requests[slot] = (walk[slot].state == WALK_CONTEXT);
       lookup_requests[slot] = (walk[slot].state == WALK_LOOKUP2) || (walk[slot].state == WALK_LOOKUP1);
-      address_requests[slot] = (walk[slot].state == WALK_ADDRESS);
+      address_requests[slot] = (walk[slot].state == WALK_ADDRESS) && (walk_enable || walk[slot].read_sent);
       result_requests[slot] = (walk[slot].state == WALK_RESULT);
+    end
+  end
+
+  // Refuse every walk that has sent no read while the walk enable is 0. A walk that waits for the context table or
+  // the walk cache is refused when the answer arrives, so that no answer is left for a slot taken again.
+  always_comb begin
+    for (int slot = 0; slot < WALKS; slot++) begin
+      refuse[slot] = !walk_enable && ((walk[slot].state == WALK_NEW)
+                                   || (walk[slot].state == WALK_CONTEXT)
+                                   || (walk[slot].state == WALK_LOOKUP2)
+                                   || (walk[slot].state == WALK_LOOKUP1)
+                                   || (walk[slot].state == WALK_FOLLOW)
+                                   || (walk[slot].state == WALK_ADDRESS && !walk[slot].read_sent)
+                                   || (context_stage2 && context_stage2_slot == 3'(slot))
+                                   || (lookup_stage2 && lookup_stage2_slot == 3'(slot)));
     end
   end
 
@@ -368,6 +388,8 @@ module atu_walker
       slot = free_slot;
       walk_next[slot].state = WALK_NEW;
       walk_next[slot].old = sd_mark_old;
+      walk_next[slot].read_sent = 1'b0;
+      walk_next[slot].refused = 1'b0;
       walk_next[slot].level = 2'd1;
       walk_next[slot].status = STATUS_OK;
     end
@@ -435,13 +457,14 @@ module atu_walker
     if ((!wm_arvalid || wm_arready) && (|address_requests)) begin
       slot = address_pick;
       walk_next[slot].state = WALK_ISSUE;
+      walk_next[slot].read_sent = 1'b1;
       wm_arvalid_next = 1'b1;
       wm_arid_next = slot;
       wm_araddr_next = descriptor_address(walk[slot].level, slot_base[slot], slot_request[slot].vpn);
     end
 
     // context table read
-    if (|context_requests) begin
+    if ((|context_requests) && walk_enable) begin
       slot = context_pick;
       walk_next[slot].state = WALK_CONTEXT_WAIT;
       context_read_next = 1'b1;
@@ -449,7 +472,7 @@ module atu_walker
 
     // Issue no lookup in the cycle that carries a fill, because the walk
     // cache has one SRAM port.
-    if ((|lookup_requests) && !cache_fill_next) begin
+    if ((|lookup_requests) && !cache_fill_next && walk_enable) begin
       slot = lookup_pick;
       walk_next[slot].state = (walk[slot].state == WALK_LOOKUP2) ? WALK_LOOKUP2_WAIT : WALK_LOOKUP1_WAIT;
       cache_lookup_next = 1'b1;
@@ -460,7 +483,7 @@ module atu_walker
       slot = result_pick;
       walk_next[slot].state = WALK_IDLE;
       result_valid_next = 1'b1;
-      fault_valid_next = (walk[slot].status != STATUS_OK);
+      fault_valid_next = (walk[slot].status != STATUS_OK) && !walk[slot].refused;
     end
 
     // A new walk joins a walk of the same context and 512 MB region that has
@@ -487,6 +510,15 @@ module atu_walker
         walk_next[index].state = walk[leader].state;
         walk_next[index].level = walk[leader].level;
         walk_next[index].status = walk[leader].status;
+      end
+    end
+
+    // answer refused walks with a translation fault, not logged
+    for (int index = 0; index < WALKS; index++) begin
+      if (refuse[index]) begin
+        walk_next[index].state = WALK_RESULT;
+        walk_next[index].status = STATUS_TRANSLATION_FAULT;
+        walk_next[index].refused = 1'b1;
       end
     end
 

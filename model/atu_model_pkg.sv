@@ -23,6 +23,7 @@ package atu_model_pkg;
     logic [39:0] pa;
     int level;
     bit large_page;
+    bit logged;
   } outcome_t;
 
   // descriptor changed after its page was in use
@@ -238,6 +239,8 @@ package atu_model_pkg;
       result.pa = '0;
       result.level = level;
       result.large_page = 1'b0;
+      // A permission fault comes from the bank's check of a leaf, not from a walk, so the log does not count it.
+      result.logged = status != MODEL_PERMISSION_FAULT;
       return result;
     endfunction
 
@@ -245,6 +248,7 @@ package atu_model_pkg;
       outcome_t result;
       result.level = level;
       result.large_page = level == 2;
+      result.logged = 1'b0;
       if (write && !descriptor[2]) begin
         return fault(MODEL_PERMISSION_FAULT, level);
       end
@@ -290,6 +294,19 @@ package atu_model_pkg;
         base = {descriptor[47:16], 16'd0};
       end
       return fault(MODEL_TRANSLATION_FAULT, 3);
+    endfunction
+
+    // A miss whose walk has not issued its first read by the time the walk
+    // enable is 0 gets a translation fault that the fault log does not count.
+    function outcome_t miss_answer(bit write, bit [6:0] ctx, bit [47:0] va, bit started);
+      outcome_t result;
+      if (!walk_enable && !started) begin
+        reads.delete();
+        result = fault(MODEL_TRANSLATION_FAULT, 0);
+        result.logged = 1'b0;
+        return result;
+      end
+      return translate(write, ctx, va);
     endfunction
 
     function bit same_page(remap_t change, bit [6:0] ctx, bit [47:0] va);
@@ -426,6 +443,21 @@ package atu_model_pkg;
     model.shootdown_done(KIND_CONTEXT, 7'd3, 32'h0, 5, 20);
     if (model.allowed(1'b0, 7'd3, va, 30, MODEL_OK, 8'h01, 40'h00_0100_0000)) errors++;
     if (!model.allowed(1'b0, 7'd3, va, 20, MODEL_OK, 8'h01, 40'h00_0100_0000)) errors++;
+
+    // walk enable
+    va = 48'h1800_0002_0000;
+    result = model.miss_answer(1'b0, 7'd3, va, 1'b0);
+    if (result.status != MODEL_TRANSLATION_FAULT || result.logged) errors++;
+    model.walk_enable = 1'b1;
+    result = model.miss_answer(1'b0, 7'd3, va, 1'b0);
+    if (result.status != MODEL_OK || result.pa != 40'h00_0200_0000 || result.logged) errors++;
+    result = model.miss_answer(1'b0, 7'd9, va, 1'b0);
+    if (result.status != MODEL_TRANSLATION_FAULT || !result.logged) errors++;
+    model.walk_enable = 1'b0;
+    result = model.miss_answer(1'b0, 7'd3, va, 1'b1);
+    if (result.status != MODEL_OK || result.pa != 40'h00_0200_0000) errors++;
+    result = model.miss_answer(1'b0, 7'd9, va, 1'b0);
+    if (result.status != MODEL_TRANSLATION_FAULT || result.logged || model.reads.size() != 0) errors++;
 
     // two banks
     model = new(2);

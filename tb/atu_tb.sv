@@ -1387,7 +1387,8 @@ module atu_tb;
     map_random(7'd2, va_a, 1'b1);
     set_walk_enable(1'b0);
     mark = read_log.size();
-    send_fixed(0, 1'b0, 7'd2, va_a, translation_fault(), translation_fault(), 1);
+    expected = model.miss_answer(1'b0, 7'd2, va_a, 1'b0);
+    send_fixed(0, 1'b0, 7'd2, va_a, expected, expected, 1);
     wait_idle();
     if (read_log.size() != mark) begin
       fail("walk read issued while CTRL.walk_enable is 0");
@@ -1416,7 +1417,8 @@ module atu_tb;
     send_fixed(model.bank_of(va_a), 1'b0, 7'd2, va_a | 48'h1238, expected, expected, 1);
     va = table_va(1, 1, 3);
     map_random(7'd2, va, 1'b1);
-    send_fixed(1, 1'b0, 7'd2, va, translation_fault(), translation_fault(), 1);
+    expected = model.miss_answer(1'b0, 7'd2, va, 1'b0);
+    send_fixed(1, 1'b0, 7'd2, va, expected, expected, 1);
     wait_idle();
     if (read_log.size() != mark) begin
       fail("walk read issued while CTRL.walk_enable is 0");
@@ -2158,6 +2160,7 @@ module atu_tb;
     bit [47:0] base;
     bit [31:0] data;
     bit [31:0] expected;
+    outcome_t answer;
     start(40);
 
     // CTRL
@@ -2254,9 +2257,10 @@ module atu_tb;
 
     // a miss with walks disabled is not logged
     set_walk_enable(1'b0);
-    send_fixed(3, 1'b0, 7'd43, table_va(3, 3, 9), translation_fault(), translation_fault(), 1);
+    answer = model.miss_answer(1'b0, 7'd43, table_va(3, 3, 9), 1'b0);
+    send_fixed(3, 1'b0, 7'd43, table_va(3, 3, 9), answer, answer, 1);
     wait_idle();
-    csr_expect(REG_FAULT_STATUS, 32'hffff_0000, {16'd1, 16'd0});
+    csr_expect(REG_FAULT_STATUS, 32'hffff_0000, {16'd1 + 16'(answer.logged), 16'd0});
     set_walk_enable(1'b1);
 
     // unmapped addresses

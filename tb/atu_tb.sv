@@ -494,6 +494,7 @@ module atu_tb;
   bit hold_enable;
   bit [47:0] hold_address;
   bit hold_seen;
+  bit hold_all;
 
   function automatic int reads_of(bit [47:0] address);
     if (read_count.exists(address)) begin
@@ -556,7 +557,7 @@ module atu_tb;
       if (!r_presenting && chance(rvalid_percent)) begin
         pick = -1;
         for (int i = 0; i < open_reads.size(); i++) begin
-          if (open_reads[i].due <= cycle && !(hold_enable && open_reads[i].address == hold_address)) begin
+          if (open_reads[i].due <= cycle && !hold_all && !(hold_enable && open_reads[i].address == hold_address)) begin
             if (pick < 0 || chance(40)) begin
               pick = i;
             end
@@ -3294,6 +3295,107 @@ module atu_tb;
     end
   endtask
 
+  // hit under seven misses of its bank
+
+  // Allow two cycles over the 7-cycle hit. The bank's ready is a register,
+  // so with one miss-queue entry free it can be low in the cycle in which H
+  // reaches the crossbar, and one more cycle is kept as margin.
+  localparam int HIT_UNDER_MISSES_BOUND = 9;
+
+  task automatic case_hit_under_misses();
+    bit [6:0] ctx;
+    bit [47:0] hit_page;
+    bit [47:0] misses[7];
+    longint answered_before[4];
+    longint accepted_before;
+    int mark;
+    int waited;
+    bit answered;
+    ctx = 7'd24;
+    if (!model.context_valid[ctx]) begin
+      program_context(ctx);
+    end
+    if (!model.walk_enable) begin
+      set_walk_enable(1'b1);
+    end
+    for (int p = 0; p < 4; p++) begin
+      ready_percent[p] = 100;
+    end
+    arready_percent = 100;
+
+    // cache H in bank 0 set 40 from port 3
+    hit_page = set_va(46, 1, 0, 40, 0);
+    map_random(ctx, hit_page, 1'b1);
+    step_lookup(3, ctx, hit_page, 1'b1, "H walks and is cached");
+    run_steps();
+
+    // Send seven misses to bank 0, sets 10 to 16, each in its own 512 MB
+    // region so that every one walks, and hold every walk read.
+    for (int i = 0; i < 7; i++) begin
+      misses[i] = set_va(47 + i, 1, 0, 10 + i, 0);
+      map_random(ctx, misses[i], 1'b1);
+    end
+    hold_all = 1'b1;
+    mark = read_log.size();
+    for (int i = 0; i < 7; i++) begin
+      send(i % 3, 1'b0, ctx, misses[i]);
+    end
+    waited = 0;
+    while (read_log.size() - mark < 7 && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (read_log.size() - mark != 7) begin
+      fail($sformatf("%s: %0d of the seven misses of bank 0 issued a walk read", case_name, read_log.size() - mark));
+    end
+    for (int p = 0; p < 4; p++) begin
+      answered_before[p] = answered_count[p];
+    end
+    wait_cycles(20);
+    $display("[%0d] %s: seven misses of bank 0 hold their walks", cycle, case_name);
+
+    // H again from port 3
+    latency_max = 0;
+    latency_count = 0;
+    accepted_before = accepted_count[3];
+    send_measured(3, 1'b0, ctx, hit_page | 48'h0000_0000_0440);
+    waited = 0;
+    while (answered_count[3] == answered_before[3] && waited < 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    answered = answered_count[3] != answered_before[3];
+    if (accepted_count[3] == accepted_before) begin
+      fail($sformatf("%s: port 3 did not take the request to H", case_name));
+    end else if (!answered) begin
+      fail($sformatf("%s: H not answered within %0d cycles while seven misses of bank 0 wait, bound %0d",
+                     case_name, waited, HIT_UNDER_MISSES_BOUND));
+    end else if (latency_max > HIT_UNDER_MISSES_BOUND) begin
+      fail($sformatf("%s: H answered in %0d cycles while seven misses of bank 0 wait, bound %0d", case_name,
+                     latency_max, HIT_UNDER_MISSES_BOUND));
+    end
+
+    // the seven walks are still held and their misses unanswered
+    if (answered) begin
+      if (read_log.size() - mark != 7 || open_reads.size() != 7
+          || answered_count[0] != answered_before[0] || answered_count[1] != answered_before[1]
+          || answered_count[2] != answered_before[2]) begin
+        fail($sformatf("%s: the seven walks were not all held when H was answered (%0d reads, %0d open)",
+                       case_name, read_log.size() - mark, open_reads.size()));
+      end
+      $display("[%0d] %s: H answered in %0d cycles with seven walks of its bank held", cycle, case_name,
+               latency_max);
+    end
+
+    // release the walks
+    hold_all = 1'b0;
+    wait_idle();
+    if (!answered) begin
+      $display("[%0d] %s: H answered in %0d cycles, after the walks were released", cycle, case_name, latency_max);
+    end
+    arready_percent = 80;
+  endtask
+
   // survivor cases
 
   // Sign-off takes twelve runs at most, so the survivor cases run alone
@@ -3707,7 +3809,7 @@ module atu_tb;
     end else if (test_name == "miss") begin
       names = '{"way7_tag", "refill_lru", "walk_cache"};
     end else if (test_name == "conflict") begin
-      names = '{"slots"};
+      names = '{"slots", "hit_under_misses"};
     end
     if (test_name == "directed" || $test$plusargs("directed")) begin
       names = {names, "merge_va35", "lru_root", "bypass_permission", "lru_every_set"};
@@ -3725,6 +3827,7 @@ module atu_tb;
         "refill_lru": case_refill_lru();
         "walk_cache": case_walk_cache();
         "slots": case_slots();
+        "hit_under_misses": case_hit_under_misses();
         "merge_va35": case_merge_va35();
         "lru_root": case_lru_root();
         "bypass_permission": case_bypass_permission();
@@ -3785,6 +3888,7 @@ module atu_tb;
     ack_ready_percent = 100;
     hold_enable = 1'b0;
     hold_seen = 1'b0;
+    hold_all = 1'b0;
     stream_percent = 100;
     stream_write_percent = 0;
     stream_fixed = 1'b0;

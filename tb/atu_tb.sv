@@ -252,6 +252,8 @@ module atu_tb;
 
   longint accepted_count[4];
   longint answered_count[4];
+  bit answer_recording;
+  logic [57:0] recorded_answer[bit [54:0]];
   longint responses_total;
   int latency_max;
   int latency_count;
@@ -361,6 +363,9 @@ module atu_tb;
     answered_count[port]++;
     responses_total++;
     request_word = entry.request.word;
+    if (answer_recording) begin
+      recorded_answer[request_word[54:0]] = word;
+    end
     if (entry.request.strict_new) begin
       expected = model.translate(request_word[63], request_word[54:48], request_word[47:0]);
       ok = outcome_match(expected, word[57:56], word[47:40], word[39:0]);
@@ -3396,6 +3401,252 @@ module atu_tb;
     arready_percent = 80;
   endtask
 
+  // walk enable falling with walks held
+
+  // A walk may issue its first read at most this many cycles after the walk
+  // enable falls. CTRL loads at the cfg_clk edge that raises bvalid, at least
+  // one cfg_clk cycle before the write's response, which leaves room for a
+  // register on the way to the walker and for the registered ARVALID.
+  localparam int WALK_ENABLE_BOUND = 4;
+
+  // Return the edge of the first walk read of a path taken since mark, or -1.
+  function automatic longint first_walk_read(bit [47:0] path[$], int mark);
+    for (int i = mark; i < read_log.size(); i++) begin
+      foreach (path[k]) begin
+        if (read_log[i].address == path[k]) begin
+          return read_log[i].taken;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // Check a recorded answer against the model and return the log count it adds.
+  function automatic int check_enable_answer(bit [6:0] ctx, bit [47:0] va, bit started, string label);
+    outcome_t expected;
+    logic [57:0] word;
+    expected = model.miss_answer(1'b0, ctx, va, started);
+    if (!recorded_answer.exists({ctx, va})) begin
+      fail($sformatf("%s: %s: no answer for page %012h", case_name, label, va));
+      return 0;
+    end
+    word = recorded_answer[{ctx, va}];
+    if (!outcome_match(expected, word[57:56], word[47:40], word[39:0])) begin
+      fail($sformatf("%s: %s: %s miss on %012h got %s, expected %s", case_name, label,
+                     started ? "walking" : "waiting", va, outcome_text(word[57:56], word[47:40], word[39:0]),
+                     outcome_text(expected.status, expected.peer, expected.pa)));
+    end
+    return int'(expected.logged);
+  endfunction
+
+  // Twelve misses against eight walkers, with every walk read held, and the
+  // enable cleared by a CTRL write or by a cfg reset.
+  task automatic walk_enable_held(bit [6:0] ctx, bit by_reset, int level1);
+    bit [47:0] pages[14];
+    bit [47:0] paths[14][$];
+    longint first[14];
+    bit started;
+    longint fall;
+    string label;
+    int issued;
+    int waited;
+    int walking;
+    int waiting;
+    int logged;
+    int faults;
+    int mark;
+    label = by_reset ? "cfg reset" : "CTRL write";
+    arready_percent = 100;
+    for (int p = 0; p < 4; p++) begin
+      ready_percent[p] = 100;
+    end
+
+    // twelve pages, each under its own level-1 entry, so that no two walks share a read
+    for (int i = 0; i < 12; i++) begin
+      pages[i] = bank_va(level1 + i, 1, i % banks, i);
+      map_random(ctx, pages[i], 1'b1);
+      void'(model.translate(1'b0, ctx, pages[i]));
+      paths[i] = model.reads;
+    end
+    csr_write(REG_FAULT_STATUS, 32'h1);
+
+    // three misses on each port, all reads held
+    hold_all = 1'b1;
+    recorded_answer.delete();
+    answer_recording = 1'b1;
+    mark = read_log.size();
+    for (int i = 0; i < 12; i++) begin
+      send_fixed(i % 4, 1'b0, ctx, pages[i], model.translate(1'b0, ctx, pages[i]), translation_fault(), 2);
+    end
+    waited = 0;
+    while (read_log.size() - mark < 8 && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(10);
+    issued = 0;
+    walking = -1;
+    waiting = -1;
+    for (int i = 0; i < 12; i++) begin
+      first[i] = first_walk_read(paths[i], mark);
+      if (first[i] >= 0) begin
+        issued++;
+        walking = walking < 0 ? i : walking;
+      end else begin
+        waiting = waiting < 0 ? i : waiting;
+      end
+    end
+    if (issued != 8 || read_log.size() - mark != 8) begin
+      fail($sformatf("%s: %s: %0d walks issued %0d reads for twelve misses, expected 8 first reads", case_name,
+                     label, issued, read_log.size() - mark));
+    end
+
+    // a second miss joins a walking page and a waiting one
+    walking = walking < 0 ? 0 : walking;
+    waiting = waiting < 0 ? 11 : waiting;
+    pages[12] = pages[walking] | 48'h0000_0000_0a80;
+    pages[13] = pages[waiting] | 48'h0000_0000_0a80;
+    paths[12] = paths[walking];
+    paths[13] = paths[waiting];
+    for (int i = 12; i < 14; i++) begin
+      send_fixed(i % 4, 1'b0, ctx, pages[i], model.translate(1'b0, ctx, pages[i]), translation_fault(), 2);
+    end
+    wait_cycles(20);
+
+    // clear the enable
+    if (by_reset) begin
+      wait (!csr_write_busy && !csr_read_busy);
+      @(negedge core_clk);
+      cfg_rst_n = 1'b0;
+
+      // The registers are in reset from the fourth cfg_clk edge after the pin falls.
+      fall = cycle + 8;
+      wait_cycles(16);
+      cfg_rst_n = 1'b1;
+      model.walk_enable = 1'b0;
+      for (int c = 0; c < 128; c++) begin
+        model.context_valid[c] = 1'b0;
+      end
+
+      // A walk that started now would find a valid context.
+      program_context(ctx);
+    end else begin
+      set_walk_enable(1'b0);
+      fall = cycle;
+    end
+    $display("[%0d] %s: %s: %0d walks held, walk enable cleared at edge %0d", cycle, case_name, label, issued, fall);
+
+    // release the reads 100 cycles later
+    wait_cycles(int'(fall + 100 - cycle));
+    hold_all = 1'b0;
+    wait_idle();
+    answer_recording = 1'b0;
+
+    // no first read after the enable fell, and the waiting misses fault unlogged
+    logged = 0;
+    faults = 0;
+    for (int i = 0; i < 14; i++) begin
+      first[i] = first_walk_read(paths[i], mark);
+      if (i < 12 && first[i] > fall + WALK_ENABLE_BOUND) begin
+        fail($sformatf("%s: %s: page %012h issued its first walk read at %0d, %0d cycles after the walk enable fell",
+                       case_name, label, pages[i], first[i], first[i] - fall));
+      end
+      started = first[i] >= 0 && first[i] <= fall + WALK_ENABLE_BOUND;
+      faults += int'(!started);
+      logged += check_enable_answer(ctx, pages[i], started, label);
+    end
+    csr_expect(REG_FAULT_STATUS, 32'hffff_0001, {16'(logged), 15'd0, logged != 0});
+    $display("[%0d] %s: %s: %0d misses expected to walk, %0d to fault, %0d to be logged", cycle,
+             case_name, label, 14 - faults, faults, logged);
+    arready_percent = 80;
+  endtask
+
+  // Sweep the CTRL write across the start of one walk, from a miss that
+  // walks well before the enable falls to one that meets it at allocation.
+  task automatic walk_enable_sweep(bit [6:0] ctx, int level1);
+    bit [47:0] page;
+    bit [47:0] path[$];
+    longint fall;
+    longint first;
+    bit started;
+    string label;
+    int walked;
+    int logged;
+    int mark;
+    latency_low = 2;
+    latency_high = 2;
+    arready_percent = 100;
+    rvalid_percent = 100;
+    csr_write(REG_FAULT_STATUS, 32'h1);
+    walked = 0;
+    logged = 0;
+    for (int offset = -24; offset <= 2; offset++) begin
+      page = bank_va(level1, 1, (offset + 24) % banks, offset + 24);
+      map_random(ctx, page, 1'b1);
+      void'(model.translate(1'b0, ctx, page));
+      path = model.reads;
+      set_walk_enable(1'b1);
+      recorded_answer.delete();
+      answer_recording = 1'b1;
+      mark = read_log.size();
+
+      // send the miss offset cycles after the write starts
+      fork
+        begin
+          if (offset < 0) begin
+            wait_cycles(-offset);
+          end
+          set_walk_enable(1'b0);
+          fall = cycle;
+        end
+        begin
+          if (offset > 0) begin
+            wait_cycles(offset);
+          end
+          send_fixed((offset + 24) % 4, 1'b0, ctx, page, model.translate(1'b0, ctx, page), translation_fault(), 2);
+        end
+      join
+      wait_idle();
+      answer_recording = 1'b0;
+      label = $sformatf("miss at %0d cycles from the start of the CTRL write", offset);
+      first = first_walk_read(path, mark);
+      if (first > fall + WALK_ENABLE_BOUND) begin
+        fail($sformatf("%s: %s: first walk read %0d cycles after the walk enable fell", case_name, label,
+                       first - fall));
+      end
+      started = first >= 0 && first <= fall + WALK_ENABLE_BOUND;
+      walked += int'(started);
+      logged += check_enable_answer(ctx, page, started, label);
+    end
+    csr_expect(REG_FAULT_STATUS, 32'hffff_0001, {16'(logged), 15'd0, logged != 0});
+    $display("[%0d] %s: CTRL write swept across the start of a walk at 27 offsets, %0d walked", cycle, case_name,
+             walked);
+    latency_low = 2;
+    latency_high = 12;
+    arready_percent = 80;
+    rvalid_percent = 90;
+  endtask
+
+  task automatic case_walk_enable();
+    bit [6:0] ctx;
+    ctx = 7'd21;
+    if (!model.context_valid[ctx]) begin
+      program_context(ctx);
+    end
+    if (!model.walk_enable) begin
+      set_walk_enable(1'b1);
+    end
+    walk_enable_held(ctx, 1'b0, 20);
+    walk_enable_sweep(ctx, 40);
+
+    // empty the walk cache and start again by a cfg reset
+    shootdown_queue.push_back(shootdown_word(KIND_ALL, 7'd0, 48'd0));
+    wait_shootdowns();
+    set_walk_enable(1'b1);
+    walk_enable_held(ctx, 1'b1, 44);
+    set_walk_enable(1'b1);
+  endtask
+
   // survivor cases
 
   // Sign-off takes twelve runs at most, so the survivor cases run alone
@@ -3810,6 +4061,8 @@ module atu_tb;
       names = '{"way7_tag", "refill_lru", "walk_cache"};
     end else if (test_name == "conflict") begin
       names = '{"slots", "hit_under_misses"};
+    end else if (test_name == "csr") begin
+      names = '{"walk_enable"};
     end
     if (test_name == "directed" || $test$plusargs("directed")) begin
       names = {names, "merge_va35", "lru_root", "bypass_permission", "lru_every_set"};
@@ -3828,6 +4081,7 @@ module atu_tb;
         "walk_cache": case_walk_cache();
         "slots": case_slots();
         "hit_under_misses": case_hit_under_misses();
+        "walk_enable": case_walk_enable();
         "merge_va35": case_merge_va35();
         "lru_root": case_lru_root();
         "bypass_permission": case_bypass_permission();
@@ -3889,6 +4143,7 @@ module atu_tb;
     hold_enable = 1'b0;
     hold_seen = 1'b0;
     hold_all = 1'b0;
+    answer_recording = 1'b0;
     stream_percent = 100;
     stream_write_percent = 0;
     stream_fixed = 1'b0;

@@ -252,6 +252,8 @@ module atu_tb;
 
   longint accepted_count[4];
   longint answered_count[4];
+  bit answer_recording;
+  logic [57:0] recorded_answer[bit [54:0]];
   longint responses_total;
   int latency_max;
   int latency_count;
@@ -361,6 +363,9 @@ module atu_tb;
     answered_count[port]++;
     responses_total++;
     request_word = entry.request.word;
+    if (answer_recording) begin
+      recorded_answer[request_word[54:0]] = word;
+    end
     if (entry.request.strict_new) begin
       expected = model.translate(request_word[63], request_word[54:48], request_word[47:0]);
       ok = outcome_match(expected, word[57:56], word[47:40], word[39:0]);
@@ -494,6 +499,7 @@ module atu_tb;
   bit hold_enable;
   bit [47:0] hold_address;
   bit hold_seen;
+  bit hold_all;
 
   function automatic int reads_of(bit [47:0] address);
     if (read_count.exists(address)) begin
@@ -556,7 +562,7 @@ module atu_tb;
       if (!r_presenting && chance(rvalid_percent)) begin
         pick = -1;
         for (int i = 0; i < open_reads.size(); i++) begin
-          if (open_reads[i].due <= cycle && !(hold_enable && open_reads[i].address == hold_address)) begin
+          if (open_reads[i].due <= cycle && !hold_all && !(hold_enable && open_reads[i].address == hold_address)) begin
             if (pick < 0 || chance(40)) begin
               pick = i;
             end
@@ -1387,7 +1393,8 @@ module atu_tb;
     map_random(7'd2, va_a, 1'b1);
     set_walk_enable(1'b0);
     mark = read_log.size();
-    send_fixed(0, 1'b0, 7'd2, va_a, translation_fault(), translation_fault(), 1);
+    expected = model.miss_answer(1'b0, 7'd2, va_a, 1'b0);
+    send_fixed(0, 1'b0, 7'd2, va_a, expected, expected, 1);
     wait_idle();
     if (read_log.size() != mark) begin
       fail("walk read issued while CTRL.walk_enable is 0");
@@ -1416,7 +1423,8 @@ module atu_tb;
     send_fixed(model.bank_of(va_a), 1'b0, 7'd2, va_a | 48'h1238, expected, expected, 1);
     va = table_va(1, 1, 3);
     map_random(7'd2, va, 1'b1);
-    send_fixed(1, 1'b0, 7'd2, va, translation_fault(), translation_fault(), 1);
+    expected = model.miss_answer(1'b0, 7'd2, va, 1'b0);
+    send_fixed(1, 1'b0, 7'd2, va, expected, expected, 1);
     wait_idle();
     if (read_log.size() != mark) begin
       fail("walk read issued while CTRL.walk_enable is 0");
@@ -2158,6 +2166,7 @@ module atu_tb;
     bit [47:0] base;
     bit [31:0] data;
     bit [31:0] expected;
+    outcome_t answer;
     start(40);
 
     // CTRL
@@ -2254,9 +2263,10 @@ module atu_tb;
 
     // a miss with walks disabled is not logged
     set_walk_enable(1'b0);
-    send_fixed(3, 1'b0, 7'd43, table_va(3, 3, 9), translation_fault(), translation_fault(), 1);
+    answer = model.miss_answer(1'b0, 7'd43, table_va(3, 3, 9), 1'b0);
+    send_fixed(3, 1'b0, 7'd43, table_va(3, 3, 9), answer, answer, 1);
     wait_idle();
-    csr_expect(REG_FAULT_STATUS, 32'hffff_0000, {16'd1, 16'd0});
+    csr_expect(REG_FAULT_STATUS, 32'hffff_0000, {16'd1 + 16'(answer.logged), 16'd0});
     set_walk_enable(1'b1);
 
     // unmapped addresses
@@ -3290,6 +3300,353 @@ module atu_tb;
     end
   endtask
 
+  // hit under seven misses of its bank
+
+  // Allow two cycles over the 7-cycle hit. The bank's ready is a register,
+  // so with one miss-queue entry free it can be low in the cycle in which H
+  // reaches the crossbar, and one more cycle is kept as margin.
+  localparam int HIT_UNDER_MISSES_BOUND = 9;
+
+  task automatic case_hit_under_misses();
+    bit [6:0] ctx;
+    bit [47:0] hit_page;
+    bit [47:0] misses[7];
+    longint answered_before[4];
+    longint accepted_before;
+    int mark;
+    int waited;
+    bit answered;
+    ctx = 7'd24;
+    if (!model.context_valid[ctx]) begin
+      program_context(ctx);
+    end
+    if (!model.walk_enable) begin
+      set_walk_enable(1'b1);
+    end
+    for (int p = 0; p < 4; p++) begin
+      ready_percent[p] = 100;
+    end
+    arready_percent = 100;
+
+    // cache H in bank 0 set 40 from port 3
+    hit_page = set_va(46, 1, 0, 40, 0);
+    map_random(ctx, hit_page, 1'b1);
+    step_lookup(3, ctx, hit_page, 1'b1, "H walks and is cached");
+    run_steps();
+
+    // Send seven misses to bank 0, sets 10 to 16, each in its own 512 MB
+    // region so that every one walks, and hold every walk read.
+    for (int i = 0; i < 7; i++) begin
+      misses[i] = set_va(47 + i, 1, 0, 10 + i, 0);
+      map_random(ctx, misses[i], 1'b1);
+    end
+    hold_all = 1'b1;
+    mark = read_log.size();
+    for (int i = 0; i < 7; i++) begin
+      send(i % 3, 1'b0, ctx, misses[i]);
+    end
+    waited = 0;
+    while (read_log.size() - mark < 7 && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (read_log.size() - mark != 7) begin
+      fail($sformatf("%s: %0d of the seven misses of bank 0 issued a walk read", case_name, read_log.size() - mark));
+    end
+    for (int p = 0; p < 4; p++) begin
+      answered_before[p] = answered_count[p];
+    end
+    wait_cycles(20);
+    $display("[%0d] %s: seven misses of bank 0 hold their walks", cycle, case_name);
+
+    // H again from port 3
+    latency_max = 0;
+    latency_count = 0;
+    accepted_before = accepted_count[3];
+    send_measured(3, 1'b0, ctx, hit_page | 48'h0000_0000_0440);
+    waited = 0;
+    while (answered_count[3] == answered_before[3] && waited < 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    answered = answered_count[3] != answered_before[3];
+    if (accepted_count[3] == accepted_before) begin
+      fail($sformatf("%s: port 3 did not take the request to H", case_name));
+    end else if (!answered) begin
+      fail($sformatf("%s: H not answered within %0d cycles while seven misses of bank 0 wait, bound %0d",
+                     case_name, waited, HIT_UNDER_MISSES_BOUND));
+    end else if (latency_max > HIT_UNDER_MISSES_BOUND) begin
+      fail($sformatf("%s: H answered in %0d cycles while seven misses of bank 0 wait, bound %0d", case_name,
+                     latency_max, HIT_UNDER_MISSES_BOUND));
+    end
+
+    // the seven walks are still held and their misses unanswered
+    if (answered) begin
+      if (read_log.size() - mark != 7 || open_reads.size() != 7
+          || answered_count[0] != answered_before[0] || answered_count[1] != answered_before[1]
+          || answered_count[2] != answered_before[2]) begin
+        fail($sformatf("%s: the seven walks were not all held when H was answered (%0d reads, %0d open)",
+                       case_name, read_log.size() - mark, open_reads.size()));
+      end
+      $display("[%0d] %s: H answered in %0d cycles with seven walks of its bank held", cycle, case_name,
+               latency_max);
+    end
+
+    // release the walks
+    hold_all = 1'b0;
+    wait_idle();
+    if (!answered) begin
+      $display("[%0d] %s: H answered in %0d cycles, after the walks were released", cycle, case_name, latency_max);
+    end
+    arready_percent = 80;
+  endtask
+
+  // walk enable falling with walks held
+
+  // A walk may issue its first read at most this many cycles after the walk
+  // enable falls. CTRL loads at the cfg_clk edge that raises bvalid, at least
+  // one cfg_clk cycle before the write's response, which leaves room for a
+  // register on the way to the walker and for the registered ARVALID.
+  localparam int WALK_ENABLE_BOUND = 4;
+
+  // Return the edge of the first walk read of a path taken since mark, or -1.
+  function automatic longint first_walk_read(bit [47:0] path[$], int mark);
+    for (int i = mark; i < read_log.size(); i++) begin
+      foreach (path[k]) begin
+        if (read_log[i].address == path[k]) begin
+          return read_log[i].taken;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // Check a recorded answer against the model and return the log count it adds.
+  function automatic int check_enable_answer(bit [6:0] ctx, bit [47:0] va, bit started, string label);
+    outcome_t expected;
+    logic [57:0] word;
+    expected = model.miss_answer(1'b0, ctx, va, started);
+    if (!recorded_answer.exists({ctx, va})) begin
+      fail($sformatf("%s: %s: no answer for page %012h", case_name, label, va));
+      return 0;
+    end
+    word = recorded_answer[{ctx, va}];
+    if (!outcome_match(expected, word[57:56], word[47:40], word[39:0])) begin
+      fail($sformatf("%s: %s: %s miss on %012h got %s, expected %s", case_name, label,
+                     started ? "walking" : "waiting", va, outcome_text(word[57:56], word[47:40], word[39:0]),
+                     outcome_text(expected.status, expected.peer, expected.pa)));
+    end
+    return int'(expected.logged);
+  endfunction
+
+  // Twelve misses against eight walkers, with every walk read held, and the
+  // enable cleared by a CTRL write or by a cfg reset.
+  task automatic walk_enable_held(bit [6:0] ctx, bit by_reset, int level1);
+    bit [47:0] pages[14];
+    bit [47:0] paths[14][$];
+    longint first[14];
+    bit started;
+    longint fall;
+    string label;
+    int issued;
+    int waited;
+    int walking;
+    int waiting;
+    int logged;
+    int faults;
+    int mark;
+    label = by_reset ? "cfg reset" : "CTRL write";
+    arready_percent = 100;
+    for (int p = 0; p < 4; p++) begin
+      ready_percent[p] = 100;
+    end
+
+    // twelve pages, each under its own level-1 entry, so that no two walks share a read
+    for (int i = 0; i < 12; i++) begin
+      pages[i] = bank_va(level1 + i, 1, i % banks, i);
+      map_random(ctx, pages[i], 1'b1);
+      void'(model.translate(1'b0, ctx, pages[i]));
+      paths[i] = model.reads;
+    end
+    csr_write(REG_FAULT_STATUS, 32'h1);
+
+    // three misses on each port, all reads held
+    hold_all = 1'b1;
+    recorded_answer.delete();
+    answer_recording = 1'b1;
+    mark = read_log.size();
+    for (int i = 0; i < 12; i++) begin
+      send_fixed(i % 4, 1'b0, ctx, pages[i], model.translate(1'b0, ctx, pages[i]), translation_fault(), 2);
+    end
+    waited = 0;
+    while (read_log.size() - mark < 8 && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(10);
+    issued = 0;
+    walking = -1;
+    waiting = -1;
+    for (int i = 0; i < 12; i++) begin
+      first[i] = first_walk_read(paths[i], mark);
+      if (first[i] >= 0) begin
+        issued++;
+        walking = walking < 0 ? i : walking;
+      end else begin
+        waiting = waiting < 0 ? i : waiting;
+      end
+    end
+    if (issued != 8 || read_log.size() - mark != 8) begin
+      fail($sformatf("%s: %s: %0d walks issued %0d reads for twelve misses, expected 8 first reads", case_name,
+                     label, issued, read_log.size() - mark));
+    end
+
+    // a second miss joins a walking page and a waiting one
+    walking = walking < 0 ? 0 : walking;
+    waiting = waiting < 0 ? 11 : waiting;
+    pages[12] = pages[walking] | 48'h0000_0000_0a80;
+    pages[13] = pages[waiting] | 48'h0000_0000_0a80;
+    paths[12] = paths[walking];
+    paths[13] = paths[waiting];
+    for (int i = 12; i < 14; i++) begin
+      send_fixed(i % 4, 1'b0, ctx, pages[i], model.translate(1'b0, ctx, pages[i]), translation_fault(), 2);
+    end
+    wait_cycles(20);
+
+    // clear the enable
+    if (by_reset) begin
+      wait (!csr_write_busy && !csr_read_busy);
+      @(negedge core_clk);
+      cfg_rst_n = 1'b0;
+
+      // The registers are in reset from the fourth cfg_clk edge after the pin falls.
+      fall = cycle + 8;
+      wait_cycles(16);
+      cfg_rst_n = 1'b1;
+      model.walk_enable = 1'b0;
+      for (int c = 0; c < 128; c++) begin
+        model.context_valid[c] = 1'b0;
+      end
+
+      // A walk that started now would find a valid context.
+      program_context(ctx);
+    end else begin
+      set_walk_enable(1'b0);
+      fall = cycle;
+    end
+    $display("[%0d] %s: %s: %0d walks held, walk enable cleared at edge %0d", cycle, case_name, label, issued, fall);
+
+    // release the reads 100 cycles later
+    wait_cycles(int'(fall + 100 - cycle));
+    hold_all = 1'b0;
+    wait_idle();
+    answer_recording = 1'b0;
+
+    // no first read after the enable fell, and the waiting misses fault unlogged
+    logged = 0;
+    faults = 0;
+    for (int i = 0; i < 14; i++) begin
+      first[i] = first_walk_read(paths[i], mark);
+      if (i < 12 && first[i] > fall + WALK_ENABLE_BOUND) begin
+        fail($sformatf("%s: %s: page %012h issued its first walk read at %0d, %0d cycles after the walk enable fell",
+                       case_name, label, pages[i], first[i], first[i] - fall));
+      end
+      started = first[i] >= 0 && first[i] <= fall + WALK_ENABLE_BOUND;
+      faults += int'(!started);
+      logged += check_enable_answer(ctx, pages[i], started, label);
+    end
+    csr_expect(REG_FAULT_STATUS, 32'hffff_0001, {16'(logged), 15'd0, logged != 0});
+    $display("[%0d] %s: %s: %0d misses expected to walk, %0d to fault, %0d to be logged", cycle,
+             case_name, label, 14 - faults, faults, logged);
+    arready_percent = 80;
+  endtask
+
+  // Sweep the CTRL write across the start of one walk, from a miss that
+  // walks well before the enable falls to one that meets it at allocation.
+  task automatic walk_enable_sweep(bit [6:0] ctx, int level1);
+    bit [47:0] page;
+    bit [47:0] path[$];
+    longint fall;
+    longint first;
+    bit started;
+    string label;
+    int walked;
+    int logged;
+    int mark;
+    latency_low = 2;
+    latency_high = 2;
+    arready_percent = 100;
+    rvalid_percent = 100;
+    csr_write(REG_FAULT_STATUS, 32'h1);
+    walked = 0;
+    logged = 0;
+    for (int offset = -24; offset <= 2; offset++) begin
+      page = bank_va(level1, 1, (offset + 24) % banks, offset + 24);
+      map_random(ctx, page, 1'b1);
+      void'(model.translate(1'b0, ctx, page));
+      path = model.reads;
+      set_walk_enable(1'b1);
+      recorded_answer.delete();
+      answer_recording = 1'b1;
+      mark = read_log.size();
+
+      // send the miss offset cycles after the write starts
+      fork
+        begin
+          if (offset < 0) begin
+            wait_cycles(-offset);
+          end
+          set_walk_enable(1'b0);
+          fall = cycle;
+        end
+        begin
+          if (offset > 0) begin
+            wait_cycles(offset);
+          end
+          send_fixed((offset + 24) % 4, 1'b0, ctx, page, model.translate(1'b0, ctx, page), translation_fault(), 2);
+        end
+      join
+      wait_idle();
+      answer_recording = 1'b0;
+      label = $sformatf("miss at %0d cycles from the start of the CTRL write", offset);
+      first = first_walk_read(path, mark);
+      if (first > fall + WALK_ENABLE_BOUND) begin
+        fail($sformatf("%s: %s: first walk read %0d cycles after the walk enable fell", case_name, label,
+                       first - fall));
+      end
+      started = first >= 0 && first <= fall + WALK_ENABLE_BOUND;
+      walked += int'(started);
+      logged += check_enable_answer(ctx, page, started, label);
+    end
+    csr_expect(REG_FAULT_STATUS, 32'hffff_0001, {16'(logged), 15'd0, logged != 0});
+    $display("[%0d] %s: CTRL write swept across the start of a walk at 27 offsets, %0d walked", cycle, case_name,
+             walked);
+    latency_low = 2;
+    latency_high = 12;
+    arready_percent = 80;
+    rvalid_percent = 90;
+  endtask
+
+  task automatic case_walk_enable();
+    bit [6:0] ctx;
+    ctx = 7'd21;
+    if (!model.context_valid[ctx]) begin
+      program_context(ctx);
+    end
+    if (!model.walk_enable) begin
+      set_walk_enable(1'b1);
+    end
+    walk_enable_held(ctx, 1'b0, 20);
+    walk_enable_sweep(ctx, 40);
+
+    // empty the walk cache and start again by a cfg reset
+    shootdown_queue.push_back(shootdown_word(KIND_ALL, 7'd0, 48'd0));
+    wait_shootdowns();
+    set_walk_enable(1'b1);
+    walk_enable_held(ctx, 1'b1, 44);
+    set_walk_enable(1'b1);
+  endtask
+
   // survivor cases
 
   // Sign-off takes twelve runs at most, so the survivor cases run alone
@@ -3703,7 +4060,9 @@ module atu_tb;
     end else if (test_name == "miss") begin
       names = '{"way7_tag", "refill_lru", "walk_cache"};
     end else if (test_name == "conflict") begin
-      names = '{"slots"};
+      names = '{"slots", "hit_under_misses"};
+    end else if (test_name == "csr") begin
+      names = '{"walk_enable"};
     end
     if (test_name == "directed" || $test$plusargs("directed")) begin
       names = {names, "merge_va35", "lru_root", "bypass_permission", "lru_every_set"};
@@ -3721,6 +4080,8 @@ module atu_tb;
         "refill_lru": case_refill_lru();
         "walk_cache": case_walk_cache();
         "slots": case_slots();
+        "hit_under_misses": case_hit_under_misses();
+        "walk_enable": case_walk_enable();
         "merge_va35": case_merge_va35();
         "lru_root": case_lru_root();
         "bypass_permission": case_bypass_permission();
@@ -3781,6 +4142,8 @@ module atu_tb;
     ack_ready_percent = 100;
     hold_enable = 1'b0;
     hold_seen = 1'b0;
+    hold_all = 1'b0;
+    answer_recording = 1'b0;
     stream_percent = 100;
     stream_write_percent = 0;
     stream_fixed = 1'b0;

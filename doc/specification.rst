@@ -214,11 +214,16 @@ Miss, walk and refill
 A miss takes a free miss-queue entry. When an entry that is not old already
 waits for the same page, the new entry is linked to it and shares its walk.
 The first entry of a page sends the walk request. While the walk enable is 0
-a new miss is answered with a translation fault at once. When the enable
-falls, every entry that has not yet seen its walk's first read is answered
-the same way, whether it waits for the walker, is linked to such an entry,
-sits in the walk request register or has been taken by a walk that has not
-yet issued a read. None of these is logged.
+every new miss is answered with a translation fault at once, also one on a
+page that a walk in flight is reading, and no walk issues its first read.
+When the enable falls, an entry that the walker has not taken is answered
+the same way with every entry linked to it, and the walk request register
+is emptied. The walker ends each walk that has issued no read with a
+translation fault, in the cycle after the fall or, for a walk that waits
+for the context table or the walk cache, when the answer arrives. A
+follower counts as having issued no read until its own level-3 read. None
+of these faults is logged. A walk that has issued a read goes on and
+answers its waiters.
 
 The walker takes up to eight walks. A walk reads the context table, then the
 walk cache (a level-2 pointer skips to level 3, a level-1 pointer to level

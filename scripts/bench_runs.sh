@@ -47,7 +47,8 @@ echo "built in $(( $(date +%s) - start )) s"
 status=0
 total=0
 for run in $runs; do
-  plusargs=$(grep -E "^\+test=$run( |\$)" "$work/plusargs" || true)
+  # Drop the listed bank count, since the bench takes the first one that it is given.
+  plusargs=$(grep -E "^\+test=$run( |\$)" "$work/plusargs" | sed 's/ *+banks=[0-9]*//g' || true)
   if [ -z "$plusargs" ]; then
     echo "BENCH FAIL no run $run in design.json"
     status=1

@@ -277,8 +277,11 @@ set placement_density 0.55
 # Every east-west route of the middle band passes south of the keep-out or
 # through the strip gap north of it, so a ring around its west, south and
 # east sides is held to 40% of cells by a soft blockage. With a ring of
-# 12 um, 29 edges were left over (run 12).
-set keepout_ring 12.0
+# 12 um, 29 edges were left over (run 12). The cells that it turns away
+# gather just south of it, under the keep-out, where 12 um left 15 edges
+# over at the end of global routing (run 21); 20 um spreads them and left
+# none there.
+set keepout_ring 20.0
 set keepout_ring_density 40
 # At four banks 34 tracks were left over at the end of global routing, 20 of
 # them on M6 over the walk cache's valid bits and their read multiplexers

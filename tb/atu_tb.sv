@@ -257,6 +257,8 @@ module atu_tb;
   longint responses_total;
   int latency_max;
   int latency_count;
+  bit rate_recording = 1'b0;
+  longint rate_answers[$];
 
   function automatic request_t make_request(bit write, bit [6:0] ctx, bit [47:0] va);
     request_t request;
@@ -395,6 +397,9 @@ module atu_tb;
     if (entry.request.deadline != 0 && cycle > entry.request.deadline) begin
       fail($sformatf("port %0d tag %02h va %012h answered at %0d, after its bound %0d",
                      port, word[55:48], request_word[47:0], cycle, entry.request.deadline));
+    end
+    if (entry.request.measure && rate_recording) begin
+      rate_answers.push_back(cycle);
     end
     if (entry.request.measure) begin
       latency = int'(valid_since[port] - entry.accepted);
@@ -3401,6 +3406,156 @@ module atu_tb;
     arready_percent = 80;
   endtask
 
+  // hit rate under held misses
+
+  // A grant keeps a miss-queue entry reserved for four cycles: in its own
+  // cycle through the high ready, then at E3, E4 and E5 through the request
+  // and stage valid bits. With F = 8 - k entries free and hits offered in
+  // every cycle, the registered ready of cycle t + 1 is high only while the
+  // grants of cycles t - 3 to t number fewer than F. For k up to 3 (F of 5 or
+  // more) that always holds, so the bank takes one hit a cycle. For F below 5
+  // the bank takes F hits in a row, then nothing until the first of them has
+  // left E5, and the grant of cycle t + 1 repeats that of cycle t - 4. That is
+  // F hits in every 5 cycles: 0.8, 0.6, 0.4 and 0.2 a cycle for k = 4 to 7.
+  // Every hit answers a fixed 5 cycles after its grant while no response waits,
+  // so the answers keep that pattern, and a window of whole periods holds an
+  // exact count.
+  localparam int RATE_HITS = 200;
+  localparam int RATE_SKIP = 25;
+  localparam int RATE_WINDOW = 150;
+  localparam real RATE_TOLERANCE = 0.02;
+
+  function automatic int rate_expected_count(int held);
+    int free;
+    free = 8 - held;
+    return RATE_WINDOW * (free < 5 ? free : 5) / 5;
+  endfunction
+
+  task automatic case_hit_rate();
+    bit [6:0] ctx;
+    bit [47:0] hit_pages[8];
+    bit [47:0] misses[$];
+    int held_counts[6] = '{0, 3, 4, 5, 6, 7};
+    int held;
+    int level1;
+    int mark;
+    int waited;
+    int limit;
+    int window_count;
+    longint window_start;
+    longint answered_before[4];
+    real derived;
+    real measured;
+    ctx = 7'd25;
+    if (!model.context_valid[ctx]) begin
+      program_context(ctx);
+    end
+    if (!model.walk_enable) begin
+      set_walk_enable(1'b1);
+    end
+    for (int p = 0; p < 4; p++) begin
+      ready_percent[p] = 100;
+    end
+    arready_percent = 100;
+
+    // cache eight pages of bank 0, sets 60 to 67
+    for (int i = 0; i < 8; i++) begin
+      hit_pages[i] = set_va(4, 1, 0, 60 + i, 0);
+      map_random(ctx, hit_pages[i], 1'b1);
+      send(i % 4, 1'b0, ctx, hit_pages[i]);
+    end
+    wait_idle();
+
+    level1 = 8;
+    foreach (held_counts[round]) begin
+      held = held_counts[round];
+
+      // Hold k misses of bank 0, each in its own 512 MB region so that each
+      // walks alone and issues one read.
+      misses.delete();
+      for (int i = 0; i < held; i++) begin
+        misses.push_back(set_va(level1, 1, 0, 10 + i, 0));
+        map_random(ctx, misses[i], 1'b1);
+        level1++;
+      end
+      hold_all = 1'b1;
+      mark = read_log.size();
+      for (int p = 0; p < 4; p++) begin
+        answered_before[p] = answered_count[p];
+      end
+      foreach (misses[i]) begin
+        send(i % 3, 1'b0, ctx, misses[i]);
+      end
+      waited = 0;
+      while (read_log.size() - mark < held && waited < 300) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (read_log.size() - mark != held) begin
+        fail($sformatf("%s: %0d of %0d misses of bank 0 issued a walk read", case_name, read_log.size() - mark,
+                       held));
+      end
+      wait_cycles(20);
+
+      // stream hits to the cached pages from every port
+      rate_answers.delete();
+      rate_recording = 1'b1;
+      for (int i = 0; i < RATE_HITS; i++) begin
+        send_measured(i % 4, 1'b0, ctx, hit_pages[i % 8] | 48'(8 * i));
+      end
+      limit = RATE_HITS * 5 + 200;
+      waited = 0;
+      while (rate_answers.size() < RATE_HITS && waited < limit) begin
+        wait_cycles(1);
+        waited++;
+      end
+      rate_recording = 1'b0;
+
+      // the misses are still held
+      if (read_log.size() - mark != held || open_reads.size() != held
+          || answered_count[0] + answered_count[1] + answered_count[2] + answered_count[3]
+             != answered_before[0] + answered_before[1] + answered_before[2] + answered_before[3]
+                + longint'(rate_answers.size())) begin
+        fail($sformatf("%s: the %0d misses of bank 0 were not all held during the stream (%0d reads, %0d open)",
+                       case_name, held, read_log.size() - mark, open_reads.size()));
+      end
+
+      // compare the rate with the derived one
+      derived = held <= 3 ? 1.0 : real'(8 - held) / 5.0;
+      if (rate_answers.size() < 2) begin
+        measured = real'(rate_answers.size()) / real'(limit);
+        window_count = rate_answers.size();
+      end else begin
+        measured = real'(rate_answers.size() - 1) / real'(rate_answers[$] - rate_answers[0]);
+        window_start = rate_answers[0] + RATE_SKIP;
+        window_count = 0;
+        foreach (rate_answers[i]) begin
+          if (rate_answers[i] >= window_start && rate_answers[i] < window_start + RATE_WINDOW) begin
+            window_count++;
+          end
+        end
+      end
+      $display("[%0d] %s: hit rate with %0d misses held: %0.3f a cycle, derived %0.2f (%0d hits answered, %0d in %0d cycles)",
+               cycle, case_name, held, measured, derived, rate_answers.size(), window_count, RATE_WINDOW);
+      if (rate_answers.size() < RATE_HITS) begin
+        fail($sformatf("%s: %0d of %0d hits answered in %0d cycles with %0d misses of bank 0 held", case_name,
+                       rate_answers.size(), RATE_HITS, limit, held));
+      end else if (measured < derived - RATE_TOLERANCE || measured > derived + RATE_TOLERANCE) begin
+        fail($sformatf("%s: hit rate %0.3f a cycle with %0d misses of bank 0 held, derived %0.2f", case_name,
+                       measured, held, derived));
+      end
+      if (window_count != rate_expected_count(held)) begin
+        fail($sformatf("%s: %0d hits answered in %0d cycles with %0d misses of bank 0 held, derived %0d", case_name,
+                       window_count, RATE_WINDOW, held, rate_expected_count(held)));
+      end
+
+      // release the walks
+      hold_all = 1'b0;
+      wait_idle();
+    end
+    arready_percent = 80;
+  endtask
+
   // walk enable falling with walks held
 
   // A walk may issue its first read at most this many cycles after the walk
@@ -4060,7 +4215,7 @@ module atu_tb;
     end else if (test_name == "miss") begin
       names = '{"way7_tag", "refill_lru", "walk_cache"};
     end else if (test_name == "conflict") begin
-      names = '{"slots", "hit_under_misses"};
+      names = '{"slots", "hit_under_misses", "hit_rate"};
     end else if (test_name == "csr") begin
       names = '{"walk_enable"};
     end
@@ -4081,6 +4236,7 @@ module atu_tb;
         "walk_cache": case_walk_cache();
         "slots": case_slots();
         "hit_under_misses": case_hit_under_misses();
+        "hit_rate": case_hit_rate();
         "walk_enable": case_walk_enable();
         "merge_va35": case_merge_va35();
         "lru_root": case_lru_root();

@@ -12,7 +12,7 @@ DESIGN := design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 FUNC_SDC := constraints/atu_func.sdc
 SHIFT_SDC := constraints/atu_shift.sdc
-LAYOUT_SETTINGS := flow/settings.tcl
+LAYOUT_SETTINGS := flow/settings.tcl flow/pin_places.txt
 export SDC_FILE := $(FUNC_SDC)
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 

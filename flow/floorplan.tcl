@@ -349,8 +349,33 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     -region bottom:[expr {$x - 2}]-[expr {$x + 2}]
 }
 
-# Fix the clock pin at the middle of the south edge
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] 0.1] -force_to_die_boundary
-place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers {*}$pin_excludes
+# Place the pins from the kept list, or else fix the clock pin at the middle
+# of the south edge and place the rest within their sides
+if {$pin_places_file ne ""} {
+  set listed {}
+  set channel [open $pin_places_file]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "floorplan: listed pin $name is not a port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -force_to_die_boundary
+    lappend listed $name
+  }
+  close $channel
+  set missing [lmap bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $listed} continue
+    set name
+  }]
+  if {[llength $missing] > 0} {
+    error "floorplan: [llength $missing] ports are not in $pin_places_file, such as [lindex $missing 0]"
+  }
+  puts "floorplan: [llength $listed] pins placed from $pin_places_file"
+} else {
+  place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] 0.1] -force_to_die_boundary
+  place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers {*}$pin_excludes
+}
 
 write_db [stage_file STAGE_OUTPUT 2_1_floorplan.odb]

@@ -198,6 +198,11 @@ set macro_halo_y 1.08
 # Pins
 set pin_horizontal_layers {M4 M6}
 set pin_vertical_layers {M5}
+# The pins stay where release 2.1 placed them, so that a chip that was
+# wired to that abstract needs no change. The list names every signal pin
+# with its layer, centre and size. Left empty, the floorplan places the pins
+# from the side constraints below.
+set pin_places_file flow/pin_places.txt
 set west_ports {rq0_* rq1_* rq2_* rq3_*}
 set east_ports {wm_* sd_*}
 set south_ports {core_clk core_rst_n cfg_rst_n csr_* cfg_clk_phase scan_*}

@@ -176,8 +176,9 @@ port. A bank stalls in a cycle in which it writes a refill or reads a set
 for a shootdown. It also stalls while its free miss-queue entries could not
 take a miss from each request in its pipeline and from the one that it would
 take next. A bank with at most three misses outstanding therefore never
-stalls for its miss queue, one with four to seven takes fewer requests, and
-one with eight takes none until a walk ends.
+stalls for its miss queue. One with four, five, six or seven takes four,
+three, two or one request in every five cycles, and one with eight takes
+none until a walk ends.
 
 Each port holds 16 response slots. A request takes a slot when it is
 accepted and frees it at its response handshake, so ``req_ready`` stays low

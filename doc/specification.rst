@@ -761,7 +761,9 @@ the scan stitch, and before detailed placement and the clock tree, and
 writes their list to ``build/atu/spares.txt``. Synthesized cells are
 unchanged.
 
-A cluster holds a general mix, not one chosen for a known change. Every
+Release 2.2 was made with 30 of them, as a metal-only ECO on the release
+2.1 layout, and its method and scripts are described with its patches in
+``eco/``. A cluster holds a general mix, not one chosen for a known change. Every
 input is tied, to the cluster's own tie cells, at the value that lets the
 gate's other inputs through, so that a fix cuts and connects only the
 inputs that it uses. Every output is open.
@@ -833,7 +835,9 @@ about 44 um from the nearest cluster. No cluster stands in a macro halo,
 the keep-out with its 2.16 um halo, the 12 um ring around it that global
 placement holds to 40% of cells, the corner north of the context table
 that it holds to 55%, or the monitor corridor. A cluster whose
-point falls in one of these moves to the nearest free row position. The
+point falls in one of these, or within a row or 20 sites of one, moves to
+the nearest free row position, so that detailed placement cannot push a
+spare into it. The
 stage finds rows, macros and their halos, the keep-out and the corridor in
 the database.
 

@@ -104,11 +104,17 @@ lappend blocked [list [expr {[lindex $context_box 0] - round($valid_corner_margi
   [$core xMax] $north_strip_south]
 
 # Cut the rows into free stretches
+# Detailed placement can move a spare by a row and by a few sites, so each
+# blocked area keeps a row clear above and below it and 20 sites on each
+# side. Clusters that stood against the keep-out's ring lost cells into
+# it both ways.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_margin [expr {20 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 set free {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set stretches [list [list [$box xMin] [$box xMax]]]
-  foreach area $blocked {
+  foreach area [lmap area $blocked {grow $area $site_margin $row_height $site_margin $row_height}] {
     lassign $area x_low y_low x_high y_high
     if {$y_high <= [$box yMin] || $y_low >= [$box yMax]} continue
     set cut {}

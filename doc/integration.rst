@@ -7,22 +7,20 @@ with four TLB banks and 37 SRAMs. Releases 1.0 to 1.3 were two-bank
 layouts with 21 SRAMs, in release 1.3 on an outline of 237.6 x 149.04 um,
 and each is built from its own commit.
 
-The views described here were built from the ECO layout of release 2.2
-(run 20), made on commit e1b8ddd. It is the final layout of release 2.1
-(commit 0ab36b4) with 30 of its spare cells joined in metal, so that an
-access to an unmapped register address is answered SLVERR and ID reads
-version 1 (`Register responses`_). Every cell, the clock tree, the pins and
-the supply mesh are those of release 2.1, and the abstract is release
-2.1's, line for line. The whole sign-off run on the ECO layout gave
-``SIGNOFF PASS``, with the die area (51,038.9 um2 against at most 51,039),
-four translations a cycle and the 7-cycle hit of the locked limits met. The
-sign-off timer gave the slacks below. The setup figure of the functional
-mode is on a path from ``wm_arready`` to a walk register of the walker. The
-hold figure at FF ends at a write-data pin of a walk-cache SRAM, so it rests
-on the typical-only SRAM view and is an estimate. ``csr_rresp[1]`` and
-``csr_bresp[1]`` are now decoded from the held addresses, not driven
-straight from a register, and leave +134.3 and +155.6 ps of the AXI4-Lite
-budget at SS.
+The views described here were built from the final layout of release 2.3
+(run 22), made on commit 54e3d96 by ``make signoff`` from a clean checkout.
+Its RTL mends two faults of release 2.2 (Woodchuck-ATU release notes,
+Release 2.3) and answers an access to an unmapped register address with
+SLVERR (`Register responses`_). The outline, the macro places and every
+signal pin are those of releases 2.1 and 2.2, so wiring made to their
+abstract needs no change (`Pins`_). The whole sign-off run on the layout
+gave ``SIGNOFF PASS`` with 29 checks passed, and met the die area
+(51,038.9 um2 against at most 51,039), four translations a cycle and the
+7-cycle hit of the locked limits. The sign-off timer gave the slacks below.
+The setup figure of the functional mode is on a path from ``wm_arready`` to
+a walk address register of the walker, and that of scan shift ends at
+``csr_rresp[1]``. The hold figure at FF is on a path from the input
+``rq2_req_data[6]`` to a register of request port 2.
 
 .. list-table::
    :header-rows: 1
@@ -31,11 +29,11 @@ budget at SS.
      - Setup slack at SS
      - Hold slack at FF
    * - functional
-     - +37.6 ps
-     - +4.2 ps
+     - +20.8 ps
+     - +7.7 ps
    * - scan shift
-     - +4,326.5 ps
-     - +4.2 ps
+     - +4,572.4 ps
+     - +7.7 ps
 
 Build the views again from the layout that you receive, as described under
 `Views`_.
@@ -119,7 +117,9 @@ Every signal pin lies on the block edge. The west edge carries the request
 ports 0 to 3 from north to south, and the east edge the walk master and the
 shootdown port, all on M4 and M6. The south edge carries the AXI4-Lite port,
 ``core_clk``, the resets, ``cfg_clk_phase`` and scan, all on M5. The north
-edge has no pin.
+edge has no pin. Every signal pin stands where releases 2.1 and 2.2 placed
+it, on the same layer and with the same width. The M6 pins reach 0.070 um
+into the block, 1 nm more than in those releases.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +132,7 @@ edge has no pin.
      - y 45.708 to 133.548 um
    * - east
      - ``wm_*``, ``sd_*``
-     - y 45.708 to 133.520 um
+     - y 45.708 to 133.548 um
    * - south
      - ``csr_*``, ``core_clk``, resets, ``cfg_clk_phase``, scan
      - x 17.196 to 267.372 um
@@ -162,7 +162,7 @@ It is generated from ``views/atu.lef`` by ``scripts/pin_table.tcl``
    * - M6
      - 326
      - 0.032 um
-     - 0.069 um
+     - 0.070 um
 
 Power
 -----
@@ -200,11 +200,11 @@ macro.
 
 The VSS pads of the column at x = 290 um lie over no VSS strap, so the east
 edge is fed on VSS from the column at x = 236 um. With these bumps the
-layout drops 0.95% on VDD and 2.05% on VSS at the workload's 214.8 mW
-(release 2.2, as release 2.1). The limit is 3% per rail, and because the drops of the block
-and of the levels above it add, the block takes 2.5% of it and your grid
-and bumps get the remaining 0.5%. Both rails keep within the block's share,
-since every rail end fed from one side has its own M7 feed.
+layout drops 0.95% on VDD and 2.08% on VSS at the workload's 214.8 mW.
+The limit is 3% per rail, and because the drops of the block and of the
+levels above it add, the block takes 2.5% of it and your grid and bumps get
+the remaining 0.5%. Both rails keep within the block's share, since every
+rail end fed from one side has its own M7 feed.
 
 Clocks
 ------
@@ -218,7 +218,7 @@ runs on ``core_clk``, let it act only at the ends of core cycles in which
 ``cfg_clk_phase`` is 1.
 
 Most registers take their clock from a clock gate of their own (370 gates,
-with 15,556 of the 26,280 flops behind them), which the unit's tree is
+with 15,556 of the 26,296 flops behind them), which the unit's tree is
 balanced through. Hold ``scan_en`` high while the chains shift, because it
 opens every gate, and low in functional mode.
 
@@ -226,12 +226,8 @@ The clock report of each layout is written by ``make handoff`` to
 ``build/atu/handoff/clock_report_slow.txt`` and ``clock_report_fast.txt``. It
 gives the insertion delay to each of the 37 SRAM clock pins and the skew of
 each clock over flops and SRAM clock pins, and lists every clock gate with
-its fanout and enable slack. The figures below are those of the ECO layout
-of release 2.2 (run 20), with the 74 spare flops among the ``core_clk``
-sinks. Its sinks are those of release 2.1, whose ``cfg_clk`` figures were
-0.1 to 0.2 ps lower.
-Release 2.0 had 36.9 ps of skew and 269.9 ps of insertion at SS. At two banks (run 12) ``core_clk`` had 34.7 ps of skew and 246.7 ps
-of insertion at SS.
+its fanout and enable slack. The figures below are those of the release
+2.3 layout (run 22), with the 74 spare flops among the ``core_clk`` sinks.
 
 .. list-table::
    :header-rows: 1
@@ -242,36 +238,36 @@ of insertion at SS.
      - FF
    * - Skew within ``core_clk``
      - 60 ps
-     - 31.1 ps
-     - 30.5 ps
+     - 44.3 ps
+     - 42.3 ps
    * - Skew within ``cfg_clk``
      - 60 ps
-     - 10.6 ps
-     - 6.6 ps
+     - 10.1 ps
+     - 7.1 ps
    * - Skew between the two clocks
      - 60 ps
-     - 31.1 ps
-     - 30.5 ps
+     - 44.3 ps
+     - 44.3 ps
    * - Insertion delay of ``core_clk``
      - 380 ps at SS
-     - 266.3 ps
-     - 181.0 ps
+     - 275.9 ps
+     - 187.1 ps
    * - Insertion delay of ``cfg_clk``
      - 450 ps at SS
-     - 251.6 ps
-     - 160.1 ps
+     - 244.6 ps
+     - 149.9 ps
    * - Insertion delay at the SRAMs
      - 
-     - 249.1 to 266.3 ps
-     - 163.3 to 181.0 ps
+     - 247.8 to 275.9 ps
+     - 159.9 to 187.1 ps
    * - Worst clock-gate enable slack, setup and hold
      - >= 0
-     - +53.4 ps, +106.9 ps
-     - +388.1 ps, +52.0 ps
+     - +18.4 ps, +144.2 ps
+     - +370.7 ps, +68.7 ps
    * - Worst slew at the flops behind a gate
      - 
-     - 40.1 ps
-     - 27.3 ps
+     - 46.8 ps
+     - 25.8 ps
 
 Latency of your port registers
 ------------------------------
@@ -280,9 +276,9 @@ The port budgets count from the mean clock arrival at the unit's registers,
 not from the ``core_clk`` pin. Clock the registers at the far end of each
 port at the time that the clock reaches the ``core_clk`` pin plus this mean
 latency, at each corner. The range that your port timing must match is
-therefore 148.3 to 224.4 ps on ``core_clk`` and 144.5 to 224.4 ps on
+therefore 146.5 to 224.0 ps on ``core_clk`` and 135.8 to 219.8 ps on
 ``cfg_clk``, from FF to SS. These are the figures of the hand-off clock
-reports of release 2.2 (run 20).
+reports of the release 2.3 layout (run 22).
 
 .. list-table::
    :header-rows: 1
@@ -293,20 +289,20 @@ reports of release 2.2 (run 20).
      - Unit's port registers
    * - ``core_clk``
      - SS
-     - 224.4 ps
-     - 219.0 to 242.8 ps
+     - 224.0 ps
+     - 216.7 to 237.5 ps
    * - ``core_clk``
      - FF
-     - 148.3 ps
-     - 141.1 to 163.6 ps
+     - 146.5 ps
+     - 137.5 to 157.5 ps
    * - ``cfg_clk``
      - SS
-     - 224.4 ps
-     - 222.1 to 228.7 ps
+     - 219.8 ps
+     - 215.6 to 223.4 ps
    * - ``cfg_clk``
      - FF
-     - 144.5 ps
-     - 142.6 to 147.4 ps
+     - 135.8 ps
+     - 132.8 to 138.3 ps
 
 The mean is taken midway between the early and the late arrival, with the
 SRAMs and clock gates left out. Check hold at the abutting DMA engines over
@@ -394,16 +390,16 @@ a context command meets a reset.
 Register responses
 ------------------
 
-Release 2.2 answers an access to a word address that the register table
-does not hold with SLVERR (2'b10 on ``csr_rresp`` or ``csr_bresp``). Such a
-read returns 0, and such a write is ignored, whatever its strobes. Every
-register in the table still answers OKAY, a write to a read-only register
-(ignored) and a read of CTX_CMD (0) included. Release 2.1 answered every
-access OKAY. The interface document lists the unmapped addresses
-(Woodchuck-ATU interface, Responses).
+The unit answers an access to a word address that the register table does
+not hold with SLVERR (2'b10 on ``csr_rresp`` or ``csr_bresp``). Such a read
+returns 0, and such a write is ignored, whatever its strobes. Every register
+in the table answers OKAY, a write to a read-only register (ignored) and a
+read of CTX_CMD (0) included. The interface document lists the unmapped
+addresses (Woodchuck-ATU interface, Responses).
 
-Read ID at address 0x000 to tell the two releases apart. Its low byte is
-the version.
+The SLVERR response came with release 2.2, and release 2.1 answered every
+access OKAY. Read ID at address 0x000 to tell them apart. Its low byte is
+the version, and releases 2.2 and 2.3 read the same ID.
 
 .. list-table::
    :header-rows: 1
@@ -416,13 +412,13 @@ the version.
      - 0x4154_0400
      - 0
      - OKAY
-   * - 2.2
+   * - 2.2, 2.3
      - 0x4154_0401
      - 1
      - SLVERR
 
 If your software reads or writes outside the table, for example to probe
-for registers, it must accept SLVERR from release 2.2 on.
+for registers, it must accept SLVERR.
 
 Scan
 ----
@@ -445,31 +441,32 @@ shifts.
      - Flops
      - Polarity
    * - 3, 7, 11, 15
+     - 1,644 each
+     - not inverting
+   * - the other twelve
      - 1,643 each
      - inverting
-   * - the other twelve
-     - 1,642 each
-     - not inverting
 
 The stitching step writes the chain list to ``build/atu/scan_chains.txt``,
 one line for each flop with its chain, its position (0 next to ``scan_in``)
-and its instance. The lengths and polarities above are those of release 2.1 (run 18), which
-the ECO of release 2.2 keeps, and where
-the 74 spare flops stand on no chain.
-Take them from the chain list of the layout that you receive, because each
-layout is stitched anew.
+and its instance. The lengths and polarities above are those of the release
+2.3 layout (run 22), where the 74 spare flops stand on no chain. Take them
+from the chain list of the layout that you receive, because each layout is
+stitched anew.
 
 Spare cells
 -----------
 
 The layout holds 518 spare cells in 37 clusters for fixes made in metal
 alone: one cluster in each of the ten channels between SRAM columns and 27
-on a 32 um grid over the middle band, none in a macro halo, the keep-out,
-its ring, the corner north of the context table or the monitor's corridor
-(Woodchuck-ATU specification, Spare cells). Each cluster has two inverters,
-two buffers, a NAND, a NOR, an AND-OR, an OR-AND, an XOR, an XNOR, two scan
-flops and its own tie-high and tie-low cells. Every spare is named
-``spare_<cluster>_<kind>``. Their inputs are tied, their outputs are open,
+on a 32 um grid over the middle band (Woodchuck-ATU specification, Spare
+cells). Every cluster stands at least a row and 20 sites clear of each
+blocked area: the macro halos, the keep-out and the 20 um ring around it,
+the corner north of the context table and the monitor's corridor. No spare
+is used in this layout, so all 518 are free. Each cluster has two
+inverters, two buffers, a NAND, a NOR, an AND-OR, an OR-AND, an XOR, an
+XNOR, two scan flops and its own tie-high and tie-low cells. Every spare
+is named ``spare_<cluster>_<kind>``. Their inputs are tied, their outputs are open,
 and they serve no function, so the netlist that you receive has cells that
 drive nothing; do not sweep them. The two flops of each cluster are sinks
 of the ungated ``core_clk`` tree, with D, SI and SE tied low and on no scan
@@ -479,7 +476,7 @@ are counted in the clock figures and their clock pins in the power figure.
 A metal-only fix on this layout keeps every cell where it stands: cut a
 spare's input from its tie cell, join the nets that the fix needs, and
 route only those nets. ``make spare-trial`` shows it on a copy of the final
-layout (``runs/r18_release.rst``).
+layout.
 
 Views
 -----
@@ -501,9 +498,9 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
      - Checked against
    * - layout
      - ``atu.gds``
-     - ``make eco`` (merged from the ECO's DEF and the cells' GDS), copied
-       by ``make handoff``
-     - sign-off DRC and LVS in run 20, within the scope given under
+     - ``make final`` (merged from the final DEF and the cells' GDS),
+       copied by ``make handoff``
+     - sign-off DRC and LVS in run 22, within the scope given under
        `What sign-off checked in the layout`_
    * - abstract
      - ``atu.lef``, ``views/atu.lef``
@@ -517,9 +514,9 @@ then ``make views`` and ``make pin-table``, and commit ``views/`` and
        `Timing model`_
    * - netlist
      - ``atu.v``
-     - ``make eco``, copied by ``make handoff``
-     - the sign-off's equivalence check in run 20, and ``make
-       equivalence-eco`` against the patched RTL
+     - ``make final``, copied by ``make handoff``
+     - the sign-off's equivalence checks in run 22, against the synthesized
+       netlist and against the RTL
    * - parasitics
      - ``atu_slow.spef``, ``atu_fast.spef``
      - ``make handoff``
@@ -558,22 +555,16 @@ the exceptions stand in the committed files.
 What sign-off checked in the layout
 -----------------------------------
 
-The sign-off command gave DRC and LVS as passed in run 20. Read those
+The sign-off command gave DRC and LVS as passed in run 22. Read those
 verdicts with their scope.
 
 - The kit has no sign-off DRC deck. The sign-off command runs the flow's
   KLayout deck on a sample of the die: of its 522 windows of 10 x 10 um it
-  checks 105, which it draws anew with each ``--seed``. In run 20 the deck
-  found 93,771 markers in 15 rules that stock blocks of the kit also
-  break. Those rules are not judged, and no rule outside them had a
-  marker. On the same layout, the default draw and 13 further draws
-  (seeds 21 to 33) checked 390 distinct windows together
-  and found no marker outside the stock rules. The other 132 windows were
-  not checked, among them 18 of the 73 windows that the ECO's rerouted
-  nets cross, at the south edge between x 170 and 280 um.
-- On the two-bank layout of release 1.2 (run 11), further draws and the
-  default draw checked 287 of its 360 windows and found no marker outside
-  the stock rules.
+  checks 105, which it draws anew with each ``--seed``. In run 22 the
+  default draw found 95,078 markers in 14 rules that stock blocks of the
+  kit also break. Those rules are not judged, and no rule outside them had
+  a marker. The draws of seeds 21 and 22 also passed, so 235 distinct windows
+  (45.0%) were checked, and the other 287 were not.
 - The kit has no LVS deck. LVS holds each cell's layout to its library's
   and traces the GDS's metal and vias to every cell pin and port, supplies
   included, for opens, shorts and ports. No device is extracted, so the
@@ -607,74 +598,74 @@ Read the model as follows.
   clock-to-output arcs do not, so apply your 5% derate to the cell delays of
   the instance and none to its checks.
 
-The models of release 2.2 (the ECO layout of run 20) were compared
-with their routed layout at each corner by ``scripts/compare_model.tcl``,
-as ``make model-check`` runs it. The routed side is the final netlist timed
-flat in OpenROAD's ``sta``, with the same SPEF and with the clocks,
-derates and loads of the functional SDC. Both sides take every port delay
-as 0 on ``core_clk`` and no clock uncertainty, so each figure is the pin's
-own. The sign-off command's own extraction was not used. The report gives,
-for each interface, the port with the largest setup and hold and the
-latest and earliest clock to output, in ps, with the model's pessimism
-over the routed figure. At SS::
+The models of release 2.3 (run 22) were compared with their routed layout
+at each corner by ``scripts/compare_model.tcl``, as ``make model-check``
+runs it. The routed side is the final netlist timed flat in OpenROAD's
+``sta``, with the same SPEF and with the clocks, derates and loads of the
+functional SDC. Both sides take every port delay as 0 on ``core_clk`` and
+no clock uncertainty, so each figure is the pin's own. The sign-off
+command's own extraction was not used. The report gives, for each
+interface, the port with the largest setup and hold and the latest and
+earliest clock to output, in ps, with the model's pessimism over the routed
+figure. At SS::
 
       interface  figure     port                    model   routed  pessimism
-      csr        hold       csr_bready              141.9    141.5        0.4
-      csr        output_max csr_rresp[1]            902.6    902.0        0.6
-      csr        output_min csr_rdata[28]           322.0    322.1        0.1
-      csr        setup      csr_arvalid             112.1    111.7        0.4
-      other      hold       scan_in[11]             145.4    145.3        0.1
-      other      output_max scan_out[15]            444.8    444.5        0.3
-      other      output_min scan_out[12]            296.6    296.8        0.1
-      other      setup      scan_in[5]               16.1     16.2       -0.1
-      request    hold       rq0_req_data[33]        150.0    150.0        0.0
-      request    output_max rq2_rsp_data[13]        562.1    562.3       -0.2
-      request    output_min rq1_rsp_data[51]        327.6    327.7        0.1
-      request    setup      rq2_rsp_ready           160.5    160.4        0.0
-      shootdown  hold       sd_cmd_data[18]         166.1    157.8        8.4
-      shootdown  output_max sd_ack_valid            490.9    491.4       -0.5
-      shootdown  output_min sd_ack_valid            414.6    415.1        0.5
-      shootdown  setup      sd_cmd_valid             73.1     72.5        0.5
-      walk       hold       wm_arready              163.2    162.9        0.3
-      walk       output_max wm_araddr[13]           503.0    502.8        0.2
-      walk       output_min wm_araddr[24]           341.5    341.6        0.1
-      walk       setup      wm_rid[2]               101.3    100.9        0.4
+      csr        hold       csr_wdata[0]            142.1    141.7        0.4
+      csr        output_max csr_rresp[1]            634.0    632.7        1.3
+      csr        output_min csr_awready             316.1    316.2        0.1
+      csr        setup      csr_arvalid             109.5    109.1        0.4
+      other      hold       scan_in[13]             168.8    168.7        0.0
+      other      output_max scan_out[13]            478.2    477.7        0.5
+      other      output_min scan_out[14]            308.9    309.1        0.2
+      other      setup      scan_in[12]               1.2      1.2       -0.0
+      request    hold       rq2_req_data[35]        160.3    160.3       -0.0
+      request    output_max rq0_rsp_data[47]        523.6    524.1       -0.5
+      request    output_min rq3_rsp_data[52]        327.6    327.8        0.2
+      request    setup      rq2_rsp_ready           176.7    174.0        2.6
+      shootdown  hold       sd_cmd_data[25]         162.4    162.2        0.1
+      shootdown  output_max sd_cmd_ready            459.4    459.1        0.3
+      shootdown  output_min sd_ack_valid            362.8    363.1        0.3
+      shootdown  setup      sd_cmd_valid             59.7     59.3        0.4
+      walk       hold       wm_rvalid               165.4    165.3        0.0
+      walk       output_max wm_araddr[35]           535.0    534.7        0.3
+      walk       output_min wm_araddr[0]            344.5    344.8        0.3
+      walk       setup      wm_rid[0]               126.9    125.7        1.3
 
 At FF::
 
       interface  figure     port                    model   routed  pessimism
-      csr        hold       csr_wdata[19]           109.4    109.3        0.1
-      csr        output_max csr_rresp[1]            468.4    468.2        0.2
-      csr        output_min csr_rdata[28]           189.5    189.6        0.1
-      csr        setup      csr_arvalid              17.6     17.4        0.2
-      other      hold       scan_in[14]             112.1    112.1        0.0
-      other      output_max scan_out[15]            261.0    260.7        0.3
-      other      output_min scan_out[12]            178.8    178.8       -0.0
-      other      setup      scan_in[1]              -40.2    -40.1       -0.1
-      request    hold       rq1_req_data[47]        111.8    111.7        0.0
-      request    output_max rq2_rsp_data[32]        312.2    311.9        0.3
-      request    output_min rq1_rsp_data[51]        197.7    197.7       -0.0
-      request    setup      rq3_rsp_ready            74.9     72.2        2.8
-      shootdown  hold       sd_cmd_data[38]         118.4    112.5        5.9
-      shootdown  output_max sd_ack_valid            309.9    309.8        0.1
-      shootdown  output_min sd_cmd_ready            248.0    248.1        0.0
-      shootdown  setup      sd_cmd_valid             30.3     30.3        0.1
-      walk       hold       wm_rdata[1]             114.3    114.3        0.0
-      walk       output_max wm_araddr[13]           286.2    285.9        0.2
-      walk       output_min wm_araddr[2]            205.4    205.5        0.1
-      walk       setup      wm_arready               31.8     31.9       -0.1
+      csr        hold       csr_wdata[0]            101.1    100.9        0.2
+      csr        output_max csr_rresp[1]            341.2    340.9        0.3
+      csr        output_min csr_rdata[31]           180.8    180.8        0.0
+      csr        setup      csr_arvalid              23.5     23.3        0.1
+      other      hold       scan_in[0]              120.9    120.9        0.0
+      other      output_max scan_out[13]            271.7    271.2        0.4
+      other      output_min scan_out[14]            186.7    186.7        0.0
+      other      setup      scan_in[12]             -39.5    -39.4       -0.1
+      request    hold       rq2_req_data[36]        118.7    118.6        0.1
+      request    output_max rq0_rsp_data[34]        286.6    286.6        0.0
+      request    output_min rq3_rsp_data[52]        195.7    195.7        0.0
+      request    setup      rq2_rsp_ready            75.8     72.9        2.9
+      shootdown  hold       sd_cmd_data[18]         116.7    116.6        0.1
+      shootdown  output_max sd_cmd_ready            271.9    271.6        0.3
+      shootdown  output_min sd_ack_valid            220.8    221.0        0.2
+      shootdown  setup      sd_cmd_valid             12.2     12.1        0.1
+      walk       hold       wm_rvalid               114.7    114.6        0.1
+      walk       output_max wm_araddr[35]           288.9    288.4        0.4
+      walk       output_min wm_araddr[0]            205.0    205.2        0.1
+      walk       setup      wm_arready               50.5     50.5       -0.0
 
 Over all ports, the model is never more than 0.6 ps optimistic. Clock to
-output agrees within 0.7 ps, ``csr_rresp[1]`` and ``csr_bresp[1]``
-included. Setup and hold can be pessimistic by up to 14.9 and 18.9 ps at SS
-and 6.6 and 10.1 ps at FF, the largest at the shootdown command inputs
-(``sd_cmd_data[58]``, ``sd_cmd_data[23]``) and ``rq1_rsp_ready``. In run 04
-the largest of these were traced to ports whose input buffer drives a long
+output agrees within 1.3 ps, the most at ``csr_rresp[1]`` at SS. Setup and
+hold can be pessimistic by up to 3.7 and 15.2 ps at SS and 4.0 and 7.8 ps
+at FF, the largest at ``csr_bready`` and ``rq1_req_valid`` for setup and at
+the shootdown command input ``sd_cmd_data[59]`` for hold. In run 04 the
+largest of these were traced to ports whose input buffer drives a long
 net, on which the router's timer, which wrote the model, reckons a larger
-wire delay than ``sta``; the ports of this layout were not traced. The
+wire delay than ``sta``. The ports of this layout were not traced. The
 check fails on a figure more than 2 ps optimistic or more than 25 ps
 pessimistic, and on these models it failed as it must with the slow model
-standing in at the fast corner (1,231 figures out of bounds).
+standing in at the fast corner (1,300 figures out of bounds).
 
 Estimates
 ---------

@@ -1,6 +1,127 @@
 Woodchuck-ATU release notes
 ===========================
 
+Release 2.3
+-----------
+
+Release 2.3 mends two faults of release 2.2 in the RTL and is a new layout
+from synthesis on, with the outline, macro places and pins of releases 2.1
+and 2.2. Its RTL also carries the register change that release 2.2 made in
+metal (SLVERR on an unmapped address, ID version 1), so the ID still reads
+0x4154_0401. The release commit is 54e3d96. Its figures come from run 22,
+``make signoff`` on a clean checkout of that commit with an empty build
+folder, recorded in ``runs/r22_release.rst``, and the work behind them is
+in ``runs/r21_bank_ready_walk_enable.rst``.
+
+Changes since 2.2
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - A bank's ready counts the grant of the current cycle in its
+       miss-queue reservation only while ready is high. A bank with k
+       misses outstanding takes min(8 - k, 5) requests in every five
+       cycles.
+     - With seven misses outstanding a bank took no request, hits
+       included, until a walk ended, because the reservation counted a
+       grant that a low ready cannot give.
+   * - Once CTRL[0] is 0 in the core, no walk issues its first read. Every
+       miss that waits for a walk, is linked to one, sits in the walk
+       request register or has been taken by a walk that has issued no
+       read is answered with a translation fault that is not logged, and
+       a new miss is answered so at once.
+     - Misses that waited for a walker started walks after the enable was
+       cleared, and a cfg reset gave the same.
+   * - The register change of release 2.2 is in the RTL, model and
+       testbench, and its hand mutants run on the RTL
+       (``make register-mutants``). The four-state cases of each reset
+       alone run from a patch to a copy of the four-state testbench
+       (``make xcheck-resets``).
+     - A new layout needs the change in its sources. The four-state
+       testbench is a locked file.
+   * - The floorplan places every signal pin from a list written from the
+       release 2.1 abstract.
+     - Placed afresh, the pins followed the new netlist, and a chip wired
+       to the release 2.2 abstract would need new wiring.
+   * - The keep-out's low-density ring is 20 um wide instead of 12 um, and
+       every spare cluster stands a row and 20 sites clear of each blocked
+       area.
+     - Global routing ended 50 tracks over, 15 of them just south of the
+       ring. Detailed placement pushed spares of the clusters beside the
+       wider ring into it.
+
+Figures against 2.2
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 2.2 (run 20)
+     - 2.3 (run 22)
+   * - Setup at SS, sign-off
+     - >= 0
+     - +37.6 ps
+     - +20.8 ps
+   * - Hold at FF and SS, sign-off
+     - >= 0
+     - +4.2 ps, +24.6 ps
+     - +7.7 ps, +24.7 ps
+   * - Translations a cycle, hit latency
+     - >= 4.0, <= 7
+     - 4, 7
+     - 4, 7
+   * - Power on the workload, of it SRAM (estimate)
+     -
+     - 214.8 mW, 171.8 mW
+     - 214.8 mW, 171.8 mW
+   * - Static IR drop, VDD and VSS
+     - 3% (block's share 2.5%)
+     - 0.95%, 2.05%
+     - 0.95%, 2.08%
+   * - Skew and insertion of ``core_clk`` at SS
+     - 60 ps, 380 ps
+     - 31.1 ps, 266.3 ps
+     - 44.3 ps, 275.9 ps
+   * - Hold buffers, SLVT cells
+     - < 7%, <= 25%
+     - 2.84%, 7.41%
+     - 2.61%, 4.91%
+   * - Placed cells, cell area
+     -
+     - 129,028, 20,596.7 um2
+     - 130,391, 20,619.4 um2
+   * - Global-route overflow, first and last route
+     - 0
+     - 20, 13 tracks (release 2.1's layout)
+     - 36, 27 tracks
+   * - Mutants, all and control
+     - 85%, 70%
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - Largest distance from a row to a spare cluster
+     - 27 um
+     - 26.3 um
+     - 26.8 um
+
+Known limits
+~~~~~~~~~~~~
+
+- Global routing ends 27 tracks over, one track on each edge with free
+  tracks, and the router ends with no violation (``signoff/pending``).
+- The setup margin is smaller than release 2.2's because the pins stay at
+  the places that release 2.1's netlist gave them.
+- Paths through the SRAMs rest on their typical-only views, so their
+  slacks are estimates. The worst hold path at FF (+7.7 ps) is an input
+  port path and does not touch an SRAM.
+- DRC checked 235 of the die's 522 windows in the default draw and the
+  draws of seeds 21 and 22, with no marker outside the 14 stock rules that
+  are not judged. The other 287 windows were not checked.
+
 Release 2.2
 -----------
 
@@ -11,8 +132,8 @@ interface document gives (Woodchuck-ATU interface, Responses). Every
 register still answers OKAY. The change is made with 30 spare cells from
 nine clusters and new wiring on M1 to M7, and the committed RTL, model,
 testbench, constraints and stage scripts of release 2.1 are unchanged, so
-the flow still builds the release 2.1 layout. The specification describes
-the ECO (Woodchuck-ATU specification, Metal-only ECO of release 2.2).
+the flow still builds the release 2.1 layout. The notes with its patches in
+``eco/`` describe the ECO, which runs at commit e1b8ddd.
 
 Against release 2.1 the base layers, every cell with its master and place,
 the clock tree, the ports and the pins of the abstract stay as they are.

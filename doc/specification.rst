@@ -852,12 +852,13 @@ over 283.8 x 85.8 um between the strips' halos, and a pitch of 32 um
 places 9 columns and 3 rows, centred, with the outer rows 10.9 um inside
 the band, so that they also reach the mouths of the channels. A pitch of
 30 um would take 10 columns and place the outer rows 12.9 um inside the
-band, farther from the channel mouths, for three more clusters. Three of the
-27 points fall in blocked areas: the one on the context table moves
-6.4 um east of it, the one in the corner north of it moves 12.1 um out of
-the corner, and the one in the keep-out moves 13.7 um north into the mouth
-of the channel of bank 1's west pair, which the ring keeps every other
-point away from. The walk cache's SRAM enable paths cross that corner, and
+band, farther from the channel mouths, for three more clusters. Eight of
+the 27 points fall in blocked areas or their margins: the one on the
+context table moves 7.4 um east of it, the one in the corner north of it
+moves 12.4 um out of the corner, the one in the keep-out moves 14.4 um
+north into the mouth of the channel of bank 1's west pair, the one just
+south of the keep-out moves 2.6 um south out of its ring, and the four on
+the ring's west and east edges move 1.1 um outward. The walk cache's SRAM enable paths cross that corner, and
 with a cluster in it they ended at +2.8 ps of setup in the flow, against
 +38.1 ps without.
 
@@ -880,12 +881,13 @@ functional clocks with its default input activity, not the workload's
 The floorplan check measures the straight distance from every row, sampled
 every micron, to the nearest cluster centre. It allows 27 um. The corner
 north of the context table holds no cluster, and the grid point in it
-moves 12.1 um north out of it, so the rows in the corner's middle lie
-26.3 um from the nearest cluster, at (260.5, 108.9) um; elsewhere the worst
+moves 12.4 um north out of it, so the rows in the corner's middle lie
+26.8 um from the nearest cluster, at (260.5, 108.4) um; elsewhere the worst
 rows are a wide channel's corners, 23.2 um from its cluster, and a micron
 more where legalization moves a cluster's centre. At 0.9 ps per um a fix
-at 26.3 um costs about 24 ps of detour, within the 34.6 ps of setup slack
-of release 2.1. The bound is looser than the plan's 20 um. The check
+at 26.8 um costs about 24 ps of detour, more than the +20.8 ps of setup
+slack of release 2.3 at sign-off, so such a fix suits a path with more
+slack than the worst. The bound is looser than the plan's 20 um. The check
 fails with the channel clusters taken out
 (``tests/cases/spares_grid_only.tcl``), where the grid alone leaves a row
 59.4 um from the nearest cluster. It also checks that every cluster holds

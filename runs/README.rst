@@ -239,6 +239,30 @@ fix.
      - the base's; 0 in the ECO's route
      - 0
      - 20,597 um2
+   * - `21 <r21_bank_ready_walk_enable.rst>`_
+     - aeb2eba
+     - 4
+     - the bank's ready and the walk enable mended in the RTL, a new
+       layout: the keep-out ring at 20 um, the pins at release 2.1's
+       places, sign-off PASS; the floorplan check failed on spares in the
+       ring
+     - +12.5 ps (sign-off +22.5 ps)
+     - 0
+     - +9.2 ps (sign-off +7.8 ps)
+     - 42 at the first route, 22 at the end
+     - 0
+     - 20,608 um2
+   * - `22 <r22_release.rst>`_
+     - 54e3d96
+     - 4
+     - release 2.3: the spares kept off blocked areas; make signoff from a
+       clean checkout, SIGNOFF PASS, and the own scripts
+     - +12.8 ps (sign-off +20.8 ps)
+     - 0
+     - +8.5 ps (sign-off +7.7 ps)
+     - 36 at the first route, 27 at the end
+     - 0
+     - 20,619 um2
 
 The commit is the one whose RTL and flow scripts built the run's layout.
 
@@ -253,8 +277,15 @@ from a pad of the first bump array. Run 04 uses pads of both nets on the
 same five columns.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
-each configuration, ``atu`` and ``atu_eco``, for the sign-off command's
-record check.
+each configuration, ``atu`` (run 22) and ``atu_eco`` (run 20), for the
+sign-off command's record check.
+
+CI (``.ci/run``) on commit 54e3d96, the release 2.3 commit, at four banks,
+from a fresh checkout with an empty build folder and an empty HOME, passed
+all 12 steps in 33 min 10 s, over the 30-minute aim, beside the whole
+``make signoff`` of run 22 (``runs/r22_release.rst``). The three steps of
+the release 2.2 ECO left CI with its build, and the register block's hand
+mutants and the four-state cases of each reset alone joined it.
 
 CI (``.ci/run``) on commit a4d8642, after the release 2.2 commit, at four
 banks, from a fresh checkout with an empty build folder and an empty HOME,

@@ -1,19 +1,19 @@
 name,figure,value
 atu,bench_hit_latency_cycles,7
 atu,bench_hit_translations_per_cycle,4
-atu,cell_area_um2,20596.7
+atu,cell_area_um2,20619.4
 atu,core_area_um2,50730.7
 atu,die_area_um2,51038.9
 atu,excepted_endpoints,38
 atu,exceptions,8
-atu,hold_slack_ns,0.004227
+atu,hold_slack_ns,0.007653
 atu,max_delays_ns,10.833
 atu,period_ns,0.833
-atu,power_mw,214.836
-atu,setup_slack_ns,0.034647
-atu,synth_cells,109992
-atu,timed_endpoints,111816
-atu,wire_length_um,1.08832e+06
+atu,power_mw,214.821
+atu,setup_slack_ns,0.020819
+atu,synth_cells,112096
+atu,timed_endpoints,111884
+atu,wire_length_um,1.10972e+06
 atu_eco,bench_hit_latency_cycles,7
 atu_eco,bench_hit_translations_per_cycle,4
 atu_eco,cell_area_um2,20596.7

@@ -406,6 +406,11 @@ after it, and in each of them the held read and write addresses stayed
 stable for the whole response. No hold risk and no new clock sink were
 found.
 
+The runs and checks named in these rows are those of release 2.2 and run
+at commit e1b8ddd. From release 2.3 on the change is in the RTL, and row
+E1's case is covered in CI by the register run (``+test=csr``) and by
+``make register-mutants``, whose version-bit mutant must fail it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -423,8 +428,8 @@ found.
        0, and both equivalence proofs fail on that state.
      - high
      - The decode joins the D input behind the reset term, as (address 0
-       and not in reset) or the old D, on an AND-OR spare (specification,
-       Metal-only ECO of release 2.2).
+       and not in reset) or the old D, on an AND-OR spare (the notes of the
+       release 2.2 patches in ``eco/``).
      - sign-off's equivalence check and ``make equivalence-eco`` on the ECO
        netlist; the patched testbench's check that ``csr_rdata`` is 0 in the
        first cycle after a cfg reset (register run ``+test=csr``, which

@@ -285,7 +285,15 @@ from a fresh checkout with an empty build folder and an empty HOME, passed
 all 12 steps in 33 min 10 s, over the 30-minute aim, beside the whole
 ``make signoff`` of run 22 (``runs/r22_release.rst``). The three steps of
 the release 2.2 ECO left CI with its build, and the register block's hand
-mutants and the four-state cases of each reset alone joined it.
+mutants and the four-state cases of each reset alone joined it. On commit
+9b989a6, which holds the records, alone on the machine, CI passed all 12
+steps in 35 min 51 s, still over the aim. Its function lane sets the time:
+function 512 s, the directed mutant cases 969 s (409 s in release 2.2),
+the unqualified-match case 102 s, the register block's hand mutants 567 s
+and the four-state checks under 1 s each; the layout lane ended with
+routed 871 s and the equivalence proof 38 s. Why the directed mutant cases
+take twice as long was not analysed; bringing CI back within 30 minutes is
+open.
 
 CI (``.ci/run``) on commit a4d8642, after the release 2.2 commit, at four
 banks, from a fresh checkout with an empty build folder and an empty HOME,

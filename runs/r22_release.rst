@@ -118,6 +118,10 @@ sign-off run above, so over the 30-minute aim. By step: routed 849 s, the
 directed mutant cases 848 s, the register block's hand mutants 550 s,
 function 505 s, early 407 s, flow 405 s, floorplan 132 s, the
 unqualified-match case 86 s, the equivalence proof 36 s, and the
-four-state checks under 1 s each. On commit aeb2eba (run 21's layout D)
+four-state checks under 1 s each. On commit 9b989a6, which holds these
+records, alone on the machine, it passed all 12 steps in 35 min 51 s,
+still over the aim, with the function lane setting the time (directed
+mutant cases 969 s against 409 s in release 2.2, the register block's hand
+mutants 567 s). On commit aeb2eba (run 21's layout D)
 it failed one of 12 steps, the floorplan check, on the spares in the
 keep-out's ring.

@@ -22,7 +22,8 @@ Its outline, macro places and pins are those of release 2.1 and 2.2, so a
 chip wired to their abstract needs no change. Run 22, `make signoff` on a
 clean checkout of 54e3d96 with an empty build folder, gave `SIGNOFF PASS`
 (29 passed), and the project's own scripts passed. `signoff run signoff/atu.toml --release` on the same build gave
-`SIGNOFF PASS` (30 passed). CI passed all 12 steps on the release commit. The records are
+`SIGNOFF PASS` (30 passed). CI passed all 12 steps on the release commit and on the records' commit
+9b989a6, in 35 min 51 s alone, over its 30-minute aim. The records are
 [runs/r21_bank_ready_walk_enable.rst](runs/r21_bank_ready_walk_enable.rst)
 and [runs/r22_release.rst](runs/r22_release.rst). Release 2.2 was a
 metal-only ECO on the release 2.1 layout; its patches and scripts stay in
@@ -87,7 +88,8 @@ capacity, one track on each edge with free tracks; the router clears it
 with no violation, and `signoff/pending` lists it with its attempts.
 Mutants 12 and 97 survive with their written explanations. The sign-off
 command runs at most twelve bench runs, so the new cases run inside the
-conflict and register runs. DRC checked a sample of the die, 235 of its 522 windows in three draws. Paths through the SRAMs rest on
+conflict and register runs. CI takes 35 min 51 s, over its 30-minute
+aim. DRC checked a sample of the die, 235 of its 522 windows in three draws. Paths through the SRAMs rest on
 their typical-only views. The setup margin is smaller than release 2.1's, because the
 pins stay where that layout placed them.
 
